@@ -1,0 +1,553 @@
+=====================================
+Gomeisa-LDPC decoder specification
+=====================================
+
+Gomeisa-LDPC decodes the upstream of one 50G-PON OLT port. Samples from the
+burst-mode receiver's feed-forward equalizer pass a two-tap decision-feedback
+equalizer (DFE) with soft outputs and are buffered. Each codeword of the
+(17280, 14592) quasi-cyclic LDPC code with lifting size 256 is then decoded by
+layered offset min-sum. After two iterations the extrinsic LLRs are mapped to
+soft symbols, the stored samples are equalized again with those symbols in
+place of the first-pass decisions, and two more iterations follow. The 14,592
+payload bits of each codeword leave on a 128-bit valid/ready link.
+
+The block is built in ASAP7 and runs at 1.0 GHz at the SS corner (0.63 V,
+100 C). It is a top level, ``ldpc_top``, that contains four copies of one
+hardened partition, ``ldpc_partition`` (instances ``u_partition_0`` to
+``u_partition_3``). The ports and registers are specified in the Gomeisa-LDPC
+interface specification. The review findings and their outcome are in the
+Gomeisa-LDPC design review.
+
+Function
+========
+
+Code and positions
+------------------
+
+The base matrix has 69 block columns and up to 16 block rows (layers), with
+circulants of size 256. Columns 0 to 56 carry information and columns 57 to 68
+carry parity. Codeword position ``n = 256c + r`` is row ``r`` of column ``c``.
+An entry of the base matrix with shift ``s`` connects row ``r`` of its layer to
+bit ``256c + ((r + s) mod 256)``.
+
+The mother code has 17,664 positions. The 384 positions of column 0 and of rows
+128 to 255 of column 68 are punctured. They are never transmitted and enter the
+decoder with an LLR of 0. No position is shortened. The 17,280 transmitted
+positions arrive in the order column 1 rows 0 to 255, column 2, and so on up
+to column 67, then column 68 rows 0 to 127. Transmitted sample ``k`` of a
+codeword (0 to 17279) is therefore position ``256 + k``. The payload is
+positions 0 to 14591, columns 0 to 56, in order.
+
+Bursts and codewords
+--------------------
+
+Sixteen 6-bit samples arrive in each valid input cycle, so a codeword is
+exactly 1,080 valid cycles and a column is 16 (column 68 is 8). ``rx_first``
+marks the first cycle of a burst and ``rx_last`` its last. A burst carries whole
+codewords back to back.
+
+- Valid cycles outside a burst are ignored.
+- A burst that ends partway through a codeword loses that codeword. It is
+  discarded and counted in ``CW_LOST``, and ``STATUS.truncated`` is set.
+- A first marker that arrives partway through a codeword loses the partial
+  codeword in the same way. The new burst starts normally.
+- A codeword is accepted only when ``CTRL.enable`` and ``STATUS.matrix_valid``
+  are both set at its first sample. Otherwise its samples are ignored and it is
+  not counted.
+
+Settings
+--------
+
+The settings that the function depends on are written over the register ring.
+Each codeword captures the whole set at its first sample and keeps that copy
+through the burst buffer, its decoding and its second pass. A settings write
+therefore takes effect for the first codeword whose first sample arrives after
+the write's core-side access, and never changes a codeword that has started.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Width
+     - Meaning
+     - Reset value
+   * - ``tap1``, ``tap2``
+     - signed 6 bits each
+     - DFE taps, in sample units
+     - 0, 0
+   * - ``scale_field``
+     - unsigned 6 bits
+     - LLR scale ``scale = scale_field + 1`` (16 is unity)
+     - 15
+   * - ``offset``
+     - unsigned 3 bits
+     - min-sum offset
+     - 1
+   * - ``table[0..7]``
+     - unsigned 5 bits each
+     - soft-symbol magnitudes in units of 1/16; values above 16 are used as 16
+     - 2, 5, 8, 11, 13, 14, 15, 16
+
+Arithmetic conventions
+----------------------
+
+All values are two's complement integers. ``x >>> k`` is an arithmetic shift
+right, which rounds towards minus infinity. ``sat_k(x)`` clamps ``x`` to
+``[-k, k]``. ``sgn(x)`` is 1 for a negative ``x`` and 0 otherwise, which is also
+the hard decision of an LLR. Symbols are in units of 1/16, so a decision symbol
+``D`` is +16 for bit 0 and -16 for bit 1.
+
+First-pass equalizer
+--------------------
+
+For each transmitted sample ``y_k`` (signed 6 bits), in order:
+
+.. code-block:: text
+
+   v_k = (tap1 * D_{k-1} + tap2 * D_{k-2}) >>> 4
+   z_k = y_k - v_k
+   b_k = 1 if z_k < 0, else 0          D_k = -16 if b_k = 1, else +16
+   L_k = sat_15((z_k * scale) >>> 4)
+
+``v_k`` equals ``tap1 * d_{k-1} + tap2 * d_{k-2}`` with ``d = +-1`` exactly. The
+history is ``D_{-1} = D_{-2} = +16`` at the first sample of a burst. It carries
+on between the codewords of a burst, so a codeword's first sample uses the
+previous codeword's last two decisions. Because ``scale`` is at least 1,
+``sgn(L_k) = b_k``. ``L_k`` is the channel LLR that enters the decoder. Channel
+LLRs are therefore clipped to +-15, which leaves the 6-bit posterior a
+headroom of 16.
+
+Sixteen samples are resolved in every input cycle. The decision recursion is
+the only loop that closes in one cycle. For each sample the four values of
+``z_k`` for the four possible ``(D_{k-1}, D_{k-2})`` are formed ahead of the
+loop, and the loop itself is a chain of sixteen 4:1 selects.
+
+Layered offset min-sum
+----------------------
+
+Each codeword is decoded in four iterations. An iteration visits the layers in
+the order of the base-matrix memory and, inside a layer, its entries in stored
+order. Every row of a layer is an independent check and is handled by one
+lane. The posterior ``P`` of every position starts as its channel LLR and is
+kept in ``[-31, 31]``. The check messages ``R`` start at 0.
+
+Phase 1 of a layer, for its entries ``j = 0`` to ``deg - 1``:
+
+.. code-block:: text
+
+   Q_j  = sat_31(P - R_old)            (R_old = 0 in iteration 1)
+   mq   = min(|Q_j|, 15)
+   if mq < min1:   min2 = min1, min1 = mq, idx = j
+   elif mq < min2: min2 = mq
+   par  = par xor sgn(Q_j)
+   C_j  = code(|Q_j|),  s_j = sgn(Q_j)
+
+A layer starts with ``min1 = min2 = 15``, ``idx = 0`` and ``par = 0``. After
+the layer, ``m1 = max(min1 - offset, 0)`` and ``m2 = max(min2 - offset, 0)``.
+Phase 2 then writes every position of the layer, in the same order:
+
+.. code-block:: text
+
+   mag    = m2 if j = idx, else m1
+   R_new  = -mag if (par xor s_j) = 1, else mag
+   Qd     = -rep(C_j) if s_j = 1, else rep(C_j)
+   P_new  = sat_31(Qd + R_new)
+
+The check messages are kept as the layer state (``min1``, ``min2``, ``idx`` and
+``par`` of every lane and layer) and the sign ``s_j`` of every edge and lane.
+``R_old`` of the next iteration is recomputed from them with the same formula.
+A codeword has one offset, so the recomputed value is exact.
+
+In-flight magnitude code
+------------------------
+
+Between the phases, ``|Q|`` travels as a 4-bit code and its sign travels
+through the sign memory. The code is exact up to 11 and coarser above, and it
+covers the whole 6-bit range. Saturating the magnitude at 15 instead would
+lose the channel part of every strong bit and reverse the sign of its
+extrinsic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``|Q|``
+     - 0 to 11
+     - 12 to 14
+     - 15 to 18
+     - 19 to 24
+     - 25 to 31
+   * - code
+     - ``|Q|``
+     - 12
+     - 13
+     - 14
+     - 15
+   * - ``rep(code)``
+     - code
+     - 13
+     - 16
+     - 21
+     - 28
+
+The effect on the second pass is measured by the reference model against a
+full-precision decoder (no code and no saturation of ``Q``). The figure and
+its conditions are given in the Verification section.
+
+Second pass
+-----------
+
+After iteration 2 every column is equalized again, and iterations 3 and 4
+continue with the check messages of iteration 2. A punctured position keeps
+its posterior. For transmitted sample ``k`` at position ``n`` (column ``c``,
+row ``r``):
+
+.. code-block:: text
+
+   e_k  = P[n] - L_k                   (range -46 to 46)
+   S_k  = sign(e_k) * min(table[min(|e_k|, 15) >>> 1], 16)     (sign(0) = +)
+   F1, F2 = S_{k-1}, S_{k-2}   for r >= 2
+            S_{k-1}, D_{k-2}   for r = 1
+            D_{k-1}, D_{k-2}   for r = 0
+   z'_k = y_k - ((tap1 * F1 + tap2 * F2) >>> 4)
+   L'_k = sat_15((z'_k * scale) >>> 4)
+   P[n] = sat_31(L'_k + e_k)
+
+``L_k`` is rebuilt from the stored sample and the stored first-pass decisions
+with the codeword's own settings, so it equals the channel LLR that entered
+the decoder. Each column is treated on its own, so the two positions at the
+start of a column take the first-pass decisions of the two positions before
+it. For column 1, those are the codeword's entry history (section First-pass
+equalizer).
+
+Payload and status
+------------------
+
+Payload bit ``n`` is ``sgn(P[n])`` after iteration 4, for ``n`` from 0 to
+14591. Each codeword also gets two status bits, both taken in iteration 4:
+
+- ``fail`` is set if, for some layer and row, the exclusive OR over the
+  layer's entries of the posterior signs as read in phase 1 is 1.
+- ``unconf`` is set if, for some edge and row, the sign of the posterior as
+  read differs from ``s_j``, or the sign of ``P_new`` differs from ``s_j``.
+
+When ``unconf`` is clear, no posterior sign changed during iteration 4. The
+signs read by every layer are then the delivered word, and a clear ``fail``
+proves that word satisfies every parity check. A word that was corrected late
+in iteration 4 is reported as unconfirmed. Success is ``{unconf, fail} = 00``.
+
+Base matrix
+-----------
+
+The base matrix memory holds one 32-bit entry for each circulant, in
+processing order (interface specification, register ``MATRIX``). Writing
+``CTRL.commit`` scans the matrix and accepts it only if every limit below
+holds. Otherwise ``STATUS.matrix_error`` is set with the code of the first
+violation found.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Limit
+   * - 1
+     - a layer holds at most 64 entries (the depth of an in-flight memory)
+   * - 2
+     - a layer holds at least 12 entries (layer-state memory timing)
+   * - 3
+     - a column appears at most once in a layer
+   * - 4
+     - a column index is at most 68
+   * - 5
+     - a matrix-end flag appears within 256 entries
+   * - 6
+     - the matrix has 2 to 16 layers
+   * - 7
+     - every column 0 to 68 appears at least once
+
+The scan also derives, for each column, its first and last use in processing
+order and the second-pass order (columns in the order of their first use).
+The layer and column order is chosen offline to reduce hazard stalls and is
+stored with the matrix.
+
+Data flow and pipeline
+======================
+
+The decoder processes one circulant a cycle. The 256 lanes of the four
+partitions together hold one circulant's rows, 64 in each partition. The
+posterior LLRs of a column are stored in the rotation in which they were last
+used (delta shifting). The crossbar applies only the difference between the
+circulant's shift and the stored rotation, and each lane writes its result
+back into its own partition's bank. A stored rotation ``rho`` means that lane
+``i`` holds bit ``(i + rho) mod 256`` of the column.
+
+Access path
+-----------
+
+A posterior read reaches the lanes through five register stages, the same for
+every bank and every destination partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Register
+     - Cycle after the read command (I)
+   * - 1
+     - posterior register file read (address presented in I+1)
+     - I+2
+   * - 2
+     - partition output register at the ``xout_`` pins
+     - I+3
+   * - 3
+     - crossbar input register in the hub
+     - I+4
+   * - 4
+     - crossbar output register, after the 256-way cyclic shift
+     - I+5
+   * - 5
+     - partition input register at the ``xin_`` pins, feeding the lanes
+     - I+6
+
+The shift in stage 4 is ``out[i] = in[(i + delta) mod 256]`` on 6-bit values,
+built as eight levels of 2:1 selects.
+
+Layer loop
+----------
+
+The sequencer issues at most one posterior read a cycle. An iteration read of
+entry ``e`` reaches the lanes in ``I+6``, where ``Q`` is formed and the lane's
+running minimum is updated. The lane state of the finished layer is copied for
+phase 2 at the end of ``I+7`` after the layer's last read. Phase 2 of a layer
+is issued on consecutive cycles, the first no earlier than six cycles after
+the layer's last read. A phase-2 command reads the in-flight code one cycle
+later, forms ``P_new`` the cycle after, and writes the bank three cycles after
+the command. Every other bank write (a load or a second-pass result) also
+lands three cycles after its command.
+
+A read sees a write when its command is at least three cycles after the
+write's command. A column that is entry ``j`` of a layer and entry ``k`` of the
+next layer is therefore read without a stall only if ``k - j >= 11``. The
+layer and column order stored with the matrix is chosen to meet this as often
+as possible.
+
+Two further rules keep the partition's fixed latencies valid. A layer's first
+read is issued at least 12 cycles after the previous layer's first read, so
+that the four layer-state words of one layer are read and written in separate
+cycles. A layer's last read is issued no earlier than ``deg`` cycles after the
+previous layer's last read (``deg`` of the previous layer), and only if the
+write port is free for its whole phase-2 run. Phase-2 runs therefore never
+overlap, and the two in-flight memories, which swap at every layer processed,
+are never read and written by two layers at once. The swap at every layer,
+not by layer index, also serves an odd layer count.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Level
+     - Organisation
+     - Traffic per cycle
+   * - burst buffer
+     - ``fakeram7_256x256``
+     - 4
+     - top
+     - macro ``m`` holds rows 64m to 64m+63 of 85 column slots, 3 words a slot,
+       word ``w`` holding bits 4w+3 to 4w of each row's 12-bit record
+       ``{y, L}``
+     - input writes in 3 of every 16 cycles at full input rate, load and
+       sample-move reads in the others
+   * - base matrix
+     - ``fakeram7_256x32``
+     - 1
+     - top
+     - one entry for each circulant, in processing order
+     - one read for each issued iteration read
+   * - payload buffer
+     - ``fakeram7_64x256``
+     - 1
+     - top
+     - word ``c`` holds the 256 decisions of column ``c``
+     - one write for each payload read, one read for every two link beats
+   * - posterior
+     - ``fakeregfile_128x64``
+     - 6
+     - partition
+     - 128 entries of 64 lanes by 6 bits (384 bits)
+     - one read and one write every cycle
+   * - in-flight values
+     - ``fakeram7_64x256``
+     - 2
+     - partition
+     - word ``j`` holds the 4-bit codes of entry ``j`` of a layer for 64 lanes
+     - one write (phase 1) in one memory and one read (phase 2) in the other
+   * - check-message signs
+     - ``fakeram7_64x256``
+     - 1
+     - partition
+     - word ``w`` holds the signs of entries 4w to 4w+3, 64 lanes each
+     - one access; a read and a write every four entries in phase 1 and a
+       read every four entries in phase 2
+   * - check-message minima
+     - ``fakeram7_64x256``
+     - 1
+     - partition
+     - layer ``l`` in words 4l to 4l+3, 16 lanes a word, 16 bits a lane
+       ``{par, idx, min2, min1}``
+     - four reads and four writes per layer
+   * - samples
+     - ``fakeram_256x128``
+     - 1
+     - partition
+     - 69 columns of 448 bits (64 rows by ``{b, y}``) in second-pass order, a
+       pair of columns in 7 words
+     - 3.5 reads a column in the second pass, sample-move writes between
+       codewords
+
+Every column, column 0 and the punctured half of column 68 included, has its
+slot in every partition's sample memory, so the layout is the same in all four
+partitions. The samples are written in second-pass order so that the second
+pass reads 3.5 words a column instead of four.
+
+Sequencer
+---------
+
+The sequencer holds the following state.
+
+- A rotation (8 bits) and a pending-write bit for each of the 128 bank
+  entries. Rotation and scoreboard are kept per entry, not per column, because
+  up to three codewords have columns in the banks at one time.
+- A free list of bank entries and three column maps: the decoding codeword's
+  69 columns, the loading codeword's columns, and the information columns of
+  the codeword whose payload is being read.
+- A write reservation register that records the future cycles in which the
+  bank write port is taken.
+
+Each cycle it may issue one read. The priority is the iteration, then the
+second pass, the payload read and the load. The hazard rule is that a read of
+an entry waits while the entry's pending-write bit is set and until three
+cycles after the write command. An iteration read of entry ``x`` for a
+circulant of shift ``s`` uses ``delta = (s - rot[x]) mod 256`` and sets
+``rot[x] = s``. A second-pass or payload read uses ``delta = -rot[x] mod 256``,
+and the second pass and the load leave ``rot[x] = 0``.
+
+Loads, second pass and payload reads
+------------------------------------
+
+**Load.** A column of the next codeword is read from the burst buffer (two
+reads) into the load buffer in the hub once it has arrived. In a cycle in which
+no posterior read is issued, the load buffer is put into the crossbar output
+register and reaches each partition's staging register over ``xin_``. From
+there it is written into a free bank entry in a free write cycle.
+
+**Second pass.** A column is read once its last iteration-2 write has been
+commanded, rotated back to natural order, and equalized again in the
+partitions with its stored samples. Its result is written with rotation 0.
+The columns are taken in the order of their first use in iteration 3, and
+iteration 3 reads a column only after its second-pass write has been
+commanded. The samples of a codeword are moved from the burst buffer into the
+sample memories once the previous codeword's second pass has released them,
+and the boundary table (the two first-pass decisions before row 0 of every
+column) is filled during that move. Both therefore always belong to the
+codeword whose second pass comes next.
+
+**Payload read.** Each information column is read once its last iteration-4
+write has been commanded, rotated back to natural order, and its 256 decisions
+are written into the payload buffer. Payload reads of a codeword start once the
+previous codeword has left the payload buffer.
+
+Input rate, overrun and backpressure
+------------------------------------
+
+The receiver delivers at most one codeword (17,280 samples) in 1,382 ns at
+12.5 Gb/s, so valid averages at most 78% over a codeword. The burst buffer
+holds 85 column slots, 1.25 codewords. A slot is freed when its column has been
+both loaded and moved.
+
+When the next slot is not free at the start of a column, the arriving
+codeword is discarded. Its slots and any bank entries it was loaded into are
+released, it is counted in ``CW_LOST``, ``STATUS.overrun`` is set, and input is
+ignored until the next first marker. Because only the arriving codeword is
+discarded, a codeword that has arrived completely is never overwritten.
+
+When ``pay_ready`` stays low, the payload buffer keeps its codeword and the next
+codeword's payload reads wait. Its decoding then stops at its first payload
+read, loading stops once the free entries run out, and the input backs up into
+the overrun rule above.
+
+The payload link marks the first codeword of every burst with ``pay_first``.
+After a lost codeword the framing sublayer sees the next burst begin with
+``pay_first`` even if the burst before it delivered fewer codewords than it
+carried.
+
+Cycle budget
+------------
+
+CYCLE_BUDGET_PLACEHOLDER
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Domain
+   * - ``core_clk``
+     - 1.0 GHz (shift mode 100 MHz)
+     - everything but the ring node
+   * - ``ring_clk``
+     - 100 MHz, asynchronous to ``core_clk``
+     - ring node and the ring side of the register bridge
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain. The synchronizer flops are the kit's
+``DFFASRHQNx1`` with their asynchronous set. Every other register uses a
+synchronous reset from the synchronizer output, because no ASAP7 scan flop has
+an asynchronous reset. The partition receives the synchronized core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum assertion
+     - Effect when asserted alone
+   * - ``core_rst_n``
+     - 4 ``core_clk`` cycles, clocks running
+     - Every codeword in the block is lost without being counted. Counters,
+       settings and ``matrix_valid`` return to their reset values (the matrix
+       memory keeps its contents and a commit makes it valid again).
+       ``pay_valid`` is low and the input is ignored until the reset ends. A
+       register request in flight on the ring side is carried out once the
+       core leaves reset, and then answered.
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles, clocks running
+     - ``ring_out_valid`` is low and ``ring_in_`` is ignored. A request held by
+       the node is lost without a response (a write that the core had already
+       performed stays performed). The core domain is not affected.
+
+The minimum length covers the synchronizer (two edges of its own clock) and one
+edge of the synchronous reset behind it. The ring-to-core handshake needs no
+longer reset, because each side waits for the other's acknowledge to fall
+before a new request, whichever side was reset.
+
+Register transfers cross from the ring domain to the core with a four-phase
+request and acknowledge handshake. The request's address and data are held in
+ring-domain registers while the request is high. The read data is held in
+core-domain registers while the acknowledge is high. Each direction passes a
+two-flop synchronizer.
+
+Floorplan and clocking
+======================
+
+FLOORPLAN_PLACEHOLDER
+
+Verification
+============
+
+VERIFICATION_PLACEHOLDER
