@@ -176,7 +176,8 @@ for a while and is then subject to the overrun rule.
      - the codeword is ignored and not counted
    * - next burst-buffer slot not free at a column start (overrun)
      - the arriving codeword is lost (``CW_LOST`` + 1, ``STATUS.overrun``
-       set), input is ignored until the next ``rx_first``
+       set), input is ignored until the next ``rx_first``, and every
+       codeword that starts meanwhile is counted in ``CW_LOST``
    * - ``core_rst_n`` low
      - input ignored
 

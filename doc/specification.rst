@@ -117,10 +117,14 @@ previous codeword's last two decisions. Because ``scale`` is at least 1,
 LLRs are therefore clipped to +-15, which leaves the 6-bit posterior a
 headroom of 16.
 
-Sixteen samples are resolved in every input cycle. The decision recursion is
-the only loop that closes in one cycle. For each sample the four values of
-``z_k`` for the four possible ``(D_{k-1}, D_{k-2})`` are formed ahead of the
-loop, and the loop itself is a chain of sixteen 4:1 selects.
+Sixteen samples are resolved in every input cycle. For each sample, the four
+values of ``z_k`` for the four possible ``(D_{k-1}, D_{k-2})`` are formed ahead
+of the loop, which gives each sample a transition table from the previous
+decision pair to its own. The tables of the sixteen samples are combined by a
+two-stage prefix over the cycle, so the only loop that closes in one cycle is
+a 2-bit state, a restart select and one 4:1 select. A chain of sixteen 4:1
+selects in the loop measured 1,763 ps after synthesis at SS, and the prefix
+form measured 437 ps after placement.
 
 Layered offset min-sum
 ----------------------
@@ -136,14 +140,21 @@ Phase 1 of a layer, for its entries ``j = 0`` to ``deg - 1``:
 .. code-block:: text
 
    Q_j  = sat_31(P - R_old)            (R_old = 0 in iteration 1)
-   mq   = min(|Q_j|, 15)
+   mq   = min(|Q_j|, 8)
    if mq < min1:   min2 = min1, min1 = mq, idx = j
    elif mq < min2: min2 = mq
    par  = par xor sgn(Q_j)
    C_j  = code(|Q_j|),  s_j = sgn(Q_j)
 
-A layer starts with ``min1 = min2 = 15``, ``idx = 0`` and ``par = 0``. After
+A layer starts with ``min1 = min2 = 8``, ``idx = 0`` and ``par = 0``. After
 the layer, ``m1 = max(min1 - offset, 0)`` and ``m2 = max(min2 - offset, 0)``.
+
+Check-message magnitudes are capped at 8 because the posterior saturates at
+31. With a cap of 15, a column of weight 4 to 7 collects more message than the
+posterior can hold. ``Q = sat_31(P - R_old)`` then removes more than a
+saturated ``P`` contains, a layer's minimum collapses, and in the reference
+model no codeword decoded at LLR scales of 8 and 16, even without noise. With
+the cap at 8 every noiseless word decodes at scales of 4 to 16.
 Phase 2 then writes every position of the layer, in the same order:
 
 .. code-block:: text
@@ -403,15 +414,19 @@ Memories
      - ``fakeram_256x128``
      - 1
      - partition
-     - 69 columns of 448 bits (64 rows by ``{b, y}``) in second-pass order, a
+     - 69 columns of 448 bits (64 rows by ``{b, y}``) in natural order, a
        pair of columns in 7 words
-     - 3.5 reads a column in the second pass, sample-move writes between
+     - 4 reads a column in the second pass, sample-move writes between
        codewords
 
 Every column, column 0 and the punctured half of column 68 included, has its
 slot in every partition's sample memory, so the layout is the same in all four
-partitions. The samples are written in second-pass order so that the second
-pass reads 3.5 words a column instead of four.
+partitions. A column occupies 3.5 words and shares one word with its pair
+partner, so the second pass reads 4 words a column. The re-equalizer takes a
+column every 4 cycles anyway, so the natural layout costs no second-pass time,
+and it lets the sample move follow the arrival order. A layout in second-pass
+order would save half a read a column but make the move wait for late
+columns, and the burst buffer then overran at 70% input density.
 
 Sequencer
 ---------
@@ -446,7 +461,12 @@ there it is written into a free bank entry in a free write cycle.
 
 **Second pass.** A column is read once its last iteration-2 write has been
 commanded, rotated back to natural order, and equalized again in the
-partitions with its stored samples. Its result is written with rotation 0.
+partitions with its stored samples. The re-equalizer has 16 row slots and
+treats a column in two passes over its 64 rows: first the rebuilt channel
+LLR, the extrinsic and the soft symbol of every row, then the new channel LLR
+and posterior, so that the symbols of the previous partition's last two rows
+are there for rows 0 and 1. A new column can start every 4 cycles. Its result
+is written with rotation 0, 14 cycles after the read command.
 The columns are taken in the order of their first use in iteration 3, and
 iteration 3 reads a column only after its second-pass write has been
 commanded. The samples of a codeword are moved from the burst buffer into the
@@ -471,7 +491,9 @@ both loaded and moved.
 When the next slot is not free at the start of a column, the arriving
 codeword is discarded. Its slots and any bank entries it was loaded into are
 released, it is counted in ``CW_LOST``, ``STATUS.overrun`` is set, and input is
-ignored until the next first marker. Because only the arriving codeword is
+ignored until the next first marker. Every further codeword that starts while
+the input is ignored is counted in ``CW_LOST`` too, so that the counter gives
+the number of codewords received and not delivered. Because only the arriving codeword is
 discarded, a codeword that has arrived completely is never overwritten.
 
 When ``pay_ready`` stays low, the payload buffer keeps its codeword and the next

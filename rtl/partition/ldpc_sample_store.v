@@ -45,9 +45,9 @@ module ldpc_sample_store (
         land_slot <= get_slot;
     end
 
-    // column assembly
+    // column assembly; an odd column starts with the high half of the word
+    // that ends its even partner
     reg  [447:0] assembly;
-    reg  [63:0]  carry;
     reg  [447:0] assembly_next;
 
     always @(*) begin
@@ -57,8 +57,9 @@ module ldpc_sample_store (
             3'd1: assembly_next[255:128] = rdata;
             3'd2: assembly_next[383:256] = rdata;
             3'd3: assembly_next[447:384] = rdata[63:0];
-            3'd4: assembly_next[191:0] = {rdata, carry};
-            3'd5: assembly_next[319:192] = rdata;
+            3'd4: assembly_next[63:0] = rdata[127:64];
+            3'd5: assembly_next[191:64] = rdata;
+            3'd6: assembly_next[319:192] = rdata;
             default: assembly_next[447:320] = rdata;
         endcase
     end
@@ -90,8 +91,6 @@ module ldpc_sample_store (
 
     always @(posedge assembly_clk) begin
         assembly <= assembly_next;
-        if (land_slot == 3'd3)
-            carry <= rdata[127:64];
     end
 
     // rows 63 and 62 leave with the ready column so the neighbour has them by I+5

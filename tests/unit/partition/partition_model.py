@@ -198,12 +198,12 @@ def make_codeword(rng, sp_order, entries, clean):
             cw["llr"][column] = values
             cw["samples"][column] = [(rng.randint(0, 1), rng.randint(-32, 31)) for _ in range(LANES)]
     words = {}
-    for k, column in enumerate(sp_order):
+    for column in sp_order:
         vector = 0
         for i, (b, y) in enumerate(cw["samples"][column]):
             vector |= ((b << 6) | to_unsigned(y, 6)) << (7 * i)
-        pair = k >> 1
-        base = 448 * (k & 1)
+        pair = column >> 1
+        base = 448 * (column & 1)
         for w in range(7 * pair, 7 * pair + 7):
             words.setdefault(w, 0)
         for bit in range(448):
@@ -477,11 +477,11 @@ def build(args):
             cw = codewords[sp["cw"]]
             k = sp["fetch"]
             if k < len(sp_order) and cw["smp_done_at"] is not None and t >= cw["smp_done_at"]:
-                pair = k >> 1
-                if k % 2 == 0:
+                pair = sp_order[k] >> 1
+                if sp_order[k] % 2 == 0:
                     plan = [(7 * pair + w, w) for w in range(4)]
                 else:
-                    plan = [(7 * pair + 4, 4), (7 * pair + 5, 5), (7 * pair + 6, 6)]
+                    plan = [(7 * pair + 3 + w, 4 + w) for w in range(4)]
                 # the ready register is free once the previous column is active
                 cycle = max(t, sp["read_prev"] + 3 - (len(plan) - 1))
                 for m, (word, slot) in enumerate(plan):
