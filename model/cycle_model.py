@@ -38,6 +38,8 @@ class Options:
     drain_cycles: int = 114
     max_cycles: int = 100000
     preloaded: bool = False
+    phase2_gaps: bool = False
+    write_wait: bool = False
 
 
 class Matrix:
@@ -127,6 +129,7 @@ class Schedule:
         self.previous_last = NEVER
         self.previous_degree = 0
         self.reserved = {}
+        self.phase2_queue = collections.deque()
 
         # second pass and payload
         self.sp_in_flight = collections.deque()
@@ -193,6 +196,11 @@ class Schedule:
             else:
                 self.sp_in_flight.popleft()
                 self.sp_write(t, *command[1:])
+            return
+        if self.phase2_queue and t >= self.phase2_queue[0][0]:
+            command = self.phase2_queue.popleft()
+            self.write_use["phase 2"] += 1
+            self.phase2_write(t, *command[1:])
             return
         if self.sp_in_flight and not self.options.sp_write_reserve:
             codeword, column, read = self.sp_in_flight[0]
@@ -286,6 +294,12 @@ class Schedule:
             cause = "hazard"
         elif position == 0 and t < self.previous_first + options.layer_first_gap:
             cause = "layer first edge"
+        elif position == degree - 1 and options.phase2_gaps:
+            # the waiting run must end in the free cycles before the new one starts
+            start = t + options.phase2_start
+            free = len([cycle for cycle in range(t + 1, start) if cycle not in self.reserved])
+            if start in self.reserved or len(self.phase2_queue) > free:
+                cause = "layer last edge"
         elif position == degree - 1:
             start = t + options.phase2_start
             if t < self.previous_last + self.previous_degree:
@@ -305,7 +319,13 @@ class Schedule:
             l = matrix.layer[e]
             start = t + options.phase2_start
             for k, j in enumerate(self.sequences[l]):
-                self.reserved[start + k] = ("phase 2", codeword, self.iteration, matrix.layers[l][j])
+                command = ("phase 2", codeword, self.iteration, matrix.layers[l][j])
+                if not options.phase2_gaps:
+                    self.reserved[start + k] = command
+                elif k == 0:
+                    self.reserved[start] = command
+                else:
+                    self.phase2_queue.append((start + 1,) + command[1:])
             self.previous_last = t
             self.previous_degree = degree
         if codeword.iteration_first[self.iteration] is None:
@@ -364,6 +384,8 @@ class Schedule:
                     return False
             elif codeword.sp_write[earlier] is None:
                 return False
+        if options.sp_write_reserve and options.write_wait and t + options.sp_write_delay in self.reserved:
+            return False
 
         self.pending[entry] = True
         codeword.sp_read.append(t)
@@ -416,6 +438,8 @@ class Schedule:
             if t < self.staging_slot - options.load_overwrite:
                 return False
         elif self.staging is not None:
+            return False
+        if options.load_write_reserve and options.write_wait and t + options.load_write_delay in self.reserved:
             return False
         codeword = self.codewords[index]
         self.loader.popleft()

@@ -314,13 +314,11 @@ module ldpc_sequencer (
     reg  [3:0]  since_first;
 
     // write reservations
-    // Bit k is set when the write command decided k cycles from now is taken:
-    // a phase-2 run, a second-pass write (14 after its read) or a staging
-    // write (5 after its load slot). A read that would need a taken cycle waits.
-    reg  [69:0] wres;
-    reg  [63:0] h_p2_mask;
-    wire [5:0]  q_pos_head = q_pos[q_rp];
-    wire        h_p2_free = ~|(wres[69:6] & h_p2_mask);
+    // Bit k is set when the write command decided k cycles from now is taken
+    // by a second-pass write (14 after its read) or a staging write (5 after
+    // its load slot). A read that would need a taken cycle waits. Phase-2
+    // commands reserve nothing but their first cycle and fill the free cycles.
+    reg  [13:0] wres;
 
     // delayed table updates
     // Scoreboard, free list, rotation, map and entry-list writes act one cycle
@@ -349,6 +347,43 @@ module ldpc_sequencer (
     reg         done_valid;
     reg  [6:0]  done_col;
 
+    // phase-2 generator
+    reg         p2_pend;
+    reg  [2:0]  p2_pend_count;
+    reg  [7:0]  p2_pend_e0;
+    reg  [5:0]  p2_pend_last_pos;
+    reg  [1:0]  p2_pend_iter;
+    reg  [2:0]  p2_pend_seq;
+    reg         p2_pend_cw_last;
+    reg         p2_run;
+    reg  [5:0]  p2_left;
+    reg  [5:0]  p2_pos;
+    reg  [5:0]  p2_last_pos;
+    reg  [7:0]  p2_e;
+    reg  [1:0]  p2_iter;
+    reg  [2:0]  p2_seq;
+    reg         p2_cw_last;
+
+    // A run slowed down by reserved cycles lets the next layer's edges pile
+    // up, so iteration edges stop while 77 or more are listed (two more may
+    // be on their way into the list).
+    reg  [6:0]  fifo_x [0:79];
+    reg         fifo_free [0:79];
+    reg  [6:0]  fifo_wp;
+    reg  [6:0]  fifo_rp;
+    reg  [6:0]  fifo_used;
+    reg         fifo_room;
+    wire        p2_start = p2_pend && (p2_pend_count == 3'd5);
+    wire [5:0]  p2_cmd_pos = p2_start ? 6'd0 : p2_pos;
+    wire [7:0]  p2_cmd_e = p2_start ? p2_pend_e0 : p2_e;
+    wire [1:0]  p2_cmd_iter = p2_start ? p2_pend_iter : p2_iter;
+    wire [2:0]  p2_cmd_seq = p2_start ? p2_pend_seq : p2_seq;
+    wire [5:0]  p2_cmd_last_pos = p2_start ? p2_pend_last_pos : p2_last_pos;
+    wire        p2_cmd_cw_last = p2_start ? p2_pend_cw_last : p2_cw_last;
+    wire        p2_cmd_last = (p2_cmd_pos == p2_cmd_last_pos);
+    wire [6:0]  p2_cmd_x = fifo_x[fifo_rp];
+    wire        p2_cmd_free = fifo_free[fifo_rp];
+
     // read rule for an entry
     function entry_clear;
         input [6:0]   x;
@@ -364,6 +399,14 @@ module ldpc_sequencer (
         end
     endfunction
 
+    // A last edge issues only if the running phase-2 run fits into the free
+    // cycles among the six before the new run starts. No read issued later
+    // can reserve one of those cycles.
+    wire [2:0]  p2_room = {2'd0, !wres[0]} + {2'd0, !wres[1]} + {2'd0, !wres[2]}
+                        + {2'd0, !wres[3]} + {2'd0, !wres[4]} + {2'd0, !wres[5]};
+    wire        h_p2_fits = !p2_pend && !wres[6]
+                         && (!p2_run || (p2_left <= {3'd0, p2_room}));
+
     // h_pending may miss a pending bit set by either of the last two reads
     wire it_ok = h_valid && !h_pending
               && !(mark1_valid && mark1_x == h_x)
@@ -371,48 +414,14 @@ module ldpc_sequencer (
               && (h_iter != 2'd2 || h_sp_ok)
               && (h_iter != 2'd0 || h_written)
               && (!h_first || since_first >= 4'd11)
-              && (!h_last || h_p2_free);
+              && fifo_room
+              && (!h_last || h_p2_fits);
 
-    // the iteration could issue but for a second-pass column
-    wire it_sp_wait = h_valid && !h_pending
-              && !(mark1_valid && mark1_x == h_x)
-              && entry_clear(h_x, 128'd0, wh0_valid, wh0_addr, wh1_valid, wh1_addr, mark_valid, mark_x)
-              && (h_iter == 2'd2 && !h_sp_ok)
-              && (!h_first || since_first >= 4'd11)
-              && (!h_last || h_p2_free);
+    // Iteration 3 waits for the second pass while its next column has not
+    // been second-passed; the column's pending bit is then set by the second
+    // pass itself, so it does not count as a hazard of the iteration.
+    wire it_sp_wait = h_valid && (h_iter == 2'd2) && !h_sp_ok;
 
-    // phase-2 generator
-    reg         p2_pend;
-    reg  [2:0]  p2_pend_count;
-    reg  [7:0]  p2_pend_e0;
-    reg  [5:0]  p2_pend_last_pos;
-    reg  [1:0]  p2_pend_iter;
-    reg  [2:0]  p2_pend_seq;
-    reg         p2_pend_cw_last;
-    reg         p2_run;
-    reg  [5:0]  p2_pos;
-    reg  [5:0]  p2_last_pos;
-    reg  [7:0]  p2_e;
-    reg  [1:0]  p2_iter;
-    reg  [2:0]  p2_seq;
-    reg         p2_cw_last;
-    // At most deg + 12 edges wait for phase 2 (the layer rules end the previous
-    // run within 6 cycles of a last edge), so 80 entries suffice.
-    reg  [6:0]  fifo_x [0:79];
-    reg         fifo_free [0:79];
-    reg  [6:0]  fifo_wp;
-    reg  [6:0]  fifo_rp;
-    wire        p2_start = p2_pend && (p2_pend_count == 3'd5);
-    wire        p2_go = p2_start || p2_run;
-    wire [5:0]  p2_cmd_pos = p2_start ? 6'd0 : p2_pos;
-    wire [7:0]  p2_cmd_e = p2_start ? p2_pend_e0 : p2_e;
-    wire [1:0]  p2_cmd_iter = p2_start ? p2_pend_iter : p2_iter;
-    wire [2:0]  p2_cmd_seq = p2_start ? p2_pend_seq : p2_seq;
-    wire [5:0]  p2_cmd_last_pos = p2_start ? p2_pend_last_pos : p2_last_pos;
-    wire        p2_cmd_cw_last = p2_start ? p2_pend_cw_last : p2_cw_last;
-    wire        p2_cmd_last = (p2_cmd_pos == p2_cmd_last_pos);
-    wire [6:0]  p2_cmd_x = fifo_x[fifo_rp];
-    wire        p2_cmd_free = fifo_free[fifo_rp];
 
     // phase-2 progress of the decoding codeword
     reg         prog_valid;
@@ -463,7 +472,7 @@ module ldpc_sequencer (
     // cycle after a read is blocked by the 4-cycle spacing anyway.
     reg         smp_ready;
     wire        sp_rd_ok = dec_valid && (sp_state == SP_READ) && mv_ok && smp_ready
-                        && sp_eligible && (since_sp_read == 2'd3) && !wres[14]
+                        && sp_eligible && (since_sp_read == 2'd3)
                         && entry_clear(sp_x, pending, wh0_valid, wh0_addr, wh1_valid, wh1_addr, mark_valid, mark_x);
     wire        smp_start = (smp_k == sp_k) && (smp_c_k == smp_k);
     wire        smp_go = dec_valid && mv_ok && (smp_k < 7'd69) && ((smp_w != 2'd0) || smp_start);
@@ -517,7 +526,7 @@ module ldpc_sequencer (
     wire        ld_req_ok = load_exists && !load_cancel && ld_bank_ok && (ld_out != 2'd2) && !ld_req
                          && (ld_next <= 7'd68) && ld_arrived_ok && ld_ready && matrix_valid;
     wire        ld_take_ok = load_exists && !load_cancel && (ld_out != 2'd0) && ld_full && !ld_take
-                          && alloc_ok && !wres[5];
+                          && alloc_ok && !wres[5] && !(p2_pend && p2_pend_count == 3'd0);
     wire        ld_discard = load_cancel && (ld_out != 2'd0) && ld_full && !ld_take;
     wire        ld_abandon = load_cancel && (ld_out == 2'd0) && !ld_req && (ld_pipe == 5'd0);
     wire        ld_wr_final = ld_wr_go && ldq_final[ldq_rp];
@@ -542,6 +551,8 @@ module ldpc_sequencer (
     wire        sp_rd_go = !it_ok && !ld_first && sp_rd_ok;
     wire        pl_go = !it_ok && !ld_first && !sp_rd_ok && pl_ok;
     wire        ld_go = ld_first || (!it_ok && !sp_rd_ok && !pl_ok && ld_take_ok);
+    wire        p2_skip = sp_wr_go || ld_wr_go;
+    wire        p2_go = p2_start || (p2_run && !p2_skip);
     wire        wr_any = p2_go || sp_wr_go || ld_wr_go;
     wire [6:0]  wr_addr = p2_go ? p2_cmd_x : (sp_wr_go ? spq_x[spq_rp] : ldq_x[ldq_rp]);
     reg         pay_copy;
@@ -601,7 +612,6 @@ module ldpc_sequencer (
             h_pending <= 1'b0;
             h_written_now <= 1'b0;
             h_written <= 1'b0;
-            h_p2_mask <= 64'd0;
         end else begin
             if (switch_go) begin
                 pf_run <= 1'b1;
@@ -670,7 +680,6 @@ module ldpc_sequencer (
                 h_pending <= pending[q_x[q_rp]];
                 h_written_now <= q_written[q_rp];
                 h_written <= q_written[q_rp];
-                h_p2_mask <= ~({64{1'b1}} << ({1'b0, q_pos_head} + 7'd1));
                 q_rp <= q_rp + 2'd1;
             end else begin
                 h_delta <= h_s - rot[h_c];
@@ -696,7 +705,7 @@ module ldpc_sequencer (
     always @(posedge clk) begin
         if (!rst_n) begin
             since_first <= 4'hF;
-            wres <= 70'd0;
+            wres <= 14'd0;
             written0 <= 69'd0;
             written1 <= 69'd0;
             pending <= 128'd0;
@@ -732,6 +741,8 @@ module ldpc_sequencer (
             done_col <= 7'd0;
             fifo_wp <= 7'd0;
             fifo_rp <= 7'd0;
+            fifo_used <= 7'd0;
+            fifo_room <= 1'b1;
             for (i = 0; i < 69; i = i + 1)
                 rot[i] <= 8'd0;
         end else begin
@@ -742,10 +753,9 @@ module ldpc_sequencer (
                 since_first <= since_first + 4'd1;
 
             // write reservations, shifted by one as time moves on
-            wres <= {1'b0, wres[69:1]}
-                  | ((it_go && h_last) ? {1'b0, h_p2_mask, 5'd0} : 70'd0)
-                  | (sp_rd_go ? {56'd0, 1'b1, 13'd0} : 70'd0)
-                  | (ld_go ? {65'd0, 1'b1, 4'd0} : 70'd0);
+            wres <= {1'b0, wres[13:1]}
+                  | (sp_rd_go ? {1'b1, 13'd0} : 14'd0)
+                  | (ld_go ? {9'd0, 1'b1, 4'd0} : 14'd0);
 
             // write history
             wh1_valid <= wh0_valid;
@@ -810,6 +820,8 @@ module ldpc_sequencer (
             end
             if (p2_go)
                 fifo_rp <= (fifo_rp == 7'd79) ? 7'd0 : fifo_rp + 7'd1;
+            fifo_used <= fifo_used + {6'd0, list_valid} - {6'd0, p2_go};
+            fifo_room <= (fifo_used + {6'd0, list_valid} - {6'd0, p2_go}) < 7'd77;
 
             // rotation and second-pass flags
             if (switch_go) begin
@@ -857,6 +869,7 @@ module ldpc_sequencer (
             p2_pend_seq <= 3'd0;
             p2_pend_cw_last <= 1'b0;
             p2_run <= 1'b0;
+            p2_left <= 6'd0;
             p2_pos <= 6'd0;
             p2_last_pos <= 6'd0;
             p2_e <= 8'd0;
@@ -890,6 +903,7 @@ module ldpc_sequencer (
 
             if (p2_go) begin
                 p2_run <= !p2_cmd_last;
+                p2_left <= p2_cmd_last_pos - p2_cmd_pos;
                 p2_pos <= p2_cmd_pos + 6'd1;
                 p2_e <= p2_cmd_e + 8'd1;
                 p2_last_pos <= p2_cmd_last_pos;

@@ -217,6 +217,7 @@ def make_codeword(rng, sp_order, entries, clean):
 
 def build(args):
     bench = Bench(args.seed, args.stall, args.part)
+    bench.gaps = args.gaps
     rng = bench.rng
     part = args.part
 
@@ -384,11 +385,12 @@ def build(args):
         codewords[0]["loaded"][column] = True
         t = write_at + rng.choice([0, 1])
 
-    p2_at = {}
+    # phase-2 commands wait in edge order; a layer's first command goes at
+    # exactly I_last + 6, the others skip the cycles taken by other writes
+    p2_queue = []
+    p2_starts = set()
     pointer = 0
     last_first = -100
-    last_last = -100
-    last_deg = 0
     burst = False
     sp = {"cw": 0, "fetch": 0, "reads": 0, "queue": [], "smp_last": -100, "read_prev": -100,
           "write_prev": -100}
@@ -399,7 +401,7 @@ def build(args):
     limit = t + 40000
 
     def busy():
-        return (pointer < len(stream) or p2_at or sp_writes or any(cw["final_reads"] for cw in codewords)
+        return (pointer < len(stream) or p2_queue or sp_writes or any(cw["final_reads"] for cw in codewords)
                 or not all(stat_done))
 
     while busy():
@@ -407,9 +409,27 @@ def build(args):
         issued = False
         wrote = False
 
-        p2_now = t in p2_at
-        if p2_now:
-            phase2(t, p2_at.pop(t))
+        p2_now = False
+        if p2_queue and t >= p2_queue[0]["start"]:
+            head = p2_queue[0]
+            if head["first"]:
+                assert t == head["start"] and t not in sp_writes
+                go = True
+            else:
+                go = t not in sp_writes
+                if go and head["deadline"] is not None:
+                    waiting = len([r for r in p2_queue if r["deadline"] is not None])
+                    room = len([c for c in range(t, head["deadline"] + 1) if c not in sp_writes])
+                    assert waiting <= room, "phase 2 misses I_last + 5 of the next layer"
+                    forced = waiting == room
+                else:
+                    forced = False
+                if go and not forced and rng.random() < bench.gaps:
+                    go = False
+            if go:
+                p2_starts.discard(t)
+                phase2(t, p2_queue.pop(0)["record"])
+                p2_now = True
 
         if t in sp_writes:
             n, column, out = sp_writes.pop(t)
@@ -447,10 +467,11 @@ def build(args):
             ok = go and cw["loaded"][column] and not pending[entry] and t >= last_write[entry] + 3
             if first and t < last_first + 12:
                 ok = False
-            if last and t < last_last + last_deg:
-                ok = False
-            if last and any((t + 6 + k) in p2_at or (t + 6 + k) in sp_writes for k in range(deg)):
-                ok = False
+            # revised last-edge rule: the waiting run ends by t + 5 and t + 6 is free
+            if last:
+                room = len([c for c in range(t + 1, t + 6) if c not in sp_writes])
+                if (t + 6) in sp_writes or len(p2_queue) > room or any(r["start"] > t for r in p2_queue):
+                    ok = False
             if iteration >= 2 and not cw["sp_written"][column]:
                 ok = False
             if ok:
@@ -463,12 +484,14 @@ def build(args):
                 if first:
                     last_first = t
                 if last:
+                    for r in p2_queue:
+                        r["deadline"] = t + 5
                     for k in range(deg):
                         record = stream[pointer - deg + 1 + k]
-                        p2_at[t + 6 + k] = (record[0], record[1], record[2], record[3], record[4],
-                                            record[5], k == 0, k == deg - 1, list(layer_state[layer]))
-                    last_last = t
-                    last_deg = deg
+                        p2_queue.append({"start": t + 6, "first": k == 0, "deadline": None,
+                                         "record": (record[0], record[1], record[2], record[3], record[4],
+                                                    record[5], k == 0, k == deg - 1, list(layer_state[layer]))})
+                    p2_starts.add(t + 6)
                 pointer += 1
                 issued = True
 
@@ -499,7 +522,7 @@ def build(args):
             column, smp_done = sp["queue"][0]
             entry = cw["entry_of"][column]
             if t >= smp_done - 2 and t >= sp["read_prev"] + 4 and cw["it1_left"][column] == 0 \
-                    and not pending[entry] and t >= last_write[entry] + 3 and (t + 14) not in p2_at \
+                    and not pending[entry] and t >= last_write[entry] + 3 and (t + 14) not in p2_starts \
                     and rng.random() >= bench.stall:
                 dec = [rng.randint(0, 1), rng.randint(0, 1)]
                 if part == 0:
@@ -567,7 +590,7 @@ def build(args):
                 load["read_at"] = t
                 issued = True
             elif load["read_at"] is not None and t >= load["read_at"] + 5 and not p2_now and not wrote \
-                    and t not in sp_writes \
+                    and t not in sp_writes and t not in p2_starts \
                     and rng.random() >= bench.stall:
                 entry = cw["entry_of"][load["column"]]
                 assert not pending[entry]
@@ -600,6 +623,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--stall", type=float, default=0.3)
+    parser.add_argument("--gaps", type=float, default=0.0, help="chance to leave a phase-2 cycle out")
     parser.add_argument("--part", type=int, default=0)
     parser.add_argument("--layers", type=int, default=3)
     parser.add_argument("--maxdeg", type=int, default=20)

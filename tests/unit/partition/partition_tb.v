@@ -132,6 +132,8 @@ module partition_tb;
     integer cycles;
     integer errors;
     integer checks;
+    integer gaps;
+    reg     in_run;
     integer part;
     reg [1023:0] stim_file;
     reg [1023:0] expect_file;
@@ -148,6 +150,8 @@ module partition_tb;
     initial begin
         errors = 0;
         checks = 0;
+        gaps = 0;
+        in_run = 1'b0;
         stim = {STIM_WIDTH{1'b0}};
         if (!$value$plusargs("stim=%s", stim_file))
             stim_file = "stim.hex";
@@ -169,6 +173,13 @@ module partition_tb;
         rst_n = 1'b1;
         for (cycle = 0; cycle < cycles; cycle = cycle + 1) begin
             expected = expect_mem[cycle];
+
+            // cycles without a command inside a phase-2 run
+            if (seq_p2_valid)
+                in_run = !seq_p2_last;
+            else if (in_run)
+                gaps = gaps + 1;
+
             if (`CHECK_XOUT) begin
                 checks = checks + 1;
                 if (xout_data !== `EXPECT_XOUT) begin
@@ -205,7 +216,7 @@ module partition_tb;
             errors = errors + 1;
             $display("sign memory schedule missed a deadline");
         end
-        $display("checks %0d errors %0d", checks, errors);
+        $display("checks %0d errors %0d phase-2 gaps %0d", checks, errors, gaps);
         if (errors == 0 && checks > 0)
             $display("BENCH PASS");
         else

@@ -37,10 +37,18 @@ run many_layers --seed 9 --layers=16 --maxdeg=16 --stall=0.05 --part=3
 # a second codeword without sign changes: fail and unconf stay low
 run clean --seed 10 --layers=3 --clean --part=1
 run clean_fast --seed 11 --layers=2 --clean --stall=0 --disjoint --maxdeg=14
+# phase-2 runs with random gaps besides those at second-pass writes
+run gaps_p0 --seed 12 --part=0 --layers=3 --gaps=0.3
+run gaps_fast --seed 13 --layers=5 --stall=0 --disjoint --maxdeg=12 --gaps=0.4 --part=1
+run gaps_long --seed 14 --layers=3 --maxdeg=64 --stall=0 --gaps=0.5 --part=2
+run gaps_many --seed 15 --layers=16 --maxdeg=16 --stall=0.05 --gaps=0.2 --part=3
 
 fail=0
 for log in $out/*.log; do
     grep -q "^BENCH PASS" $log || { echo "FAIL $log"; fail=1; }
+done
+for name in gaps_p0 gaps_fast gaps_long gaps_many; do
+    grep -q "phase-2 gaps [1-9]" $out/$name.log || { echo "FAIL $name has no phase-2 gap"; fail=1; }
 done
 
 # the bench must reject a wrong reference value

@@ -58,5 +58,7 @@ caught fault_status status +seed=3 +ncw=2 +fault=14
 caught fault_sp_write_time sp_write_time +seed=3 +ncw=2 +fault=15
 caught fault_load_write_time load_write_time +seed=3 +ncw=2 +fault=16 +fault_at=0
 caught fault_p2_start p2_start +seed=3 +ncw=2 +fault=17
+caught fault_p2_reserved p2_reserved +seed=3 +ncw=2 +fault=18
+caught fault_p2_finish layer_last +seed=3 +ncw=2 +fault=19 +mode=2
 
 exit $status

@@ -635,6 +635,12 @@ module tb_sequencer;
     integer run_pos = -1;
     integer run_start = 0;
     integer run_last_issue = 0;
+    integer finish_by = -1;
+    integer finish_index = 0;
+    integer gap_count = 0;
+
+    // write cycles reserved by second-pass reads (I+14) and load slots (I+5)
+    integer reserved_at [0:63];
 
     // read pipeline stage (command in the previous cycle)
     integer rq_valid = 0;
@@ -819,6 +825,20 @@ module tb_sequencer;
         end
         w_valid[1] = 0;
 
+        // reserved write cycles
+        if (seq_op == 2'd2)
+            reserved_at[(cyc + 14) % 64] = cyc + 14;
+        if (seq_op == 2'd3)
+            reserved_at[(cyc + 5) % 64] = cyc + 5;
+
+        // the previous layer's phase 2 ends by I_last + 5 of the next layer
+        if (finish_by >= 0 && rec_rp >= finish_index)
+            finish_by = -1;
+        if (finish_by >= 0 && cyc > finish_by) begin
+            fail("layer_last", "phase 2 of a layer not finished by I_last + 5 of the next layer");
+            finish_by = -1;
+        end
+
         // phase-2 entry list occupancy inside the sequencer
         k = dut.fifo_wp - dut.fifo_rp;
         if (k < 0)
@@ -882,6 +902,10 @@ module tb_sequencer;
                 last_first_cyc = cyc;
             end
             if (seq_last) begin
+                if (rec_rp < rec_wp - m_pos[e]) begin
+                    finish_by = cyc + 5;
+                    finish_index = rec_wp - m_pos[e];
+                end
                 if (cyc - last_last_cyc < last_last_deg)
                     fail("layer_last", "last edge earlier than deg(previous) after the previous last edge");
                 last_last_cyc = cyc;
@@ -1071,9 +1095,11 @@ module tb_sequencer;
                         fail("p2_start", "phase-2 run starts after I_last + 6");
                     run_start = cyc;
                     run_pos = 0;
-                end else if (run_pos < 0 || cyc != run_start + rec_pos[k]) begin
-                    fail("p2_run", "phase-2 run not on consecutive cycles");
+                end else if (run_pos < 0 || rec_pos[k] != run_pos + 1) begin
+                    fail("p2_run", "phase-2 command outside its run");
                 end
+                if (reserved_at[cyc % 64] == cyc)
+                    fail("p2_reserved", "phase-2 command in a reserved write cycle");
                 run_pos = rec_last[k] ? -1 : rec_pos[k];
                 x = rec_addr[k];
                 if (!sb_pending[x])
@@ -1095,8 +1121,12 @@ module tb_sequencer;
                 rec_rp = rec_rp + 1;
             end
         end else if (run_pos >= 0) begin
-            fail("p2_run", "phase-2 run interrupted");
-            run_pos = -1;
+            if (reserved_at[cyc % 64] != cyc) begin
+                fail("p2_run", "phase-2 run skips a free write cycle");
+                run_pos = -1;
+            end else begin
+                gap_count = gap_count + 1;
+            end
         end
 
         // staging and second-pass writes
@@ -1373,6 +1403,8 @@ module tb_sequencer;
 
 
     initial begin
+        for (k = 0; k < 64; k = k + 1)
+            reserved_at[k] = -1;
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
         if (!$value$plusargs("ncw=%d", ncw))
@@ -1501,7 +1533,8 @@ module tb_sequencer;
                 fail("queue", "codeword never left the queue");
         if (!seq_idle)
             fail("idle", "sequencer not idle after the last codeword");
-        if (fault != 0 && fault_fired == 0 && fault != 2 && fault != 3 && fault != 6 && fault != 7 && fault != 14)
+        if (fault != 0 && fault_fired == 0 && fault != 2 && fault != 3 && fault != 6 && fault != 7 && fault != 14
+            && fault != 18 && fault != 19)
             $display("FAULT NOT INJECTED");
         if (figure_count > 0) begin
             $display("FIGURE iteration cycles (mean over %0d codewords): %0d %0d %0d %0d",
@@ -1510,6 +1543,7 @@ module tb_sequencer;
             $display("FIGURE codeword cycles (last completion interval): %0d", figure_cw);
         end
         $display("phase-2 entry list peak occupancy: %0d", fifo_peak);
+        $display("phase-2 run gaps at reserved write cycles: %0d", gap_count);
         if (errors == 0)
             $display("PASS %0d codewords delivered", delivered);
         else
@@ -1546,7 +1580,11 @@ module tb_sequencer;
                 force dut.wh1_valid = 1'b0;
             end
             if (fault == 6)
-                force dut.h_p2_free = 1'b1;
+                force dut.h_p2_fits = 1'b1;
+            if (fault == 18)
+                force dut.p2_skip = 1'b0;
+            if (fault == 19)
+                force dut.p2_room = 3'd6;
             if (fault == 7)
                 force dut.sp_done = {69{1'b1}};
         end
