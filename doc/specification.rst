@@ -328,12 +328,15 @@ Layer loop
 The sequencer issues at most one posterior read a cycle. An iteration read of
 entry ``e`` reaches the lanes in ``I+6``, where ``Q`` is formed and the lane's
 running minimum is updated. The lane state of the finished layer is copied for
-phase 2 at the end of ``I+7`` after the layer's last read. Phase 2 of a layer
-is issued on consecutive cycles, the first no earlier than six cycles after
-the layer's last read. A phase-2 command reads the in-flight code one cycle
-later, forms ``P_new`` the cycle after, and writes the bank three cycles after
-the command. Every other bank write (a load or a second-pass result) also
-lands three cycles after its command.
+phase 2 at the end of ``I+7`` after the layer's last read. The first phase-2
+command of a layer is issued exactly six cycles after the layer's last read,
+and the others follow in entry order in the next cycles whose write is not
+already taken by a load or a second-pass result. A phase-2 command reads the
+in-flight code one cycle later, forms ``P_new`` the cycle after, and writes the
+bank three cycles after the command. Every other bank write also lands three
+cycles after its command. A load writes at a fixed 8 cycles after its load
+slot and a second-pass result at a fixed 17 cycles after its read, and both
+write cycles are reserved when the slot or the read issues.
 
 A read sees a write when its command is at least three cycles after the
 write's command. A column that is entry ``j`` of a layer and entry ``k`` of the
@@ -344,12 +347,13 @@ as possible.
 Two further rules keep the partition's fixed latencies valid. A layer's first
 read is issued at least 12 cycles after the previous layer's first read, so
 that the four layer-state words of one layer are read and written in separate
-cycles. A layer's last read is issued no earlier than ``deg`` cycles after the
-previous layer's last read (``deg`` of the previous layer), and only if the
-write port is free for its whole phase-2 run. Phase-2 runs therefore never
-overlap, and the two in-flight memories, which swap at every layer processed,
-are never read and written by two layers at once. The swap at every layer,
-not by layer index, also serves an odd layer count.
+cycles. A layer's last read is issued only if the previous layer's phase-2
+run will have finished within the next five cycles and the first cycle of its
+own run is free. Phase-2 runs therefore never overlap, the lane state of a
+layer is never replaced before its run ends, and the two in-flight memories,
+which swap at every layer processed, are never read and written by two layers
+at once. The swap at every layer, not by layer index, also serves an odd layer
+count.
 
 Memories
 --------
@@ -440,7 +444,7 @@ The sequencer holds the following state.
   69 columns, the loading codeword's columns, and the information columns of
   the codeword whose payload is being read.
 - A write reservation register that records the future cycles in which the
-  bank write port is taken.
+  bank write port is taken by load and second-pass writes.
 
 Each cycle it may issue one read. The priority is the iteration, then the
 second pass, the payload read and the load. The hazard rule is that a read of
@@ -509,7 +513,55 @@ carried.
 Cycle budget
 ------------
 
-CYCLE_BUDGET_PLACEHOLDER
+The cycle budget is derived for the test matrix (12 layers, 69 columns, 256
+circulants, layer degrees 21 and 22) with its stored order, which costs 4
+hazard stall cycles an iteration at the loop depth above. The cycle-level
+model of the sequencer's schedule (``model/cycle_model.py``) counts every read
+slot, write cycle and burst-buffer access, with the input writing at the
+admissible rate and the next codeword always available. Run with
+``python3 -m model.cycle_model --sp-write-reserve true --load-priority ahead
+--load-write-reserve true --loader-buffers 2 --sp-write-delay 14 --phase2-gaps
+true --write-wait true``, which are the rules of this specification, it gives
+the following per codeword in steady state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cycles
+   * - four iterations of 256 reads
+     - 1,024
+   * - layer last-edge waits (3 in each iteration)
+     - 12
+   * - iteration 3 waiting for second-pass columns
+     - 317
+   * - iteration 2 waiting for second-pass write cycles
+     - 15
+   * - loads not hidden under other slots
+     - 10
+   * - codeword
+     - 1,378 (limit 1,380)
+   * - longest iteration without the second-pass wait
+     - 269 (limit 300)
+
+Loads, payload reads and the second pass take the read slots that the
+iterations leave (828, 684 and 828 in 16,780 cycles of the model's run). The
+second pass is budgeted on its own, like the plan's budget, so the iteration
+figure leaves out the cycles in which iteration 3 waits for a column that has
+not been second-passed. ``ITER_CYCLES_MAX`` counts the same way, and
+``CW_CYCLES_LAST`` counts everything.
+
+The model is slightly pessimistic against the RTL, whose second pass keeps
+more columns in flight. The sequencer's unit bench on the test matrix gives
+1,294 cycles a codeword and iterations of 301, 259, 261 and 290 cycles. The
+top-level bench's sustained run (``test=workload``) gives a mean interval of
+1,221 cycles between codeword completions (at most 1,334) and 299 cycles for
+the longest iteration. At 1,334 cycles a codeword the decoder carries 12.9
+Gb/s of codewords at 1.0 GHz, above the 12.5 Gb/s line rate.
+
+The first version of the schedule, with one second-pass column in flight and
+contiguous phase-2 runs, gave 1,748 cycles a codeword in the model and 2,705
+in the RTL on a random matrix. The record of those runs is in ``runs/``.
 
 Clocks and resets
 =================
