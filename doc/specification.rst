@@ -624,4 +624,52 @@ FLOORPLAN_PLACEHOLDER
 Verification
 ============
 
-VERIFICATION_PLACEHOLDER
+The reference model (``model/ldpc_model.py``) implements the Function
+section bit-exactly, with the DFE both vectorised and as the plain sequential
+recursion. The test matrix, the matrices with a 64-entry and a 65-entry layer
+and the 11-layer matrix are built by ``model/matrices.py``, and
+``model/gen_cases.py`` encodes codewords, sends them through a two-tap
+inter-symbol-interference channel with Gaussian noise, and writes the cases in
+``tests/cases/``. ``tests/model/test_model.py`` holds the model to a
+one-sample-at-a-time transcription of this specification and to the parity
+checks of every matrix.
+
+The top-level testbench (``tb/ldpc_tb.sv``) was written from this
+specification and the interface specification by an engineer who did not
+write the RTL. Its twelve runs are listed below. Every delivered beat,
+``pay_first``, ``pay_last`` and ``pay_status`` is compared with the model's
+case, and the counters are read over the ring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Content
+   * - ``workload``
+     - the sustained run: 8 codewords in 2 bursts fed ahead of the decoder,
+       ``FIGURE cycles_per_codeword`` and ``FIGURE cycles_per_iteration``
+   * - ``review_a``
+     - ring forwarding, drops and register rules, then the cases ``strong``
+       (LLRs at the clip), ``boundary`` (interference at column boundaries)
+       and ``failing`` (correct, unconfirmed and failing words)
+   * - ``review_b``
+     - a 65-entry layer refused with code 1, then ``degree64`` and the
+       11-layer matrix
+   * - ``review_c``
+     - a one-codeword burst and an idle line, a cut burst, a one-cycle burst,
+       a restart by ``rx_first``, and a settings write in mid-codeword
+   * - ``overrun``, ``backpressure``
+     - valid held high through long bursts, and ``pay_ready`` held low; lost
+       codewords, status bits and every payload that leaves
+   * - ``core_reset``, ``ring_reset``
+     - each reset alone in traffic, and an access in the first cycle after it
+   * - ``reset_start``
+     - a random start state, both resets at minimum length together and then
+       alone
+   * - ``sweep_core``, ``sweep_ring``, ``sweep_both``
+     - a reset at every core-cycle offset of a ring-to-core transfer
+
+Each unit also has a self-checking bench in ``tests/unit/`` against a
+reference of its own, and ``tests/access/run.sh`` measures, with probes, the
+cycles from each bank's read to each partition's lanes (5 for all sixteen
+pairs; it fails on any pair over 5 or any difference).
