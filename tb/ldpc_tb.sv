@@ -678,15 +678,78 @@ module ldpc_tb;
     if (status[9]) fail("STATUS.checking still set long after commit");
   endtask
 
-  task automatic commit_expect_valid();
+  task automatic commit_expect(input [3:0] code, input string what);
     reg [31:0] status;
     commit_matrix(status);
-    if (error_mem[0] == 4'd0 && (!status[0] || status[1])) begin
-      fail($sformatf("matrix of case %s refused: STATUS 0x%08h", case_name, status));
+    if (code == 4'd0 && (!status[0] || status[1])) begin
+      fail($sformatf("%s: matrix refused, STATUS 0x%08h", what, status));
     end
-    if (error_mem[0] != 4'd0 && (status[0] || !status[1] || status[7:4] != error_mem[0])) begin
-      fail($sformatf("matrix of case %s: STATUS 0x%08h, expected matrix_error with code %0d", case_name, status, error_mem[0]));
+    if (code != 4'd0 && (status[0] || !status[1] || status[7:4] != code)) begin
+      fail($sformatf("%s: STATUS 0x%08h, expected matrix_error with code %0d", what, status, code));
     end
+  endtask
+
+  task automatic commit_expect_valid();
+    commit_expect(error_mem[0], {"matrix of case ", case_name});
+  endtask
+
+  // one entry of the loaded matrix changed, refused with its code, then put back
+  task automatic matrix_fault(input integer index, input [31:0] value, input [3:0] code, input string what);
+    ring_write(ADDR_MATRIX + index, value);
+    ring_expect(ADDR_STATUS, 32'h1, 32'h0, {what, ": matrix_valid after a MATRIX write"});
+    commit_expect(code, what);
+    ring_write(ADDR_MATRIX + index, matrix_mem[index]);
+  endtask
+
+  // every limit of the matrix check, each broken alone in a copy of a 256-entry matrix
+  task automatic check_matrix_limits();
+    integer first_end;
+    integer second_end;
+    integer i;
+    reg [31:0] status;
+    reg [31:0] entry;
+    first_end = -1;
+    second_end = -1;
+    for (i = matrix_entries - 1; i >= 0; i = i - 1) begin
+      if (matrix_mem[i][16] && i < matrix_entries - 1) begin
+        second_end = first_end;
+        first_end = i;
+      end
+    end
+    if (matrix_entries != 256 || first_end < 12 || second_end < 0) begin
+      fail($sformatf("case %s does not suit the matrix limit checks", case_name));
+      return;
+    end
+    set_enable(1'b0);
+    matrix_fault(0, {matrix_mem[0][31:7], 7'd100}, 4'd4, "column above 68");
+    matrix_fault(1, {matrix_mem[1][31:7], matrix_mem[0][6:0]}, 4'd3, "column twice in a layer");
+    matrix_fault(5, matrix_mem[5] | 32'h10000, 4'd2, "layer of 6 entries");
+    // one layer always misses columns too, so either code is the first violation
+    ring_write(ADDR_MATRIX + 11, matrix_mem[11] | 32'h30000);
+    commit_matrix(status);
+    if (status[0] || !status[1] || (status[7:4] != 4'd6 && status[7:4] != 4'd7)) begin
+      fail($sformatf("one layer: STATUS 0x%08h, expected matrix_error with code 6 or 7", status));
+    end
+    ring_write(ADDR_MATRIX + 11, matrix_mem[11]);
+    matrix_fault(second_end, matrix_mem[second_end] | 32'h30000, 4'd7, "two layers, columns missing");
+    matrix_fault(255, (matrix_mem[255] & ~32'h20000) | 32'h10000, 4'd5, "no matrix end");
+    commit_expect(4'd0, "matrix restored after the limit checks");
+
+    // layers of 12 entries that walk over all columns: 16 are accepted, 17 are not
+    for (i = 0; i < 17 * 12; i = i + 1) begin
+      entry = (12 * (i / 12) + i % 12) % 69;
+      entry[15:8] = next_random();
+      entry[16] = (i % 12 == 11);
+      entry[17] = (i == 16 * 12 - 1);
+      ring_write(ADDR_MATRIX + i, entry);
+      known_matrix[i] = entry;
+    end
+    commit_expect(4'd0, "16 layers of 12 entries");
+    ring_write(ADDR_MATRIX + 16 * 12 - 1, known_matrix[16 * 12 - 1] & ~32'h20000);
+    known_matrix[16 * 12 - 1] = known_matrix[16 * 12 - 1] & ~32'h20000;
+    ring_write(ADDR_MATRIX + 17 * 12 - 1, known_matrix[17 * 12 - 1] | 32'h20000);
+    known_matrix[17 * 12 - 1] = known_matrix[17 * 12 - 1] | 32'h20000;
+    commit_expect(4'd6, "17 layers of 12 entries");
   endtask
 
   task automatic write_settings(input integer cw);
@@ -1006,9 +1069,12 @@ module ldpc_tb;
     longint sum;
     reg [31:0] iteration_max;
     reg [31:0] cw_cycles_last;
+    longint run_start;
+    longint span;
     start_up(1'b0);
     ready_mode = 0;
     prepare_case("workload");
+    run_start = core_cycles;
     density = 100;
     if ($value$plusargs("density=%d", density)) ;
     gate_lead = 3;
@@ -1048,8 +1114,18 @@ module ldpc_tb;
                intervals, best, sum / intervals, worst);
       $display("FIGURE cycles_per_codeword %0d", sum / intervals);
     end
-    if (iteration_max == 0) fail("ITER_CYCLES_MAX reads 0 after decoding");
-    if (cw_cycles_last == 0) fail("CW_CYCLES_LAST reads 0 after decoding");
+    // an iteration issues at least one read per entry and lies between its codeword's first sample and last beat
+    span = last_beat_cycle[0] - run_start;
+    for (i = 1; i < expected_count; i = i + 1) begin
+      if (last_beat_cycle[i] - input_end_cycle[i - 1] > span) span = last_beat_cycle[i] - input_end_cycle[i - 1];
+    end
+    if (iteration_max < matrix_entries || iteration_max > span) begin
+      fail($sformatf("ITER_CYCLES_MAX %0d outside %0d..%0d", iteration_max, matrix_entries, span));
+    end
+    i = expected_count - 1;
+    if (cw_cycles_last < 2 * matrix_entries || cw_cycles_last > last_beat_cycle[i] - input_end_cycle[i - 1]) begin
+      fail($sformatf("CW_CYCLES_LAST %0d outside %0d..%0d", cw_cycles_last, 2 * matrix_entries, last_beat_cycle[i] - input_end_cycle[i - 1]));
+    end
     $display("FIGURE cycles_per_iteration %0d", iteration_max);
     ring_write(ADDR_ITER_CYCLES_MAX, 32'h0);
     ring_expect(ADDR_ITER_CYCLES_MAX, 32'hffffffff, 32'h0, "ITER_CYCLES_MAX after a write");
@@ -1098,6 +1174,7 @@ module ldpc_tb;
     check_counters("R10 degree65, codeword ignored");
 
     run_case("degree64", 75, "R10 degree64");
+    check_matrix_limits();
     run_case("oddlayers", 75, "R11 oddlayers");
   endtask
 

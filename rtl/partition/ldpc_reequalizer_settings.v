@@ -65,6 +65,7 @@ module ldpc_reequalizer_settings (
     reg  [13:0]        offset_carry_q;
     reg  [10:0]        product1_q;
     reg  [10:0]        product2_q;
+    integer            k;
 
     ldpc_scale_product u_offset (
         .value         (shift_q),
@@ -83,10 +84,14 @@ module ldpc_reequalizer_settings (
     end
 
     always @(posedge clk) begin
-        tap1_product[11*refresh_q2+:11] <= product1_q;
-        tap2_product[11*refresh_q2+:11] <= product2_q;
-        if (!refresh_q2[2])
-            channel_offset[14*refresh_q2[1:0]+:14] <= offset_sum_q + offset_carry_q;
+        for (k = 0; k < 8; k = k + 1) begin
+            if (refresh_q2 == k) begin
+                tap1_product[11*k+:11] <= product1_q;
+                tap2_product[11*k+:11] <= product2_q;
+            end
+            if (refresh_q2 == k && k < 4)
+                channel_offset[14*k+:14] <= offset_sum_q + offset_carry_q;
+        end
     end
 
 endmodule

@@ -37,6 +37,7 @@ module ldpc_matrix_check (
     reg  [68:0] seen;
     reg  [68:0] used;
     reg  [6:0]  first_count;
+    integer     k;
 
     assign rd_en = busy && ram_free && (step == READ);
     assign rd_addr = addr;
@@ -135,10 +136,14 @@ module ldpc_matrix_check (
                         seen[column] <= 1'b1;
                         used[column] <= 1'b1;
                         first_count <= first_count + {6'd0, column_new};
-                        if (column_new)
-                            sp_order[7*first_count +: 7] <= column;
-                        last_use[8*column +: 8] <= index;
-                        last_shift[8*column +: 8] <= shift;
+                        for (k = 0; k < 69; k = k + 1) begin
+                            if (column_new && first_count == k)
+                                sp_order[7*k +: 7] <= column;
+                            if (column == k) begin
+                                last_use[8*k +: 8] <= index;
+                                last_shift[8*k +: 8] <= shift;
+                            end
+                        end
                         if (layer_end) begin
                             degree <= 7'd0;
                             seen <= 69'd0;
