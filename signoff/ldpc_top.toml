@@ -46,3 +46,27 @@ hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*", "scan_ring_in", "scan_ring_out", "scan_part_in*", "scan_part_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement by the project's own script; the RTL declares the ports only"
+
+# drivers and loads of the chip around the block, and budgets of the ports
+# that the specification leaves to the project
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]

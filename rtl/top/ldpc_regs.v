@@ -227,6 +227,17 @@ module ldpc_regs (
         end
     end
 
+    // The loss pulse is formed late in the input unit's cycle, so it is
+    // registered here and counted one cycle later.
+    reg lost_q;
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            lost_q <= 1'b0;
+        else
+            lost_q <= cw_lost;
+    end
+
     // counters
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -241,7 +252,7 @@ module ldpc_regs (
                 count_fail <= count_fail + 32'd1;
             if (cw_done && cw_unconf && !cw_fail)
                 count_unconf <= count_unconf + 32'd1;
-            if (cw_lost)
+            if (lost_q)
                 count_lost <= count_lost + 32'd1;
         end
     end

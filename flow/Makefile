@@ -1,0 +1,169 @@
+LEVEL ?= ldpc_partition
+THREADS ?= 4
+RTL ?= rtl
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+BUILD := $(ROOT)/build/$(LEVEL)
+KIT := $(FLOW_HOME)/platforms/asap7
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+
+# sources by level
+ifeq ($(LEVEL),ldpc_partition)
+RTL_FILES := $(sort $(wildcard $(ROOT)/$(RTL)/common/*.v $(ROOT)/$(RTL)/partition/*.v))
+BLACKBOX_FILES :=
+MACROS := fakeregfile_128x64 fakeram7_64x256 fakeram_256x128
+BLOCK_VIEWS :=
+else ifeq ($(LEVEL),ldpc_top)
+RTL_FILES := $(sort $(wildcard $(ROOT)/$(RTL)/common/*.v $(ROOT)/$(RTL)/top/*.v))
+BLACKBOX_FILES := $(ROOT)/$(RTL)/partition/ldpc_partition.v
+MACROS := fakeram7_256x256 fakeram7_256x32 fakeram7_64x256
+BLOCK_VIEWS := $(ROOT)/build/ldpc_partition/views/ldpc_partition.lef $(ROOT)/build/ldpc_partition/views/ldpc_partition_slow.lib
+else
+$(error LEVEL is ldpc_partition or ldpc_top)
+endif
+SDC := flow/sdc/$(LEVEL)_func.sdc
+
+# kit views, unpacked at run time, one folder a corner
+corner_libs = $(foreach vt,L R SL,$(foreach group,AO_$(vt)VT_$(1)_nldm_211120 INVBUF_$(vt)VT_$(1)_nldm_220122 OA_$(vt)VT_$(1)_nldm_211120 SIMPLE_$(vt)VT_$(1)_nldm_211120 SEQ_$(vt)VT_$(1)_nldm_220123,asap7sc7p5t_$(group).lib))
+CELL_LIBS := $(call corner_libs,SS)
+LIBS := $(addprefix $(BUILD)/lib/,$(CELL_LIBS) $(addsuffix .lib,$(MACROS)))
+TYPICAL_LIBS := $(addprefix $(BUILD)/lib_typical/,$(call corner_libs,TT) $(addsuffix .lib,$(MACROS)))
+FAST_LIBS := $(addprefix $(BUILD)/lib_fast/,$(call corner_libs,FF) $(addsuffix .lib,$(MACROS)))
+
+relative = $(patsubst $(ROOT)/%,%,$(1))
+export LEVEL THREADS
+export RTL_FILES := $(call relative,$(RTL_FILES))
+export BLACKBOX_FILES := $(call relative,$(BLACKBOX_FILES))
+export MACROS
+export SDC
+
+# Views come from the placed database, or from the global placement when
+# only that exists, as in continuous integration.
+VIEW_STAGE := $(if $(wildcard $(BUILD)/placed.odb),placed,$(if $(wildcard $(BUILD)/gpl.odb),gpl,placed))
+VIEWS := $(BUILD)/views/$(LEVEL).lef $(foreach corner,slow typical fast,$(BUILD)/views/$(LEVEL)_$(corner).lib)
+
+.PHONY: all synth floorplan macros pins pdn gpl place check views picture clean FORCE
+.DELETE_ON_ERROR:
+all: place check
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+macros: $(BUILD)/macros.odb
+pins: $(BUILD)/pins.odb
+pdn: $(BUILD)/pdn.odb
+gpl: $(BUILD)/gpl.odb
+place: $(BUILD)/placed.odb
+views: $(VIEWS)
+
+$(BUILD)/lib $(BUILD)/lib_typical $(BUILD)/lib_fast:
+	mkdir -p $@
+
+$(BUILD)/lib/%.lib: $(KIT)/lib/NLDM/%.lib.gz | $(BUILD)/lib
+	gunzip -c $< > $@
+
+$(BUILD)/lib/%.lib: $(KIT)/lib/NLDM/%.lib | $(BUILD)/lib
+	cp $< $@
+
+$(BUILD)/lib_typical/%.lib: $(KIT)/lib/NLDM/%.lib.gz | $(BUILD)/lib_typical
+	gunzip -c $< > $@
+
+$(BUILD)/lib_typical/%.lib: $(KIT)/lib/NLDM/%.lib | $(BUILD)/lib_typical
+	cp $< $@
+
+$(BUILD)/lib_fast/%.lib: $(KIT)/lib/NLDM/%.lib.gz | $(BUILD)/lib_fast
+	gunzip -c $< > $@
+
+$(BUILD)/lib_fast/%.lib: $(KIT)/lib/NLDM/%.lib | $(BUILD)/lib_fast
+	cp $< $@
+
+# A stage's signature holds the content of its inputs and settings, and is
+# rewritten only when that changes, so a touched but unchanged file reruns nothing.
+define signature
+	@mkdir -p $(@D)
+	@(cd $(ROOT) && for file in $(call relative,$(1)); do echo $$file; cat $$file; done; echo '$(2)') | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+SYNTH_INPUTS := $(RTL_FILES) $(BLACKBOX_FILES) $(ROOT)/flow/synth.tcl $(ROOT)/flow/select_map.v
+$(BUILD)/synth.sig: FORCE
+	$(call signature,$(SYNTH_INPUTS),$(CELL_LIBS) $(MACROS))
+
+$(BUILD)/synth.v: $(BUILD)/synth.sig $(LIBS)
+	cd $(ROOT) && yosys -q -l $(BUILD)/synth.log -c flow/synth.tcl
+	@awk '$$3 ~ /_ASAP7_75t_/ { cells += $$1; if ($$3 ~ /_SL$$/) slvt += $$1 } \
+	  END { printf "synth: %d kit cells, SLVT %.1f%%\n", cells, 100 * slvt / cells; exit (slvt >= 0.32 * cells) }' $(BUILD)/synth_cells.rpt || (rm -f $@; false)
+
+$(BUILD)/floorplan.sig: FORCE
+	$(call signature,$(ROOT)/flow/floorplan.tcl $(ROOT)/flow/kit.tcl $(ROOT)/$(SDC),$(MACROS))
+
+$(BUILD)/floorplan.odb: $(BUILD)/floorplan.sig $(BUILD)/synth.v $(BLOCK_VIEWS)
+	cd $(ROOT) && $(OPENROAD) -log $(BUILD)/floorplan.log flow/floorplan.tcl
+
+$(BUILD)/pins.sig: FORCE
+	$(call signature,$(ROOT)/flow/pins.tcl,)
+
+$(BUILD)/pins.odb: $(BUILD)/pins.sig $(BUILD)/macros.odb
+	cd $(ROOT) && $(OPENROAD) -log $(BUILD)/pins.log flow/pins.tcl
+
+$(BUILD)/macros.sig: FORCE
+	$(call signature,$(ROOT)/flow/macros.tcl,)
+
+$(BUILD)/macros.odb: $(BUILD)/macros.sig $(BUILD)/floorplan.odb
+	cd $(ROOT) && $(OPENROAD) -log $(BUILD)/macros.log flow/macros.tcl
+
+$(BUILD)/pdn.sig: FORCE
+	$(call signature,$(ROOT)/flow/pdn.tcl,)
+
+$(BUILD)/pdn.odb: $(BUILD)/pdn.sig $(BUILD)/pins.odb
+	cd $(ROOT) && $(OPENROAD) -log $(BUILD)/pdn.log flow/pdn.tcl
+
+# Global placement fails on a name in the SDC that matches nothing, an
+# unconstrained endpoint, an illegal macro and an unconnected supply.
+$(BUILD)/gpl.sig: FORCE
+	$(call signature,$(ROOT)/flow/gpl.tcl $(ROOT)/flow/kit.tcl $(ROOT)/$(SDC),)
+
+$(BUILD)/gpl.odb: $(BUILD)/gpl.sig $(BUILD)/pdn.odb $(LIBS)
+	cd $(ROOT) && $(OPENROAD) -log $(BUILD)/gpl.log flow/gpl.tcl
+
+$(BUILD)/place.sig: FORCE
+	$(call signature,$(ROOT)/flow/place.tcl $(ROOT)/flow/kit.tcl $(ROOT)/$(SDC),)
+
+$(BUILD)/placed.odb: $(BUILD)/place.sig $(BUILD)/gpl.odb $(LIBS)
+	cd $(ROOT) && $(OPENROAD) -log $(BUILD)/place.log flow/place.tcl
+
+# The floorplan check reads the placed database when it is newer than the
+# global placement, else the global placement, so that 'gpl check' checks
+# what continuous integration builds.
+check: $(BUILD)/gpl.odb
+	cd $(ROOT) && CHECK_STAGE=$$(test $(BUILD)/placed.odb -nt $(BUILD)/gpl.odb && echo placed || echo gpl) \
+	  $(OPENROAD) -log $(BUILD)/check_floorplan.log flow/check_floorplan.tcl
+
+# Each corner's timing view is written in a session of its own, since with
+# several corners loaded every view gets the slow clock-to-output. The
+# abstract comes with the slow view.
+$(BUILD)/views/$(LEVEL).lef $(BUILD)/views/$(LEVEL)_slow.lib &: $(ROOT)/flow/views.tcl $(ROOT)/$(SDC) $(BUILD)/$(VIEW_STAGE).odb $(LIBS)
+	cd $(ROOT) && CORNER=slow VIEW_STAGE=$(VIEW_STAGE) $(OPENROAD) -log $(BUILD)/views_slow.log flow/views.tcl
+
+$(BUILD)/views/$(LEVEL)_typical.lib: $(ROOT)/flow/views.tcl $(ROOT)/$(SDC) $(BUILD)/$(VIEW_STAGE).odb $(TYPICAL_LIBS)
+	cd $(ROOT) && CORNER=typical VIEW_STAGE=$(VIEW_STAGE) $(OPENROAD) -log $(BUILD)/views_typical.log flow/views.tcl
+
+$(BUILD)/views/$(LEVEL)_fast.lib: $(ROOT)/flow/views.tcl $(ROOT)/$(SDC) $(BUILD)/$(VIEW_STAGE).odb $(FAST_LIBS)
+	cd $(ROOT) && CORNER=fast VIEW_STAGE=$(VIEW_STAGE) $(OPENROAD) -log $(BUILD)/views_fast.log flow/views.tcl
+
+# layout picture of the placed level, from a DEF and the kit's LEFs
+PICTURE_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(KIT)/lef/$(macro).lef) $(filter %.lef,$(BLOCK_VIEWS))
+
+picture: $(ROOT)/runs/$(LEVEL)_placed.png
+
+$(BUILD)/placed.def: $(BUILD)/placed.odb
+	cd $(ROOT) && $(OPENROAD) -log $(BUILD)/write_def.log flow/write_def.tcl
+
+$(ROOT)/runs/$(LEVEL)_placed.png: $(ROOT)/flow/picture.py $(BUILD)/placed.def
+	klayout -b -r $(ROOT)/flow/picture.py -rd def_file=$(BUILD)/placed.def -rd lefs="$(PICTURE_LEFS)" -rd out=$@ -rd width=1200
+
+$(ROOT)/build/ldpc_partition/views/%: FORCE
+	$(MAKE) -f $(ROOT)/flow/Makefile LEVEL=ldpc_partition views
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,49 @@
+set level $::env(LEVEL)
+read_db build/$level/pins.odb
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails and straps
+# The partition's own supply pins are its M6 straps. The top adds an M8 and
+# M9 mesh that takes the chip's bumps.
+if {$level eq "ldpc_partition"} {
+  define_pdn_grid -name core -voltage_domains CORE -pins M6
+} else {
+  define_pdn_grid -name core -voltage_domains CORE -pins M9
+}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+if {$level eq "ldpc_top"} {
+  # Each rail's bumps stand 50 um apart, so a 25 um strap pitch puts a
+  # strap of each net under every bump.
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 25.0 -offset 5.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 25.0 -offset 5.0
+
+  # M6 and M8 both run east-west, so the mesh meets the top's grid at its
+  # M5 straps and the partitions' M6 pins at its M9 straps, with M7 used only
+  # for the pads of those via stacks. The wider cut pitch keeps V6 and V8
+  # spacing legal.
+  add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+  define_pdn_grid -name partitions -voltage_domains CORE -macro -cells ldpc_partition
+  add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.114 0.114}
+}
+
+# SRAM supply pins are M4 straps, joined to the M5 straps above them
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells $::env(MACROS) -halo {2.16 2.16 2.16 2.16}
+add_pdn_connect -grid srams -layers {M4 M5}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db build/$level/pdn.odb

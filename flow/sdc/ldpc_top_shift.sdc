@@ -1,0 +1,77 @@
+# clocks at the shift rate
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [get_clocks {core_clk ring_clk}]
+set_clock_uncertainty -hold 10 [get_clocks {core_clk ring_clk}]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The kit's SRAMs have a typical view only, so their delays carry 10%.
+set sram_cells [get_lib_cells {*/fakeram7_256x256 */fakeram7_256x32 */fakeram7_64x256}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+
+# scan shift
+# The enable is held high for the whole shift, so every chain is timed flop to flop.
+set_case_analysis 1 [get_ports scan_enable]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set ring [at_mean_arrival ring_clk]
+
+# receiver samples, west
+set_input_delay {*}$core -max 450 [get_ports rx_*]
+set_input_delay {*}$core -min 0 [get_ports rx_*]
+
+# payload link, east
+set_input_delay {*}$core -max 400 [get_ports pay_ready]
+set_input_delay {*}$core -min 0 [get_ports pay_ready]
+set payload_outputs [get_ports {pay_valid pay_data* pay_first pay_last pay_status*}]
+set_output_delay {*}$core -max 400 $payload_outputs
+set_output_delay {*}$core -min 0 $payload_outputs
+
+# register ring, north
+set_input_delay {*}$ring -max 4500 [get_ports ring_in_*]
+set_input_delay {*}$ring -min 0 [get_ports ring_in_*]
+set_output_delay {*}$ring -max 4500 [get_ports ring_out_*]
+set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
+
+# scan chains, south
+set core_scan_inputs [get_ports {scan_in* scan_part_in*}]
+set core_scan_outputs [get_ports {scan_out* scan_part_out*}]
+set_input_delay {*}$core -max 5000 $core_scan_inputs
+set_input_delay {*}$core -min 0 $core_scan_inputs
+set_output_delay {*}$core -max 5000 $core_scan_outputs
+set_output_delay {*}$core -min 0 $core_scan_outputs
+set_input_delay {*}$ring -max 5000 [get_ports scan_ring_in]
+set_input_delay {*}$ring -min 0 [get_ports scan_ring_in]
+set_output_delay {*}$ring -max 5000 [get_ports scan_ring_out]
+set_output_delay {*}$ring -min 0 [get_ports scan_ring_out]
+
+# resets
+# Both resets assert asynchronously at the set pins of their synchronizers.
+# Each is clocked at 0 ps by its own domain only so that every input has a
+# clock. The functional bound of 1 ns replaces the clock's requirement, and
+# there is no hold check.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
+
+# ring to core crossing
+# Request fields are held in ring registers while req is high, and read data
+# in core registers while ack is high, and each side reads them only after a
+# two-flop synchronizer has passed the handshake. Every path between the two
+# clocks keeps the functional bound of 1 ns and has no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

@@ -1,0 +1,111 @@
+set level $::env(LEVEL)
+set stage $::env(VIEW_STAGE)
+read_db build/$level/$stage.odb
+source flow/kit.tcl
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+file mkdir build/$level/views
+
+# The timing model counts the clock port's driving cell into every arc, so
+# the views are timed from a copy of the SDC without set_driving_cell.
+set file [open $::env(SDC) r]
+set constraints [read $file]
+close $file
+regsub -all -line {^set_driving_cell .*$} $constraints {} constraints
+set view_sdc build/$level/views/${level}_$corner.sdc
+set file [open $view_sdc w]
+puts -nonewline $file $constraints
+close $file
+read_sdc $view_sdc
+
+# The abstract blocks every layer that the block uses over its whole area,
+# so the top routes across it on M7 only.
+set views {}
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers build/$level/views/$level.lef
+  lappend views build/$level/views/$level.lef
+}
+
+# Arcs from the placed block with ideal clocks, until the routed views replace them.
+estimate_parasitics -placement
+set liberty build/$level/views/${level}_$corner.lib
+write_timing_model -library_name ${level}_$corner $liberty
+lappend views $liberty
+
+# Both writers escape the brackets of bus bits, which leaves them apart from
+# the top's bus connections, so the escapes are taken out.
+foreach view $views {
+  set file [open $view r]
+  set text [read $file]
+  close $file
+  set file [open $view w]
+  puts -nonewline $file [string map [list "\\\[" "\[" "\\\]" "\]"] $text]
+  close $file
+}
+
+# Bits of a bus must stand in a bus group, or the top's bus connections
+# find no port on the block. The timing model lists them as single pins.
+set file [open $liberty r]
+set lines [split [read $file] "\n"]
+close $file
+set output {}
+set buses [dict create]
+set depth 0
+set in_pin 0
+foreach line $lines {
+  set change [expr {[regexp -all "\{" $line] - [regexp -all "\}" $line]}]
+  if {$in_pin} {
+    lappend block $line
+    incr depth $change
+    if {$depth == 2} {
+      dict lappend buses $base [list $index $direction $block]
+      set in_pin 0
+    }
+    continue
+  }
+  if {$depth == 2 && [regexp {^\s*pin\("([A-Za-z0-9_]+)\[([0-9]+)\]"\)} $line -> base index]} {
+    if {![dict exists $buses $base]} {
+      lappend output "@bus $base"
+    }
+    set in_pin 1
+    set direction input
+    set block [list $line]
+    incr depth $change
+    continue
+  }
+  if {$in_pin == 0 && $depth == 1 && [regexp {^\s*cell\s*\(} $line]} {
+    lappend output "@types"
+  }
+  lappend output $line
+  incr depth $change
+}
+set file [open $liberty w]
+foreach line $output {
+  if {$line eq "@types"} {
+    dict for {base bits} $buses {
+      set width [llength $bits]
+      puts $file "  type (bus_$base) {"
+      puts $file "    base_type : array;"
+      puts $file "    data_type : bit;"
+      puts $file "    bit_width : $width;"
+      puts $file "    bit_from : [expr {$width - 1}];"
+      puts $file "    bit_to : 0;"
+      puts $file "    downto : true;"
+      puts $file "  }"
+    }
+  } elseif {[regexp {^@bus (\S+)} $line -> base]} {
+    set bits [lsort -integer -decreasing -index 0 [dict get $buses $base]]
+    set first [lindex $bits 0 2]
+    regexp {direction : (\w+)} [join $first "\n"] -> direction
+    puts $file "    bus (\"$base\") {"
+    puts $file "      bus_type : bus_$base;"
+    puts $file "      direction : $direction;"
+    foreach bit $bits {
+      puts $file [join [lindex $bit 2] "\n"]
+    }
+    puts $file "    }"
+  } else {
+    puts $file $line
+  }
+}
+close $file
+
