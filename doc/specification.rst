@@ -619,7 +619,127 @@ two-flop synchronizer.
 Floorplan and clocking
 ======================
 
-FLOORPLAN_PLACEHOLDER
+The top is a 2 by 2 arrangement of partitions around a central spine. The
+sizes below are derived by the floorplan script (``flow/floorplan.tcl``) from
+the synthesized area, and the figures are those of the placement runs in
+``runs/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Partition
+     - Top
+   * - utilization target (cells, taps and macros over the core; at the top,
+       over the core less the partition footprints)
+     - 54%
+     - 52%
+   * - growth allowed for by the floorplan (placement buffers and resizing)
+     - 8%
+     - none
+   * - core
+     - 188.676 by 188.730 um
+     - 507.384 by 397.710 um (aspect 1.27)
+   * - die (core plus 2.16 um of margin on each side)
+     - 192.996 by 193.050 um
+     - 511.704 by 402.030 um
+   * - placed utilization
+     - 54.24%
+     - 51.87%
+   * - routing layers
+     - M1 to M6
+     - M2 to M7, a third of the M7 tracks reserved for the chip
+   * - supply
+     - M1 and M2 rails, M5 and M6 straps at 5.4 um, supply pins on M6
+     - the same, plus M8 and M9 straps at 25 um over the whole block
+
+The sizes of both levels are well over the plan's estimates of 24,000 and
+20,000 cells, so the planned sizes are corrected here to those of the first
+full synthesis (``make -f flow/Makefile synth``, flat mapping at SS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition unit
+     - Cells
+     - Top unit
+     - Cells
+   * - 64 min-sum lanes
+     - 19,136
+     - crossbar
+     - 21,592
+   * - re-equalizer
+     - 28,205
+     - sequencer and matrix check
+     - 36,553
+   * - layer state
+     - 11,888
+     - first-pass DFE
+     - 9,715
+   * - sign unit
+     - 7,803
+     - input, burst buffer and loader
+     - 15,624
+   * - sample store, in-flight, status, own logic
+     - 10,259
+     - sample mover
+     - 7,565
+   * -
+     -
+     - payload, registers, ring node and bridge
+     - 4,297
+   * - partition, hierarchical mapping
+     - 77,291
+     - top, hierarchical mapping
+     - 95,346
+   * - partition, flat mapping (planned size)
+     - 66,611
+     - top, flat mapping (planned size)
+     - 92,032
+
+The sign-off settings plan 48,000 cells for the partition and 40,000 for the
+top and allow 1.5 times that. The partition is within that allowance and the
+top is not. The lane count is 64, the only value the RTL supports; halving it
+would double the cycle counts and still leave the partition near 52,000
+cells, because the lanes are less than a third of it.
+
+The partition is square. Its 1,105 signal pins are all on M4 on the edge that
+faces the spine, 96 nm apart, with the 768 crossbar bits at the corner
+nearest the hub. The six posterior register files sit at that corner, the
+four 64x256 SRAMs flank the lanes with their pin edges towards them, and the
+sample SRAM, which moves only 128 bits a cycle, lies farthest from the bus.
+
+At the top the spine is 121.4 um wide (the core width less two partition
+widths), which leaves room for the crossbar's 3,072 register bits between
+the four partition corners and for the burst-buffer SRAMs in pairs north and
+south of the hub, with their pin edges towards the spine's centre line. The
+west and east channels between the partition pairs are 10.8 um wide and plain,
+and carry the ``rx_`` input and the ``pay_`` link to their pins at the channel
+mouths. The four copies are placed R0, MY, MX and R180 so that each one's bus
+corner faces the hub. M4 tracks lie at 12 + 48k nm, so the MX and R180 copies
+are placed with their origin plus height at 24 nm modulo 48 nm, and the
+floorplan check confirms that all 4,420 partition pins of the four copies lie
+on M4 tracks. The chip's third of the M7 tracks is reserved by route
+blockages in two bands over the partition columns, where the top needs little
+M7, and the spine keeps all of its M7.
+
+The block is fed from the chip's bumps, each rail's bumps 50 um apart, so
+the M8 and M9 straps at a 25 um pitch put a strap of each net under every
+bump. The mesh joins the top's M5 straps and the partitions' M6 supply pins
+from M9, with M7 only as via pads. Static IR drop of 3% is shared as 2.25% at
+the top and 0.75% in the partition.
+
+The partition's port budgets are derived in ``flow/sdc/partition_budgets.txt``
+and hold in all four placements because the flips keep every pin at the same
+distance from the hub. Every partition input is registered on entry and every
+output leaves from a flop, so 600 ps of the 1,000 ps go to the top (hub flop,
+up to 165 um of wire with two repeaters, and the clock spread) and 400 ps to
+the partition.
+
+The core clock enters south of the spine and is to be balanced to the top's
+hub registers and to the four partition clock pins, counting each
+partition's own insertion delay from its timing views. The clock trees are not
+built yet, so every timing figure here is with ideal clocks.
 
 Verification
 ============
@@ -653,8 +773,10 @@ case, and the counters are read over the ring.
        (LLRs at the clip), ``boundary`` (interference at column boundaries)
        and ``failing`` (correct, unconfirmed and failing words)
    * - ``review_b``
-     - a 65-entry layer refused with code 1, then ``degree64`` and the
-       11-layer matrix
+     - every matrix limit broken alone and refused with its code, then
+       ``degree64``, the 11-layer matrix, a 16-layer matrix of 12 entries a
+       layer, a 3-layer matrix, and commits with ``MATRIX`` reads while the
+       check runs
    * - ``review_c``
      - a one-codeword burst and an idle line, a cut burst, a one-cycle burst,
        a restart by ``rx_first``, and a settings write in mid-codeword

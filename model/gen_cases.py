@@ -29,6 +29,18 @@ WORKLOAD_TAPS = dict(amplitude=16, isi1=5, isi2=-2)
 WORKLOAD_SETTINGS = model.Settings(tap1=5, tap2=-2, scale_field=7)
 
 
+def long_layer_late_puncture():
+    """degree64 with its long layer rotated so that column 0 (punctured) sits at position 32.
+
+    In iteration 1 the punctured column then holds the minimum of the long layer beyond
+    position 32 in every row, so the minimum's index needs all six bits.
+    """
+    m = matrices.degree64_matrix()
+    first = m.layers[0]
+    m.layers = [first[32:] + first[:32]] + m.layers[1:]
+    return m
+
+
 def burst(channel, sigmas, settings):
     return dict(channel=channel, sigmas=list(sigmas), settings=list(settings))
 
@@ -60,10 +72,14 @@ CASES = {
         matrix=matrices.test_matrix,
         seed=104,
         purpose="strong ISI so that the decisions before each column's row 0 change the second pass (R5); "
-                "seed chosen so that +16 in place of those decisions changes the output of codewords 1 and 3",
+                "seed chosen so that +16 in place of those decisions changes the output of codewords 1 and 3; "
+                "the second burst is one word far above the threshold, whose payload changes with any error "
+                "in a single sample, decision or soft symbol of the second pass",
         bursts=[
             burst(dict(amplitude=14, isi1=10, isi2=-6), [4.0, 4.8, 4.5, 5.0],
                   [model.Settings(tap1=10, tap2=-6, scale_field=7)] * 4),
+            burst(dict(amplitude=14, isi1=10, isi2=-6), [6.0],
+                  [model.Settings(tap1=10, tap2=-6, scale_field=7)]),
         ]),
     "settings": dict(
         matrix=matrices.test_matrix,
@@ -84,10 +100,36 @@ CASES = {
         purpose="11-layer matrix, in-flight memories swapped at every layer (R11)",
         bursts=[burst(WORKLOAD_TAPS, [5.0, 5.5], [WORKLOAD_SETTINGS] * 2)]),
     "degree64": dict(
-        matrix=matrices.degree64_matrix,
+        matrix=long_layer_late_puncture,
         seed=106,
-        purpose="matrix with a 64-entry layer, the largest accepted (R10)",
-        bursts=[burst(WORKLOAD_TAPS, [5.0, 5.5], [WORKLOAD_SETTINGS] * 2)]),
+        purpose="matrix with a 64-entry layer, the largest accepted (R10), with the punctured column at "
+                "position 32 of that layer; the second burst is one word above the threshold with offset 0, "
+                "whose payload changes if a minimum's index beyond position 32 is lost in a single row",
+        bursts=[
+            burst(WORKLOAD_TAPS, [5.0, 5.5], [WORKLOAD_SETTINGS] * 2),
+            burst(WORKLOAD_TAPS, [8.5], [model.Settings(tap1=5, tap2=-2, scale_field=7, offset=0)]),
+        ]),
+    "short": dict(
+        matrix=lambda: matrices.build("short", [12] * 16, list(range(53)), seed=12),
+        seed=119,
+        purpose="16 layers of 12 entries, the most and the shortest layers accepted, so that the phase 2 of "
+                "each layer overlaps the phase 1 of the next as far as the layer rules allow; the second "
+                "burst has one word near the threshold and one far above it",
+        bursts=[
+            burst(WORKLOAD_TAPS, [4.5, 5.0], [WORKLOAD_SETTINGS] * 2),
+            burst(WORKLOAD_TAPS, [7.0, 8.5], [WORKLOAD_SETTINGS] * 2),
+        ]),
+    "tiny": dict(
+        matrix=lambda: matrices.build("tiny", [25, 25, 25], list(range(66)), seed=3, weight0=1),
+        seed=120,
+        purpose="3 layers and 75 entries, close to the smallest matrix accepted, so that an iteration is short, "
+                "the sign words of one iteration are still in flight when the next one reads them, and the "
+                "second pass follows the last iteration-2 writes closely; the second burst is one word far "
+                "above the threshold",
+        bursts=[
+            burst(WORKLOAD_TAPS, [3.0, 4.0], [WORKLOAD_SETTINGS] * 2),
+            burst(WORKLOAD_TAPS, [7.0], [WORKLOAD_SETTINGS]),
+        ]),
     "degree65": dict(
         matrix=matrices.degree65_matrix,
         seed=107,
@@ -102,8 +144,12 @@ CASES = {
         matrix=matrices.test_matrix,
         seed=116,
         purpose="noise high enough that words fail or end unconfirmed (seed chosen for failing, "
-                "unconfirmed and correct words)",
-        bursts=[burst(WORKLOAD_TAPS, [6.5, 7.0, 7.0, 7.5], [WORKLOAD_SETTINGS] * 4)]),
+                "unconfirmed and correct words); the second burst has negative first-tap ISI (tap1 -5) and "
+                "noise far above the threshold, so that any error in its second pass changes the payload",
+        bursts=[
+            burst(WORKLOAD_TAPS, [6.5, 7.0, 7.0, 7.5], [WORKLOAD_SETTINGS] * 4),
+            burst(dict(amplitude=16, isi1=-5, isi2=2), [7.0], [model.Settings(tap1=-5, tap2=2, scale_field=7)]),
+        ]),
 }
 
 

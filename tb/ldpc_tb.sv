@@ -1176,6 +1176,40 @@ module ldpc_tb;
     run_case("degree64", 75, "R10 degree64");
     check_matrix_limits();
     run_case("oddlayers", 75, "R11 oddlayers");
+    run_case("short", 75, "16 layers of 12 entries");
+    run_case("tiny", 100, "3 layers of 25 entries");
+    commit_under_reads(6, "MATRIX reads during the check");
+  endtask
+
+  // MATRIX reads share the memory port with the check; each commit is followed by one codeword
+  task automatic commit_under_reads(input integer attempts, input string what);
+    integer a;
+    integer i;
+    integer polls;
+    reg [31:0] data;
+    reg [31:0] status;
+    for (a = 0; a < attempts; a = a + 1) begin
+      wait_idle(20, what);
+      set_enable(1'b0);
+      ring_write(ADDR_CTRL, 32'h2);
+      status = 32'h200;
+      polls = 0;
+      while (status[9] && polls < 100) begin
+        i = next_random() % matrix_entries;
+        ring_read(ADDR_MATRIX + i, data);
+        if ((data & 32'h0003ff7f) != (matrix_mem[i] & 32'h0003ff7f)) begin
+          fail($sformatf("%s: MATRIX[%0d] reads 0x%08h, written 0x%08h", what, i, data, matrix_mem[i]));
+        end
+        ring_read(ADDR_STATUS, status);
+        polls = polls + 1;
+      end
+      if (status[9] || !status[0] || status[1]) fail($sformatf("%s: STATUS 0x%08h after the commit", what, status));
+      set_enable(1'b1);
+      send_burst(0, 1, 1'b1, 100);
+      wait_delivered(6000, what);
+    end
+    wait_idle(20, what);
+    check_counters(what);
   endtask
 
   task automatic run_review_c();

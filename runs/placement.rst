@@ -1,0 +1,45 @@
+=================================
+Placement runs P3 and T2
+=================================
+
+**P3, partition.** ``make -f flow/Makefile LEVEL=ldpc_partition place check``
+at 4 threads. The core was first sized for 12% growth and the partition
+landed at 52.98%, outside the 54 +-1% target (run P2); the measured growth
+was 8%, and with the core sized for 8% it lands at 54.24%. The global placer
+reached overflow 0.0995 with 15% of the tiles over routing capacity.
+
+Worst paths at SS, 492 endpoints below zero::
+
+   -114.5 ps  xin_q[296] -> u_layer_state.run_q      lane phase 1: Q = P - Rold, |Q|, running minima
+    -83.7 ps  rold_q     -> u_layer_state.run_q      same cone, from the old check message
+    -58.1 ps  u_inflight.u_inflight0 rd_out -> pnew_q lane phase 2
+    -54.0 ps  rold_q     -> u_inflight.u_inflight1 wd_in
+
+About 370 of the 492 endpoints are the lane's phase-1 cone. The fix is a
+register on ``|Q|`` and its sign before the running-minimum compare, which
+moves the first phase-2 command from ``I_last+6`` to ``I_last+7`` and adds a
+cycle to the layer loop, so it needs the sequencer and the partition to
+change together. It is not made yet, and the partition misses the placed
+target of -50 ps by 66 ps. No timing repair runs in placement yet.
+
+**T2, top.** ``make -f flow/Makefile LEVEL=ldpc_top place check`` at 8
+threads, with the placed partition's abstract and slow view. The first top
+run (T1) was void: OpenROAD's view writers escaped the brackets of bus bits
+and the top connected 17 of 1,107 pins of each partition; ``flow/views.tcl``
+now removes the escapes and builds the bus groups. The routability loop of the
+global placer did not converge in the first attempt of T2 (congestion 1.07,
+26 reversions for gains of 0.002) and was capped at 1.08 for the top. It
+ended at 1.09 with 63% of the tiles over capacity by the placer's estimate;
+no global route has run, so there is no congestion map yet.
+
+Worst paths at SS::
+
+   -233.9 ps  u_input.rx_valid_q -> u_regs.count_lost[31]   loss pulse into the 32-bit counter
+   -140.3 ps  u_sequencer.wres  -> u_sequencer.iss_delta    write reservation into the issue decision
+   -103.4 ps  u_sequencer       -> u_sequencer.h_delta
+     -3.1 ps  u_crossbar.delta_d4[0] -> u_crossbar stage 4   the only crossbar endpoint below zero
+
+The loss pulse is now registered in ``ldpc_regs`` before it is counted
+(commit after T2, not placed yet). The sequencer's issue decision still needs
+a pipeline stage. Mapping the crossbar's selects to one AO22 each took the
+crossbar from 35,716 to 21,592 cells and the top from 104,762 to 92,032.

@@ -1,0 +1,92 @@
+====
+Runs
+====
+
+Each row is one flow run of a level. Timing is at SS (0.63 V, 100 C) with
+placement parasitics, ideal clocks, 5% derates and the SDC's uncertainty.
+Hold is the worst hold slack before the clock tree. Overflow is the global
+placer's final overflow. Area is the standard-cell area from the placer's
+report. Records of the runs that decided something follow the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - P1
+     - partition
+     - first partition RTL
+     - detailed placement
+     - -834
+     - -557.3
+     - -16
+     - not kept
+     - not routed
+     - 19,098 (cells), 53.8%
+   * - P2
+     - partition
+     - time-multiplexed second pass
+     - detailed placement
+     - -71
+     - -10.6
+     - -18
+     - not kept
+     - not routed
+     - 53.0%, floorplan check failed
+   * - P3
+     - partition
+     - commit 7469ef4
+     - detailed placement
+     - -116
+     - -17.3
+     - -20
+     - 0.0995
+     - not routed
+     - 19,316 (cells and macros), 54.24%
+   * - T1
+     - top
+     - 01:59 RTL
+     - global placement
+     - void
+     - void
+     - void
+     - void
+     - not routed
+     - 50.1%, partition pins unconnected in the view
+   * - T2
+     - top
+     - commit 7469ef4, crossbar on AO22
+     - detailed placement
+     - -234
+     - -3.04
+     - -16
+     - 0.195
+     - not routed
+     - 176,540 (with the partitions), 51.87%
+
+Every run is at SS with placement parasitics and ideal clocks, before the
+clock tree, so the hold figures are only indicative. No level has been
+routed, so no DRC count exists yet.
+
+Records
+=======
+
+- ``schedule.rst``: the sequencer's schedule, from 2,705 to 1,221 cycles a
+  codeword.
+- ``arithmetic.rst``: the check-message cap and the R1 wrong-sign figures.
+- ``partition_size.rst``: the partition's cell count and the time-multiplexed
+  re-equalizer.
+- ``integration.rst``: the decoder's bring-up on the top-level bench.
+- ``input_path.rst``: the DFE loop and the burst-buffer overrun.
+- ``placement.rst``: the placement runs P3 and T2.
+- ``ldpc_partition_placed.txt``, ``ldpc_top_placed.txt``: report excerpts of
+  P3 and T2, with the layout pictures ``ldpc_partition_placed.png`` and
+  ``ldpc_top_placed.png``.
