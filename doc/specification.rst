@@ -561,7 +561,8 @@ Gb/s of codewords at 1.0 GHz, above the 12.5 Gb/s line rate.
 
 The first version of the schedule, with one second-pass column in flight and
 contiguous phase-2 runs, gave 1,748 cycles a codeword in the model and 2,705
-in the RTL on a random matrix. The record of those runs is in ``runs/``.
+in the RTL on a random matrix, as the run record Schedule runs: cycle model
+and sequencer gives.
 
 Clocks and resets
 =================
@@ -622,7 +623,7 @@ Floorplan and clocking
 The top is a 2 by 2 arrangement of partitions around a central spine. The
 sizes below are derived by the floorplan script (``flow/floorplan.tcl``) from
 the synthesized area, and the figures are those of the placement runs in
-``runs/``.
+the runs table (Runs).
 
 .. list-table::
    :header-rows: 1
@@ -729,7 +730,8 @@ bump. The mesh joins the top's M5 straps and the partitions' M6 supply pins
 from M9, with M7 only as via pads. Static IR drop of 3% is shared as 2.25% at
 the top and 0.75% in the partition.
 
-The partition's port budgets are derived in ``flow/sdc/partition_budgets.txt``
+The partition's port budgets are derived in Partition port budgets, the note kept
+with the partition's constraints,
 and hold in all four placements because the flips keep every pin at the same
 distance from the hub. Every partition input is registered on entry and every
 output leaves from a flop, so 600 ps of the 1,000 ps go to the top (hub flop,
@@ -755,8 +757,8 @@ one-sample-at-a-time transcription of this specification and to the parity
 checks of every matrix.
 
 The top-level testbench (``tb/ldpc_tb.sv``) was written from this
-specification and the interface specification by an engineer who did not
-write the RTL. Its twelve runs are listed below. Every delivered beat,
+specification and the interface specification, independently of the RTL.
+Its twelve runs are listed below. Every delivered beat,
 ``pay_first``, ``pay_last`` and ``pay_status`` is compared with the model's
 case, and the counters are read over the ring.
 

@@ -79,14 +79,11 @@ routed, so no DRC count exists yet.
 Records
 =======
 
-- ``schedule.rst``: the sequencer's schedule, from 2,705 to 1,221 cycles a
-  codeword.
-- ``arithmetic.rst``: the check-message cap and the R1 wrong-sign figures.
-- ``partition_size.rst``: the partition's cell count and the time-multiplexed
-  re-equalizer.
-- ``integration.rst``: the decoder's bring-up on the top-level bench.
-- ``input_path.rst``: the DFE loop and the burst-buffer overrun.
-- ``placement.rst``: the placement runs P3 and T2.
-- ``ldpc_partition_placed.txt``, ``ldpc_top_placed.txt``: report excerpts of
-  P3 and T2, with the layout pictures ``ldpc_partition_placed.png`` and
-  ``ldpc_top_placed.png``.
+- Schedule runs: cycle model and sequencer (from 2,705 to 1,221 cycles a
+  codeword).
+- Model runs: the check-message cap (with the R1 wrong-sign figures).
+- Synthesis runs: size of the partition (the time-multiplexed re-equalizer).
+- Bench runs: bringing up the decoder.
+- Input path runs: DFE loop and overrun.
+- Placement runs P3 and T2, with their report excerpts and the layout
+  pictures of both levels beside them.

@@ -13,7 +13,7 @@ spine.
 
 ![the top level after placement: four partitions (R0, MY, MX, R180) around the spine with the hub, burst buffers and matrix memory](runs/ldpc_top_placed.png)
 
-The picture is the top after detailed placement (run T2 in `runs/runs.rst`),
+The picture is the top after detailed placement (run T2 of the runs table in `runs/`),
 with the partitions as their abstracts.
 
 ## Targets and results
@@ -60,7 +60,7 @@ Open, with figures in the table above and in `runs/`:
 - Both levels are larger than planned. The top, at 92,032 cells, is over the
   sign-off size allowance of 60,000.
 - Mutant survivors that no bench case reaches yet: in the top, the matrix
-  check's last use (4) and the free-entry search (22), and four whose effect
+  check's last use (4) and the free-entry search (22), and three whose effect
   is argued but not proved to be nil (7, 26, 99); in the partition, the sign
   unit's allocation and write-back (30, 93, 100, 101, 104) and three others.
   Both levels pass the catch bars, the partition's control bar exactly.
