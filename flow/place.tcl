@@ -16,9 +16,14 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
 repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
 
-# electrical repair and legal placement
+# electrical and setup repair
+# Both repairs stop at 54.9% so that the partition stays within its
+# utilization target. Vt swaps to the LVT and SLVT cells need no area.
 estimate_parasitics -placement
-repair_design
+repair_design -max_utilization 54.9
+repair_timing -setup -setup_margin 10 -max_utilization 54.9
+
+# legal placement
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -30,6 +35,8 @@ check_power_grid -net VSS
 write_db build/$level/placed.odb
 
 # timing at SS, placement parasitics
+# Legalization moves cells after the repair, so the wires are estimated again.
+estimate_parasitics -placement
 set report build/$level/place_timing.rpt
 check_setup -verbose > $report
 report_tns >> $report
@@ -40,4 +47,23 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -format full_clock_expanded >> $report
 report_checks -path_delay min -group_path_count 3 >> $report
 report_design_area >> $report
+
+# threshold voltage mix of the standard cells
+set vt_counts [dict create R 0 L 0 SL 0]
+set cell_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  incr cell_count
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {
+    dict incr vt_counts $vt
+  }
+}
+set vt_file [open $report a]
+dict for {vt count} $vt_counts {
+  puts $vt_file [format "vt %s %d of %d cells (%.1f%%)" $vt $count $cell_count [expr {100.0 * $count / $cell_count}]]
+}
+close $vt_file
 puts [exec head -4 $report]
