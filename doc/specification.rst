@@ -645,7 +645,7 @@ the runs table (Runs).
      - 192.996 by 193.050 um
      - 511.704 by 402.030 um
    * - placed utilization
-     - 54.24%
+     - 54.26%
      - 51.87%
    * - routing layers
      - M1 to M6
@@ -741,7 +741,10 @@ the partition.
 The core clock enters south of the spine and is to be balanced to the top's
 hub registers and to the four partition clock pins, counting each
 partition's own insertion delay from its timing views. The clock trees are not
-built yet, so every timing figure here is with ideal clocks.
+built yet, so every timing figure here is with ideal clocks. Placed at SS
+with timing repair (run P4), the partition has a worst setup slack of +6.5 ps
+and no failing endpoint; the top, placed before timing repair was added (run
+T2), misses by 234 ps.
 
 Verification
 ============

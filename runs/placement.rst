@@ -1,6 +1,6 @@
-=================================
-Placement runs P3 and T2
-=================================
+==============================
+Placement runs P3, P4 and T2
+==============================
 
 **P3, partition.** ``make -f flow/Makefile LEVEL=ldpc_partition place check``
 at 4 threads. The core was first sized for 12% growth and the partition
@@ -19,8 +19,26 @@ About 370 of the 492 endpoints are the lane's phase-1 cone. The fix is a
 register on ``|Q|`` and its sign before the running-minimum compare, which
 moves the first phase-2 command from ``I_last+6`` to ``I_last+7`` and adds a
 cycle to the layer loop, so it needs the sequencer and the partition to
-change together. It is not made yet, and the partition misses the placed
-target of -50 ps by 66 ps. No timing repair runs in placement yet.
+change together. P3 ran no timing repair in placement.
+
+**P4, partition.** ``flow/place.tcl`` now runs ``repair_design`` and
+``repair_timing -setup`` with a 10 ps margin, capped at 54.9% utilization,
+and estimates the wires again after legalization (the first P4 attempt read
++10.0 ps from the parasitics of before legalization; fresh ones read +6.5 ps).
+Repair made 509 Vt swaps, 131 size-ups, 11 buffers in and 7 out, and 24 pin
+swaps::
+
+   WNS -116.23 ps -> worst slack +6.49 ps, TNS 0
+   utilization 54.26%, Vt mix RVT 64.5%, LVT 32.5%, SLVT 3.0% of cells
+   +6.5 ps  u_reequalizer.a0_y_q -> u_reequalizer.a1_level_q
+   +7.0 ps  p2_pos_s2 -> pnew_q                  lane phase 2
+   +7.6 ps  xin_q[194] -> u_layer_state.run_q    lane phase 1
+
+The phase-1 and phase-2 cones have almost no slack left (311 endpoints below
++20 ps), and the clocks are ideal, so the clock tree and routing can make
+them fail again; the lane pipeline register described above remains the
+robust fix. Hold is not repaired before the clock tree (296 endpoints, worst
+-20 ps).
 
 **T2, top.** ``make -f flow/Makefile LEVEL=ldpc_top place check`` at 8
 threads, with the placed partition's abstract and slow view. The first top

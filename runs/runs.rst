@@ -51,6 +51,16 @@ report. Records of the runs that decided something follow the table.
      - 0.0995
      - not routed
      - 19,316 (cells and macros), 54.24%
+   * - P4
+     - partition
+     - commit fa37e53, timing repair in placement
+     - detailed placement
+     - +6.5
+     - 0
+     - -20
+     - 0.0995
+     - not routed
+     - 54.26%, SLVT 3.0% of cells
    * - T1
      - top
      - 01:59 RTL
@@ -85,5 +95,5 @@ Records
 - Synthesis runs: size of the partition (the time-multiplexed re-equalizer).
 - Bench runs: bringing up the decoder.
 - Input path runs: DFE loop and overrun.
-- Placement runs P3 and T2, with their report excerpts and the layout
+- Placement runs P3, P4 and T2, with their report excerpts and the layout
   pictures of both levels beside them.

@@ -28,13 +28,13 @@ with the partitions as their abstracts.
 | mutants caught, all and control | 85% and 70% | top 86.7% and 95%; partition 93.3% and 70% | `signoff run --only mutants`, RTL of 7469ef4 with the bench of this landing |
 | partition cells (plan 24,000; setting 48,000) | 72,000 synthesized | 66,611 | flow synthesis, 7469ef4 |
 | top cells (plan 20,000; setting 40,000) | 60,000 synthesized | 92,032 | flow synthesis, 7469ef4 |
-| SLVT share | at most 32% | 6.7% partition, 9.0% top | flow synthesis, 7469ef4 |
+| SLVT share | at most 32% | 3.0% partition placed (run P4), 9.0% top synthesized | fa37e53, 7469ef4 |
 | partition utilization | 54% | 54.24% | run P3, 7469ef4 |
 | top utilization | 52% | 51.87% | run T2, 7469ef4 |
 | plain channels | at most 12 um | 10.8 um | run T2, 7469ef4 |
 | M7 tracks left to the chip | a third | 33.3% | run T2, 7469ef4 |
 | partition pins of four copies on M4 tracks | all | 4,420 of 4,420 | run T2, 7469ef4 |
-| placed WNS at SS, partition | -50 ps or better | -116 ps | run P3, 7469ef4 |
+| placed WNS at SS, partition | -50 ps or better | +6.5 ps worst slack, TNS 0 | run P4, fa37e53 |
 | placed WNS at SS, top | -50 ps or better | -234 ps | run T2, 7469ef4 |
 | static IR drop, timing with parasitics, DRC, LVS, sign-off | SIGNOFF PASS | not run | |
 
@@ -53,10 +53,11 @@ placement of both levels; `signoff run --early` passes on both levels.
 
 Open, with figures in the table above and in `runs/`:
 
-- Placed timing misses the -50 ps target at both levels. The partition's
-  lane phase 1 needs a pipeline register, which adds a cycle to the layer
-  loop; the top's sequencer issue decision needs one too. The top's worst path
-  (the loss counter) is registered since run T2 but not placed again.
+- Placed timing at the top misses the -50 ps target (-234 ps in run T2, before
+  timing repair was added to placement). Its worst path (the loss counter) is
+  registered since then; the sequencer's issue decision needs a pipeline stage.
+  The partition meets timing after repair (run P4) with little margin on the
+  lanes, whose phase 1 would gain from a pipeline register.
 - Both levels are larger than planned. The top, at 92,032 cells, is over the
   sign-off size allowance of 60,000.
 - Mutant survivors that no bench case reaches yet: in the top, the matrix
