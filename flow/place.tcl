@@ -17,11 +17,17 @@ repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
 repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
 
 # electrical and setup repair
-# Both repairs stop at 54.9% so that the partition stays within its
-# utilization target. Vt swaps to the LVT and SLVT cells need no area.
+# In the partition both repairs stop at 54.9% so that it stays within its
+# utilization target. The top's figure counts the partitions and would stop
+# them at once, so the floorplan check holds the top instead. Vt swaps to the
+# LVT and SLVT cells need no area.
+set utilization_cap {}
+if {$level eq "ldpc_partition"} {
+  set utilization_cap {-max_utilization 54.9}
+}
 estimate_parasitics -placement
-repair_design -max_utilization 54.9
-repair_timing -setup -setup_margin 10 -max_utilization 54.9
+repair_design {*}$utilization_cap
+repair_timing -setup -setup_margin 10 {*}$utilization_cap
 
 # legal placement
 detailed_placement
