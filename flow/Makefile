@@ -43,7 +43,7 @@ export SDC
 VIEW_STAGE ?= $(if $(wildcard $(BUILD)/final.odb),final,$(if $(wildcard $(BUILD)/cts.odb),cts,$(if $(wildcard $(BUILD)/placed.odb),placed,$(if $(wildcard $(BUILD)/gpl.odb),gpl,placed))))
 VIEWS := $(BUILD)/views/$(LEVEL).lef $(foreach corner,slow typical fast,$(BUILD)/views/$(LEVEL)_$(corner).lib)
 
-.PHONY: all synth floorplan macros pins pdn gpl place scan cts grt route gds check views views-ideal handoff picture clean FORCE
+.PHONY: all synth floorplan macros pins pdn gpl place scan cts grt routed route gds check views views-ideal handoff picture clean FORCE
 .DELETE_ON_ERROR:
 all: place check
 
@@ -57,6 +57,7 @@ place: $(BUILD)/placed.odb
 scan: $(BUILD)/scan.odb
 cts: $(BUILD)/cts.odb
 grt: $(BUILD)/grt.odb
+routed: $(BUILD)/routed.odb
 route: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 views: $(VIEWS)
@@ -149,7 +150,7 @@ $(BUILD)/scan.odb: $(BUILD)/scan.sig $(BUILD)/placed.odb $(LIBS)
 
 # From the clock tree on, both the slow and the fast corner are loaded.
 $(BUILD)/cts.sig: FORCE
-	$(call signature,$(ROOT)/flow/cts.tcl $(ROOT)/flow/corners.tcl $(ROOT)/$(SDC),)
+	$(call signature,$(ROOT)/flow/cts.tcl $(ROOT)/flow/cts_partitions.tcl $(ROOT)/flow/corners.tcl $(ROOT)/$(SDC),)
 
 $(BUILD)/cts.odb: $(BUILD)/cts.sig $(BUILD)/scan.odb $(LIBS) $(FAST_LIBS)
 	cd $(ROOT) && $(OPENROAD) -log $(BUILD)/cts.log flow/cts.tcl
@@ -163,8 +164,15 @@ $(BUILD)/grt.odb: $(BUILD)/grt.sig $(BUILD)/cts.odb
 $(BUILD)/route.sig: FORCE
 	$(call signature,$(ROOT)/flow/drt.tcl $(ROOT)/flow/corners.tcl,)
 
-$(BUILD)/final.odb: $(BUILD)/route.sig $(BUILD)/grt.odb
+$(BUILD)/routed.odb: $(BUILD)/route.sig $(BUILD)/grt.odb
 	cd $(ROOT) && $(OPENROAD) -log $(BUILD)/route.log flow/drt.tcl
+
+# timing repair on the routed database (ECO), fill and the final database
+$(BUILD)/eco.sig: FORCE
+	$(call signature,$(ROOT)/flow/eco.tcl $(ROOT)/flow/corners.tcl $(ROOT)/$(SDC),)
+
+$(BUILD)/final.odb: $(BUILD)/eco.sig $(BUILD)/routed.odb
+	cd $(ROOT) && $(OPENROAD) -log $(BUILD)/eco.log flow/eco.tcl
 
 # GDS from the routed DEF, with the kit's cell layouts merged in
 KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \

@@ -13,3 +13,15 @@ foreach {corner lib_dir} {slow lib fast lib_fast} {
     read_liberty -corner $corner build/ldpc_partition/views/ldpc_partition_$corner.lib
   }
 }
+
+# The scan enable's flow budget of 0 ps counts from core_clk's mean arrival.
+# The ring's flops take the enable too, under the SDC's bound of one core
+# period between the clocks, which ignores clock latency but not the input
+# delay, so those paths would read the core's tree depth as data delay.
+# They are timed in the shift mode, at the ring's 10 ns; the flow's repair
+# leaves them out.
+proc scan_enable_flow_constraints {} {
+  if {[llength [get_clocks -quiet ring_clk]]} {
+    set_false_path -setup -from [get_ports scan_enable] -to [get_clocks ring_clk]
+  }
+}

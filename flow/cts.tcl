@@ -12,6 +12,7 @@ unset_case_analysis [get_ports scan_enable]
 # budget of 0 ps so that repair builds its tree and sees the shift paths'
 # hold without chasing a 1 ns setup budget into the clock gates.
 set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports scan_enable]
+scan_enable_flow_constraints
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 set block [ord::get_db_block]
@@ -26,6 +27,7 @@ set_wire_rc -clock -layer M5
 # SRAMs well before the registers around them. Their clock pins are taken off
 # while it builds and hung on the register tree afterwards.
 set macro_clock_pins {}
+set partition_clock_pins {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} {
@@ -35,6 +37,11 @@ foreach inst [$block getInsts] {
     set name [[$iterm getMTerm] getName]
     if {$name in {clk rclk wclk}} {
       lappend macro_clock_pins [list $iterm [$iterm getNet]]
+      $iterm disconnect
+    } elseif {$name eq "core_clk" && [$master getName] eq "ldpc_partition"} {
+      # A partition's registers lie its own insertion delay behind its
+      # clock pin, so the pin is fed by a line of its own after the tree.
+      lappend partition_clock_pins [list $iterm [$iterm getNet]]
       $iterm disconnect
     }
   }
@@ -130,11 +137,6 @@ foreach entry $macro_clock_pins {
   puts [format "cts: %s/%s fed by %s beside %s (%.1f um)" [$inst getName] [[$iterm getMTerm] getName] $name [$best getName] [expr {double($best_distance) / $dbu}]]
 }
 
-# partition clock pins at the top
-# The partitions stay on the tree, which counts the insertion delay that
-# their views give (max_clock_tree_path) when it balances them. Fed through
-# one buffer from the root, they were 150 ps late against the top's
-# registers.
 
 # gated branches balanced against the deepest one
 # The tree builder balances the register tree against the deepest gated
@@ -257,7 +259,10 @@ proc register_tree_root {port} {
 set_propagated_clock [all_clocks]
 set pad_count 0
 set targets [dict create]
-for {set pass 1} {$pass <= 3} {incr pass} {
+if {$level eq "ldpc_top"} {
+  source flow/cts_partitions.tcl
+}
+for {set pass 1} {$pass <= ($level eq "ldpc_top" ? 0 : 3)} {incr pass} {
   set means [branch_latencies]
   if {$pass == 1} {
     dict for {key mean} $means {
@@ -275,12 +280,6 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     lassign $key port gate
     set shortfall [expr {[dict get $targets $port] - $mean}]
     if {$shortfall < 20} {
-      continue
-    }
-    # At the top the tree builder's own balance held the branches within
-    # 71 ps, and padded chains overshot by up to 200 ps there, so only the
-    # buffers that drive the partitions are padded.
-    if {$level eq "ldpc_top" && ![dict exists $partition_drivers $gate]} {
       continue
     }
     if {$gate eq ""} {
@@ -335,6 +334,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 unset_case_analysis [get_ports scan_enable]
 set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports scan_enable]
+scan_enable_flow_constraints
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement

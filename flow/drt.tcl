@@ -26,20 +26,5 @@ detailed_route \
 check_antennas -report_file build/$level/antennas.rpt
 
 write_db build/$level/routed.odb
-
-# fill
-# Decap cells go in first, where they fit, and plain fillers close the rest.
-# Each threshold-voltage implant needs fill of its own flavour (DPL-0050).
-set fillers {}
-foreach vt {R L SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fillers
-check_placement -verbose
-global_connect
-
-write_db build/$level/final.odb
-write_def build/$level/final.def
-write_verilog -remove_cells {DECAP* FILLER* TAPCELL*} build/$level/final.v
+# Timing repair on the routed wires, fill and the final database follow in
+# flow/eco.tcl.

@@ -76,7 +76,9 @@ proc buffer_fanout_tree {net_name fanout master_name} {
         set buffer [odb::dbInst_create $block $master $name]
         $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
         $buffer setPlacementStatus PLACED
-        set branch [odb::dbNet_create $block $name]
+        # The net is named apart from its driver: Verilog readers refuse a
+        # cell and a wire of one name.
+        set branch [odb::dbNet_create $block ${name}_net]
         foreach entry $group {
           set iterm [lindex $entry 2]
           $iterm disconnect

@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 unset_case_analysis [get_ports scan_enable]
 set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports scan_enable]
+scan_enable_flow_constraints
 set_propagated_clock [all_clocks]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 

@@ -55,13 +55,38 @@ if {$level eq "ldpc_partition"} {
   set lane_width 43.2
   set east_x [snap_down [expr {$core_x1 - $port_strip - $sram_width}] 0.054]
   set west_x [snap_down [expr {$east_x - $lane_width - $sram_width}] 0.054]
-  set lower_y [snap_up [expr {$core_y0 + $bank_height + 2 * $halo + 2.16}] $pin_step]
+  # The first global route (run P5R) overflowed where the west pair's pin
+  # edge meets the banks' row: the lower pair now stands 15 um clear of the
+  # banks, so that the read data can turn there.
+  set bank_clearance 15.12
+  set lower_y [snap_up [expr {$core_y0 + $bank_height + $bank_clearance}] $pin_step]
   set upper_y [snap_up [expr {$lower_y + $sram_height + 2 * $halo + 2.16}] $pin_step]
   lassign [instances_of fakeram7_64x256] west_lower west_upper east_lower east_upper
   place_macro -macro_name $west_lower -location [list $west_x $lower_y] -orientation MY
   place_macro -macro_name $west_upper -location [list $west_x $upper_y] -orientation MY
   place_macro -macro_name $east_lower -location [list $east_x $lower_y] -orientation R0
   place_macro -macro_name $east_upper -location [list $east_x $upper_y] -orientation R0
+
+  # Pin escape: a soft blockage 5.4 um deep in front of each pin edge (the
+  # SRAMs' and the westmost bank's) keeps the placer's cells out, so that
+  # M1 to M3 there are left to the pins' wires; repair buffers may still
+  # go in. Its 523 pins on one 47 um edge made these the congested spots.
+  set escape 5.4
+  set blockages {}
+  foreach {x0 x1} [list [expr {$west_x + $sram_width + $halo}] [expr {$west_x + $sram_width + $halo + $escape}] \
+                        [expr {$east_x - $halo - $escape}] [expr {$east_x - $halo}]] {
+    lappend blockages [list $x0 [expr {$lower_y - $halo}] $x1 [expr {$upper_y + $sram_height + $halo}]]
+  }
+  set west_bank [lindex [lsort -real -index 1 [lmap bank [instances_of fakeregfile_128x64] {
+    list $bank [expr {double([lindex [[$block findInst $bank] getLocation] 0]) / $dbu}]
+  }]] 0 1]
+  lappend blockages [list [expr {$west_bank - $halo - $escape}] $core_y0 [expr {$west_bank - $halo}] [expr {$core_y0 + $bank_height + $halo}]]
+  foreach box $blockages {
+    lassign $box x0 y0 x1 y1
+    set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    $blockage setSoft
+    puts [format "macros: soft blockage %.2f %.2f %.2f %.2f" $x0 $y0 $x1 $y1]
+  }
 
   # samples in the corner farthest from the bus, pins toward the core
   lassign [macro_size fakeram_256x128] sample_width sample_height

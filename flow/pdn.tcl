@@ -25,7 +25,30 @@ add_pdn_connect -grid core -layers {M5 M6}
 if {$level eq "ldpc_top"} {
   # Each rail's bumps stand 50 um apart, so a 25 um strap pitch puts a
   # strap of each net under every bump.
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 25.0 -offset 5.0
+  # The core grid's M8 straps stop at the partitions, so the only M8 that
+  # joins M9 straps over a partition's M7 band (where no via stack reaches
+  # the partition's M6) runs in the 10.8 um channel between north and south
+  # partitions. The M8 offset puts one strap of each net in that channel
+  # (a VDD strap that overlapped a partition was cut, and left the VDD M9
+  # straps over the bands floating and removed). A pair's ground strap comes
+  # first, centred at the core's edge plus the offset, and its power strap
+  # 3.6 um above.
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set tops {}
+  set bottoms {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "ldpc_partition"} {
+      set box [$inst getBBox]
+      lappend bottoms [expr {double([$box yMin]) / $dbu}]
+      lappend tops [expr {double([$box yMax]) / $dbu}]
+    }
+  }
+  set channel_low [tcl::mathfunc::min {*}$tops]
+  set channel_high [tcl::mathfunc::max {*}$bottoms]
+  set core_y0 [expr {double([[[ord::get_db_block] getCoreArea] yMin]) / $dbu}]
+  set m8_offset [expr {fmod(($channel_low + $channel_high) / 2 - 1.8 - $core_y0, 25.0)}]
+  puts [format "pdn: channel %.3f to %.3f um, M8 offset %.3f um" $channel_low $channel_high $m8_offset]
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 25.0 -offset $m8_offset
   add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 25.0 -offset 5.0
 
   # M6 and M8 both run east-west, so the mesh meets the top's grid at its

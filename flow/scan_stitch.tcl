@@ -72,6 +72,27 @@ proc clock_source {net} {
   return $source
 }
 
+# the first clock gate behind a net, through buffers ("" for none)
+proc clock_gate {net} {
+  for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^ICGx} $master]} {
+      return [$inst getName]
+    } elseif {[regexp {^(BUFx|HB[0-9]xp|INVx|CKINVDCx)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+set branch_changes 0
+
 # The net that an output port shows through its buffers, and the input of
 # the buffer nearest that net.
 proc port_source {bterm} {
@@ -270,15 +291,34 @@ dict for {domain chains} $domain_chains {
     set columns [expr {2 * max(1, round(sqrt([llength $strip] * $width / (3.0 * $depth)) / 2))}]
     set columns [expr {min($columns, max(2, [llength $strip] - [llength $strip] % 2))}]
     set strip [lsort -integer -index 0 $strip]
-    set flops_of_strip {}
+    set snake {}
     for {set c 0} {$c < $columns} {incr c} {
       set first [expr {$c * [llength $strip] / $columns}]
       set last [expr {($c + 1) * [llength $strip] / $columns - 1}]
       set direction [expr {$c % 2 ? "-decreasing" : "-increasing"}]
-      foreach unit [lsort -integer -index 1 $direction [lrange $strip $first $last]] {
-        lappend flops_of_strip {*}[lindex $unit 2]
+      lappend snake {*}[lsort -integer -index 1 $direction [lrange $strip $first $last]]
+    }
+    # Flops behind one clock gate follow each other, so that a shift path
+    # crosses between clock branches only where the chain leaves a gate's
+    # group (after the tree, branches of one clock differ by up to 100 ps at
+    # FF, which short shift paths cannot hold). Groups go in the order of
+    # their mean place along the snake, and each keeps its snake order.
+    set groups [dict create]
+    set index 0
+    foreach unit $snake {
+      dict lappend groups [clock_gate [[[lindex $unit 2 end] findITerm CLK] getNet]] [list $index $unit]
+      incr index
+    }
+    set group_order [lsort -real -index 1 [lmap {gate members} $groups {
+      list $gate [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / double([llength $members])}]
+    }]]
+    set flops_of_strip {}
+    foreach entry $group_order {
+      foreach member [dict get $groups [lindex $entry 0]] {
+        lappend flops_of_strip {*}[lindex $member 1 2]
       }
     }
+    incr branch_changes [expr {[llength $group_order] - 1}]
     lappend order $flops_of_strip
   }
 
@@ -393,7 +433,7 @@ if {[dict size $seen] != [llength $flops]} {
   error "scan_stitch: [expr {[llength $flops] - [dict size $seen]}] scan flops are on no chain"
 }
 set lengths [lmap line $report {lindex $line 2}]
-puts "scan_stitch: [llength $report] chains, [dict size $seen] flops, lengths [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
+puts "scan_stitch: [llength $report] chains, [dict size $seen] flops, lengths [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths], $branch_changes changes of clock gate inside chains"
 
 global_connect
 write_db $out_db

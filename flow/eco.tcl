@@ -1,0 +1,154 @@
+# ECO on the routed database, then fill and the final database
+#
+# Timing is read with parasitics extracted from the routed wires (the
+# kit's extraction rules, as for the views), setup is repaired at SS and
+# hold at FF, and only the nets whose pins were added, resized or moved are
+# rerouted. The round is repeated while it gains (ECO_ROUNDS, default 2).
+# With ECO_REPAIR=0 the stage only fills.
+set level $::env(LEVEL)
+set input routed
+if {[info exists ::env(ECO_INPUT)]} {
+  set input $::env(ECO_INPUT)
+}
+read_db build/$level/$input.odb
+source flow/corners.tcl
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports scan_enable]
+set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports scan_enable]
+scan_enable_flow_constraints
+set_propagated_clock [all_clocks]
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+set block [ord::get_db_block]
+set top_layer [dict get {ldpc_partition M6 ldpc_top M7} $level]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set rounds 2
+if {[info exists ::env(ECO_ROUNDS)]} {
+  set rounds $::env(ECO_ROUNDS)
+}
+if {[info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR)} {
+  set rounds 0
+}
+set passes 20
+if {[info exists ::env(DRT_PASSES)]} {
+  set passes $::env(DRT_PASSES)
+}
+
+proc extracted_timing {tag} {
+  global level
+  # Global-route estimates first, so that the nets that the repair changes
+  # are estimated again; the extracted parasitics then replace them.
+  estimate_parasitics -global_routing
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  set spef build/$level/eco_$tag.spef
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  puts [format "eco: %s, extracted: setup %.1f ps (TNS %.1f ns), hold %.1f ps" $tag $setup \
+    [expr {[total_negative_slack -max] / 1000.0}] $hold]
+  return [list $setup $hold]
+}
+
+# place and master of every instance, to find what the repair touched
+proc snapshot {} {
+  global block
+  set state [dict create]
+  foreach inst [$block getInsts] {
+    dict set state [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  }
+  return $state
+}
+
+for {set round 1} {$round <= $rounds} {incr round} {
+  lassign [extracted_timing "round${round}_before"] setup hold
+  if {$setup >= 0 && $hold >= 0} {
+    puts "eco: round $round, nothing to repair"
+    break
+  }
+  set before [snapshot]
+  set nets_before [dict create]
+  foreach net [$block getNets] {
+    dict set nets_before [$net getName] [llength [$net getITerms]]
+  }
+  global_route -start_incremental
+  repair_design
+  if {$setup < 0} {
+    repair_timing -setup -setup_margin 5 -skip_pin_swap
+  }
+  repair_timing -hold -hold_margin 10
+  detailed_placement
+  set after [snapshot]
+
+  # Nets on an instance that is new, moved, flipped or of another master lose
+  # their wires, and so do nets whose pin count changed, so that the detailed
+  # router routes them again; the rest keep theirs.
+  set touched [dict create]
+  dict for {name state} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+      continue
+    }
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {![dict exists $nets_before [$net getName]] || [dict get $nets_before [$net getName]] != [llength [$net getITerms]]} {
+      dict set touched [$net getName] $net
+    }
+  }
+  set changed [expr {[dict size $after] - [dict size $before]}]
+  puts "eco: round $round, $changed instances added, [dict size $touched] nets to reroute"
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route \
+    -output_drc build/$level/eco_violations.rpt \
+    -droute_end_iter $passes \
+    -verbose 1
+}
+if {$rounds > 0} {
+  extracted_timing final
+}
+check_antennas -report_file build/$level/antennas.rpt
+
+# fill
+# Decap cells go in first, where they fit, and plain fillers close the rest.
+# Each threshold-voltage implant needs fill of its own flavour (DPL-0050).
+set fillers {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+check_placement -verbose
+global_connect
+
+write_db build/$level/final.odb
+write_def build/$level/final.def
+write_verilog -remove_cells {DECAP* FILLER* TAPCELL*} build/$level/final.v
+
+set report build/$level/eco_timing.rpt
+report_tns > $report
+report_wns >> $report
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_checks -path_delay max -scenes slow -group_path_count 10 >> $report
+report_checks -path_delay min -scenes fast -group_path_count 5 >> $report
+report_design_area >> $report
