@@ -626,7 +626,11 @@ registers to ``DFFHQNx1``, and the floorplan step (``flow/scan_swap.tcl``)
 replaces each one by the scan flop before the core is sized, so the
 utilization targets count the scan flops. The chains are stitched by
 location on the placed design (``flow/scan_stitch.tcl``), one clock domain
-to a chain, so no lockup latch is needed. Gated branches of ``core_clk``
+to a chain, so no lockup latch is needed. Within the strip of flops that a
+chain takes, the flops behind one clock gate follow each other (groups in
+the order of their mean place along the strip), so that a shift path
+crosses between clock branches only where the chain leaves a group: 194
+times in the partition's eight chains (run P6). Gated branches of ``core_clk``
 belong to the ``core_clk`` chains, because their clock gates pass the clock
 while ``scan_enable`` is high. A synchronizer's first stage is never the
 last flop of a chain. The reset synchronizers' ``DFFASRHQNx1`` stages have
@@ -759,6 +763,12 @@ faces the spine, 96 nm apart, with the 768 crossbar bits at the corner
 nearest the hub. The six posterior register files sit at that corner, the
 four 64x256 SRAMs flank the lanes with their pin edges towards them, and the
 sample SRAM, which moves only 128 bits a cycle, lies farthest from the bus.
+Each 64x256 SRAM has 523 pins on one 47 um edge. The lower pair stands
+15.1 um clear of the register files' row, and soft placement blockages
+5.4 um deep lie in front of the SRAMs' pin edges and of the westmost
+register file's, so that the placer leaves M1 to M3 there to the pins'
+wires (repair buffers may still go in). The global route of run P5R had
+overflowed at those edges (1,576 units); that of run P6 ends with 64.
 
 At the top the spine is 126.0 um wide (the core width less two partition
 widths), which leaves room for the crossbar's 3,072 register bits between
@@ -776,7 +786,13 @@ M7, and the spine keeps all of its M7.
 
 The block is fed from the chip's bumps, each rail's bumps 50 um apart, so
 the M8 and M9 straps at a 25 um pitch put a strap of each net under every
-bump. The mesh joins the top's M5 straps and the partitions' M6 supply pins
+bump. The core grid's M8 straps stop at the partitions, and over the M7
+bands no via stack can reach a partition's M6, so the M9 straps there are
+joined only by the M8 straps in the 10.8 um channel between the partition
+rows. The M8 offset is derived from that channel so that one strap of each
+net runs in it; without it the VDD M9 straps over both bands were left
+floating and removed (56 VDD bumps against 80 VSS in run T4, 88 and 80
+since). The mesh joins the top's M5 straps and the partitions' M6 supply pins
 from M9, with M7 only as via pads. Static IR drop of 3% is shared as 2.25% at
 the top and 0.75% in the partition.
 
@@ -803,23 +819,34 @@ tree is built, and each then gets a ``BUFx8`` of its own, fed from the net
 that feeds the nearest leaf buffer of registers, so it is clocked with the
 registers around it.
 
-At the top, the partitions' clock pins stay on the tree, whose builder
-counts each partition's insertion delay (460.7 ps at SS, the
-``max_clock_tree_path`` of its view written after its own tree) when it
-balances them, and the buffer that drives each pin is padded like a gated
-branch if the partition's registers would be early. The top's own gated
-branches are not padded, because padded chains overshot there. Before the
-top's tree is built, the top is placed against a view of the partition
-written with ideal clocks, whose arcs do not carry that insertion delay.
-The top's tree is not balanced yet (Clock tree and routing of P5 and T4, in
-the runs).
+At the top (``flow/cts_partitions.tcl``), the partitions' clock pins are
+also taken off while the tree is built. Each is then fed by a line of its
+own from the root buffer's output: up or down the spine and across to the
+pin, a ``BUFx12`` every 60 um at most and the last one just outside the
+pin's edge. A partition's registers lie its insertion delay behind its pin
+(the ``max_clock_tree_path`` of its slow view, 460.7 ps in run T5). While
+the partitions' registers come later than the mean of the top's registers,
+``BUFx8`` stages are put after the root in front of the whole top tree,
+which delays every top branch alike and keeps the tree builder's balance
+between them; a partition that comes early then gets ``BUFx4`` stages in
+front of its pin. The top's own gated branches are not padded, because
+padded chains overshot there. Before the top's tree is built, the top is
+placed against a view of the partition written with ideal clocks, whose
+arcs do not carry that insertion delay.
 
-In the partition (clock tree of run P5) the 47 branch means lie between
-457.7 and 484.0 ps at SS and between 236.8 and 258.7 ps at FF, against 134
-to 582 ps when the tree builder's own balancing was switched off. Within a
-branch the spread reaches 86 ps at SS (the 384 crossbar input registers
-along the pin edge), so the short scan paths between branches take most of
-the hold buffers.
+In run T5 the lines made the north partitions' registers 774 ps and the
+south ones' 654 ps late against a top mean of 539 ps; eight stages after
+the root and three in front of each south pin left the top's registers at a
+mean of 743.7 ps and the partitions' at 733.7 to 755.3 ps, with the top's
+gated branches between 681.5 and 782.5 ps (SS, placement parasitics). The
+tree is that deep because the clock port and the root are at the south
+edge and the north partitions' lines are 340 um long.
+
+In the partition (clock tree of run P6) the 47 branch means lie between
+436.9 and 464.2 ps at SS, against 134 to 582 ps when the tree builder's own
+balancing was switched off. With the chains grouped by clock gate, the
+hold repair after the tree inserted 8,601 buffers (14,446 in run P5, where
+it stopped at its limit) and left -0.45 ps at placement parasitics.
 
 Verification
 ============

@@ -3,8 +3,16 @@
 # Timing is read with parasitics extracted from the routed wires (the
 # kit's extraction rules, as for the views), setup is repaired at SS and
 # hold at FF, and only the nets whose pins were added, resized or moved are
-# rerouted. The round is repeated while it gains (ECO_ROUNDS, default 2).
-# With ECO_REPAIR=0 the stage only fills.
+# rerouted in detail. Up to ECO_ROUNDS rounds are run; a round with nothing
+# failing ends the repair.
+#
+# The repair is off by default (ECO_ROUNDS=0: the stage only fills). On the
+# routed partition of run P6 one round took setup from -259 ps to +5 ps,
+# but the detailed route after it, with the global routes made again for
+# all nets, read over a million markers against the kept wires, grew to
+# 40 GB and stopped on DRT-1231 (a pin without an access point, on a net
+# that the repair had not touched). With incremental global routing instead,
+# the repair stopped on GRT-0703 on an older database.
 set level $::env(LEVEL)
 set input routed
 if {[info exists ::env(ECO_INPUT)]} {
@@ -23,12 +31,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 set block [ord::get_db_block]
 set top_layer [dict get {ldpc_partition M6 ldpc_top M7} $level]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set rounds 2
+set rounds 0
 if {[info exists ::env(ECO_ROUNDS)]} {
   set rounds $::env(ECO_ROUNDS)
-}
-if {[info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR)} {
-  set rounds 0
 }
 set passes 20
 if {[info exists ::env(DRT_PASSES)]} {
@@ -37,9 +42,10 @@ if {[info exists ::env(DRT_PASSES)]} {
 
 proc extracted_timing {tag} {
   global level
-  # Global-route estimates first, so that the nets that the repair changes
-  # are estimated again; the extracted parasitics then replace them.
-  estimate_parasitics -global_routing
+  # Placement estimates first, so that the nets that the repair changes are
+  # estimated again (from global routes, the resizer stopped on nets whose
+  # routes miss a pin, RSZ-0074); the extracted parasitics then replace them.
+  estimate_parasitics -placement
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
   set spef build/$level/eco_$tag.spef
@@ -75,7 +81,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
   foreach net [$block getNets] {
     dict set nets_before [$net getName] [llength [$net getITerms]]
   }
-  global_route -start_incremental
   repair_design
   if {$setup < 0} {
     repair_timing -setup -setup_margin 5 -skip_pin_swap
@@ -115,15 +120,16 @@ for {set round 1} {$round <= $rounds} {incr round} {
       odb::dbWire_destroy $wire
     }
   }
-  global_route -end_incremental
+  # The global routes are made again for all nets, and the detailed router
+  # keeps the wires that are left. (Incremental global routing during the
+  # repair stopped on routes that missed a pin, GRT-0703.)
+  global_route -congestion_iterations 10 -allow_congestion
   detailed_route \
     -output_drc build/$level/eco_violations.rpt \
     -droute_end_iter $passes \
     -verbose 1
 }
-if {$rounds > 0} {
-  extracted_timing final
-}
+extracted_timing final
 check_antennas -report_file build/$level/antennas.rpt
 
 # fill

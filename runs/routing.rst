@@ -155,3 +155,99 @@ partition does, overshot by up to 200 ps, so the top pads only the buffers
 that drive the partitions. The repair after the last tree was stopped after
 20 minutes in its first pass, at -513 ps (``u_ring_node.ring_out_data``);
 the top has no routed database.
+
+Run P6: partition with room at the SRAM pin edges
+=================================================
+
+Commit 870a44a and later. The partition was rebuilt from its macro
+placement with the lower SRAM pair 15.1 um clear of the register files, soft
+placement blockages 5.4 um deep in front of the SRAM and register-file pin
+edges, the reset's 400 ps budget, and the scan chains grouped by clock gate
+(``make -f flow/Makefile LEVEL=ldpc_partition THREADS=6 grt``, then
+``THREADS=10 routed``).
+
+::
+
+   placed      worst slack +11.9 ps, TNS 0, hold -9.7 ps (ideal clocks), utilization 54.66%
+   scan        8 chains of 1,589 or 1,590 flops, 194 changes of clock gate inside chains
+   clock tree  47 branch means 436.9 to 464.2 ps (SS); after repair setup +0.58 ps,
+               hold -0.45 ps, 8,601 hold buffers (14,446 in P5), utilization 58%
+   global route (first route):
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              704432        288302           40.93%             2 /  1 / 11
+   M3             1056621        566138           53.58%             0 /  2 /  5
+   M4              884592        274240           31.00%             5 /  0 / 25
+   M5              974780        265790           27.27%             1 /  2 / 13
+   M6              727708        193272           26.56%             2 /  0 / 10
+   Total          4348133       1587742           36.52%            10 /  5 / 64
+
+The pin-edge overflow of run P5R (1,576 units) is gone. With global-route
+parasitics setup read -285 ps (TNS -91.8 ns) and hold -95 ps; the worst
+path (``xin_q[152]`` to ``u_layer_state.run_q[381]``) lost 354 ps in one
+``BUFx5`` driving an 826 ps slew, on a net that the second global route
+detoured after the stage's electrical repair.
+
+Detailed route, ten threads, twenty passes allowed:
+
+::
+
+   pass        0       1      2     3    4    5    6    7    8
+   markers 29,854  4,422  2,990  120   28   28    6    6    0
+   38 minutes, peak 32 GB; wire 927 mm (M2 149, M3 326, M4 185, M5 155, M6 112 mm)
+
+Timing with parasitics extracted from the routed wires (``flow/eco.tcl``,
+the kit's extraction rules): setup -259.1 ps (TNS -70.3 ns), hold
+-85.7 ps.
+
+ECO trial on the routed partition
+---------------------------------
+
+One repair round of ``flow/eco.tcl`` on that database: the electrical
+repair buffered 41 nets (34 buffers), setup repair reached +5.0 ps (1,730
+cells resized, 135 buffers added, 26 removed, 8 cloned), and hold repair
+stopped at -31.9 ps after 37 buffers (RSZ-0064, at the sign unit's SRAM
+data inputs). The round marked 27,324 nets for rerouting. The global
+routes were then made again for all nets, and the detailed router read
+over a million markers against the kept wires (2.6 million at 90% of its
+first pass), grew to 40 GB, and stopped on DRT-1231 (a pin without an
+access point, ``u_reequalizer.result1[78]`` SE, on a net the repair had not
+touched). No database was written. On the older P5R database the same
+round with incremental global routing had stopped on GRT-0703. The stage
+now only fills unless ``ECO_ROUNDS`` is set, so the partition's final
+database carries the routed timing above.
+
+Run T5: top with partition clock lines
+======================================
+
+The top was rebuilt from its power grid (VDD M9 straps restored over the M7
+bands, 88 VDD and 80 VSS bumps) and placed against the partition's
+ideal-clock view: worst slack -1.0 ps, hold -9.3 ps. Scan stitching gave 8
+chains of 2,519 flops and 1 of 181, with 106 changes of clock gate inside
+chains. The clock tree with the partition lines (``flow/cts_partitions.tcl``):
+
+::
+
+   cts: root wire25632 at 258.9 34.7 um
+   cts: pass 1, top registers 539.4 ps, partitions' registers 774.4 775.8 653.5 654.5
+   cts: top tree delayed by 7 stages
+   cts: pass 2, top registers 719.6 ps, partitions' registers 755.1 755.3 635.3 635.6
+   cts: top tree delayed by 1 stages
+   cts: pass 3, top registers 743.7 ps, partitions' registers 755.0 755.3 635.3 635.5
+   cts: u_partition_2 padded by 3 stages
+   cts: u_partition_3 padded by 3 stages
+   cts: pass 4, top registers 743.7 ps, partitions' registers 755.0 755.3 733.7 734.8
+
+The top's gated branches lie between 681.5 and 782.5 ps. After repair at
+placement parasitics: setup -179.2 ps (TNS -14.8 ns), hold -94.2 ps,
+8,174 hold buffers. The setup miss is ``scan_in[0]`` reaching its first
+flop over 517 ps of unbuffered port wire (the chain's first flop lies far
+from the port, and no stage after stitching repairs that net's slew);
+``scan_part_in[8]`` to a partition is the next (-77 ps, 401 ps of wire).
+The hold misses are the ``rx_`` inputs (-75 ps at FF): their registers'
+branch is 74 ps later than the reference register at FF.
+
+Global route: 219 units of overflow after the first route (M2 88, M4 70,
+M6 40), 29.5% of the tracks used, 1,716 mm of wire. With global-route
+parasitics: setup -330.4 ps (``scan_in[0]``), then -143 ps on the
+crossbar's ``delta_d4[0]`` fan-out to ``stage4_q``; hold -100.7 ps
+(``rx_data``).
