@@ -11,8 +11,9 @@
 # but the detailed route after it, with the global routes made again for
 # all nets, read over a million markers against the kept wires, grew to
 # 40 GB and stopped on DRT-1231 (a pin without an access point, on a net
-# that the repair had not touched). With incremental global routing instead,
-# the repair stopped on GRT-0703 on an older database.
+# that the repair had not touched; ECO_GLOBAL=full). With incremental global
+# routing, the repair stopped on GRT-0703 on an older database whose global
+# routes missed pins.
 set level $::env(LEVEL)
 set input routed
 if {[info exists ::env(ECO_INPUT)]} {
@@ -35,6 +36,7 @@ set rounds 0
 if {[info exists ::env(ECO_ROUNDS)]} {
   set rounds $::env(ECO_ROUNDS)
 }
+set incremental [expr {![info exists ::env(ECO_GLOBAL)] || $::env(ECO_GLOBAL) ne "full"}]
 set passes 20
 if {[info exists ::env(DRT_PASSES)]} {
   set passes $::env(DRT_PASSES)
@@ -81,6 +83,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   foreach net [$block getNets] {
     dict set nets_before [$net getName] [llength [$net getITerms]]
   }
+  if {$incremental} {
+    global_route -start_incremental
+  }
   repair_design
   if {$setup < 0} {
     repair_timing -setup -setup_margin 5 -skip_pin_swap
@@ -120,14 +125,37 @@ for {set round 1} {$round <= $rounds} {incr round} {
       odb::dbWire_destroy $wire
     }
   }
-  # The global routes are made again for all nets, and the detailed router
-  # keeps the wires that are left. (Incremental global routing during the
-  # repair stopped on routes that missed a pin, GRT-0703.)
-  global_route -congestion_iterations 10 -allow_congestion
-  detailed_route \
-    -output_drc build/$level/eco_violations.rpt \
-    -droute_end_iter $passes \
-    -verbose 1
+  # Incremental global routing (ECO_GLOBAL=incremental, the default) routes
+  # only the changed nets; ECO_GLOBAL=full makes every net's route again.
+  if {$incremental} {
+    global_route -end_incremental
+  } else {
+    global_route -congestion_iterations 10 -allow_congestion
+  }
+  # A pin that the router finds no access point for (DRT-1231) loses its
+  # net's wires too, and the route starts again, up to three times.
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {
+      detailed_route \
+        -output_drc build/$level/eco_violations.rpt \
+        -droute_end_iter $passes \
+        -verbose 1
+    } message]} {
+      break
+    }
+    if {$attempt >= 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $message -> inst_name pin_name]} {
+      error $message
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    puts "eco: DRT-1231 on $inst_name/$pin_name, net [$net getName] routed again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
 }
 extracted_timing final
 check_antennas -report_file build/$level/antennas.rpt

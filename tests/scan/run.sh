@@ -78,6 +78,13 @@ if [ ! -s $cells ]; then
     mv $cells.new $cells
 fi
 
+# The Vt swap in placement gives clock gates of every flavour; they share
+# the function of the project's RVT model, so the others are renamed copies.
+mkdir -p build/scan
+for vt in R L SL; do
+    sed "s/ICGx1_ASAP7_75t_R/ICGx1_ASAP7_75t_$vt/" tests/models/ICGx1_ASAP7_75t_R.v
+done > build/scan/icg_models.v
+
 # chains: input port, output port, length, clock
 chain_list() {
     local file
@@ -335,7 +342,7 @@ EOF
 start=$(date +%s)
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -fno-dfg --x-assign unique --x-initial unique \
     --top-module scan_tb -Mdir $out/obj --build-jobs 4 -CFLAGS -O0 \
-    $out/scan_tb.v $cells tests/models/ICGx1_ASAP7_75t_R.v rtl/models/*.v "${sources[@]}" > $out/build.log 2>&1 || {
+    $out/scan_tb.v $cells build/scan/icg_models.v rtl/models/*.v "${sources[@]}" > $out/build.log 2>&1 || {
     tail -20 $out/build.log
     echo "SCAN FAIL: the testbench does not build ($out/build.log)"
     exit 1
