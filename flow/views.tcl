@@ -1,7 +1,19 @@
 set level $::env(LEVEL)
 set stage $::env(VIEW_STAGE)
 read_db build/$level/$stage.odb
-source flow/kit.tcl
+if {$level eq "ldpc_top" && $stage in {cts final}} {
+  # From its clock tree on, the top is timed with the partition's views that
+  # carry its insertion delay (flow/kit.tcl reads the ideal-clock view).
+  suppress_message STA 1212
+  set corner $::env(CORNER)
+  set lib_dir [dict get {slow lib typical lib_typical fast lib_fast} $corner]
+  foreach lib [lsort [glob build/$level/$lib_dir/*.lib]] {
+    read_liberty $lib
+  }
+  read_liberty build/ldpc_partition/views/ldpc_partition_$corner.lib
+} else {
+  source flow/kit.tcl
+}
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 # Views with ideal clocks (from the placed block, into views_ideal) serve
 # the top until its own tree is built. Views from the clock tree on carry

@@ -36,6 +36,13 @@ model = ["rtl/models/fakeram7_256x256.v"]
 name = "fakeram7_256x32"
 model = ["rtl/models/fakeram7_256x32.v"]
 
+# The top ties part_index to a constant in each copy, so it never switches;
+# the SDC bounds its paths to one period from the pin and checks no hold.
+[[crossing]]
+scheme = "static"
+from = ["part_index"]
+reason = "tied to a constant per copy at the top; it never switches"
+
 [[inserted]]
 hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
