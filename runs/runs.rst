@@ -121,11 +121,32 @@ report. Records of the runs that decided something follow the table.
      - 0.163
      - not routed
      - 51.87%, SLVT 4.0% of cells
+   * - P6
+     - partition
+     - commit 870a44a, pin-escape room, chains by clock gate, 400 ps reset budget
+     - routed, filled, GDS and views
+     - -259 (extracted, sign-off)
+     - -70.3
+     - -86 (FF, extracted)
+     - 64 (global route)
+     - 0 router markers; sign-off: see Runs P6 and T5
+     - 58.31% (final check), SLVT 6.05%
+   * - T5
+     - top
+     - commit 870a44a, VDD straps restored, partition clock lines
+     - routed, filled, GDS and views
+     - -220 (extracted, flow)
+     - -115.1
+     - -295 (FF, extracted)
+     - 219 (global route)
+     - 0 router markers; sign-off: see Runs P6 and T5
+     - 54.62% (final check), SLVT 5.62%
 
 Every run is at SS with placement parasitics and ideal clocks, before the
 clock tree, so the hold figures are only indicative, except row P5R,
 which is at global route with propagated clocks and global-route parasitics
-(hold at FF); its overflow is the global router's.
+(hold at FF); its overflow is the global router's, and except rows P6 and
+T5, whose timing is from parasitics extracted from the routed layout.
 
 Records
 =======
@@ -141,3 +162,5 @@ Records
 - Clock tree trials: how the SRAM clock pins and the gated branches are
   balanced.
 - Clock tree and routing of P5 and T4.
+- Runs P6 and T5: routing, the ECO trial and the sign-off runs of both
+  levels (``routing.rst``).

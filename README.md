@@ -29,7 +29,7 @@ with the partitions as their abstracts.
 | no control output unknown after reset (four-state) | none | none, known from the first edge in reset | `tests/reset_x/run.sh`, d9fde93 |
 | partition cells (plan 24,000; setting 48,000) | 72,000 synthesized | 66,600 | `signoff run --only size`, d9fde93 |
 | top cells (plan 20,000; setting 40,000) | 60,000 synthesized | 87,012 (buffers and ties aside) | `signoff run --only size`, d9fde93 |
-| SLVT share | at most 32% | 3.8% partition (P5), 4.0% top (T4), placed | runs P5, T4 |
+| SLVT share | at most 32% | 6.05% partition, routed (P6); 4.0% top, placed (T4) | runs P6, T4 |
 | partition utilization, scan flops included | 54% | 54.59% | run P5 |
 | top utilization | 52% | 51.87% | run T4 |
 | plain channels | at most 12 um | 10.8 um | run T4 |
@@ -38,47 +38,54 @@ with the partitions as their abstracts.
 | scan chains | one per domain, stitched by location | partition 8 of 1,589 or 1,590; top 8 of 2,519 and 1 of 181 | runs P5, T4 |
 | placed WNS at SS, scan flops, partition | -50 ps or better | +4.3 ps worst slack, TNS 0 | run P5, e8a57a9 |
 | placed WNS at SS, scan flops, top | -50 ps or better | +24.5 ps worst slack, TNS 0 | run T4, 229bdd3 |
-| static IR drop, timing with parasitics, DRC, LVS, sign-off | SIGNOFF PASS | not run | |
+| routed, router markers | 0 | partition 0 (run P6); top 0 (run T5) | runs P6, T5 |
+| setup / hold with extracted parasitics, partition | 0 ps | -259 ps / -86 ps (sign-off, SS / FF) | run P6, `signoff run` |
+| setup / hold with extracted parasitics, top | 0 ps | -220 ps / -295 ps (flow's extraction) | run T5 |
+| scan shift on the final netlist | every chain | partition 8 of 8 chains | `tests/scan/run.sh`, run P6 |
+| full `signoff run` | SIGNOFF PASS | partition FAIL; top: see State | runs P6, T5 |
 
 ## State
 
-The block is not signed off, and no full `signoff run` has been made on
-either level. The RTL is frozen at commit d9fde93: later RTL changes need a
-reason from a report, a review or a failing test.
+The block is not signed off. Both levels have been taken through the whole
+flow once (runs P6 and T5 in `runs/`): routed with no router markers,
+filled, streamed to GDS, with hand-off views (`make handoff`: GDS, LEF
+abstract, Liberty at SS, TT and FF, netlist, SPEF and SDC). A full
+`signoff run` has been made on each; both fail, and every failing check is
+in `signoff/pending` with its figure. The RTL is frozen at commit d9fde93:
+later RTL changes need a reason from a report, a review or a failing test.
 
 Closed: the specification, the interface specification and the review table;
 the bit-exact reference model, the test matrices and the cases; the RTL of
 both levels at full size, which matches the model bit-exactly in every bench
 run; the sustained throughput and the iteration figure; the five-cycle
 access from every bank; the constraints of both levels and modes; scan
-insertion (swap at the floorplan, stitching by location) with a shift test
-of its own; synthesis, floorplan, pins, macros, power grid and placement of
-both levels within the placed-timing target; the partition's clock tree.
+insertion (swap at the floorplan, stitching by location and clock gate) with
+a shift test of its own, which passes on the partition's final netlist;
+synthesis, floorplan, pins, macros, power grid, placement, clock trees and
+detailed routing of both levels; the clock-domain crossings of both levels
+(listed schemes, `crossings` passes).
 
-Open, with figures in the table above and in `runs/`:
+Open, with figures in `signoff/pending` and `runs/`:
 
-- Neither level has hand-off views or a full sign-off run, so flat timing
-  and the scan shift test on final netlists have not run (the shift test
-  has run on stitched copies of both levels). The partition has a routed
-  database and GDS from a two-pass detailed route with 6,213 router
-  markers, -301 ps of setup and -176 ps of hold at global route; its final
-  check (SLVT 4.2%, layers, utilization 58.68%) passes (`runs/routing.rst`,
-  run P5R). The top stopped after its clock tree.
-- The partition after its clock tree (run P5) missed setup on the reset's
-  clock-gate enables by up to 116 ps with the reset's first budget; the
-  budget is now 400 ps outside, and the rebuilt flow has not been rerun
-  from placement with it. Hold after the tree stopped at -71 ps on scan
-  paths between clock branches, with 14,446 hold buffers inserted.
-- The top's clock tree does not yet meet the partitions: fed from the root
-  through one buffer, the partitions' registers were 150 ps late; left on
-  the tree builder's own macro tree, the top's branches spread from 781 to
-  939 ps.
+- Timing with extracted parasitics. The partition misses setup by 259 ps
+  (1,576 endpoints, mostly paths through nets that the second global route
+  detoured, up to 0.88 ns of slew) and hold by 86 ps at FF (1,347
+  endpoints, mostly at the SRAMs' write-data pins); the top by 220 ps and
+  295 ps. The flow has no working timing repair after routing yet: the ECO
+  stage's repair took the partition to +5 ps, but its detailed route then
+  stopped (DRT-1231), so the stage only fills by default.
+- Synthesis splits ports into bits (`splitnets -ports`), so the sign-off
+  bench finds none of the RTL's bus ports on the netlists: gate-level
+  simulation, and the power and IR-drop checks that use its activity, cannot
+  run on either level.
+- The partition's GDS lacks 22 short M2 wires of the database (LVS
+  `gds/wires`); five partition ports (the reset and four scan inputs) reach
+  logic with no buffer.
+- The partition leaves `seq_p2_last` unread (registered, never used).
 - The top is larger than the sign-off size allowance (87,012 cells against
-  60,000), listed in `signoff/pending`.
-- The partition's 64x256 SRAM pin edges overflow at global route (1,562
-  overflowing edges, all within a few microns of x = 102 um).
-- VDD has no M9 straps over the two M7 bands of the top's grid, so only 56
-  VDD bumps land against 80 for VSS.
+  60,000).
+- The top's tree is 744 ps deep at SS: the root sits at the clock port on
+  the south edge and the north partitions' lines are 340 um long.
 - Mutant survivors that no bench case reaches yet: in the top 4, 7, 22, 26
   and 102 (the input's group-ready reset); in the partition the sign unit's
   allocation and write-back (30, 93, 100, 101, 104) and three others. Both
