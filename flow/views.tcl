@@ -54,8 +54,14 @@ if {$stage eq "final"} {
   set_propagated_clock [all_clocks]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  # The extraction reaches timing only through a SPEF: without read_spef the
+  # views of run P6 were timed with no wire at all (an insertion delay of
+  # 275 ps at SS, where sign-off measured 467 ps).
+  set spef $view_dir/${level}_$corner.spef
+  write_spef $spef
+  read_spef $spef
   if {$corner eq "slow"} {
-    write_spef $view_dir/$level.spef
+    file copy -force $spef $view_dir/$level.spef
   }
 } elseif {$stage eq "cts"} {
   set_propagated_clock [all_clocks]

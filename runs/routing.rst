@@ -251,3 +251,46 @@ M6 40), 29.5% of the tracks used, 1,716 mm of wire. With global-route
 parasitics: setup -330.4 ps (``scan_in[0]``), then -143 ps on the
 crossbar's ``delta_d4[0]`` fan-out to ``stage4_q``; hold -100.7 ps
 (``rx_data``).
+
+Sign-off run of P6
+==================
+
+``signoff run signoff/ldpc_partition.toml --record`` (signoff 1.6d) on the
+routed, filled partition of run P6 (``final.odb`` and ``final.gds``), at
+commit 04c6826's configuration, 40 minutes at four cores:
+
+::
+
+   SIGNOFF FAIL ldpc_partition (not signed off): 16 passed; failed: crossings,
+   routing, power, ir, drc, lvs, slack, clocks, electrical; open: gatesim, structure
+
+Passed: lock, design, bench (15 of 15), coverage, mutants, size, equiv, rtl,
+placement, macros, grid, parasitics, corners, sdc, constrained, exceptions.
+The failing classes and their figures:
+
+- crossings: 72 crossings from ``part_index`` had no entry. The input is
+  tied to a constant in each copy; a ``static`` entry was added after the
+  run, and ``--only crossings`` then passed (3 of 3 items).
+- slack: setup -259 ps at SS (1,576 of 27,125 endpoints, 70.3 ns in all,
+  equal to the flow's own extraction), -3.9 ps at TT, an output -49 ps;
+  hold -86 ps at FF (1,347 endpoints), mostly at the SRAMs' write-data pins.
+- electrical: 103 pins over the slew limit at SS (0.88 ns at worst); five
+  ports with no buffer (``core_rst_n``, ``scan_in[2]``, ``[3]``, ``[4]``,
+  ``[7]``).
+- clocks: port registers up to 78 ps from the mean arrival (limit 50 ps);
+  clock-pin slew up to 95.6 ps at TT (kit limit 60 ps, 20 pins).
+- routing: sign-off's rule check finds Min_Area on M2 (21,317) and M3
+  (1,287) and Corner_Spacing on M2 to M6 (899, 6,940, 2,190, 183, 2), where
+  the detailed router had ended with none of its own; drc: the kit's deck
+  finds V1.M2.EN.2 (22,058), M3.S.6 (1,902), M2.S.6 (297) and V1.S.3 (9);
+  lvs and drc: 22 short M2 wires of the database are missing from the GDS.
+- power and ir: cannot run, because the final netlist's ports are split into
+  bits by synthesis and the workload finds no bus port; gatesim is open for
+  the same cause.
+- structure: ``seq_p2_last`` is unread (open).
+
+Own checks on the same database: ``flow/check_final.tcl`` passes (SLVT
+5,456 of 90,113 cells, 6.05%; utilization 58.31%; signal wire on M2 to M6
+only), and ``tests/scan/run.sh`` shifts all 8 chains of ``final.v``
+(1,790 shift cycles; its self-check on a copy with two scan inputs swapped
+fails as it should).
