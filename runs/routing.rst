@@ -294,3 +294,59 @@ Own checks on the same database: ``flow/check_final.tcl`` passes (SLVT
 only), and ``tests/scan/run.sh`` shifts all 8 chains of ``final.v``
 (1,790 shift cycles; its self-check on a copy with two scan inputs swapped
 fails as it should).
+
+Sign-off runs of T5
+===================
+
+``signoff run signoff/ldpc_top.toml --record`` on the routed, filled top of
+run T5 (with the partition's GDS and views of run P6) was stopped twice by
+the machine's memory: the operating system killed the command's own process
+at 15.6 GB while a partition run and the continuous-integration run shared
+the machine, and at 34.9 GB when it ran beside one other job, both times
+after the corners check (1,092 s). Its checks up to there:
+
+::
+
+   PASS lock, design, bench (16 of 16), coverage, structure, equiv, placement,
+        grid, parasitics, corners
+   OPEN size (87,012 cells)
+   ERROR gatesim, power, ir   (the netlists' ports are split into bits)
+   FAIL crossings  (2,471 crossings with no entry; entries added after the run,
+                    and --only crossings then passed, 7 of 7 items)
+   FAIL electrical (467 pins over the 320 ps slew limit at SS, worst 0.46 ns at
+                    u_crossbar.g_slice[0].stage4_q[7] SI; 73 ports with no buffer:
+                    core_rst_n, ring_in_*, scan inputs)
+   FAIL slack      (setup -217 ps, scan_part_in[14] to u_partition_1 over the port's
+                    unbuffered wire; hold -295 ps at SS, partition outputs to the
+                    crossbar's stage3 registers)
+
+Not reached in that run: rtl, macros, routing, drc, lvs, clocks, sdc,
+constrained, exceptions, mutants, levels, goals, faults, record.
+
+The hold figure came from wrong partition views. The views of run P6 were
+written from an extraction that never reached the timer (no ``read_spef``),
+so they carried an insertion delay of 275 ps at SS (``max_clock_tree_path``)
+and a clock-to-output of 314 ps for ``xout_data[30]``, where sign-off had
+measured the partition's registers at a mean of 467 ps. ``flow/views.tcl``
+now reads its SPEF back, and the rewritten slow view gives 533 ps of
+insertion and 492 ps of clock-to-output. The top's tree was built against
+the clock-tree view of run P5 (460.7 ps).
+
+Flat timing of P6 and T5
+========================
+
+``tools/flat_timing.sh`` (both final netlists from the sign-off runs, each
+copy's SPEF by path, OpenSTA at SS and FF) on the same databases, with the
+wrong partition views not involved:
+
+::
+
+   func_SS   setup -443.9 ps (TNS -376.5 ns)   hold -134.6 ps (TNS -41.5 ns)
+   func_FF   setup -326.8 ps (TNS -1.1 ns)     hold  -99.5 ps (TNS -177.8 ns)
+   shift_SS  setup +131.3 ps                   hold -134.6 ps
+   shift_FF  setup +554.9 ps                   hold  -99.5 ps
+   parasitics: top and 4 partitions, 0 unannotated drivers, 0 unconstrained endpoints
+
+The worst setup path is ``scan_part_in[10]`` into ``u_partition_1``
+(``u_reequalizer.a0_post_q[63]``) over the top port's unbuffered wire, the
+worst hold path ``rx_data[26]`` to ``u_input.rx_data_q[26]``.
