@@ -350,3 +350,19 @@ wrong partition views not involved:
 The worst setup path is ``scan_part_in[10]`` into ``u_partition_1``
 (``u_reequalizer.a0_post_q[63]``) over the top port's unbuffered wire, the
 worst hold path ``rx_data[26]`` to ``u_input.rx_data_q[26]``.
+
+With the rewritten partition views, ``signoff run signoff/ldpc_top.toml
+--only slack,clocks`` on the same top database:
+
+::
+
+   FAIL slack  32 of 42 items passed
+     setup/func/SS  -245 ps  scan_part_in[10] to u_partition_1/scan_in[2]; 1,635 of 44,832 endpoints, 115.4 ns in all
+     output_setup   -105 ps  u_partition_0/scan_out[2] to scan_part_out[2]
+     hold/func/SS   -118 ps  rx_data[26] to u_input.rx_data_q[26]; 363 endpoints
+     hold/func/FF    -98 ps  the same; 585 endpoints
+
+The partition interface no longer misses hold; what remains is the port
+nets (scan inputs over long unbuffered wires) and the ``rx_`` registers'
+late clock branch; the run's reports list the rest
+(``timing/MODE/CORNER/setup.rpt``, not read in full here).
