@@ -13,7 +13,7 @@ spine.
 
 ![the top level after placement: four partitions (R0, MY, MX, R180) around the spine with the hub, burst buffers and matrix memory](runs/ldpc_top_placed.png)
 
-The picture is the top after detailed placement (run T4 of the runs table in `runs/`),
+The picture is the top after detailed placement (run T5 of the runs table in `runs/`),
 with the partitions as their abstracts.
 
 ## Targets and results
