@@ -362,6 +362,10 @@ With the rewritten partition views, ``signoff run signoff/ldpc_top.toml
      hold/func/SS   -118 ps  rx_data[26] to u_input.rx_data_q[26]; 363 endpoints
      hold/func/FF    -98 ps  the same; 585 endpoints
 
+   FAIL clocks 13 of 16 items passed
+     slew/func/TT   121 ps at u_sample_mover.smp_data3[7] CLK (limit 60 ps); 171 of 20,337 pins
+     port_skew      one port register 60 ps from the mean at SS (limit 50 ps)
+
 The partition interface no longer misses hold; what remains is the port
 nets (scan inputs over long unbuffered wires) and the ``rx_`` registers'
 late clock branch; the run's reports list the rest

@@ -86,7 +86,8 @@ Open, with figures in `signoff/pending` and `runs/`:
   21,317; corner spacing) where the detailed router ended with none, and 22
   short M2 wires are missing from the GDS; the cause is not found yet.
 - Clocks: port registers up to 78 ps from the mean arrival in the partition
-  (limit 50 ps) and clock-pin slew up to 95.6 ps at TT (limit 60 ps).
+  and 60 ps at the top (limit 50 ps); clock-pin slew up to 95.6 ps in the
+  partition and 121 ps at the top at TT (the kit's limit, 60 ps).
 - Synthesis splits ports into bits (`splitnets -ports`), so the sign-off
   bench finds none of the RTL's bus ports on the netlists: gate-level
   simulation, and the power and IR-drop checks that use its activity, cannot
