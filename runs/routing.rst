@@ -367,8 +367,10 @@ With the rewritten partition views, ``signoff run signoff/ldpc_top.toml
      port_skew      one port register 60 ps from the mean at SS (limit 50 ps)
 
 A separate ``--only sdc,constrained,exceptions,mutants,levels,goals,faults``
-run on the top passed sdc (21 of 21 items), constrained (19 of 19) and
-exceptions (3 of 3).
+run on the top passed sdc (21 of 21 items), constrained (19 of 19),
+exceptions (3 of 3) and mutants (2 of 2); levels failed, because the
+partition's own run fails; goals could not be judged in that run, which
+ran no bench to measure the cycle figures.
 
 The partition interface no longer misses hold; what remains is the port
 nets (scan inputs over long unbuffered wires) and the ``rx_`` registers'

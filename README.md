@@ -55,7 +55,7 @@ abstract, Liberty at SS, TT and FF, netlist, SPEF and SDC). A full
 checks pass). The top's was stopped by the machine's memory after 14 checks
 (its own process killed at 34.9 GB), so routing, drc, lvs, rtl and macros
 have not run at the top; its timing checks were run again alone with the
-partition's corrected views, and sdc, constrained and exceptions pass there. Every failing or unrun check is in
+partition's corrected views, and sdc, constrained, exceptions and mutants pass there. Every failing or unrun check is in
 `signoff/pending` with its figure or reason. The RTL is frozen at commit d9fde93:
 later RTL changes need a reason from a report, a review or a failing test.
 
