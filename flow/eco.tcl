@@ -48,10 +48,16 @@ proc extracted_timing {tag} {
   # estimated again (from global routes, the resizer stopped on nets whose
   # routes miss a pin, RSZ-0074); the extracted parasitics then replace them.
   estimate_parasitics -placement
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+  # Extraction runs on a copy in a session of its own, since it rewrites
+  # every wire of the database that it reads and drops the detailed router's
+  # patches (minimum area, via enclosure), which the GDS then misses.
+  set copy build/$level/eco_$tag.odb
+  write_db $copy
   set spef build/$level/eco_$tag.spef
-  write_spef $spef
+  exec env EXTRACT_DB=$copy EXTRACT_SPEF=$spef openroad -no_init -no_splash -exit -threads 4 \
+    -log build/$level/eco_${tag}_extract.log flow/extract.tcl >@stdout 2>@stderr
+  file delete $copy
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
