@@ -376,3 +376,60 @@ The partition interface no longer misses hold; what remains is the port
 nets (scan inputs over long unbuffered wires) and the ``rx_`` registers'
 late clock branch; the run's reports list the rest
 (``timing/MODE/CORNER/setup.rpt``, not read in full here).
+
+Full sign-off run of T5
+=======================
+
+``signoff run signoff/ldpc_top.toml --record -j 8`` on the same top database
+(T5, with the partition's GDS and rewritten views of run P6), at commit
+e05dd13's configuration, beside a partition flow run of 8 threads and no
+other sign-off run: 60 minutes, and the process was not stopped this time
+(its memory was not logged).
+
+::
+
+   SIGNOFF FAIL ldpc_top (not signed off): 16 passed; failed: rtl; open: gatesim,
+   size, macros, routing, power, ir, drc, lvs, slack, clocks, electrical, levels
+
+Passed: lock, structure, design, bench (16 of 16), equiv, crossings (7 of
+7), grid, coverage, placement, mutants, parasitics, corners, constrained,
+exceptions, sdc, goals (2 of 2). The rtl check passed all its own items and
+failed only because the pending list still held a row for it; the row is
+removed. Every other failure is on the pending list:
+
+- slack: setup -245 ps at SS (``scan_part_in[10]`` to ``u_partition_1/scan_in[2]``,
+  1,635 endpoints), -188 ps at TT, -159 ps at FF; an output -105 ps; hold
+  -118 ps at SS, -104 ps at TT, -98 ps at FF (``rx_data[26]`` to
+  ``u_input.rx_data_q[26]``).
+- electrical: 644 pins over the 320 ps slew limit at SS (worst 0.80 ns,
+  ``_109919_/Y``), 418 at TT and 413 at FF; 4 pins over the capacitance
+  limit (51.5 fF against 46.1 fF); 73 ports meet logic with no buffer.
+- clocks: clock-pin slew 121 ps at TT (171 pins); one port register 60 ps
+  from the mean arrival at SS.
+- routing: Min_Area on M2 to M6 (28,139, 2,136, 2,096, 952 and 40),
+  Corner_Spacing on M2 to M6 (1,908, 11,347, 4,844, 298 and 10), and 39
+  end-of-line and spacing markers.
+- drc: V1.M2.EN.2 99,813, M3.S.6 10,123, M2.S.6 1,912, V1.S.3 39; on the
+  upper layers M6.W.2 273 (M6 wider than 640 nm), M6.S.1 90, M6.AUX.3 39
+  (a bend on M6), M7.W.2 64 and V2.W.1 2; 17 M2 wires of the database
+  missing from the GDS.
+- lvs: the same 17 wires, and 4 shorts, each joining four nets (two of them
+  with a clock net).
+- macros: the partition's LEF in the views differs from the one that the
+  top was built with in 12 places (obstructions on the implant layers among
+  them), since the views were rewritten after the top was placed.
+- gatesim, power, ir: cannot run (ports split into bits).
+- size: 87,012 cells against 60,000; levels: the partition's run fails.
+
+The M2 and M3 markers of routing and drc, and the wires missing from the
+GDS, come from the fill stage: ``flow/eco.tcl`` extracted parasitics on the
+database it then wrote, and extraction rewrites every wire and drops the
+detailed router's patches (144,540 on the partition of run P6, none left
+in its ``final.def``). Of the partition's Min_Area M2 markers 19,702 of
+21,317 lie within 60 nm of a dropped patch of the same net (8 when the
+markers are shifted by 1 um), and every V1.M2.EN.2, M3.S.6, M2.S.6 and
+V1.S.3 marker of the kit's deck within 30 nm. On nine 10 um windows of the
+partition's GDS, a fill of ``routed.odb`` without the extraction took those
+four rules from 3,583 markers to 0. The extraction now runs in a session of
+its own (commit ed3bb3b). The markers on M6 and M7 at the top are of another
+kind and are not explained yet.
