@@ -441,8 +441,8 @@ partition obeys them.
      - 7
      - column of a second-pass read (punctured rows keep their posterior)
    * - ``seq_p2_valid``, ``seq_p2_pos``, ``seq_p2_edge``, ``seq_p2_first``,
-       ``seq_p2_last``, ``seq_p2_iter``, ``seq_p2_addr``
-     - 1, 6, 8, 1, 1, 2, 7
+       ``seq_p2_iter``, ``seq_p2_addr``
+     - 1, 6, 8, 1, 2, 7
      - phase-2 command: the bank write lands at the end of J+3
    * - ``seq_wr_valid``, ``seq_wr_src``, ``seq_wr_addr``
      - 1, 1, 7

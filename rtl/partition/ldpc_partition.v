@@ -23,7 +23,6 @@ module ldpc_partition #(
     input  wire [5:0]   seq_p2_pos,
     input  wire [7:0]   seq_p2_edge,
     input  wire         seq_p2_first,
-    input  wire         seq_p2_last,
     input  wire [1:0]   seq_p2_iter,
     input  wire [6:0]   seq_p2_addr,
     input  wire         seq_wr_valid,
@@ -77,7 +76,6 @@ module ldpc_partition #(
     reg  [5:0]  p2_pos_q;
     reg  [7:0]  p2_edge_q;
     reg         p2_first_q;
-    reg         p2_last_q;
     reg  [1:0]  p2_iter_q;
     reg  [6:0]  p2_addr_q;
     reg         wr_valid_q;
@@ -134,7 +132,6 @@ module ldpc_partition #(
         p2_pos_q <= seq_p2_pos;
         p2_edge_q <= seq_p2_edge;
         p2_first_q <= seq_p2_first;
-        p2_last_q <= seq_p2_last;
         p2_iter_q <= seq_p2_iter;
         p2_addr_q <= seq_p2_addr;
         wr_src_q <= seq_wr_src;

@@ -71,7 +71,6 @@ module ldpc_sequencer (
     output reg  [5:0]     seq_p2_pos,
     output reg  [7:0]     seq_p2_edge,
     output reg            seq_p2_first,
-    output reg            seq_p2_last,
     output reg  [1:0]     seq_p2_iter,
     output reg  [6:0]     seq_p2_addr,
     output reg            seq_wr_valid,
@@ -1303,7 +1302,6 @@ module ldpc_sequencer (
             seq_p2_pos <= 6'd0;
             seq_p2_edge <= 8'd0;
             seq_p2_first <= 1'b0;
-            seq_p2_last <= 1'b0;
             seq_p2_iter <= 2'd0;
             seq_p2_addr <= 7'd0;
             seq_wr_valid <= 1'b0;
@@ -1360,7 +1358,6 @@ module ldpc_sequencer (
                 seq_p2_pos <= p2_cmd_pos;
                 seq_p2_edge <= p2_cmd_e;
                 seq_p2_first <= (p2_cmd_pos == 6'd0);
-                seq_p2_last <= p2_cmd_last;
                 seq_p2_iter <= p2_cmd_iter;
                 seq_p2_addr <= p2_cmd_x;
             end

@@ -399,7 +399,6 @@ module ldpc_top (
     wire [5:0]   seq_p2_pos;
     wire [7:0]   seq_p2_edge;
     wire         seq_p2_first;
-    wire         seq_p2_last;
     wire [1:0]   seq_p2_iter;
     wire [6:0]   seq_p2_addr;
     wire         seq_wr_valid;
@@ -484,7 +483,6 @@ module ldpc_top (
         .seq_p2_pos      (seq_p2_pos),
         .seq_p2_edge     (seq_p2_edge),
         .seq_p2_first    (seq_p2_first),
-        .seq_p2_last     (seq_p2_last),
         .seq_p2_iter     (seq_p2_iter),
         .seq_p2_addr     (seq_p2_addr),
         .seq_wr_valid    (seq_wr_valid),
@@ -611,7 +609,6 @@ module ldpc_top (
         .seq_p2_pos     (seq_p2_pos),
         .seq_p2_edge    (seq_p2_edge),
         .seq_p2_first   (seq_p2_first),
-        .seq_p2_last    (seq_p2_last),
         .seq_p2_iter    (seq_p2_iter),
         .seq_p2_addr    (seq_p2_addr),
         .seq_wr_valid   (seq_wr_valid),
@@ -661,7 +658,6 @@ module ldpc_top (
         .seq_p2_pos     (seq_p2_pos),
         .seq_p2_edge    (seq_p2_edge),
         .seq_p2_first   (seq_p2_first),
-        .seq_p2_last    (seq_p2_last),
         .seq_p2_iter    (seq_p2_iter),
         .seq_p2_addr    (seq_p2_addr),
         .seq_wr_valid   (seq_wr_valid),
@@ -711,7 +707,6 @@ module ldpc_top (
         .seq_p2_pos     (seq_p2_pos),
         .seq_p2_edge    (seq_p2_edge),
         .seq_p2_first   (seq_p2_first),
-        .seq_p2_last    (seq_p2_last),
         .seq_p2_iter    (seq_p2_iter),
         .seq_p2_addr    (seq_p2_addr),
         .seq_wr_valid   (seq_wr_valid),
@@ -761,7 +756,6 @@ module ldpc_top (
         .seq_p2_pos     (seq_p2_pos),
         .seq_p2_edge    (seq_p2_edge),
         .seq_p2_first   (seq_p2_first),
-        .seq_p2_last    (seq_p2_last),
         .seq_p2_iter    (seq_p2_iter),
         .seq_p2_addr    (seq_p2_addr),
         .seq_wr_valid   (seq_wr_valid),

@@ -61,7 +61,6 @@ module access_tb;
                 .seq_p2_pos     (6'd0),
                 .seq_p2_edge    (8'd0),
                 .seq_p2_first   (1'b0),
-                .seq_p2_last    (1'b0),
                 .seq_p2_iter    (2'd0),
                 .seq_p2_addr    (7'd0),
                 .seq_wr_valid   (wr_valid),

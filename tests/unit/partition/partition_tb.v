@@ -101,7 +101,6 @@ module partition_tb;
         .seq_p2_pos     (seq_p2_pos),
         .seq_p2_edge    (seq_p2_edge),
         .seq_p2_first   (seq_p2_first),
-        .seq_p2_last    (seq_p2_last),
         .seq_p2_iter    (seq_p2_iter),
         .seq_p2_addr    (seq_p2_addr),
         .seq_wr_valid   (seq_wr_valid),

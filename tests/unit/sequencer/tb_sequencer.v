@@ -91,7 +91,6 @@ module tb_sequencer;
     wire [5:0]  seq_p2_pos;
     wire [7:0]  seq_p2_edge;
     wire        seq_p2_first;
-    wire        seq_p2_last;
     wire [1:0]  seq_p2_iter;
     wire [6:0]  seq_p2_addr;
     wire        seq_wr_valid;
@@ -176,7 +175,6 @@ module tb_sequencer;
         .seq_p2_pos      (seq_p2_pos),
         .seq_p2_edge     (seq_p2_edge),
         .seq_p2_first    (seq_p2_first),
-        .seq_p2_last     (seq_p2_last),
         .seq_p2_iter     (seq_p2_iter),
         .seq_p2_addr     (seq_p2_addr),
         .seq_wr_valid    (seq_wr_valid),
@@ -1079,8 +1077,7 @@ module tb_sequencer;
             end else begin
                 k = rec_rp % 1024;
                 if (seq_p2_addr != rec_addr[k] || seq_p2_edge != rec_e[k] || seq_p2_pos != rec_pos[k]
-                    || seq_p2_iter != rec_iter[k] || seq_p2_first != (rec_pos[k] == 0)
-                    || seq_p2_last != rec_last[k])
+                    || seq_p2_iter != rec_iter[k] || seq_p2_first != (rec_pos[k] == 0))
                     fail("p2_run", "phase-2 command does not match its edge");
                 if (rec_pos[k] == 0) begin
                     if (run_pos >= 0)
