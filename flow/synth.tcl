@@ -67,7 +67,6 @@ proc map_cells {} {
   abc -D 1000 -constr $constraints {*}$abc_options
   opt_clean -purge
   setundef -zero
-  splitnets -ports
   hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
   insbuf -buf BUFx2_ASAP7_75t_L A Y
   opt_clean -purge
