@@ -137,6 +137,10 @@ foreach entry $macro_clock_pins {
   puts [format "cts: %s/%s fed by %s beside %s (%.1f um)" [$inst getName] [[$iterm getMTerm] getName] $name [$best getName] [expr {double($best_distance) / $dbu}]]
 }
 
+# wide leaf nets
+source flow/clock_leaves.tcl
+split_wide_leaves 25
+detailed_placement
 
 # gated branches balanced against the deepest one
 # The tree builder balances the register tree against the deepest gated
@@ -341,10 +345,19 @@ estimate_parasitics -placement
 report_clock_skew
 report_clock_latency -include_internal_latency
 
+# port buffers and electrical repair
+# Stitching and synthesis leave some ports on logic or on long wires, and
+# sign-off wants a buffer at each one. Timing repair must then keep them.
+source flow/port_buffers.tcl
+buffer_bare_ports {core_clk ring_clk}
+detailed_placement
+estimate_parasitics -placement
+repair_design
+
 # timing repair with the clock tree
 # Hold is repaired at the fast corner with 15 ps to spare, since flat timing
 # reads hold inside a block a few picoseconds worse than alone.
-repair_timing -setup -setup_margin 10 -skip_pin_swap
+repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin 15
 detailed_placement
 optimize_mirroring

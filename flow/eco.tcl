@@ -94,7 +94,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   repair_design
   if {$setup < 0} {
-    repair_timing -setup -setup_margin 5 -skip_pin_swap
+    repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal
   }
   repair_timing -hold -hold_margin 10
   detailed_placement

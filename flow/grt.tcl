@@ -40,21 +40,24 @@ global_route \
   -allow_congestion \
   -verbose
 
-# electrical repair with global-route parasitics
-# Nets that the router detours around the SRAM pin edges reached 1.1 ns of
-# slew. The repaired and legalized design is routed again from the start,
-# since the incremental reroute ran for over 15 minutes on the congested
-# partition without an end. Timing is not repaired here: on the partition,
-# repair with global-route parasitics started at -253 ps (pnew_q) and had
-# not finished its first pass after 10 minutes, so setup and hold are left
-# to an ECO on the routed database.
+# repair with global-route parasitics
+# The first route is kept and only the nets that the repairs touch are
+# routed again. A second route from the start detoured other nets past the
+# slew limit (0.83 ns on place22315/A in run P6).
 estimate_parasitics -global_routing
 repair_design
+global_route -start_incremental
 detailed_placement
-global_route \
-  -congestion_report_file build/$level/grt_congestion_repair.rpt \
-  -congestion_iterations 10 \
-  -allow_congestion
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file build/$level/grt_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal
+repair_timing -hold -hold_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file build/$level/grt_congestion_timing.rpt
 check_placement -verbose
 global_connect
 write_db build/$level/grt.odb
