@@ -71,6 +71,7 @@ fi
 # The kit's Verilog models cover RVT alone, so the cells are built from its
 # Liberty, which covers every Vt. That gives no clock gate (its function is a
 # statetable), so the project's ICG model joins them.
+mkdir -p build/scan
 cells=build/scan/cells.v
 if [ ! -s $cells ]; then
     libs=$(ls "$FLOW_HOME"/platforms/asap7/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{L,R,SL}VT_TT_nldm_*.lib*)
@@ -80,7 +81,6 @@ fi
 
 # The Vt swap in placement gives clock gates of every flavour; they share
 # the function of the project's RVT model, so the others are renamed copies.
-mkdir -p build/scan
 for vt in R L SL; do
     sed "s/ICGx1_ASAP7_75t_R/ICGx1_ASAP7_75t_$vt/" tests/models/ICGx1_ASAP7_75t_R.v
 done > build/scan/icg_models.v
@@ -99,6 +99,51 @@ count_flops() {
     grep -c '^ *SDFHx[0-9]*_ASAP7_75t_[A-Z]* ' "$1" || true
 }
 
+# ports: direction, name, and the two indices of a bus
+# A netlist may split its ports into escaped bits (\scan_in[2]) or keep
+# buses, and a declaration may name several ports or run over lines.
+port_list() {
+    awk -v module="$2" '
+        /^ *module / {
+            name = $2
+            sub(/\(.*/, "", name)
+            inside = name == module
+        }
+        /^ *endmodule/ {
+            inside = 0
+        }
+        inside && /^ *(input|output) / {
+            declaration = ""
+            open = 1
+        }
+        inside && open {
+            declaration = declaration " " $0
+            if (declaration !~ /;/)
+                next
+            open = 0
+            sub(/;.*/, "", declaration)
+            split(declaration, word, " ")
+            direction = word[1]
+            sub(/^ *(input|output) +/, "", declaration)
+            sub(/^wire +/, "", declaration)
+            range = ""
+            if (match(declaration, /^\[ *[0-9]+ *: *[0-9]+ *\]/)) {
+                range = substr(declaration, 2, RLENGTH - 2)
+                declaration = substr(declaration, RLENGTH + 1)
+                gsub(/ /, "", range)
+                sub(/:/, " ", range)
+                range = " " range
+            }
+            count = split(declaration, names, ",")
+            for (i = 1; i <= count; i++) {
+                name = names[i]
+                gsub(/^ +| +$/, "", name)
+                sub(/^\\/, "", name)
+                print direction, name range
+            }
+        }' "$1"
+}
+
 chains=$out/chains.txt
 chain_list "$netlist" > $chains
 own_length=$(awk '{ total += $3 } END { print total + 0 }' $chains)
@@ -107,6 +152,7 @@ if [ "$(count_flops "$netlist")" -ne "$own_length" ]; then
     exit 1
 fi
 sources=("$netlist")
+hierarchy=()
 if [ "$level" = ldpc_top ]; then
     chain_list "$partition_netlist" > $out/partition_chains.txt
     partition_length=$(awk '{ total += $3 } END { print total + 0 }' $out/partition_chains.txt)
@@ -126,49 +172,65 @@ if [ "$level" = ldpc_top ]; then
         }' $out/partition_chains.txt >> $chains
     done
 
-    # The top's netlist joins the partition by buses, and the partition's
-    # own netlist has one port a bit, so a wrapper renames them.
-    sed 's/^module ldpc_partition\b/module ldpc_partition_cells/' "$partition_netlist" > $out/ldpc_partition_cells.v
-    awk '
-        /^ *(input|output) / {
-            name = $2
-            sub(/;$/, "", name)
-            sub(/^\\/, "", name)
-            base = name
-            bit = -1
-            if (match(name, /\[[0-9]+\]$/)) {
-                base = substr(name, 1, RSTART - 1)
-                bit = substr(name, RSTART + 1, RLENGTH - 2) + 0
-            }
-            if (!(base in direction)) {
-                order[++ports] = base
-                direction[base] = $1
-                width[base] = -1
-            }
-            if (bit + 1 > width[base])
-                width[base] = bit + 1
-            if (bit < 0)
-                pin[++pins] = "        ." name "(" base ")"
-            else
-                pin[++pins] = "        .\\" name " (" base "[" bit "])"
-        }
-        END {
-            printf "module ldpc_partition (\n"
-            for (i = 1; i <= ports; i++)
-                printf "    %s%s\n", order[i], (i < ports ? "," : "")
-            printf ");\n\n"
-            for (i = 1; i <= ports; i++) {
-                if (width[order[i]] > 0)
-                    printf "    %s [%d:0] %s;\n", direction[order[i]], width[order[i]] - 1, order[i]
+    # The top's netlist joins the partition by buses. A partition netlist
+    # with one port a bit needs a wrapper that renames its ports to buses,
+    # and one with bus ports is read as it is.
+    port_list "$partition_netlist" ldpc_partition > $out/partition_ports.txt
+    if [ ! -s $out/partition_ports.txt ]; then
+        echo "SCAN FAIL: no module ldpc_partition with ports in $partition_netlist"
+        exit 1
+    fi
+    if awk 'NF == 2 && $2 ~ /\[[0-9]+\]$/ { found = 1 } END { exit !found }' $out/partition_ports.txt; then
+        sed 's/^module ldpc_partition\b/module ldpc_partition_cells/' "$partition_netlist" > $out/ldpc_partition_cells.v
+        awk '
+            {
+                name = $2
+                base = name
+                bit = -1
+                if (NF == 2 && match(name, /\[[0-9]+\]$/)) {
+                    base = substr(name, 1, RSTART - 1)
+                    bit = substr(name, RSTART + 1, RLENGTH - 2) + 0
+                }
+                if (!(base in direction)) {
+                    order[++ports] = base
+                    direction[base] = $1
+                    width[base] = -1
+                    range[base] = ""
+                }
+                if (bit + 1 > width[base])
+                    width[base] = bit + 1
+                if (NF == 4)
+                    range[base] = "[" $3 ":" $4 "] "
+                if (bit < 0)
+                    pin[++pins] = "        ." name "(" base ")"
                 else
-                    printf "    %s %s;\n", direction[order[i]], order[i]
+                    pin[++pins] = "        .\\" name " (" base "[" bit "])"
             }
-            printf "\n    ldpc_partition_cells cells (\n"
-            for (i = 1; i <= pins; i++)
-                printf "%s%s\n", pin[i], (i < pins ? "," : "")
-            printf "    );\n\nendmodule\n"
-        }' $out/ldpc_partition_cells.v > $out/ldpc_partition.v
-    sources+=($out/ldpc_partition_cells.v $out/ldpc_partition.v)
+            END {
+                printf "module ldpc_partition (\n"
+                for (i = 1; i <= ports; i++)
+                    printf "    %s%s\n", order[i], (i < ports ? "," : "")
+                printf ");\n\n"
+                for (i = 1; i <= ports; i++) {
+                    if (width[order[i]] > 0)
+                        printf "    %s [%d:0] %s;\n", direction[order[i]], width[order[i]] - 1, order[i]
+                    else
+                        printf "    %s %s%s;\n", direction[order[i]], range[order[i]], order[i]
+                }
+                printf "\n    ldpc_partition_cells cells (\n"
+                for (i = 1; i <= pins; i++)
+                    printf "%s%s\n", pin[i], (i < pins ? "," : "")
+                printf "    );\n\nendmodule\n"
+            }' $out/partition_ports.txt > $out/ldpc_partition.v
+        sources+=($out/ldpc_partition_cells.v $out/ldpc_partition.v)
+    else
+        sources+=("$partition_netlist")
+    fi
+
+    # Verilated flat, the top needed 8 GB. As a hierarchical block the
+    # partition is verilated once, apart from the top, in under 4 GB.
+    printf '`verilator_config\nhier_block -module "ldpc_partition"\n' > $out/partition.vlt
+    hierarchy=(--hierarchical $out/partition.vlt)
 fi
 
 chain_count=$(wc -l < $chains)
@@ -183,7 +245,12 @@ cycles=$((longest + 200))
 # Every input that is not a clock, reset, scan enable or chain input is held
 # at 0. The ring clock runs a quarter period after the core clock, so that a
 # ring flop on a core chain shortens that chain by one.
-awk -v chains=$chains '
+port_list "$netlist" $level > $out/ports.txt
+if [ ! -s $out/ports.txt ]; then
+    echo "SCAN FAIL: no module $level with ports in $netlist"
+    exit 1
+fi
+awk -v chains=$chains -v declarations=$out/declarations.txt '
     BEGIN {
         n = 0
         while ((getline line < chains) > 0) {
@@ -197,11 +264,10 @@ awk -v chains=$chains '
         fixed["core_rst_n"] = "1'"'"'b1"
         fixed["ring_rst_n"] = "1'"'"'b1"
         fixed["scan_enable"] = "1'"'"'b1"
+        printf "" > declarations
     }
-    /^ *(input|output) / {
+    NF == 2 {
         name = $2
-        sub(/;$/, "", name)
-        sub(/^\\/, "", name)
         if ($1 == "input")
             signal = name in fixed ? fixed[name] : name in chain_input ? chain_input[name] : "1'"'"'b0"
         else if (name in chain_output)
@@ -211,6 +277,39 @@ awk -v chains=$chains '
         used[name] = 1
         print "        .\\" name " (" signal "),"
     }
+
+    # A bus input takes its chain bits in a concatenation. A bus output
+    # drives a testbench wire, from which the chain bits are taken.
+    NF == 4 {
+        name = $2
+        step = $3 >= $4 ? -1 : 1
+        signal = ""
+        found = 0
+        assigns = ""
+        for (bit = $3; bit != $4 + step; bit += step) {
+            wire = name "[" bit "]"
+            if ($1 == "input") {
+                part = "1'"'"'b0"
+                if (wire in chain_input) {
+                    part = chain_input[wire]
+                    used[wire] = 1
+                    found = 1
+                }
+                signal = signal (signal == "" ? "" : ", ") part
+            } else if (wire in chain_output) {
+                assigns = assigns "    assign " chain_output[wire] " = dut_" wire ";\n"
+                used[wire] = 1
+            }
+        }
+        if ($1 == "input" && found)
+            print "        .\\" name " ({" signal "}),"
+        else if ($1 == "input")
+            printf "        .\\%s ({%d{1'"'"'b0}}),\n", name, ($3 - $4) * -step + 1
+        else if (assigns != "") {
+            printf "    wire [%d:%d] dut_%s;\n%s\n", $3, $4, name, assigns > declarations
+            print "        .\\" name " (dut_" name "),"
+        }
+    }
     END {
         for (name in chain_input)
             if (!(name in used))
@@ -218,7 +317,7 @@ awk -v chains=$chains '
         for (name in chain_output)
             if (!(name in used))
                 print "missing " name > "/dev/stderr"
-    }' "$netlist" > $out/connections.txt 2> $out/missing.txt
+    }' $out/ports.txt > $out/connections.txt 2> $out/missing.txt
 if [ -s $out/missing.txt ]; then
     echo "SCAN FAIL: chain ports not in $netlist: $(tr '\n' ' ' < $out/missing.txt)"
     exit 1
@@ -265,6 +364,8 @@ $names
             default: chain_name = "unknown";
         endcase
     endfunction
+
+$(cat $out/declarations.txt)
 
     $level dut (
 $(sed '$ s/,$//' $out/connections.txt)
@@ -336,12 +437,12 @@ endmodule
 EOF
 
 # simulation
-# Verilator builds the top in about five minutes and shifts in seconds, where
+# Verilator builds the top in about four minutes and shifts in seconds, where
 # Icarus took four minutes to shift the partition alone. Its DFG passes are
 # off, since with them the top took twenty minutes to build.
 start=$(date +%s)
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -fno-dfg --x-assign unique --x-initial unique \
-    --top-module scan_tb -Mdir $out/obj --build-jobs 4 -CFLAGS -O0 \
+    --top-module scan_tb -Mdir $out/obj --build-jobs 4 -CFLAGS -O0 "${hierarchy[@]}" \
     $out/scan_tb.v $cells build/scan/icg_models.v rtl/models/*.v "${sources[@]}" > $out/build.log 2>&1 || {
     tail -20 $out/build.log
     echo "SCAN FAIL: the testbench does not build ($out/build.log)"
