@@ -758,7 +758,7 @@ top is not. The lane count is 64, the only value the RTL supports; halving it
 would double the cycle counts and still leave the partition near 52,000
 cells, because the lanes are less than a third of it.
 
-The partition is square. Its 1,105 signal pins are all on M4 on the edge that
+The partition is square. Its 1,104 signal pins are all on M4 on the edge that
 faces the spine, 96 nm apart, with the 768 crossbar bits at the corner
 nearest the hub. The six posterior register files sit at that corner, the
 four 64x256 SRAMs flank the lanes with their pin edges towards them, and the
@@ -779,8 +779,8 @@ and carry the ``rx_`` input and the ``pay_`` link to their pins at the channel
 mouths. The four copies are placed R0, MY, MX and R180 so that each one's bus
 corner faces the hub. M4 tracks lie at 12 + 48k nm, so the MX and R180 copies
 are placed with their origin plus height at 24 nm modulo 48 nm, and the
-floorplan check confirms that all 4,420 partition pins of the four copies lie
-on M4 tracks. The chip's third of the M7 tracks is reserved by route
+floorplan check confirmed in run T5 that all 4,420 partition pins of the four
+copies (then 1,105 a copy) lie on M4 tracks. The chip's third of the M7 tracks is reserved by route
 blockages in two bands over the partition columns, where the top needs little
 M7, and the spine keeps all of its M7.
 
@@ -841,6 +841,24 @@ mean of 743.7 ps and the partitions' at 733.7 to 755.3 ps, with the top's
 gated branches between 681.5 and 782.5 ps (SS, placement parasitics). The
 tree is that deep because the clock port and the root are at the south
 edge and the north partitions' lines are 340 um long.
+
+Below a small clock gate the tree builder can leave one buffer driving
+registers spread across the block (68 um under a result gate in run P6,
+96 ps of clock-pin slew at TT). Every leaf net whose registers spread over
+more than 25 um in x or y is therefore cut in two along its longer side, and
+the second half gets a copy of the leaf buffer at its centre, before the
+branches are balanced.
+
+After the tree, every port that switches gets a ``BUFx4`` beside its pin
+unless its only cell is a buffer or an inverter, and ``repair_design``
+follows. Scan stitching connects the scan inputs straight to their first
+flop, and synthesis leaves some ports on logic or, at the top, on a
+partition's pin. Timing repair from then on keeps buffers.
+
+Global routing is made once. Electrical repair, then setup repair at SS
+and hold repair at FF with global-route parasitics, are each followed by an
+incremental route of the nets they changed. A second route from scratch
+after the repair detoured other nets up to 0.83 ns of slew in run P6.
 
 In the partition (clock tree of run P6) the 47 branch means lie between
 436.9 and 464.2 ps at SS, against 134 to 582 ps when the tree builder's own

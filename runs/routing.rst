@@ -433,3 +433,72 @@ partition's GDS, a fill of ``routed.odb`` without the extraction took those
 four rules from 3,583 markers to 0. The extraction now runs in a session of
 its own (commit ed3bb3b). The markers on M6 and M7 at the top are of another
 kind and are not explained yet.
+
+Partition run P7
+================
+
+Run P7 rebuilt the partition from synthesis with the changes that the
+sign-off runs of P6 and T5 called for: the unread ``seq_p2_last`` removed
+from the RTL, bus ports kept by synthesis, a buffer at every switching port,
+wide clock leaves cut in two, repair at global route with incremental
+routes instead of a second route from scratch, and extraction in a session
+of its own before fill. Commit 317b22b's scripts, with ``make -f
+flow/Makefile LEVEL=ldpc_partition`` at 8 threads (10 for the detailed
+route).
+
+::
+
+   synthesis        66,864 kit cells, SLVT 7.1%, bus ports
+   placed           setup +7.3 ps, hold -9.5 ps (placement parasitics, SS/FF)
+   scan             8 chains of 1,589 or 1,590 flops
+   clock tree       28 wide leaf nets cut (19, 5 and 4 in three passes),
+                    562 ports buffered, 12,698 hold buffers;
+                    setup +3.5 ps, hold +9.6 ps
+   global route     overflow 53; with global-route parasitics setup -269 ps,
+                    after repair -111 ps (TNS -1.8 ns), hold +9.6 ps
+   detailed route   10 passes to 0 markers, 45 minutes, peak 32.6 GB, 940 mm
+   extracted        setup -66.4 ps (TNS -3.2 ns), hold -12.1 ps
+
+The setup left at global route runs from the ``xin_q`` registers at the
+pin edge to the in-flight SRAMs' write data, over two wires of about 190 ps
+each (``place23747`` at 43.8 fF and ``place14608`` at 40.9 fF).
+
+``flow/check_final.tcl`` passes (SLVT 7,029 of 92,325 cells, 7.61%;
+utilization 58.68%; signal wire on M2 to M6 only, 1,017,883 vias), and
+``tests/scan/run.sh`` shifts all 8 chains of ``final.v`` (1,790 cycles),
+with its self-check catching the broken copy.
+
+``signoff run signoff/ldpc_partition.toml --record -j 8`` on P7, 20 minutes:
+
+::
+
+   SIGNOFF FAIL ldpc_partition (not signed off): 17 passed; failed: structure,
+   routing, power, drc, lvs; open: gatesim, ir, slack, clocks, electrical
+
+structure, routing, power, drc and lvs passed every item of their own and
+failed only because the pending list still held rows for them; those rows
+are removed. The routing check and the kit's deck find nothing on the
+routed partition now (the deck ran on 80 of the 400 windows, with 30,232
+markers in 14 rules that stock blocks break too, which it does not judge),
+and the GDS holds every wire of the database. Power reads 85.0 mW. Passed
+as well: lock, placement, size, grid, crossings, equiv, design, parasitics,
+corners, bench (15 of 15), coverage, macros, rtl, exceptions, constrained,
+sdc, mutants.
+
+- slack: setup -66 ps at SS (217 endpoints, ``xin_q[297]`` to
+  ``u_inflight.u_inflight1.u_macro/wd_in[196]``), output setup -48 ps;
+  hold -12 ps at FF (3 endpoints, ``xin_data[2]`` to ``xin_q[2]``).
+- electrical: 117 pins over the slew limit at SS (0.56 ns at worst, on
+  scan inputs), 43 at TT, 36 at FF; the port-buffer item passes.
+- clocks: port registers up to 75 ps from the mean arrival (early ones
+  this time, ``smp_data_q``), and 5 clock pins over 60 ps at TT (134 ps,
+  ``u_status.differ[58]``).
+- ir: static drop 0.897% on VDD and 0.858% on VSS against 0.75%, at the
+  bank SRAM ``u_bank.g_macro[4]``.
+- gatesim: now runs on both netlists, and every bench run fails from the
+  random starts of seeds 2 and 3 with ``pay_valid high during core reset``
+  at 1,000 ps; seed 1 and all ones pass.
+
+Against P6: setup -259 to -66 ps, hold -86 to -12 ps, slew pins 103 to
+117, port skew 78 to 75 ps, 20 to 5 clock pins over the slew limit (but
+134 ps at worst against 96), and the routing, drc and lvs failures gone.

@@ -29,8 +29,8 @@ with the partitions as their abstracts.
 | no control output unknown after reset (four-state) | none | none, known from the first edge in reset | `tests/reset_x/run.sh`, d9fde93 |
 | partition cells (plan 24,000; setting 48,000) | 72,000 synthesized | 66,600 | `signoff run --only size`, d9fde93 |
 | top cells (plan 20,000; setting 40,000) | 60,000 synthesized | 87,012 (buffers and ties aside) | `signoff run --only size`, d9fde93 |
-| SLVT share | at most 32% | 6.05% partition, 5.62% top, routed | `flow/check_final.tcl`, runs P6, T5 |
-| partition utilization, scan flops included | 54% | 54.66% placed, 58.31% routed | runs P6 |
+| SLVT share | at most 32% | 7.61% partition, 5.62% top, routed | `flow/check_final.tcl`, runs P7, T5 |
+| partition utilization, scan flops included | 54% | 54.66% placed (P6), 58.68% routed (P7) | runs P6, P7 |
 | top utilization | 52% | 51.87% placed (T4), 54.62% routed (T5) | runs T4, T5 |
 | plain channels | at most 12 um | 10.824 um | run T5, final check |
 | M7 tracks left to the chip | a third | 33.33%, no signal wire in the bands | run T5, final check |
@@ -38,26 +38,27 @@ with the partitions as their abstracts.
 | scan chains | one per domain, stitched by location | partition 8 of 1,589 or 1,590; top 8 of 2,519 and 1 of 181 | runs P5, T4 |
 | placed WNS at SS, scan flops, partition | -50 ps or better | +4.3 ps worst slack, TNS 0 | run P5, e8a57a9 |
 | placed WNS at SS, scan flops, top | -50 ps or better | +24.5 ps worst slack, TNS 0 | run T4, 229bdd3 |
-| routed, router markers | 0 | partition 0 (run P6); top 0 (run T5) | runs P6, T5 |
-| setup / hold with extracted parasitics, partition | 0 ps | -259 ps / -86 ps (sign-off, SS / FF) | run P6, `signoff run` |
-| setup / hold with extracted parasitics, top | 0 ps | -245 ps / -118 ps (sign-off, SS; corrected partition views) | run T5, `signoff run --only slack,clocks` |
-| flat timing, both netlists, func SS / FF | 0 ps | setup -443.9 / -326.8 ps, hold -134.6 / -99.5 ps | `tools/flat_timing.sh`, runs P6, T5 |
-| scan shift on the final netlist | every chain | partition 8 of 8; top 41 of 41 (9 own, 32 through the partitions) | `tests/scan/run.sh`, runs P6, T5 |
-| full `signoff run` | SIGNOFF PASS | partition SIGNOFF FAIL; top stopped by memory after 14 checks | runs P6, T5 (`runs/routing.rst`) |
+| routed, router markers | 0 | partition 0 (run P7); top 0 (run T5) | runs P7, T5 |
+| setup / hold with extracted parasitics, partition | 0 ps | -66 ps / -12 ps (sign-off, SS / FF) | run P7, `signoff run` |
+| setup / hold with extracted parasitics, top | 0 ps | -245 ps / -118 ps (sign-off, SS; partition views of P6) | run T5, `signoff run` |
+| flat timing, both netlists, func SS / FF | 0 ps | setup -443.9 / -326.8 ps, hold -134.6 / -99.5 ps (P6 inside T5) | `tools/flat_timing.sh`, runs P6, T5 |
+| scan shift on the final netlist | every chain | partition 8 of 8 (P7); top 41 of 41 (9 own, 32 through the partitions; T5 with P6) | `tests/scan/run.sh`, runs P7, T5 |
+| full `signoff run` | SIGNOFF PASS | partition SIGNOFF FAIL, 17 checks pass, 5 open (P7); top SIGNOFF FAIL, 16 pass (T5) | runs P7, T5 (`runs/routing.rst`) |
 
 ## State
 
-The block is not signed off. Both levels have been taken through the whole
-flow once (runs P6 and T5 in `runs/`): routed with no router markers,
-filled, streamed to GDS, with hand-off views (`make handoff`: GDS, LEF
-abstract, Liberty at SS, TT and FF, netlist, SPEF and SDC). A full
-`signoff run` has been made on each. The partition's ends SIGNOFF FAIL (16
-checks pass). The top's was stopped by the machine's memory after 14 checks
-(its own process killed at 34.9 GB), so routing, drc, lvs, rtl and macros
-have not run at the top; its timing checks were run again alone with the
-partition's corrected views, and sdc, constrained, exceptions and mutants pass there. Every failing or unrun check is in
-`signoff/pending` with its figure or reason. The RTL is frozen at commit d9fde93:
-later RTL changes need a reason from a report, a review or a failing test.
+The block is not signed off. The partition was rebuilt from synthesis as
+run P7 and the top was last built as run T5, with the partition of run P6
+inside it (`runs/routing.rst`). Both have been routed with no router
+markers, filled, streamed to GDS and given hand-off views (`make handoff`:
+GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF and SDC), and
+each has had a full `signoff run`. The partition's (P7) ends SIGNOFF FAIL
+with 17 checks passing, routing, drc and lvs among them, and five open:
+gatesim, ir, slack, clocks and electrical. The top's (T5) ends SIGNOFF FAIL
+with 16 passing. Every failing check is in `signoff/pending` with its figure
+or reason. The RTL was frozen at commit d9fde93 and changed once since, at
+0c3c952, to remove the partition input `seq_p2_last` that the sign-off
+structure check found unread.
 
 Closed: the specification, the interface specification and the review table;
 the bit-exact reference model, the test matrices and the cases; the RTL of
@@ -65,43 +66,39 @@ both levels at full size, which matches the model bit-exactly in every bench
 run; the sustained throughput and the iteration figure; the five-cycle
 access from every bank; the constraints of both levels and modes; scan
 insertion (swap at the floorplan, stitching by location and clock gate) with
-a shift test of its own, which passes on the partition's final netlist;
+a shift test of its own, which passes on both levels' final netlists;
 synthesis, floorplan, pins, macros, power grid, placement, clock trees and
 detailed routing of both levels; the clock-domain crossings of both levels
-(listed schemes, `crossings` passes).
+(listed schemes, `crossings` passes); the partition's routing, layout rules
+and connectivity as sign-off reads them (run P7).
 
 Open, with figures in `signoff/pending` and `runs/`:
 
-- Timing with extracted parasitics. The partition misses setup by 259 ps
-  (1,576 endpoints, mostly paths through nets that the second global route
-  detoured, up to 0.88 ns of slew) and hold by 86 ps at FF (1,347
-  endpoints, mostly at the SRAMs' write-data pins); the top misses setup by
-  245 ps (scan inputs over unbuffered port wires) and hold by 118 ps (the
-  `rx_` inputs); flat timing reads -443.9 ps and -134.6 ps at SS. The flow
-  has no working timing repair after routing yet: the ECO stage's repair
-  took the partition to +5 ps by its own timing, but its detailed route then
-  stopped (DRT-1231), so the stage only fills by default.
-- Sign-off's routing check and the kit's deck find tens of thousands of
-  M2 and M3 markers in the partition (V1.M2.EN.2 22,058; Min_Area M2
-  21,317; corner spacing) where the detailed router ended with none, and 22
-  short M2 wires are missing from the GDS; the cause is not found yet.
-- Clocks: port registers up to 78 ps from the mean arrival in the partition
-  and 60 ps at the top (limit 50 ps); clock-pin slew up to 95.6 ps in the
-  partition and 121 ps at the top at TT (the kit's limit, 60 ps).
-- Synthesis splits ports into bits (`splitnets -ports`), so the sign-off
-  bench finds none of the RTL's bus ports on the netlists: gate-level
-  simulation, and the power and IR-drop checks that use its activity, cannot
-  run on either level.
-- The partition's first views from the routed level were timed without
-  wires (the extraction never reached the timer), which showed a false
-  -295 ps of hold at the top; `flow/views.tcl` now reads its SPEF back and
-  both levels' views and hand-off folders were rewritten. The top's tree
-  was built against the partition's clock-tree view of run P5 (460.7 ps of
-  insertion against 533 ps in the routed view).
-- Port nets: five partition ports and 73 top ports reach logic with no
-  buffer, and scan inputs reach their first flop over long unbuffered
-  wires, since no stage after scan stitching repairs port nets.
-- The partition leaves `seq_p2_last` unread (registered, never used).
+- Timing with extracted parasitics. The partition (P7) misses setup by
+  66 ps (217 endpoints, from the `xin_q` registers at the pin edge to the
+  in-flight SRAMs' write data over two long wires) and hold by 12 ps (3
+  endpoints); the top (T5) misses setup by 245 ps (scan inputs over
+  unbuffered port wires) and hold by 118 ps (the `rx_` inputs). The flow
+  has no working timing repair after routing yet: an ECO round repairs
+  the partition to +1.6 ps by its own timing, but the incremental global
+  route after it had not finished after 25 minutes and was stopped.
+- Gate-level simulation now runs on the partition's netlists and fails
+  from two of the three random starts (`pay_valid` high at the first
+  checked edge of core reset); the cause is not settled yet.
+- Static IR drop in the partition: 0.90% on VDD against 0.75%, at a bank
+  SRAM.
+- Clocks: port registers up to 75 ps from the mean arrival in the
+  partition and 60 ps at the top (limit 50 ps); clock-pin slew up to
+  134 ps in the partition (5 pins) and 121 ps at the top at TT (the kit's
+  limit, 60 ps).
+- Slew: 117 pins over the limit in the partition, 644 at the top (T5).
+- The top (T5) predates the fixes of run P7: its netlists have their ports
+  split into bits (so gatesim, power and ir cannot run there), 73 ports
+  reach logic with no buffer, its fill stage dropped the router's patches
+  (tens of thousands of routing and drc markers, 17 wires missing from the
+  GDS, 4 LVS shorts), and it carries the partition's old LEF. Markers on
+  M6 and M7 at the top (M6.W.2 273, M6.S.1 90, M6.AUX.3 39, M7.W.2 64) are
+  not explained yet.
 - The top is larger than the sign-off size allowance (87,012 cells against
   60,000).
 - The top's tree is 744 ps deep at SS: the root sits at the clock port on
