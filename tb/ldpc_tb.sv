@@ -335,7 +335,8 @@ module ldpc_tb;
 
   // payload link protocol: once valid, held with stable data until taken
   always @(posedge core_clk) begin
-    if (!core_rst_n && core_reset_edges >= 1 && pay_valid) begin
+    // judged from the fourth edge of a reset, once the synchronizer's two edges and the one behind it have passed
+    if (!core_rst_n && core_reset_edges >= 3 && pay_valid) begin
       fail("pay_valid high during core reset");
     end
     if (core_rst_n && core_quiet > 2 && pay_hold_valid) begin
