@@ -497,7 +497,14 @@ sdc, mutants.
   bank SRAM ``u_bank.g_macro[4]``.
 - gatesim: now runs on both netlists, and every bench run fails from the
   random starts of seeds 2 and 3 with ``pay_valid high during core reset``
-  at 1,000 ps; seed 1 and all ones pass.
+  at 1,000 ps; seed 1 and all ones pass. The bench judged ``pay_valid``
+  after one edge of reset, where the specification promises it only after
+  the synchronizer's two edges and one behind them; from a start with
+  ``core_rst_n`` already low, the synchronizer's model sets its output only
+  at the first clock edge, so ``pay_valid`` fell at the second edge. With
+  the check moved to that edge (commit 7215e60), ``--only gatesim`` on the
+  same netlists passed 24 of 24 runs, and forcing ``pay_valid`` high after
+  the third edge still fails the bench.
 
 Against P6: setup -259 to -66 ps, hold -86 to -12 ps, slew pins 103 to
 117, port skew 78 to 75 ps, 20 to 5 clock pins over the slew limit (but

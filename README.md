@@ -54,7 +54,9 @@ markers, filled, streamed to GDS and given hand-off views (`make handoff`:
 GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF and SDC), and
 each has had a full `signoff run`. The partition's (P7) ends SIGNOFF FAIL
 with 17 checks passing, routing, drc and lvs among them, and five open:
-gatesim, ir, slack, clocks and electrical. The top's (T5) ends SIGNOFF FAIL
+gatesim, ir, slack, clocks and electrical. Gatesim has passed since on the
+same netlists (24 of 24 runs), once the bench judged `pay_valid` in core
+reset only from the edge that the specification promises. The top's (T5) ends SIGNOFF FAIL
 with 16 passing. Every failing check is in `signoff/pending` with its figure
 or reason. The RTL was frozen at commit d9fde93 and changed once since, at
 0c3c952, to remove the partition input `seq_p2_last` that the sign-off
@@ -82,9 +84,6 @@ Open, with figures in `signoff/pending` and `runs/`:
   has no working timing repair after routing yet: an ECO round repairs
   the partition to +1.6 ps by its own timing, but the incremental global
   route after it had not finished after 25 minutes and was stopped.
-- Gate-level simulation now runs on the partition's netlists and fails
-  from two of the three random starts (`pay_valid` high at the first
-  checked edge of core reset); the cause is not settled yet.
 - Static IR drop in the partition: 0.90% on VDD against 0.75%, at a bank
   SRAM.
 - Clocks: port registers up to 75 ps from the mean arrival in the
