@@ -509,3 +509,27 @@ sdc, mutants.
 Against P6: setup -259 to -66 ps, hold -86 to -12 ps, slew pins 103 to
 117, port skew 78 to 75 ps, 20 to 5 clock pins over the slew limit (but
 134 ps at worst against 96), and the routing, drc and lvs failures gone.
+
+ECO rounds on P7
+================
+
+``flow/eco.tcl`` with ``ECO_ROUNDS=1`` on the routed database of P7, at
+10 threads. The repair with extracted parasitics (from a separate session)
+took setup from -66.4 ps to +1.6 ps (41 buffers, 116 cells resized or
+swapped to a faster flavour) and hold from -12.1 ps to +10.0 ps (129 hold
+buffers): 216 new cells and 4,218 nets to route again.
+
+- ``ECO_GLOBAL=incremental``: ``global_route -end_incremental`` was still in
+  the maze router (``mazeRouteMSMD``) 25 minutes later and was stopped.
+- ``ECO_GLOBAL=full``: the global route of every net, then the detailed
+  route keeping the untouched nets' wires, went from 11,543 markers after
+  its first pass to 792 after its second. In the first run the process was
+  killed by the machine's memory (33 GB, beside another flow and a
+  continuous-integration run); in the second, alone, the router stopped
+  after the second pass on DRT-1231 at ``u_layer_state.stage_q2[105]/SE``,
+  a scan-enable pin whose net the repair had not touched. The stage's retry,
+  which routes such a net again, did not start, because the Tcl error
+  carries only the message number and not the pin.
+
+The stage therefore still only fills by default, and the P7 database
+recorded above is the fill-only one.

@@ -82,8 +82,10 @@ Open, with figures in `signoff/pending` and `runs/`:
   endpoints); the top (T5) misses setup by 245 ps (scan inputs over
   unbuffered port wires) and hold by 118 ps (the `rx_` inputs). The flow
   has no working timing repair after routing yet: an ECO round repairs
-  the partition to +1.6 ps by its own timing, but the incremental global
-  route after it had not finished after 25 minutes and was stopped.
+  the partition to +1.6 ps setup and +10 ps hold by its own timing, but
+  the incremental global route after it had not finished after 25 minutes,
+  and with full global routes the detailed route stopped twice on DRT-1231
+  (a scan-enable pin with no access point) after its second pass.
 - Static IR drop in the partition: 0.90% on VDD against 0.75%, at a bank
   SRAM.
 - Clocks: port registers up to 75 ps from the mean arrival in the
