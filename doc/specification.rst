@@ -88,6 +88,19 @@ the write's core-side access, and never changes a codeword that has started.
      - soft-symbol magnitudes in units of 1/16; values above 16 are used as 16
      - 2, 5, 8, 11, 13, 14, 15, 16
 
+The LLR scale should be programmed so that a noiseless sample gives a channel
+LLR of about 8, half of the clip at 15. For samples of amplitude 16 that is
+``scale_field`` = 7 (scale 8). The reset value gives unity scale, which is
+not the setting to use. At unity scale most channel LLRs of a clean channel
+sit at the clip, so the posteriors reach their saturation at 31 within a few
+layers. Saturated posteriors and the cap of 8 on check messages (section
+Layered offset min-sum) then lose information that a full-precision decoder
+keeps, and near the decoding threshold the decoder falls far behind it. At
+scale 4 the channel LLR keeps too few levels, and near the threshold neither
+decoder decodes. The figures are in section Arithmetic against a
+full-precision decoder. They were taken at amplitude 16 only, so the rule for
+other amplitudes is read from them and was not measured.
+
 Arithmetic conventions
 ----------------------
 
@@ -201,8 +214,9 @@ extrinsic.
      - 28
 
 The effect on the second pass is measured by the reference model against a
-full-precision decoder (no code and no saturation of ``Q``). The figure and
-its conditions are given in the Verification section.
+full-precision decoder (no code and no saturation of ``Q``). The figures and
+their conditions are given in section Arithmetic against a full-precision
+decoder.
 
 Second pass
 -----------
@@ -915,6 +929,60 @@ case, and the counters are read over the ring.
        alone
    * - ``sweep_core``, ``sweep_ring``, ``sweep_both``
      - a reset at every core-cycle offset of a ring-to-core transfer
+
+Arithmetic against a full-precision decoder
+-------------------------------------------
+
+``python3 model/r1_report.py 50`` decodes 50 codewords of the test matrix in
+each condition three ways: with this specification's arithmetic, with the
+in-flight magnitude plainly saturated at 15, and with a full-precision
+reference that has no in-flight code and saturates neither ``Q``, ``P`` nor
+the minima. The channel has amplitude 16 and inter-symbol interference of 5
+and -2, matched by the DFE taps. The figures below are those of the run
+record Model runs: the check-message cap, and the report gave the same
+figures again at commit 56d27c5. A word counts as decoded when its status
+is 00 and its payload is correct.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scale
+     - Noise sigma
+     - Extrinsic of wrong sign after iteration 2, 4-bit code / saturation at 15
+     - Decoded of 50, this arithmetic / reference
+   * - 4
+     - 6
+     - 0 / 0
+     - 1 / 1
+   * - 4
+     - 7
+     - 0 / 0
+     - 0 / 0
+   * - 8
+     - 6
+     - 1.16e-6 / 2.89e-5
+     - 49 / 49
+   * - 8
+     - 7
+     - 6.84e-4 / 1.56e-3
+     - 18 / 21
+   * - 16
+     - 6
+     - 3.47e-6 / 2.27e-3
+     - 43 / 50
+   * - 16
+     - 7
+     - 5.25e-4 / 7.69e-2
+     - 6 / 35
+
+The wrong-sign rate is per transmitted position and compares the extrinsic
+``e = P - L`` with the reference's soft-symbol sign. Without noise, and at
+sigma 4, every word decodes at every scale. Near the threshold (sigma 7)
+this arithmetic trails the reference even at scale 8, by 18 words against
+21, and at unity scale it decodes 6 where the reference decodes 35. This is
+a known weakness of the chosen widths. The bench cases use scales 8 and 16
+and do not hide it. Fifty words a condition separate 6 from 35 clearly, but
+not 18 from 21.
 
 Each unit also has a self-checking bench in ``tests/unit/`` against a
 reference of its own, and ``tests/access/run.sh`` measures, with probes, the

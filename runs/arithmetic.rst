@@ -46,6 +46,11 @@ codewords a row):
      - 5.99e-2 / 7.69e-2
      - 6 / 35
 
+The same report at commit 56d27c5 (3.3 minutes) gave every figure above
+again, and at scale 4 (sigma 6 and 7) it gave no wrong sign and 1 and 0
+decoded words with both decoders: there the channel LLR keeps too few levels
+for either. The specification therefore asks for scale 8 at amplitude 16.
+
 Rates are per transmitted position, comparing the extrinsic ``e = P - L``
 after iteration 2 with the full-precision reference's: "flipped" counts
 strictly opposite signs, "wrong sign" counts a different soft-symbol sign
