@@ -4,19 +4,27 @@ LEVELS := ldpc_partition ldpc_top
 
 .PHONY: test model unit access bench mutants flow-ci early signoff levels own-checks reset-x scan-shift flat-timing final-checks clean
 
-# continuous integration: the flow and the simulations run side by side, and
-# the summary line counts every step
+# continuous integration: groups of steps run side by side, the steps of a
+# group one after another, and the summary line counts every step
+# The partition's flow and its early check are the longest group, so the
+# flow gets 8 threads and the two mutant runs share the other cores.
 test:
 	@tools/run_steps.sh \
-	    "flow:$(MAKE) flow-ci" \
-	    "early:$(MAKE) early" \
+	    "flow_partition:$(MAKE) -f flow/Makefile THREADS=8 LEVEL=ldpc_partition VIEW_STAGE=gpl gpl check views" \
+	    "early_partition:$(MAKE) early-ldpc_partition" \
+	    -- \
+	    "mutants_top:$(MAKE) MUTANT_CORES=6 mutants-ldpc_top" \
+	    -- \
+	    "synth_top:$(FLOW) LEVEL=ldpc_top synth" \
+	    "early_top:$(MAKE) early-ldpc_top" \
+	    "mutants_partition:$(MAKE) MUTANT_CORES=4 mutants-ldpc_partition" \
 	    -- \
 	    "model:$(MAKE) model" \
 	    "unit:$(MAKE) unit" \
 	    "access:$(MAKE) access" \
 	    "reset_x:$(MAKE) reset-x" \
-	    "bench:$(MAKE) bench" \
-	    "mutants:$(MAKE) mutants"
+	    "bench_partition:$(MAKE) bench-ldpc_partition" \
+	    "bench_top:$(MAKE) bench-ldpc_top"
 
 model:
 	python3 tests/model/test_model.py
@@ -32,24 +40,29 @@ unit:
 access:
 	tests/access/run.sh
 
-bench:
-	for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml --only lock,design,bench,coverage --out build/signoff/bench_$$level || exit 1; \
-	done
+bench: $(addprefix bench-,$(LEVELS))
 
-mutants:
-	for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml --only mutants --out build/signoff/mutants_$$level || exit 1; \
-	done
+bench-%:
+	signoff run signoff/$*.toml -j 4 --only lock,design,bench,coverage --out build/signoff/bench_$*
+
+MUTANT_CORES ?= $(shell nproc)
+mutants: $(addprefix mutants-,$(LEVELS))
+
+mutants-%:
+	signoff run signoff/$*.toml -j $(MUTANT_CORES) --only mutants --out build/signoff/mutants_$*
 
 # the partition through global placement with its checks and views, the top
 # through synthesis
 flow-ci:
-	$(FLOW) LEVEL=ldpc_partition gpl check views
+	$(FLOW) LEVEL=ldpc_partition VIEW_STAGE=gpl gpl check views
 	$(FLOW) LEVEL=ldpc_top synth
 
-early:
+early: $(addprefix early-,$(LEVELS))
+
+early-ldpc_partition:
 	signoff run signoff/ldpc_partition.toml --early build/ldpc_partition/gpl.odb --out build/signoff/early_ldpc_partition
+
+early-ldpc_top:
 	signoff run signoff/ldpc_top.toml --early build/ldpc_top/synth.v --out build/signoff/early_ldpc_top
 
 # Sign-off: both levels from their sources to GDS and hand-off views, the
