@@ -65,18 +65,35 @@ early-ldpc_partition:
 early-ldpc_top:
 	signoff run signoff/ldpc_top.toml --early build/ldpc_top/synth.v --out build/signoff/early_ldpc_top
 
-# Sign-off: both levels from their sources to GDS and hand-off views, the
-# sign-off command on each, then the project's own checks. It takes hours.
-signoff: levels
-	signoff run signoff/ldpc_partition.toml --out build/signoff/ldpc_partition
-	signoff run signoff/ldpc_top.toml --out build/signoff/ldpc_top
-	$(MAKE) own-checks
+# Sign-off of a release: both levels from their sources to GDS and hand-off
+# views, the partition first because the top is placed and timed on its
+# views, then the sign-off command on each level and the project's own
+# checks. It takes hours. Each detailed route, sign-off run and the flat
+# timing needs up to about 40 GB, so they run one after another, and BIG_JOB
+# (a command prefix, such as flock on a lock file) can hold each of them
+# back while other large jobs use the machine.
+PARTITION_RUN ?=
+TOP_RUN ?=
+BIG_JOB ?=
+SIGNOFF_FLAGS ?=
+signoff:
+	$(MAKE) levels
+	$(BIG_JOB) signoff run signoff/ldpc_partition.toml $(SIGNOFF_FLAGS) --out build/signoff/ldpc_partition
+	$(BIG_JOB) signoff run signoff/ldpc_top.toml $(SIGNOFF_FLAGS) --out build/signoff/ldpc_top
+	$(BIG_JOB) $(MAKE) own-checks
 
 levels:
-	$(FLOW) LEVEL=ldpc_partition route gds
-	$(FLOW) LEVEL=ldpc_partition VIEW_STAGE=final views handoff
-	$(FLOW) LEVEL=ldpc_top route gds
-	$(FLOW) LEVEL=ldpc_top VIEW_STAGE=final views handoff
+	@test -n "$(PARTITION_RUN)" -a -n "$(TOP_RUN)" || (echo "levels: name the runs, as in PARTITION_RUN=P8 TOP_RUN=T7"; false)
+	$(FLOW) LEVEL=ldpc_partition grt
+	$(BIG_JOB) $(FLOW) LEVEL=ldpc_partition routed
+	$(BIG_JOB) $(FLOW) LEVEL=ldpc_partition route
+	$(FLOW) LEVEL=ldpc_partition gds
+	$(FLOW) LEVEL=ldpc_partition VIEW_STAGE=final RUN=$(PARTITION_RUN) views views-ideal handoff
+	$(FLOW) LEVEL=ldpc_top grt
+	$(BIG_JOB) $(FLOW) LEVEL=ldpc_top routed
+	$(BIG_JOB) $(FLOW) LEVEL=ldpc_top route
+	$(FLOW) LEVEL=ldpc_top gds
+	$(FLOW) LEVEL=ldpc_top VIEW_STAGE=final RUN=$(TOP_RUN) views handoff
 
 own-checks:
 	@tools/run_steps.sh \

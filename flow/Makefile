@@ -203,14 +203,28 @@ $(BUILD)/views/$(LEVEL)_typical.lib: $(ROOT)/flow/views.tcl $(ROOT)/$(SDC) $(BUI
 $(BUILD)/views/$(LEVEL)_fast.lib: $(ROOT)/flow/views.tcl $(ROOT)/$(SDC) $(BUILD)/$(VIEW_STAGE).odb $(FAST_LIBS)
 	cd $(ROOT) && CORNER=fast VIEW_STAGE=$(VIEW_STAGE) $(OPENROAD) -log $(BUILD)/views_fast.log flow/views.tcl
 
-# hand-off views of the routed level
+# Hand-off views of the routed level. The constraints of each mode are
+# written out resolved against the level's clock tree, and a manifest names
+# the run and the commit of every file.
+RUN ?=
 HANDOFF := $(BUILD)/handoff
-handoff: $(BUILD)/final.gds $(VIEWS)
+HANDOFF_SDC := $(foreach mode,func shift,$(BUILD)/handoff_sdc/$(LEVEL)_$(mode).sdc)
+
+$(BUILD)/handoff_sdc/$(LEVEL)_%.sdc: $(ROOT)/flow/handoff_sdc.tcl $(ROOT)/flow/sdc/$(LEVEL)_%.sdc $(BUILD)/final.odb $(BUILD)/views/$(LEVEL).lef $(LIBS) | $(BLOCK_VIEWS)
+	cd $(ROOT) && MODE=$* $(OPENROAD) -log $(BUILD)/handoff_sdc_$*.log flow/handoff_sdc.tcl
+
+handoff: $(BUILD)/final.gds $(VIEWS) $(HANDOFF_SDC)
 	@test "$(VIEW_STAGE)" = final || (echo "handoff: views are from the $(VIEW_STAGE) stage, not the routed one"; false)
+	@test -n "$(RUN)" || (echo "handoff: name the run that built $(LEVEL), as in RUN=P8"; false)
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	cp $(BUILD)/final.gds $(BUILD)/final.v $(VIEWS) $(BUILD)/views/$(LEVEL).spef $(HANDOFF)/
-	cp $(ROOT)/flow/sdc/$(LEVEL)_func.sdc $(ROOT)/flow/sdc/$(LEVEL)_shift.sdc $(HANDOFF)/
-	ls -l $(HANDOFF)
+	cp $(BUILD)/final.gds $(BUILD)/final.v $(VIEWS) $(BUILD)/views/$(LEVEL).spef $(HANDOFF_SDC) $(HANDOFF)/
+	commit=$$(git -C $(ROOT) rev-parse HEAD) && \
+	  if [ -n "$$(git -C $(ROOT) status --porcelain --untracked-files=no)" ]; then commit="$$commit with local changes"; fi && \
+	  cd $(HANDOFF) && for file in *; do \
+	    echo "$$file run $(RUN) commit $$commit sha256 $$(sha256sum $$file | cut -d ' ' -f 1)"; \
+	  done > ../handoff.manifest && mv ../handoff.manifest MANIFEST
+	cat $(HANDOFF)/MANIFEST
 
 # the ideal-clock view of the placed level, for the top's placement
 views-ideal: $(BUILD)/views_ideal/$(LEVEL)_slow.lib
