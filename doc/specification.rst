@@ -810,13 +810,12 @@ since). The mesh joins the top's M5 straps and the partitions' M6 supply pins
 from M9, with M7 only as via pads. Static IR drop of 3% is shared as 2.25% at
 the top and 0.75% in the partition.
 
-The partition's port budgets are derived in Partition port budgets, the note kept
-with the partition's constraints,
-and hold in all four placements because the flips keep every pin at the same
-distance from the hub. Every partition input is registered on entry and every
-output leaves from a flop, so 600 ps of the 1,000 ps go to the top (hub flop,
-up to 165 um of wire with two repeaters, and the clock spread) and 400 ps to
-the partition.
+The partition's port budgets are derived in the Gomeisa-LDPC integration
+notes (section Partition port budgets), and hold in all four placements
+because the flips keep every pin at the same distance from the hub's centre
+line. Every partition input is registered on entry and every output leaves
+from a flop, so 600 ps of the 1,000 ps go to the top (hub flop, up to 195 um
+of wire with repeaters, and the clock spread) and 400 ps to the partition.
 
 Clock trees
 -----------

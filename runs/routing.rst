@@ -24,7 +24,8 @@ FF, at placement parasitics:
    [INFO RSZ-0032] Inserted 14446 hold buffers.
 
 Every setup miss came from the reset's clock-gate enables, which led to the
-reset's outside budget of 400 ps (``flow/sdc/partition_budgets.txt``). This
+reset's outside budget of 400 ps (Gomeisa-LDPC integration notes, Partition
+port budgets). This
 tree was built with the old budget of 600 ps; the databases below were not
 rebuilt from placement with the new one. The hold repair stopped at its
 limit of new buffers (a fifth of the instances). The remaining misses are

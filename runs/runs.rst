@@ -164,3 +164,6 @@ Records
 - Clock tree and routing of P5 and T4.
 - Runs P6 and T5: routing, the ECO trial and the sign-off runs of both
   levels (``routing.rst``).
+- Integration figures of P7 and T5: outlines, pins, channels, insertion
+  delays and the partition's port budgets on the built top
+  (``integration_figures.rst``).

@@ -49,7 +49,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement by the project's own script; the RTL declares the ports only"
 
-# port budgets of the partition, derived in the specification so that they
+# port budgets of the partition, derived in the integration notes so that they
 # hold in all four placements; every input is registered on entry and every
 # output comes from a flop
 [[timing.port]]

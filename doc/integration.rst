@@ -1,0 +1,705 @@
+=================================
+Gomeisa-LDPC integration notes
+=================================
+
+Gomeisa-LDPC is delivered as one hard block, ``ldpc_top``, which contains four
+placed copies of the hardened partition ``ldpc_partition`` (``u_partition_0``
+to ``u_partition_3``). The chip places ``ldpc_top`` only. The partition is
+delivered with it so that the chip's timing, extraction and layout checks can
+read it inside the top, and the top's GDS already contains the partition's
+layout. The function and the ports are given in the Gomeisa-LDPC decoder
+specification and the Gomeisa-LDPC interface specification.
+
+The block is not signed off yet. The sign-off runs of both levels end
+SIGNOFF FAIL, and every open item stands on the pending list of the
+sign-off configuration with its figure. The figures below are taken from
+the runs of the runs table (Runs): run P7 for the partition and run T5 for
+the top. T5 contains the partition of run P6, whose outline and pins are
+those of P7 except the input ``seq_p2_last``, which P7 no longer has. A
+figure marked *estimate* rests on the partition's abstract or timing view, or
+on the SRAMs' typical-only models and assumed power. The tables are laid out
+so that a later run replaces a column of figures and its run name.
+
+Hand-off views
+==============
+
+``make -f flow/Makefile LEVEL=<level> VIEW_STAGE=final RUN=<run> views
+handoff`` collects each level's views in ``build/<level>/handoff``, with a
+manifest that names the run, the commit and a checksum of every file.
+``make signoff PARTITION_RUN=<run> TOP_RUN=<run>`` builds both levels from a
+clean checkout, writes their hand-off views and signs them off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Source
+   * - layout
+     - ``final.gds``
+     - the routed and filled database with the kit's cell layouts (and, at
+       the top, the partition's GDS) merged in
+   * - abstract
+     - ``<level>.lef``
+     - written from the routed database; every layer that the level uses is
+       blocked over its whole area
+   * - timing views
+     - ``<level>_slow.lib``, ``<level>_typical.lib``, ``<level>_fast.lib``
+     - SS, TT and FF, each from the routed database with its extracted
+       parasitics
+   * - netlist
+     - ``final.v``
+     - the routed netlist, with the scan chains and the clock tree
+   * - parasitics
+     - ``<level>.spef``
+     - extracted with the kit's rules
+   * - constraints
+     - ``<level>_func.sdc``, ``<level>_shift.sdc``
+     - one file a mode, with the port budgets resolved against the routed
+       level's clock (``set_input_delay -reference_pin``)
+
+The partition's timing views carry its clock insertion delay in every arc
+and as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``core_clk``.
+
+Outlines
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``ldpc_partition`` (P7)
+     - ``ldpc_top`` (T5)
+   * - die
+     - 197.964 by 198.180 um
+     - 525.960 by 411.210 um
+   * - core (2.16 um margin on every side)
+     - 193.644 by 193.860 um
+     - 521.640 by 406.890 um
+   * - signal routing layers
+     - M2 to M6
+     - M2 to M7
+   * - supply layers
+     - M1 and M2 rails, M5 and M6 straps
+     - the same, and M8 and M9 straps
+   * - cells placed (fill and taps included)
+     - 92,325
+     - 115,525, and the four partitions
+   * - SRAMs
+     - 11
+     - 6, and 44 in the partitions
+
+The copies of the partition are placed as below. Origins and boxes are in
+the top's coordinates. The MX and R180 copies have their origin plus height
+at 24 nm modulo 48 nm, so that every partition pin of every copy lies on an
+M4 track (Gomeisa-LDPC decoder specification, Floorplan and clocking).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Origin (um)
+     - Box (um)
+   * - ``u_partition_0``
+     - R0
+     - 2.160, 210.912
+     - 2.160, 210.912 to 199.962, 408.822
+   * - ``u_partition_1``
+     - MY
+     - 523.800, 210.912
+     - 325.998, 210.912 to 523.800, 408.822
+   * - ``u_partition_2``
+     - MX
+     - 2.160, 200.088
+     - 2.160, 2.178 to 199.962, 200.088
+   * - ``u_partition_3``
+     - R180
+     - 523.800, 200.088
+     - 325.998, 2.178 to 523.800, 200.088
+
+Pins
+====
+
+Every signal pin of the top is on M4 (west and east edges) or M5 (north and
+south edges), on a track, 0.192 by 0.024 um, and pulled half its length
+inside the die. Positions are the pin centres along the edge, measured from
+the die's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports of ``ldpc_top`` (T5)
+     - Edge
+     - Layer
+     - Pins
+     - Along the edge (um)
+   * - ``rx_valid``, ``rx_first``, ``rx_last``, ``rx_data``
+     - west
+     - M4
+     - 99
+     - y 203.148 to 207.852
+   * - ``pay_valid``, ``pay_ready``, ``pay_first``, ``pay_last``,
+       ``pay_status``, ``pay_data``
+     - east
+     - M4
+     - 134
+     - y 202.284 to 208.668
+   * - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
+     - north
+     - M5
+     - 114
+     - x 257.532 to 268.380
+   * - ``core_clk``, ``core_rst_n``, ``scan_enable``, ``scan_*``
+     - south
+     - M5
+     - 85
+     - x 258.924 to 266.988
+
+The ``rx_`` and ``pay_`` pins sit at the mouths of the west and east channels
+between the partition rows. The clock and reset pins lead their edges:
+``core_clk`` at x 258.924 um and ``core_rst_n`` at 259.020 um on the south
+edge, ``ring_clk`` at x 257.532 um and ``ring_rst_n`` at 257.628 um on the
+north edge.
+
+All 1,104 signal pins of the partition are on M4 on the edge that faces the
+spine (east in R0), two tracks (96 nm) apart, in the groups below. ``d`` is
+the distance along that edge from the partition's corner at the hub, which
+is the lower corner in R0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports of ``ldpc_partition`` (P7)
+     - Pins
+     - ``d`` (um)
+   * - ``xout_data``, ``xin_data``, bit by bit side by side
+     - 768
+     - 3.180 to 76.812
+   * - ``core_clk``
+     - 1
+     - 77.388
+   * - ``seq_*``, ``smp_*``
+     - 224
+     - 77.964 to 99.852
+   * - ``nbr_in_*``, ``nbr_out_*``, ``stat_*``, ``cfg_*``
+     - 103
+     - 100.428 to 110.028
+   * - ``core_rst_n``, ``part_index``, ``scan_enable``, ``scan_in``,
+       ``scan_out``
+     - 20
+     - 110.604 to 113.388
+
+Channels and the chip's M7 tracks
+=================================
+
+``flow/check_final.tcl`` measures the channels, the M7 reservation and the
+layers of every signal shape on a final database. On the top of run T5
+(``LEVEL=ldpc_top FINAL_DB=<T5>/final.odb openroad -exit flow/check_final.tcl``,
+script of commit 56d27c5) it passes:
+
+::
+
+   west channel between u_partition_2 and u_partition_0: 10.824 um (limit 12 um), facing over 197.802 um
+   east channel between u_partition_3 and u_partition_1: 10.824 um (limit 12 um), facing over 197.802 um
+   spine between the columns: x 199.962 to 325.998 um
+   M7 obstruction x 57.231 to 144.891, y 0.000 to 411.210 um
+   M7 obstruction x 381.069 to 468.729, y 0.000 to 411.210 um
+   M7 reserved for the chip: 33.33% of the die width (at least 33.3%)
+   signal layers allowed: M2 to M7
+   M7 signal wire: 64973.7 um in the spine, 0.0 um in the reserved bands
+   final check: pass
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - T5
+   * - west and east channels between the partition rows (plain, limit 12 um)
+     - 10.824 um each
+   * - spine between the partition columns
+     - 126.036 um
+   * - M7 bands left to the chip (route blockages over the whole height)
+     - x 57.231 to 144.891 and 381.069 to 468.729 um, 2,739 of the 8,218
+       vertical M7 tracks (pitch 64 nm), 33.33%
+   * - M7 signal wire of the top
+     - 64,983.8 um, of which 64,973.7 um in the spine and none in the bands
+   * - M7 track length used in the spine
+     - 8.0% (64,973.7 um of 1,969 tracks of 411.21 um)
+
+The chip may route on M7 in the two bands without regard to the block. Over
+the rest of the block M7 belongs to the top. M8 and M9 carry the block's
+supply mesh. The partitions route on M1 to M6 only (P7: no signal shape above
+M6), so the top routes over them on M7 outside the bands.
+
+Partition port budgets
+======================
+
+Every partition input is registered by the first flop inside, and every
+output leaves from a flop, except ``core_clk``, ``core_rst_n``,
+``part_index`` and the scan ports. A boundary path therefore runs from a
+register in the top's hub, over the top's wires and repeaters, to a register
+just inside the partition's spine-facing edge, or the reverse. Its 1,000 ps
+at SS are split into an outside part, which is the partition's input or
+output delay, and an inside part, which the partition must meet from the pin
+to its flop. Both parts count from the mean clock arrival at the registers
+(``at_mean_arrival`` in the constraints), so they stay valid once the clock
+trees are built.
+
+Derivation
+----------
+
+The four copies are placed R0, MY, MX and R180 with their pin edges on the
+spine and their crossbar corners at the hub. The flips keep every pin at the
+same distance from the hub's centre line in all four copies, so one budget
+serves every copy. The Manhattan distance from the hub's centre to a pin
+that lies ``d`` along the edge is half the spine, half the channel and
+``d``:
+
+::
+
+   distance = 126.0 / 2 + 10.8 / 2 + d = 68.4 + d      (up to 182 um at d = 114 um)
+
+The budgets were set with the planned spine of 92 um (distance up to 165
+um). The spine came out at 126 um, and on T5 the hub's centre (the mean
+place of its 3,120 crossbar cells, at 265.0, 195.1 um) lies 10.4 um south of
+the channel's centre, so the north copies' pins are up to 13 um farther than
+the formula gives, and the south copies' up to 12 um nearer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Distance from the hub (um), T5
+     - ``u_partition_0`` R0
+     - ``u_partition_1`` MY
+     - ``u_partition_2`` MX
+     - ``u_partition_3`` R180
+   * - crossbar pins (768)
+     - 84.1 to 157.7
+     - 80.0 to 153.7
+     - 65.2 to 137.0
+     - 61.1 to 132.9
+   * - sequencer and sample pins, ``core_clk`` (226)
+     - 158.3 to 180.9
+     - 154.2 to 176.8
+     - 137.6 to 160.1
+     - 133.5 to 156.1
+   * - settings, neighbour, status, reset, scan (111)
+     - 181.5 to 194.4
+     - 177.4 to 190.3
+     - 160.7 to 173.7
+     - 156.6 to 169.6
+
+Outside part for the worst pin, SS with 5% derate (estimate, from the wire
+and repeater delays of the first derivation, scaled from 165 to 195 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - hub flop clock to output (``DFFHQNx1``, LVT)
+     - 57
+   * - 195 um of M4 and M5 with repeaters (``BUFx4``)
+     - 136
+   * - clock arrival spread, hub flop against the mean
+     - 50
+   * - outside part
+     - 243
+
+Inside part, pin to the first flop in the port strip (16 um deep): an input
+buffer and up to 20 um of wire (40 ps) and the flop's setup (16 ps), 56 ps
+in all.
+
+Both parts fit with room to spare, so the data ports are split 60% outside
+and 40% inside. The outside share leaves the top room for detours around the
+hub's 3,072 crossbar flops, and the inside share leaves room for the
+partition's clock insertion delay relative to the top's mean arrival.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Outside, max (ps)
+     - Outside, min (ps)
+     - Inside, less 30 ps of uncertainty (ps)
+   * - ``xin_*``, ``seq_*``, ``smp_*``, ``nbr_in_*``, ``cfg_*``
+     - in
+     - 600
+     - 0
+     - 370
+   * - ``xout_*``, ``nbr_out_*``, ``stat_*``
+     - out
+     - 600
+     - 0
+     - 370
+   * - ``core_rst_n``
+     - in
+     - 400
+     - 0
+     - 570
+   * - ``scan_in``, ``scan_out`` (functional mode)
+     - in, out
+     - 600
+     - 0
+     - 370
+   * - ``part_index``
+     - in
+     - 0, bounded to 1,000 from the pin
+     - no hold check
+     - 1,000
+
+The reset leaves the top's synchronizer and fans out to the hub and all four
+partitions, about 300 um with repeaters: 57 ps from the flop, about 210 ps
+of wire and repeaters and 50 ps of clock spread, 317 ps in all. It gets 400
+ps outside and 570 ps inside, because inside the partition it also enables
+clock gates, whose clock pins are clocked up to 250 ps ahead of the
+registers' mean arrival. With 600 ps outside, as the data ports have, those
+enables missed by up to 116 ps after the clock tree of run P5.
+
+The top ties ``part_index`` to a constant in each copy. It feeds the
+re-equalizer's boundary logic and never switches, so it has no budget. It is
+clocked at 0 ps, its paths are bounded by a maximum delay of one clock
+period, and it has no hold check.
+
+The minimum delays are 0 ps. A top flop may sit next to the pin, so no
+outside delay is counted for hold, and the partition meets hold at its pins
+alone.
+
+In shift mode (``core_clk`` at 10,000 ps) every port keeps the same shares:
+6,000 ps outside for data and scan ports, 4,000 ps for the reset, and
+``part_index`` is bounded to 10,000 ps. ``scan_enable`` is held at 1 there by
+case analysis, and at 0 in the functional mode.
+
+Budgets on the built top
+------------------------
+
+``flow/integration_timing.tcl`` times the routed top with its extracted
+parasitics and the partition's timing views, and reports, for each copy and
+port group, the worst setup and hold slack of the paths through the
+partition's pins and the outside part that the inputs use (the latest
+arrival at the pin less the mean clock arrival at the top's registers, to
+which the top's tree balances the partitions' registers). The slack counts
+the top's path against the view's own arc at the pin, so it covers both
+parts at once. On T5 the views of P7 stand in for those of P6, whose arcs
+differ, so these figures are an *estimate*. The SDC's 5% derates apply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - T5, P7 views
+     - ``u_partition_0`` R0
+     - ``u_partition_1`` MY
+     - ``u_partition_2`` MX
+     - ``u_partition_3`` R180
+   * - ``xin_data``: outside part used at SS (budget 600 ps)
+     - 335.5
+     - 404.0
+     - 226.6
+     - 230.9
+   * - ``seq_*``, ``smp_*``: outside part used at SS (600)
+     - 472.0
+     - 459.7
+     - 399.0
+     - 406.2
+   * - ``cfg_*``, ``nbr_in_*``: outside part used at SS (600)
+     - 340.2
+     - 395.5
+     - 444.8
+     - 486.3
+   * - ``core_rst_n``: outside part used at SS (400)
+     - **409.8**
+     - **456.4**
+     - 187.7
+     - 194.0
+   * - worst setup slack at SS, all inputs and outputs but scan (ps)
+     - 56.8 (reset)
+     - 9.4 (reset)
+     - 215.2
+     - 215.2 (``cfg_``)
+   * - worst hold slack at FF, all inputs and outputs but scan (ps)
+     - **-10.5** (``xin_data``)
+     - **-8.1** (``xin_data``)
+     - **-6.8** (``xin_data``)
+     - 4.1 (``xout_data``)
+
+The data ports keep their outside budget in all four copies, with at least
+114 ps to spare. The reset does not: the north copies' ``core_rst_n``
+arrives 410 and 456 ps after the mean, against 400 ps, although the whole
+path still meets setup because the inside part needs less than its 570 ps.
+The hold misses at the ``xin_data`` pins are the partition's own: its
+sign-off run (P7) misses hold by 12 ps from ``xin_data[2]`` to its first
+flop at FF, with the outside minimum at 0 ps. The scan ports are left out of
+the table. In the functional mode they run from the top's ports straight to
+the partitions' pins and back, and they are timed in the shift mode.
+
+Clocks
+======
+
+``core_clk`` (1.0 GHz, 100 MHz in shift mode) enters at the top's south
+edge. At the top it drives the top's tree and, from the root buffer's
+output, one buffered line to each partition's ``core_clk`` pin. The top's
+tree is balanced so that the partitions' registers (pin arrival plus the
+partition's own insertion delay, read from its timing view) arrive with the
+top's registers. ``ring_clk`` (100 MHz, asynchronous to ``core_clk``) enters
+at the north edge and clocks only the ring node and the ring side of the
+register bridge. There are no generated clocks.
+
+Insertion delays from each clock port to the clock pins of registers and
+SRAMs, with extracted parasitics and without derates
+(``flow/integration_timing.tcl``, rising edge at the sink):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Insertion delay (ps), min / mean / max
+     - SS
+     - TT
+     - FF
+   * - ``ldpc_partition`` ``core_clk``, 12,724 sinks (P7)
+     - 426.8 / 503.7 / 561.3
+     - 306.7 / 381.5 / 430.6
+     - 241.5 / 314.0 / 358.3
+   * - ``ldpc_top`` ``core_clk``, top's own 20,160 sinks (T5)
+     - 673.5 / 736.0 / 783.0
+     - 509.3 / 557.6 / 605.0
+     - 417.3 / 456.9 / 503.2
+   * - ``ldpc_top`` ``ring_clk``, 183 sinks (T5)
+     - 95.3 / 102.0 / 108.7
+     - 69.8 / 75.0 / 80.8
+     - 55.6 / 60.0 / 65.7
+   * - ``ldpc_top`` ``core_clk`` to the partition pins, north / south
+       copies (T5)
+     - 319.1 / 292.9
+     - 247.3 / 218.8
+     - 206.6 / 176.8
+
+The sign-off runs measure the mean arrival at the registers (SRAMs apart) as
+497.6, 377.1 and 310.6 ps for the partition (P7) and 727.9, 551.9 and 452.4
+ps at the top (T5, ``core_clk``), with 99.7, 73.3 and 58.8 ps for
+``ring_clk``, at SS, TT and FF.
+
+The partition's timing views of P7 give ``min_clock_tree_path`` and
+``max_clock_tree_path`` of 357.0 and 499.2 ps at SS, 271.5 and 396.2 ps at
+TT, and 220.6 and 336.1 ps at FF (rising edge). The top's views of T5 give
+250.0 and 293.8 ps at SS for ``core_clk``, far below the 736 ps measured
+above on the same netlist and parasitics. The reason has not been found, so
+the top's clock tree path in its views must not be used for the chip's
+clock balance until it is. The figures of the table are the ones to use.
+
+T5 was balanced against an insertion delay of 460.7 ps for the partition
+(the clock-tree view of run P5). With P7's 503.7 ps the partitions'
+registers would sit 87 ps (north) and 61 ps (south) after the top's mean at
+SS. The top is balanced again whenever it is rebuilt on new partition views.
+
+Ring clock and the crossing
+---------------------------
+
+Register writes, reads and the base-matrix load cross from ``ring_clk`` to
+``core_clk`` by a four-phase request and acknowledge handshake. The request's
+address and data are held in ring registers while the request is high, and
+the read data in core registers while the acknowledge is high. Each side
+takes the other's request or acknowledge through a two-flop synchronizer.
+The constraints bound every path between the two clocks to 1 ns, the core
+period, with clock latency ignored, and check no hold there. The chip needs
+no relation between the two clocks. The crossing check of sign-off passes on
+T5 (7 of 7 items).
+
+Resets
+======
+
+Each reset is asserted asynchronously, at the set pins of a two-flop
+synchronizer in its own domain, and released through it. The partitions get
+the synchronized core reset from the top and have no synchronizer of their
+own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Edge
+     - Minimum assertion
+     - At 1.0 GHz and 100 MHz
+   * - ``core_rst_n``
+     - south
+     - 4 ``core_clk`` cycles, clock running
+     - 4 ns (40 ns in shift mode)
+   * - ``ring_rst_n``
+     - north
+     - 4 ``ring_clk`` cycles, clock running
+     - 40 ns
+
+The minimum covers the synchronizer's two edges and one edge of the
+synchronous reset behind it. The chip can assert and release the two resets
+in any order, and either one alone. The handshake between the domains needs
+no longer reset, because each side waits for the other's acknowledge to fall
+before a new request. A bring-up runs as follows:
+
+1. Start both clocks and assert both resets for at least their minimum
+   length.
+2. Release the resets. ``pay_valid`` stays low and the input is ignored
+   while ``core_rst_n`` is asserted.
+3. Write the base matrix (``MATRIX``), then ``CTRL.commit``, and wait for
+   ``STATUS.matrix_valid``. A commit takes up to about 2,000 core cycles.
+4. Write the settings, the LLR scale among them (``LLR_SCALE``, 7 for
+   samples of amplitude 16; Gomeisa-LDPC decoder specification, Settings),
+   and then ``CTRL.enable``.
+
+A core reset alone loses every codeword inside the block without counting
+it, and returns counters, settings and ``matrix_valid`` to their reset
+values, so a commit of the kept matrix (step 3 without the writes) and step 4
+follow it again. A ring reset alone does not touch
+the core. The four-state simulation (``tests/reset_x/run.sh``) holds both
+resets for exactly their minimum length from an unknown state and finds no
+control output unknown afterwards.
+
+Power
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Supply pins
+     - ``ldpc_partition`` (P7)
+     - ``ldpc_top`` (T5)
+   * - VDD
+     - 36 horizontal M6 straps, 0.288 um wide, 193.644 um long, 5.4 um
+       apart
+     - 21 vertical M9 straps, 1.6 um wide over the core's height, 25 um
+       apart, from x 9.960 um
+   * - VSS
+     - 36 M6 straps as VDD's, each 0.384 um below a VDD strap
+     - 21 M9 straps as VDD's, each 3.6 um west of a VDD strap
+
+The top's M8 and M9 mesh reaches the partitions' M6 pins through via stacks
+outside the M7 bands. The block is fed from the chip's bumps, which the
+design assumes 50 um apart for each rail in both directions, with the VSS
+bumps offset by half a pitch from the VDD bumps. Each bump is modelled as a
+16 um pad centred on an M9 strap of its net and fed at five points along it
+(``tools/bumps.tcl``, the feed points of the sign-off IR check). On T5 that
+gives 88 VDD and 80 VSS bumps.
+
+Static IR drop, limited to 3% of the supply in all, is shared between the
+levels because their drops add:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Measured, static (estimate)
+   * - ``ldpc_top``
+     - 2.25%
+     - not measured on T5: its netlist has its ports split into bits, so the
+       power check, whose activity IR analysis takes, cannot run
+   * - ``ldpc_partition``
+     - 0.75%, from its M6 pins
+     - 0.897% on VDD (6.28 mV) and 0.858% on VSS at the bank SRAM
+       ``u_bank.g_macro[4]`` (P7), over the limit and on the pending list
+
+The SRAMs have no power model of their own. Power and IR analysis take each
+SRAM at full activity at the figures below, which are estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Level
+     - Count
+     - Power at full activity (mW, estimate)
+   * - ``fakeregfile_128x64``
+     - partition
+     - 6 a copy
+     - 2.0
+   * - ``fakeram7_64x256``
+     - partition, top
+     - 4 a copy, 1
+     - 3.0
+   * - ``fakeram_256x128``
+     - partition
+     - 1 a copy
+     - 3.5
+   * - ``fakeram7_256x256``
+     - top
+     - 4
+     - 5.0
+   * - ``fakeram7_256x32``
+     - top
+     - 1
+     - 1.0
+
+The partition's power on the bench's sustained run is 85.0 mW at TT (P7,
+sign-off power check, *estimate* because of the SRAM figures). The top's
+has not been measured yet, for the same reason as its IR drop.
+
+Scan
+====
+
+Scan runs in the ``shift`` mode of the constraints, every clock at 100 MHz
+and ``scan_enable`` high. ``scan_enable`` is also the test enable of every
+clock gate. The chains are stitched by location after placement, one clock
+domain to a chain, so no lockup latch is needed. The two reset
+synchronizers stay out of the chains. Each scan flop has an inverting output
+only, so a bit leaves a chain of odd length inverted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Count
+     - Length (flops)
+     - Shift at 100 MHz
+   * - top, ``core_clk`` (T5)
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 8
+     - 2,519
+     - 25.19 us
+   * - top, ``ring_clk`` (T5)
+     - ``scan_ring_in``, ``scan_ring_out``
+     - 1
+     - 181
+     - 1.81 us
+   * - partitions, ``core_clk`` (P7)
+     - ``scan_part_in[31:0]``, ``scan_part_out[31:0]``, partition ``p`` on
+       bits ``8p`` to ``8p+7``
+     - 32
+     - 1,589 or 1,590
+     - 15.90 us
+
+A load or unload of every chain therefore takes 2,519 shift cycles, 25.19
+us. The shift test (``tests/scan/run.sh``) passes on the final netlists: 8 of
+8 chains of the partition (P7) and 41 of 41 at the top (T5 with the
+partition of P6). The shift mode's worst setup slack at SS with extracted
+parasitics is +3.55 ns in the partition (P7) and +131 ps at the top (T5);
+its hold slack is that of the functional mode.
+
+Measuring the figures
+=====================
+
+The figures of this document come from these commands, run on a level's
+final database, netlist and parasitics. Each prints its figures in the order
+of the tables above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figures
+     - Command
+   * - channels, M7 bands and wire, layers
+     - ``LEVEL=ldpc_top FINAL_DB=... openroad -exit flow/check_final.tcl``
+   * - outlines, pins, supply pins, copies and their distances to the hub
+     - ``LEVEL=... FINAL_DB=... openroad -exit flow/integration_outline.tcl``
+   * - insertion delays, port budgets on the built top
+     - ``LEVEL=... CORNER=SS|TT|FF LIB_DIR=... NETLIST=... SPEF=...
+       [PARTITION_LIB=...] sta -exit flow/integration_timing.tcl``, one
+       corner a session
+   * - mean clock arrival, slack, IR drop, power
+     - ``signoff run`` of each level (report of the run)
+
+The runs of this edition are recorded in the run record Integration
+figures of P7 and T5.
