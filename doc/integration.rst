@@ -27,7 +27,8 @@ Hand-off views
 handoff`` collects each level's views in ``build/<level>/handoff``, with a
 manifest that names the run, the commit and a checksum of every file.
 ``make signoff PARTITION_RUN=<run> TOP_RUN=<run>`` builds both levels from a
-clean checkout, writes their hand-off views and signs them off.
+clean checkout, writes their hand-off views, and runs the sign-off command
+and the project's own checks on both.
 
 .. list-table::
    :header-rows: 1
