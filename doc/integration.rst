@@ -420,8 +420,13 @@ differ, so these figures are an *estimate*. The SDC's 5% derates apply.
    * - worst setup slack at SS, all inputs and outputs but scan (ps)
      - 56.8 (reset)
      - 9.4 (reset)
-     - 215.2
+     - 251.7 (``cfg_``)
      - 215.2 (``cfg_``)
+   * - worst hold slack at SS, all inputs and outputs but scan (ps)
+     - 17.3 (``xout_data``)
+     - 46.6 (``xin_data``)
+     - 40.9 (``xin_data``)
+     - **-6.8** (``xout_data``)
    * - worst hold slack at FF, all inputs and outputs but scan (ps)
      - **-10.5** (``xin_data``)
      - **-8.1** (``xin_data``)
@@ -434,7 +439,9 @@ arrives 410 and 456 ps after the mean, against 400 ps, although the whole
 path still meets setup because the inside part needs less than its 570 ps.
 The hold misses at the ``xin_data`` pins are the partition's own: its
 sign-off run (P7) misses hold by 12 ps from ``xin_data[2]`` to its first
-flop at FF, with the outside minimum at 0 ps. The scan ports are left out of
+flop at FF, with the outside minimum at 0 ps. The miss at ``u_partition_3``'s
+``xout_data`` at SS lies on the top's side, at the crossbar's input
+registers. The scan ports are left out of
 the table. In the functional mode they run from the top's ports straight to
 the partitions' pins and back, and they are timed in the shift mode.
 

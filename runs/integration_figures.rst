@@ -46,7 +46,9 @@ The data ports keep their outside budget of 600 ps in all four copies at SS
 mean clock arrival, against 400 ps. Its paths still meet setup (+56.8 and
 +9.4 ps), because the inside part is shorter than its 570 ps. At FF the
 ``xin_data`` pins of three copies miss hold by up to 10.5 ps, which is the
-partition's own hold miss at ``xin_q`` (sign-off of P7, -12 ps).
+partition's own hold miss at ``xin_q`` (sign-off of P7, -12 ps), and at SS
+the paths from ``u_partition_3``'s ``xout_data`` into the crossbar's input
+registers miss hold by 6.8 ps.
 
 The top's Liberty view of T5 gives ``max_clock_tree_path`` 293.8 ps at SS on
 ``core_clk``, where the timer on the same netlist and parasitics puts the
