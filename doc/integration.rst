@@ -493,11 +493,18 @@ ps at the top (T5, ``core_clk``), with 99.7, 73.3 and 58.8 ps for
 
 The partition's timing views of P7 give ``min_clock_tree_path`` and
 ``max_clock_tree_path`` of 357.0 and 499.2 ps at SS, 271.5 and 396.2 ps at
-TT, and 220.6 and 336.1 ps at FF (rising edge). The top's views of T5 give
-250.0 and 293.8 ps at SS for ``core_clk``, far below the 736 ps measured
-above on the same netlist and parasitics. The reason has not been found, so
-the top's clock tree path in its views must not be used for the chip's
-clock balance until it is. The figures of the table are the ones to use.
+TT, and 220.6 and 336.1 ps at FF (rising edge). A timing model written at SS
+from the parasitics of the table above gives 418.1 and 561.3 ps, the same
+latest sink as the table. The views were written from an extraction of
+their own, and the cause of the 62 ps between the two has not been found.
+
+The top's views of T5 give 250.0 and 293.8 ps at SS for ``core_clk``, and a
+model written from the table's parasitics gives 287.2 and 319.1 ps. The
+latter's 319.1 ps is the arrival at ``u_partition_0``'s clock pin, so the
+top's clock tree path in its views ends at the partitions' clock pins and
+leaves out the top's own registers, 736 ps deep on average. It must not be
+used for the chip's clock balance. The figures of the table are the ones to
+use.
 
 T5 was balanced against an insertion delay of 460.7 ps for the partition
 (the clock-tree view of run P5). With P7's 503.7 ps the partitions'
