@@ -500,10 +500,10 @@ their own, and the cause of the 62 ps between the two has not been found.
 
 The top's views of T5 give 250.0 and 293.8 ps at SS for ``core_clk``, and a
 model written from the table's parasitics gives 287.2 and 319.1 ps. The
-latter's 319.1 ps is the arrival at ``u_partition_0``'s clock pin, so the
-top's clock tree path in its views ends at the partitions' clock pins and
-leaves out the top's own registers, 736 ps deep on average. It must not be
-used for the chip's clock balance. The figures of the table are the ones to
+latter's 319.1 ps equals the arrival at ``u_partition_0``'s clock pin, so
+the top's clock tree path in its views appears to end at the partitions'
+clock pins and to leave out the top's own registers, 736 ps deep on
+average. It must not be used for the chip's clock balance. The figures of the table are the ones to
 use.
 
 T5 was balanced against an insertion delay of 460.7 ps for the partition

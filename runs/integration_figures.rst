@@ -55,9 +55,9 @@ The top's Liberty view of T5 gives ``max_clock_tree_path`` 293.8 ps at SS on
 top's registers at 673.5 to 783.0 ps. A timing model written by the timer
 in a session of its own with the flow's parasitics (``write_timing_model``
 after the same reads as ``flow/integration_timing.tcl``) gives 287.2 to
-319.1 ps, and 319.1 ps is the arrival at ``u_partition_0``'s clock pin: the
-model's clock tree ends at the partitions' pins and leaves out the top's own
-registers. For the partition the same kind of model gives 418.1 to 561.3 ps,
+319.1 ps, and 319.1 ps equals the arrival at ``u_partition_0``'s clock pin:
+the model's clock tree appears to end at the partitions' pins and to leave
+out the top's own registers (not confirmed further). For the partition the same kind of model gives 418.1 to 561.3 ps,
 against 357.0 to 499.2 ps in its hand-off view of P7, which was written from
 an extraction of its own; the cause of that difference is not known. The
 integration notes give the timer's figures.
