@@ -38,8 +38,9 @@ export BLACKBOX_FILES := $(call relative,$(BLACKBOX_FILES))
 export MACROS
 export SDC
 
-# Views come from the placed database, or from the global placement when
-# only that exists, as in continuous integration.
+# Views come from the latest stage whose database exists when make starts,
+# so a clean build that is to stop at global placement, as continuous
+# integration does, names VIEW_STAGE=gpl.
 VIEW_STAGE ?= $(if $(wildcard $(BUILD)/final.odb),final,$(if $(wildcard $(BUILD)/cts.odb),cts,$(if $(wildcard $(BUILD)/placed.odb),placed,$(if $(wildcard $(BUILD)/gpl.odb),gpl,placed))))
 VIEWS := $(BUILD)/views/$(LEVEL).lef $(foreach corner,slow typical fast,$(BUILD)/views/$(LEVEL)_$(corner).lib)
 
