@@ -184,12 +184,60 @@ is the lower corner in R0.
      - 224
      - 77.964 to 99.852
    * - ``nbr_in_*``, ``nbr_out_*``, ``stat_*``, ``cfg_*``
-     - 103
+     - 91
      - 100.428 to 110.028
    * - ``core_rst_n``, ``part_index``, ``scan_enable``, ``scan_in``,
        ``scan_out``
      - 20
      - 110.604 to 113.388
+
+Timing at the top's ports
+-------------------------
+
+The chip's side of every top port is given as an input or output delay,
+counted from the mean clock arrival at the top's registers of the port's
+clock, with a ``BUFx4`` driving each input and 10 fF on each output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input or output delay, functional mode (ps)
+     - Shift mode (ps)
+   * - ``rx_*``
+     - ``core_clk``
+     - in 450, min 0
+     - as functional
+   * - ``pay_ready``; ``pay_valid``, ``pay_data``, ``pay_first``,
+       ``pay_last``, ``pay_status``
+     - ``core_clk``
+     - in 400, out 400, min 0
+     - as functional
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - in 4,500, out 4,500, min 0
+     - as functional
+   * - ``scan_in``, ``scan_part_in``; ``scan_out``, ``scan_part_out``
+     - ``core_clk``
+     - in 400, out 400, min 0
+     - in 5,000, out 5,000
+   * - ``scan_ring_in``, ``scan_ring_out``
+     - ``ring_clk``
+     - in 4,500, out 4,500
+     - in 5,000, out 5,000
+   * - ``core_rst_n``, ``ring_rst_n``
+     - asynchronous
+     - bounded to 1,000 from the pin to the synchronizer, no hold check
+     - as functional
+   * - ``scan_enable``
+     - static
+     - held at 0
+     - held at 1
+
+On T5 the sign-off run misses setup at these ports by up to 245 ps
+(``scan_part_in[10]`` over an unbuffered port wire) and hold by 118 ps at the
+``rx_`` inputs, as the pending list gives.
 
 Channels and the chip's M7 tracks
 =================================
@@ -230,7 +278,7 @@ script of commit 56d27c5) it passes:
 
 The chip may route on M7 in the two bands without regard to the block. Over
 the rest of the block M7 belongs to the top. M8 and M9 carry the block's
-supply mesh. The partitions route on M1 to M6 only (P7: no signal shape above
+supply mesh. The partitions route on M6 and below (P7: no signal shape above
 M6), so the top routes over them on M7 outside the bands.
 
 Partition port budgets
