@@ -4,19 +4,27 @@ LEVELS := ldpc_partition ldpc_top
 
 .PHONY: test model unit access bench mutants flow-ci early signoff levels own-checks reset-x scan-shift flat-timing final-checks clean
 
-# continuous integration: the flow and the simulations run side by side, and
-# the summary line counts every step
+# continuous integration: groups of steps run side by side, the steps of a
+# group one after another, and the summary line counts every step
+# The partition's flow and its early check are the longest group, so the
+# flow gets 8 threads and the two mutant runs share the other cores.
 test:
 	@tools/run_steps.sh \
-	    "flow:$(MAKE) flow-ci" \
-	    "early:$(MAKE) early" \
+	    "flow_partition:$(MAKE) -f flow/Makefile THREADS=8 LEVEL=ldpc_partition VIEW_STAGE=gpl gpl check views" \
+	    "early_partition:$(MAKE) early-ldpc_partition" \
+	    -- \
+	    "mutants_top:$(MAKE) MUTANT_CORES=6 mutants-ldpc_top" \
+	    -- \
+	    "synth_top:$(FLOW) LEVEL=ldpc_top synth" \
+	    "early_top:$(MAKE) early-ldpc_top" \
+	    "mutants_partition:$(MAKE) MUTANT_CORES=4 mutants-ldpc_partition" \
 	    -- \
 	    "model:$(MAKE) model" \
 	    "unit:$(MAKE) unit" \
 	    "access:$(MAKE) access" \
 	    "reset_x:$(MAKE) reset-x" \
-	    "bench:$(MAKE) bench" \
-	    "mutants:$(MAKE) mutants"
+	    "bench_partition:$(MAKE) bench-ldpc_partition" \
+	    "bench_top:$(MAKE) bench-ldpc_top"
 
 model:
 	python3 tests/model/test_model.py
@@ -32,38 +40,60 @@ unit:
 access:
 	tests/access/run.sh
 
-bench:
-	for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml --only lock,design,bench,coverage --out build/signoff/bench_$$level || exit 1; \
-	done
+bench: $(addprefix bench-,$(LEVELS))
 
-mutants:
-	for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml --only mutants --out build/signoff/mutants_$$level || exit 1; \
-	done
+bench-%:
+	signoff run signoff/$*.toml -j 4 --only lock,design,bench,coverage --out build/signoff/bench_$*
+
+MUTANT_CORES ?= $(shell nproc)
+mutants: $(addprefix mutants-,$(LEVELS))
+
+mutants-%:
+	signoff run signoff/$*.toml -j $(MUTANT_CORES) --only mutants --out build/signoff/mutants_$*
 
 # the partition through global placement with its checks and views, the top
 # through synthesis
 flow-ci:
-	$(FLOW) LEVEL=ldpc_partition gpl check views
+	$(FLOW) LEVEL=ldpc_partition VIEW_STAGE=gpl gpl check views
 	$(FLOW) LEVEL=ldpc_top synth
 
-early:
+early: $(addprefix early-,$(LEVELS))
+
+early-ldpc_partition:
 	signoff run signoff/ldpc_partition.toml --early build/ldpc_partition/gpl.odb --out build/signoff/early_ldpc_partition
+
+early-ldpc_top:
 	signoff run signoff/ldpc_top.toml --early build/ldpc_top/synth.v --out build/signoff/early_ldpc_top
 
-# Sign-off: both levels from their sources to GDS and hand-off views, the
-# sign-off command on each, then the project's own checks. It takes hours.
-signoff: levels
-	signoff run signoff/ldpc_partition.toml --out build/signoff/ldpc_partition
-	signoff run signoff/ldpc_top.toml --out build/signoff/ldpc_top
-	$(MAKE) own-checks
+# Sign-off of a release: both levels from their sources to GDS and hand-off
+# views, the partition first because the top is placed and timed on its
+# views, then the sign-off command on each level and the project's own
+# checks. It takes hours. Each detailed route, sign-off run and the flat
+# timing needs up to about 40 GB, so they run one after another, and BIG_JOB
+# (a command prefix, such as flock on a lock file) can hold each of them
+# back while other large jobs use the machine.
+PARTITION_RUN ?=
+TOP_RUN ?=
+BIG_JOB ?=
+SIGNOFF_FLAGS ?=
+signoff:
+	$(MAKE) levels
+	$(BIG_JOB) signoff run signoff/ldpc_partition.toml $(SIGNOFF_FLAGS) --out build/signoff/ldpc_partition
+	$(BIG_JOB) signoff run signoff/ldpc_top.toml $(SIGNOFF_FLAGS) --out build/signoff/ldpc_top
+	$(BIG_JOB) $(MAKE) own-checks
 
 levels:
-	$(FLOW) LEVEL=ldpc_partition route gds
-	$(FLOW) LEVEL=ldpc_partition VIEW_STAGE=final views handoff
-	$(FLOW) LEVEL=ldpc_top route gds
-	$(FLOW) LEVEL=ldpc_top VIEW_STAGE=final views handoff
+	@test -n "$(PARTITION_RUN)" -a -n "$(TOP_RUN)" || (echo "levels: name the runs, as in PARTITION_RUN=P8 TOP_RUN=T7"; false)
+	$(FLOW) LEVEL=ldpc_partition grt
+	$(BIG_JOB) $(FLOW) LEVEL=ldpc_partition routed
+	$(BIG_JOB) $(FLOW) LEVEL=ldpc_partition route
+	$(FLOW) LEVEL=ldpc_partition gds
+	$(FLOW) LEVEL=ldpc_partition VIEW_STAGE=final RUN=$(PARTITION_RUN) views views-ideal handoff
+	$(FLOW) LEVEL=ldpc_top grt
+	$(BIG_JOB) $(FLOW) LEVEL=ldpc_top routed
+	$(BIG_JOB) $(FLOW) LEVEL=ldpc_top route
+	$(FLOW) LEVEL=ldpc_top gds
+	$(FLOW) LEVEL=ldpc_top VIEW_STAGE=final RUN=$(TOP_RUN) views handoff
 
 own-checks:
 	@tools/run_steps.sh \
