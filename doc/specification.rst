@@ -892,11 +892,14 @@ case, and the counters are read over the ring.
      - Content
    * - ``workload``
      - the sustained run: 8 codewords in 2 bursts fed ahead of the decoder,
-       ``FIGURE cycles_per_codeword`` and ``FIGURE cycles_per_iteration``
+       ``FIGURE cycles_per_codeword`` and ``FIGURE cycles_per_iteration``;
+       it fails if ``ITER_CYCLES_MAX`` exceeds 300 or a steady-state
+       codeword takes more than 1,380 cycles
    * - ``review_a``
      - ring forwarding, drops and register rules, then the cases ``strong``
-       (LLRs at the clip), ``boundary`` (interference at column boundaries)
-       and ``failing`` (correct, unconfirmed and failing words)
+       (LLRs at the clip), ``boundary`` (interference at column boundaries),
+       ``failing`` (correct, unconfirmed and failing words) and ``codes``
+       (the in-flight code's boundary at 24 in every lane)
    * - ``review_b``
      - every matrix limit broken alone and refused with its code, then
        ``degree64``, the 11-layer matrix, a 16-layer matrix of 12 entries a

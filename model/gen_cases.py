@@ -130,6 +130,15 @@ CASES = {
             burst(WORKLOAD_TAPS, [3.0, 4.0], [WORKLOAD_SETTINGS] * 2),
             burst(WORKLOAD_TAPS, [7.0], [WORKLOAD_SETTINGS]),
         ]),
+    "codes": dict(
+        matrix=matrices.test_matrix,
+        seed=214,
+        purpose="two failing words at unit LLR scale, noise far above the threshold; seed chosen so that "
+                "|Q| of 24 coded as 15, or 25 as 14, in any single lane (rows of one residue modulo 64 in "
+                "every partition) changes the output",
+        bursts=[
+            burst(WORKLOAD_TAPS, [8.0, 8.5], [model.Settings(tap1=5, tap2=-2, scale_field=15)] * 2),
+        ]),
     "degree65": dict(
         matrix=matrices.degree65_matrix,
         seed=107,

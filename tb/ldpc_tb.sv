@@ -35,6 +35,10 @@ module ldpc_tb;
   // valid density that stays below the specification's 78% over every codeword
   localparam integer ADMISSIBLE_DENSITY = 75;
 
+  // sustained limits for the test matrix: an iteration and a codeword
+  localparam integer ITERATION_LIMIT = 300;
+  localparam integer CODEWORD_LIMIT = 1380;
+
   // clocks and resets
   real core_period_ns;
   real ring_period_ns;
@@ -1114,6 +1118,7 @@ module ldpc_tb;
       $display("steady state over %0d codewords, measured between pay_last beats: min %0d, mean %0d, max %0d cycles",
                intervals, best, sum / intervals, worst);
       $display("FIGURE cycles_per_codeword %0d", sum / intervals);
+      if (worst > CODEWORD_LIMIT) fail($sformatf("a codeword took %0d cycles in steady state, over %0d", worst, CODEWORD_LIMIT));
     end
     // an iteration issues at least one read per entry and lies between its codeword's first sample and last beat
     span = last_beat_cycle[0] - run_start;
@@ -1128,6 +1133,7 @@ module ldpc_tb;
       fail($sformatf("CW_CYCLES_LAST %0d outside %0d..%0d", cw_cycles_last, 2 * matrix_entries, last_beat_cycle[i] - input_end_cycle[i - 1]));
     end
     $display("FIGURE cycles_per_iteration %0d", iteration_max);
+    if (iteration_max > ITERATION_LIMIT) fail($sformatf("ITER_CYCLES_MAX %0d over %0d", iteration_max, ITERATION_LIMIT));
     ring_write(ADDR_ITER_CYCLES_MAX, 32'h0);
     ring_expect(ADDR_ITER_CYCLES_MAX, 32'hffffffff, 32'h0, "ITER_CYCLES_MAX after a write");
     ring_expect(ADDR_RING_DROPS, 32'hffffffff, 32'h0, "RING_DROPS after the workload");
@@ -1156,6 +1162,7 @@ module ldpc_tb;
     check_register_rules();
     run_case("boundary", ADMISSIBLE_DENSITY, "R5 boundary");
     run_case("failing", ADMISSIBLE_DENSITY, "failing and unconfirmed words");
+    run_case("codes", ADMISSIBLE_DENSITY, "in-flight code of every lane");
     ring_expect(ADDR_STATUS, 32'h30003, 32'h1, "STATUS after R1 and R5");
   endtask
 

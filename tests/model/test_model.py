@@ -280,6 +280,37 @@ def test_settings_case_depends_on_capture():
     assert good[1].status == 0
 
 
+def test_codes_case_depends_on_every_lane_code():
+    m, y, settings = _burst_of("codes")
+    good = model.decode_burst(m, y, settings)
+    original = model.CODE
+    rows = np.arange(model.Z)
+
+    class OneLaneOff:
+        def __init__(self, lane, magnitude, code):
+            self.rows = rows % 64 == lane
+            self.magnitude = magnitude
+            self.code = code
+
+        def __getitem__(self, magnitudes):
+            codes = original[magnitudes]
+            if np.shape(magnitudes) == (model.Z,):
+                codes = np.where(self.rows & (magnitudes == self.magnitude), self.code, codes)
+            return codes
+
+    missed = []
+    try:
+        for magnitude, code in ((24, 15), (25, 14)):
+            for lane in range(64):
+                model.CODE = OneLaneOff(lane, magnitude, code)
+                bad = model.decode_burst(m, y, settings)
+                if all(a.status == b.status and np.array_equal(a.payload, b.payload) for a, b in zip(good, bad)):
+                    missed.append((magnitude, lane))
+    finally:
+        model.CODE = original
+    assert not missed, missed
+
+
 def _scalar_decode(m, y, history, settings):
     """Plain transcription of the arithmetic, one lane and one sample at a time."""
     def sat(x, k):
