@@ -14,6 +14,7 @@ Files of a case (hex text, one value a line, for $readmemh):
 """
 
 import os
+import random
 import sys
 
 import numpy as np
@@ -39,6 +40,30 @@ def long_layer_late_puncture():
     first = m.layers[0]
     m.layers = [first[32:] + first[:32]] + m.layers[1:]
     return m
+
+
+def second_pass_first_late():
+    """Four layers (12, 12, 26, 25) over a dual-diagonal parity part (columns 65 to 68).
+
+    Column 47 opens layer 0 and is last used at entry 16 (position 4 of layer
+    1), so it comes first in the second pass. Column 66 closes layer 0 and opens
+    layer 1, so that layer 1 waits for its write, and the second pass has free
+    read slots while column 47 is not pending and its last iteration-2 use is
+    still to come. Every other free column is used once.
+    """
+    rng = random.Random(47)
+    a, b = 17, 101
+    others = [c for c in range(65) if c != 47]
+    rng.shuffle(others)
+    free = {0: others[:9], 1: others[9:18], 2: others[18:41], 3: others[41:]}
+    layers = [
+        [(47, 5)] + [(c, rng.randrange(model.Z)) for c in free[0]] + [(65, a), (66, 0)],
+        [(66, 0)] + [(c, rng.randrange(model.Z)) for c in free[1][:3]] + [(47, 200)]
+        + [(c, rng.randrange(model.Z)) for c in free[1][3:]] + [(67, 0)],
+        [(65, b), (67, 0)] + [(c, rng.randrange(model.Z)) for c in free[2]] + [(68, 0)],
+        [(65, a)] + [(c, rng.randrange(model.Z)) for c in free[3]] + [(68, 0)],
+    ]
+    return matrices.Matrix("late", layers, [65, 66, 67, 68])
 
 
 def burst(channel, sigmas, settings):
@@ -138,6 +163,16 @@ CASES = {
                 "every partition) changes the output",
         bursts=[
             burst(WORKLOAD_TAPS, [8.0, 8.5], [model.Settings(tap1=5, tap2=-2, scale_field=15)] * 2),
+        ]),
+    "late": dict(
+        matrix=second_pass_first_late,
+        seed=121,
+        purpose="4 layers of 12, 12, 26 and 25 entries; the first column of the second pass (47) is last "
+                "used in iteration 2 at entry 16, behind a wait of layer 1 for a write of layer 0, so that "
+                "in the free read slots of that wait only the rule that a column's second pass follows its "
+                "last iteration-2 write holds the column back",
+        bursts=[
+            burst(WORKLOAD_TAPS, [4.0, 7.0], [WORKLOAD_SETTINGS] * 2),
         ]),
     "degree65": dict(
         matrix=matrices.degree65_matrix,
