@@ -73,6 +73,12 @@ Survivors and how each is settled
      - ``group_ready`` of the input loses its synchronous reset
      - equivalence proof, ``tests/mutants/input_reset_proof.sh``
      - proved equivalent; still a survivor in the sign-off run
+   * - partition 100
+     - the sign unit's ``cur_word`` loads the edge's word in every cycle out
+       of reset, not only on a new word
+     - lemma proof, ``tests/mutants/sign_word_proof.sh``
+     - proved equivalent under the sequencer's ``seq_edge`` rule; still a
+       survivor in the sign-off run
    * - top 7
      - ``seq_rd_valid`` high in every cycle
      - analysis only
@@ -82,7 +88,7 @@ Survivors and how each is settled
        stages
      - analysis only
      - open
-   * - partition 30, 93, 95, 98, 100, 101, 104
+   * - partition 30, 93, 95, 98, 101, 104
      - sign unit and layer-state scheduling (below)
      - analysis only
      - open
@@ -165,6 +171,28 @@ Run with ``one_cycle``, which lets the reset last one edge, the same flow
 ends with ``Output 0 ... was asserted in frame 35``. The script runs in about
 three minutes and is not part of ``make test``.
 
+Partition 100, the sign unit's current word: lemma proof
+--------------------------------------------------------
+
+``cur_word`` is read only by ``new_word = edge_valid && (!cur_valid ||
+edge_word != cur_word)``, so the mutant behaves alike wherever the two
+copies hold the same ``cur_word`` while ``cur_valid`` is set.
+``tests/mutants/sign_word_proof.sh`` proves, by PDR on each copy of
+``ldpc_sign_unit`` alone, that ``cur_valid`` implies ``cur_word`` equal to
+the word of the edge index taken at the previous edge. The proof assumes
+what the sequencer and the partition's command registers do: ``seq_edge``
+is assigned only with an iteration read, whose ``edge_valid`` comes in the
+cycle that samples the new index, or set to 0 in reset, a reset lasts two
+edges or more, and no edge follows it for two edges. The interface
+specification does not promise that ``seq_edge`` holds between iteration
+reads, so a partition fed by another sequencer could tell the mutant apart.
+The sign memory's read data is a free input, and the per-slot clock gates
+are written as enables; neither holds a register of the property. Both
+copies pass in about a second; with ``free_edge`` (the index may change at
+any edge) the original fails, as it should. The sign-off's proof, with the
+partition's inputs free, cannot use the rule, and the mutant stays a
+survivor there.
+
 Survivors left open
 -------------------
 
@@ -191,9 +219,6 @@ is described with what it changes and why the bench does not see it.
   lanes ignore it (``old_zero``).
 - Partition 98: a fifth store follows reset and writes layer 0, which
   iteration 1 writes again before any fetch.
-- Partition 100: the sign unit's current word follows ``seq_edge`` in every
-  cycle, which the sequencer changes only with an iteration read, so the
-  word it compares with is the same whenever it is valid.
 - Partitions 101 and 104: the priority of write-backs against old-sign reads
   changes (allocation flag set on the wrong cycles; the write-back search
   looks at the wrong register's dirty flag). Both delay write-backs, which
@@ -209,5 +234,6 @@ Known weaknesses
   Model runs: the check-message cap). The new case ``codes`` uses failing
   words at scale 16 and does not change that figure.
 - The survivors above stay open: top 7 and 26, partition 30, 93, 95, 98,
-  100, 101 and 104. The partition's control bar is met exactly (14 of 20).
+  101 and 104. Top 102 and partition 100 are proved here but still count as
+  survivors in the sign-off runs. The partition's control bar is met exactly (14 of 20).
 - ``ITER_CYCLES_MAX`` on the test matrix is one cycle inside its limit.
