@@ -43,7 +43,9 @@ Both levels pass ``--only bench,coverage`` after the change (top 16 of 16
 items, partition 15 of 15; lines 99.26% and branches 98.71% at the top,
 98.46% and 98.79% in the partition). The bench's RTL simulation took 24.4 s
 at the top and 23.6 s in the partition, inside the 40 s that the sign-off
-allows for all runs together.
+allows for all runs together. The new cases lengthen ``review_a`` from 68 to
+75 us and ``review_b`` from 218 to 231 us of simulated time, and the model
+test gains about 16 s.
 
 Survivors and how each is settled
 =================================
@@ -168,8 +170,8 @@ then proves the property by PDR::
    Property proved.  Time =    18.11 sec
 
 Run with ``one_cycle``, which lets the reset last one edge, the same flow
-ends with ``Output 0 ... was asserted in frame 35``. The script runs in about
-three minutes and is not part of ``make test``.
+ends with ``Output 0 ... was asserted in frame 35``. The script runs in
+1 min 46 s and is not part of ``make test``.
 
 Partition 100, the sign unit's current word: lemma proof
 --------------------------------------------------------
