@@ -934,6 +934,8 @@ is unknown in the 2,000 core cycles that follow. ``flow/check_final.tcl``
 measures the SLVT share, the utilization, the channel widths, the M7
 reservation and the routing layers on a final database, and
 ``tools/flat_timing.sh`` times the top flat, with each partition copy's
-netlist and parasitics, in both modes at SS and FF. ``tools/check_selftest.sh``
+netlist and parasitics, in both modes at SS and FF. The scripts in
+``tests/mutants/`` prove two of the sign-off's surviving mutants unable to
+change an output (run record Mutant runs: survivors). ``tools/check_selftest.sh``
 plants a fault for each of these checks and passes only if each one fails.
 
