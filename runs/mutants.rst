@@ -201,15 +201,23 @@ Survivors left open
 None of the following is caught by a bench run or settled by a proof. Each
 is described with what it changes and why the bench does not see it.
 
-- Top 7: the partitions read their posterior register files in every cycle.
-  The extra read data reaches the lanes only through ``xin_data``, which
-  the lanes take only in cycles with ``seq_op`` other than 0, and load
-  cycles carry the load buffer. No output changes, but a proof needs the
-  top with all four partitions, which was not attempted.
-- Top 26: partition 0's boundary decisions arrive two cycles early. The
-  table output changes only with a second-pass read, at most every four
-  cycles, so the value at the sampling cycle is the same. A proof needs the
-  sequencer's spacing rule and was not attempted.
+- Top 7: the partitions read their posterior register files in every cycle
+  and load ``xout_data`` from them in every cycle. The extra reads repeat
+  the last issued address, and ``xout_data`` feeds only the crossbar, whose
+  input register loads only three cycles after an issued read
+  (``iss_valid``, a register of its own with the original condition). In
+  that cycle ``xout_data`` holds the issued read's data in both designs, so
+  no output changes. A proof needs the register files' contents of the
+  whole top and was not attempted.
+- Top 26: partition 0's boundary decisions reach its pins two cycles early
+  (a delay of 4 instead of 6). Partition 0 takes them once a column, at one
+  stage of the re-equalizer, and the table output changes only with a new
+  second-pass column or a write of the table by the next sample move. A
+  probe in seven bench runs (``workload``, ``review_a`` to ``review_c``,
+  ``overrun``, ``backpressure``, ``core_reset``) found second-pass columns
+  at least 4 cycles apart and no other change of the table output within
+  356 cycles of a new column, so both designs take the same value. A proof
+  needs the sequencer and the sample mover and was not attempted.
 - Partition 30: the last word of an iteration whose entry count is not a
   multiple of 4 is marked complete one word later, which delays its
   write-back.
