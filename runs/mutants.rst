@@ -137,8 +137,9 @@ Partition 28, in-flight code boundary in every lane
 The code table maps ``|Q|`` of 19 to 24 to code 14 (21) and 25 to 31 to
 code 15 (28). A larger magnitude never changes a sign directly, and in the
 model the fault in lane 28 alone changed no output of 1,500 random codewords
-at scale 8, nor of 1,500 at scale 16 (sigma 5.0 to 7.5). The new case ``codes`` holds two failing words at unit scale (sigma
-8.0 and 8.5, seed 214). Coding 24 as 15, or 25 as 14, in any single lane
+at scale 8, nor of 1,500 at scale 16 (sigma 5.0 to 7.5). The new case
+``codes`` holds two failing words at unit scale (sigma 8.0 and 8.5, seed
+214). Coding 24 as 15, or 25 as 14, in any single lane
 (the rows of one residue modulo 64, in all four partitions) changes the
 output; ``tests/model/test_model.py`` checks this for all 64 lanes in about
 16 s and fails with 17 missed lanes for seed 201. ``review_a`` fails on the
@@ -177,8 +178,8 @@ Partition 100, the sign unit's current word: lemma proof
 --------------------------------------------------------
 
 ``cur_word`` is read only by ``new_word = edge_valid && (!cur_valid ||
-edge_word != cur_word)``, so the mutant behaves alike wherever the two
-copies hold the same ``cur_word`` while ``cur_valid`` is set.
+edge_word != cur_word)``, so it matters only where the two copies hold the same ``cur_word`` while ``cur_valid`` is set, and the two
+designs then behave alike.
 ``tests/mutants/sign_word_proof.sh`` proves, by PDR on each copy of
 ``ldpc_sign_unit`` alone, that ``cur_valid`` implies ``cur_word`` equal to
 the word of the edge index taken at the previous edge. The proof assumes
@@ -218,17 +219,20 @@ is described with what it changes and why the bench does not see it.
   at least 4 cycles apart and no other change of the table output within
   356 cycles of a new column, so both designs take the same value. A proof
   needs the sequencer and the sample mover and was not attempted.
-- Partition 30: the last word of an iteration whose entry count is not a
-  multiple of 4 is marked complete one word later, which delays its
-  write-back.
+- Partition 30: each edge marks the word register two places on as
+  complete instead of the previous one. That register is then clean or
+  already complete, so the only change is that the last word of an
+  iteration whose entry count is not a multiple of 4 is marked complete
+  about one word later, which delays its write-back.
 - Partition 93: the write-back that a waiting read forces (``block_any``)
   also reads at the address of word register 0. A probe on the unmutated
   RTL counted no such write-back in ``workload``, ``review_a`` and
   ``review_b`` (partition 0), so no run reaches it.
 - Partition 95: the layer state is also fetched in iteration 1, where the
   lanes ignore it (``old_zero``).
-- Partition 98: a fifth store follows reset and writes layer 0, which
-  iteration 1 writes again before any fetch.
+- Partition 98: one store follows reset and writes word 3 of layer 0 from
+  an uninitialised register; iteration 1 writes that word again before any
+  fetch.
 - Partitions 101 and 104: the priority of write-backs against old-sign reads
   changes (allocation flag set on the wrong cycles; the write-back search
   looks at the wrong register's dirty flag). Both delay write-backs, which
@@ -240,10 +244,12 @@ Known weaknesses
 
 - The capped arithmetic falls behind the full-precision reference near the
   decoding threshold: at LLR scale 16 and sigma 7 it decodes 6 of 50 words
-  where the reference decodes 35, and at scale 8, 18 against 21 (run record
+  where the reference decodes 35, and at scale 8 and sigma 7, 18 against
+  21 (run record
   Model runs: the check-message cap). The new case ``codes`` uses failing
   words at scale 16 and does not change that figure.
 - The survivors above stay open: top 7 and 26, partition 30, 93, 95, 98,
   101 and 104. Top 102 and partition 100 are proved here but still count as
-  survivors in the sign-off runs. The partition's control bar is met exactly (14 of 20).
+  survivors in the sign-off runs. The partition's control bar is met
+  exactly (14 of 20).
 - ``ITER_CYCLES_MAX`` on the test matrix is one cycle inside its limit.
