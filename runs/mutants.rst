@@ -245,9 +245,9 @@ Known weaknesses
 - The capped arithmetic falls behind the full-precision reference near the
   decoding threshold: at LLR scale 16 and sigma 7 it decodes 6 of 50 words
   where the reference decodes 35, and at scale 8 and sigma 7, 18 against
-  21 (run record
-  Model runs: the check-message cap). The new case ``codes`` uses failing
-  words at scale 16 and does not change that figure.
+  21 (run record Model runs: the check-message cap). The new case
+  ``codes`` uses failing words at scale 16 and does not change that
+  figure.
 - The survivors above stay open: top 7 and 26, partition 30, 93, 95, 98,
   101 and 104. Top 102 and partition 100 are proved here but still count as
   survivors in the sign-off runs. The partition's control bar is met
