@@ -83,7 +83,7 @@ Survivors and how each is settled
        survivor in the sign-off run
    * - top 7
      - ``seq_rd_valid`` high in every cycle
-     - analysis only
+     - analysis, with the partition's cone checked in Yosys
      - open
    * - top 26
      - boundary-decision delay line of partition 0 shortened from 6 to 4
@@ -203,13 +203,18 @@ None of the following is caught by a bench run or settled by a proof. Each
 is described with what it changes and why the bench does not see it.
 
 - Top 7: the partitions read their posterior register files in every cycle
-  and load ``xout_data`` from them in every cycle. The extra reads repeat
-  the last issued address, and ``xout_data`` feeds only the crossbar, whose
-  input register loads only three cycles after an issued read
-  (``iss_valid``, a register of its own with the original condition). In
-  that cycle ``xout_data`` holds the issued read's data in both designs, so
-  no output changes. A proof needs the register files' contents of the
-  whole top and was not attempted.
+  and load ``xout_data`` from them in every cycle. In the partition the
+  forward cone of ``rd_valid_q`` holds only the register files' read data,
+  ``rd_valid_s2``, the ``xout_data`` clock gate and ``xout_data`` (listed by
+  ``select w:rd_valid_q %co*`` in Yosys on the flattened partition), so the
+  register files' contents and every other partition output are unchanged.
+  At the top ``xout_data`` feeds only the crossbar, whose input register
+  loads three cycles after an issued read, from ``iss_valid``, a register of
+  its own with the original condition and reset. In that cycle
+  ``xout_data`` holds the data of the read issued three cycles before in
+  both designs, so no output changes. This is an argument with a checked
+  cone, not an equivalence proof; a proof needs the register files'
+  contents of the whole top and was not attempted.
 - Top 26: partition 0's boundary decisions reach its pins two cycles early
   (a delay of 4 instead of 6). Partition 0 takes them once a column, at one
   stage of the re-equalizer, and the table output changes only with a new
