@@ -935,7 +935,7 @@ measures the SLVT share, the utilization, the channel widths, the M7
 reservation and the routing layers on a final database, and
 ``tools/flat_timing.sh`` times the top flat, with each partition copy's
 netlist and parasitics, in both modes at SS and FF. The scripts in
-``tests/mutants/`` prove that two of the sign-off's surviving mutants change
+``tests/mutants/`` prove that three of the sign-off's surviving mutants change
 no output, one of them under the sequencer's rule for ``seq_edge`` (run
 record Mutant runs: survivors). ``tools/check_selftest.sh``
 plants a fault for each of these checks and passes only if each one fails.

@@ -83,8 +83,8 @@ Survivors and how each is settled
        survivor in the sign-off run
    * - top 7
      - ``seq_rd_valid`` high in every cycle
-     - analysis, with the partition's cone checked in Yosys
-     - open
+     - cone check and equivalence proof, ``tests/mutants/read_valid_proof.sh``
+     - proved equivalent; still a survivor in the sign-off run
    * - top 26
      - boundary-decision delay line of partition 0 shortened from 6 to 4
        stages
@@ -196,25 +196,37 @@ any edge) the original fails, as it should. The sign-off's proof, with the
 partition's inputs free, cannot use the rule, and the mutant stays a
 survivor there.
 
+Top 7, posterior reads in every cycle: cone check and proof
+-----------------------------------------------------------
+
+With the mutant the partitions read their posterior register files and
+load ``xout_data`` in every cycle. In the flattened partition, Yosys lists
+the forward cone of ``rd_valid_q`` (``select w:rd_valid_q %co*``) as the
+register files' read data, ``rd_valid_s2``, the ``xout_data`` clock gate
+and ``xout_data``, so the register files' contents and every other
+partition output are unchanged, and at the top ``xout_data`` feeds only the
+crossbar. ``tests/mutants/read_valid_proof.sh`` then builds a miter of that
+path: the sequencer's ``seq_rd_valid``, ``iss_valid`` and ``seq_rd_addr``
+registers and the partition's ``rd_valid_q``, ``rd_addr_q``,
+``rd_valid_s2`` and ``xout_data`` gate, written as the RTL has them, one
+64-bit register file of the model and ``ldpc_crossbar`` itself, with the
+writes, the other partitions' ``xout`` and the load data free and shared.
+The crossbar's output is equal in every cycle from a start of zeros::
+
+   Verification of invariant with 6670 clauses was successful.
+   Property proved.  Time =   343.11 sec
+
+The run takes 10 min 33 s. With ``any_cycle``, where the crossbar's issue
+valid no longer follows the read condition, the output differs in frame 21.
+The proof rests on the cone check for the rest of the partition and on the
+copied registers matching the RTL; it is not a proof of the whole top.
+
 Survivors left open
 -------------------
 
 None of the following is caught by a bench run or settled by a proof. Each
 is described with what it changes and why the bench does not see it.
 
-- Top 7: the partitions read their posterior register files in every cycle
-  and load ``xout_data`` from them in every cycle. In the partition the
-  forward cone of ``rd_valid_q`` holds only the register files' read data,
-  ``rd_valid_s2``, the ``xout_data`` clock gate and ``xout_data`` (listed by
-  ``select w:rd_valid_q %co*`` in Yosys on the flattened partition), so the
-  register files' contents and every other partition output are unchanged.
-  At the top ``xout_data`` feeds only the crossbar, whose input register
-  loads three cycles after an issued read, from ``iss_valid``, a register of
-  its own with the original condition and reset. In that cycle
-  ``xout_data`` holds the data of the read issued three cycles before in
-  both designs, so no output changes. This is an argument with a checked
-  cone, not an equivalence proof; a proof needs the register files'
-  contents of the whole top and was not attempted.
 - Top 26: partition 0's boundary decisions reach its pins two cycles early
   (a delay of 4 instead of 6). Partition 0 takes them once a column, at one
   stage of the re-equalizer, and the table output changes only with a new
@@ -253,8 +265,8 @@ Known weaknesses
   21 (run record Model runs: the check-message cap). The new case
   ``codes`` uses failing words at scale 16 and does not change that
   figure.
-- The survivors above stay open: top 7 and 26, partition 30, 93, 95, 98,
-  101 and 104. Top 102 and partition 100 are proved here but still count as
+- The survivors above stay open: top 26, partition 30, 93, 95, 98, 101 and
+  104. Top 7 and 102 and partition 100 are proved here but still count as
   survivors in the sign-off runs. The partition's control bar is met
   exactly (14 of 20).
 - ``ITER_CYCLES_MAX`` on the test matrix is one cycle inside its limit.
