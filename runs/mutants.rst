@@ -84,7 +84,8 @@ Survivors and how each is settled
    * - top 7
      - ``seq_rd_valid`` high in every cycle
      - cone check and equivalence proof, ``tests/mutants/read_valid_proof.sh``
-     - proved equivalent; still a survivor in the sign-off run
+     - proved equivalent on the read path, the rest by the cone check; still
+       a survivor in the sign-off run
    * - top 26
      - boundary-decision delay line of partition 0 shortened from 6 to 4
        stages
@@ -103,8 +104,8 @@ of groups 14 and 15 has a free entry, so the bank is never filled past 112
 entries and loads wait for entries that are free. Payloads stay correct, and
 the only outward effect is speed: in ``test=workload``, ``ITER_CYCLES_MAX``
 rose from 299 to 359 and the worst steady-state codeword from 1,334 to 1,400
-cycles. The requirements allow 300 cycles an iteration and 1,380 a codeword
-on the test matrix, and the bench only printed the figures. The workload run
+cycles. The decoder specification (Cycle budget) limits the test matrix to
+300 cycles an iteration and 1,380 a codeword, and the bench only printed the figures. The workload run
 now fails above either limit. On the sign-off's mutant netlist the run fails
 with::
 
