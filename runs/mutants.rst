@@ -105,8 +105,8 @@ entries and loads wait for entries that are free. Payloads stay correct, and
 the only outward effect is speed: in ``test=workload``, ``ITER_CYCLES_MAX``
 rose from 299 to 359 and the worst steady-state codeword from 1,334 to 1,400
 cycles. The decoder specification (Cycle budget) limits the test matrix to
-300 cycles an iteration and 1,380 a codeword, and the bench only printed the figures. The workload run
-now fails above either limit. On the sign-off's mutant netlist the run fails
+300 cycles an iteration and 1,380 a codeword, and the bench only printed
+the figures. The workload run now fails above either limit. On the sign-off's mutant netlist the run fails
 with::
 
    BENCH FAIL: a codeword took 1400 cycles in steady state, over 1380
