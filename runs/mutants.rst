@@ -106,7 +106,8 @@ the only outward effect is speed: in ``test=workload``, ``ITER_CYCLES_MAX``
 rose from 299 to 359 and the worst steady-state codeword from 1,334 to 1,400
 cycles. The decoder specification (Cycle budget) limits the test matrix to
 300 cycles an iteration and 1,380 a codeword, and the bench only printed
-the figures. The workload run now fails above either limit. On the sign-off's mutant netlist the run fails
+the figures. The workload run now fails above either limit. On the sign-
+off's mutant netlist the run fails
 with::
 
    BENCH FAIL: a codeword took 1400 cycles in steady state, over 1380
@@ -179,8 +180,9 @@ Partition 100, the sign unit's current word: lemma proof
 --------------------------------------------------------
 
 ``cur_word`` is read only by ``new_word = edge_valid && (!cur_valid ||
-edge_word != cur_word)``, so it matters only where the two copies hold the same ``cur_word`` while ``cur_valid`` is set, and the two
-designs then behave alike.
+edge_word != cur_word)``, and only while ``cur_valid`` is set, so the two
+designs behave alike as long as they hold the same ``cur_word`` whenever
+``cur_valid`` is set.
 ``tests/mutants/sign_word_proof.sh`` proves, by PDR on each copy of
 ``ldpc_sign_unit`` alone, that ``cur_valid`` implies ``cur_word`` equal to
 the word of the edge index taken at the previous edge. The proof assumes
