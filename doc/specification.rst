@@ -905,16 +905,20 @@ case, and the counters are read over the ring.
      - Content
    * - ``workload``
      - the sustained run: 8 codewords in 2 bursts fed ahead of the decoder,
-       ``FIGURE cycles_per_codeword`` and ``FIGURE cycles_per_iteration``
+       ``FIGURE cycles_per_codeword`` and ``FIGURE cycles_per_iteration``;
+       it fails if ``ITER_CYCLES_MAX`` exceeds 300 or a steady-state
+       codeword takes more than 1,380 cycles
    * - ``review_a``
      - ring forwarding, drops and register rules, then the cases ``strong``
-       (LLRs at the clip), ``boundary`` (interference at column boundaries)
-       and ``failing`` (correct, unconfirmed and failing words)
+       (LLRs at the clip), ``boundary`` (interference at column boundaries),
+       ``failing`` (correct, unconfirmed and failing words) and ``codes``
+       (the in-flight code's boundary at 24 in every lane)
    * - ``review_b``
      - every matrix limit broken alone and refused with its code, then
        ``degree64``, the 11-layer matrix, a 16-layer matrix of 12 entries a
-       layer, a 3-layer matrix, and commits with ``MATRIX`` reads while the
-       check runs
+       layer, a 3-layer matrix, the case ``late`` (a second-pass column held
+       back only by its last iteration-2 write), and commits with ``MATRIX``
+       reads while the check runs
    * - ``review_c``
      - a one-codeword burst and an idle line, a cut burst, a one-cycle burst,
        a restart by ``rx_first``, and a settings write in mid-codeword
@@ -997,6 +1001,9 @@ is unknown in the 2,000 core cycles that follow. ``flow/check_final.tcl``
 measures the SLVT share, the utilization, the channel widths, the M7
 reservation and the routing layers on a final database, and
 ``tools/flat_timing.sh`` times the top flat, with each partition copy's
-netlist and parasitics, in both modes at SS and FF. ``tools/check_selftest.sh``
+netlist and parasitics, in both modes at SS and FF. The scripts in
+``tests/mutants/`` prove that three of the sign-off's surviving mutants change
+no output, one of them under the sequencer's rule for ``seq_edge`` (run
+record Mutant runs: survivors). ``tools/check_selftest.sh``
 plants a fault for each of these checks and passes only if each one fails.
 
