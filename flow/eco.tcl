@@ -4,16 +4,7 @@
 # kit's extraction rules, as for the views), setup is repaired at SS and
 # hold at FF, and only the nets whose pins were added, resized or moved are
 # rerouted in detail. Up to ECO_ROUNDS rounds are run; a round with nothing
-# failing ends the repair.
-#
-# The repair is off by default (ECO_ROUNDS=0: the stage only fills). On the
-# routed partition of run P6 one round took setup from -259 ps to +5 ps,
-# but the detailed route after it, with the global routes made again for
-# all nets, read over a million markers against the kept wires, grew to
-# 40 GB and stopped on DRT-1231 (a pin without an access point, on a net
-# that the repair had not touched; ECO_GLOBAL=full). With incremental global
-# routing, the repair stopped on GRT-0703 on an older database whose global
-# routes missed pins.
+# failing ends the repair. With ECO_ROUNDS=0 the stage only fills.
 set level $::env(LEVEL)
 set input routed
 if {[info exists ::env(ECO_INPUT)]} {
@@ -32,11 +23,18 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 set block [ord::get_db_block]
 set top_layer [dict get {ldpc_partition M6 ldpc_top M7} $level]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+
+# The global router works with the capacities of the grt stage, so that
+# routes made again fit the kept wires of the nets around them.
+set_global_routing_layer_adjustment M2-$top_layer 0.15
+set_global_routing_layer_adjustment M2 0.3
+set_global_routing_layer_adjustment M3 0.2
+
 set rounds 0
 if {[info exists ::env(ECO_ROUNDS)]} {
   set rounds $::env(ECO_ROUNDS)
 }
-set incremental [expr {![info exists ::env(ECO_GLOBAL)] || $::env(ECO_GLOBAL) ne "full"}]
+set incremental [expr {[info exists ::env(ECO_GLOBAL)] && $::env(ECO_GLOBAL) eq "incremental"}]
 set passes 20
 if {[info exists ::env(DRT_PASSES)]} {
   set passes $::env(DRT_PASSES)
@@ -76,6 +74,103 @@ proc snapshot {} {
     dict set state [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
   }
   return $state
+}
+
+# Kept wires cut on a gcell line over a pin of their own net
+# The detailed router splits a wire where a worker's box ends. A later worker
+# whose box starts on that line takes the pin from the wire's end but looks
+# for the pin's access points inside its own box only, and stops on DRT-1231
+# when the pin reaches just across the line (u_layer_state.stage_q2[105]/SE
+# of run P7: its M2 bar ends at x = 164.741 um, the wire was cut at the gcell
+# line x = 164.730 um, and its access points lie left of that line).
+proc nets_cut_over_pins {} {
+  global block
+  set grid [$block getGCellGrid]
+  set lines_x [dict create]
+  foreach x [$grid getGridX] {
+    dict set lines_x $x 1
+  }
+  set lines_y [dict create]
+  foreach y [$grid getGridY] {
+    dict set lines_y $y 1
+  }
+  set found {}
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+
+    # pin shapes of the net, placed
+    set shapes {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set box [$inst getBBox]
+      set x0 [$box xMin]
+      set y0 [$box yMin]
+      set width [[$inst getMaster] getWidth]
+      set height [[$inst getMaster] getHeight]
+      set orient [$inst getOrient]
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] {
+          set layer [$shape getTechLayer]
+          if {$layer eq "NULL"} {
+            continue
+          }
+          set left [$shape xMin]
+          set right [$shape xMax]
+          set bottom [$shape yMin]
+          set top [$shape yMax]
+          if {$orient in {MY R180}} {
+            lassign [list [expr {$width - $right}] [expr {$width - $left}]] left right
+          }
+          if {$orient in {MX R180}} {
+            lassign [list [expr {$height - $top}] [expr {$height - $bottom}]] bottom top
+          }
+          lappend shapes [list [$layer getName] [expr {$x0 + $left}] [expr {$y0 + $bottom}] \
+            [expr {$x0 + $right}] [expr {$y0 + $top}]]
+        }
+      }
+    }
+
+    # wire points without extension on a gcell line
+    $decoder begin $wire
+    set layer ""
+    set cut 0
+    while {!$cut} {
+      set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_END_DECODE} {
+        break
+      }
+      if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                    $odb::dbWireDecoder_VWIRE]} {
+        set layer [[$decoder getLayer] getName]
+        continue
+      }
+      if {$op != $odb::dbWireDecoder_POINT} {
+        continue
+      }
+      lassign [$decoder getPoint] x y
+      if {![dict exists $lines_x $x] && ![dict exists $lines_y $y]} {
+        continue
+      }
+      foreach shape $shapes {
+        lassign $shape name left bottom right top
+        if {$name eq $layer && $x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+          set cut 1
+          break
+        }
+      }
+    }
+    if {$cut} {
+      lappend found $net
+    }
+  }
+  return $found
 }
 
 for {set round 1} {$round <= $rounds} {incr round} {
@@ -131,25 +226,40 @@ for {set round 1} {$round <= $rounds} {incr round} {
       odb::dbWire_destroy $wire
     }
   }
-  # Incremental global routing (ECO_GLOBAL=incremental, the default) routes
-  # only the changed nets; ECO_GLOBAL=full makes every net's route again.
+  # ECO_GLOBAL=full (the default) makes every net's route again, with the
+  # grt stage's settings, and keeps the detailed wires of untouched nets.
+  # Incremental routing from the routed database (ECO_GLOBAL=incremental)
+  # took 18 minutes on one thread for the 3,593 changed nets of P7 and left
+  # 14,858 units of overflow, since it sees only about half of the tracks.
   if {$incremental} {
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
   } else {
     global_route -congestion_iterations 10 -allow_congestion
   }
-  # A pin that the router finds no access point for (DRT-1231) loses its
-  # net's wires too, and the route starts again, up to three times.
+
+  set cut_nets [nets_cut_over_pins]
+  foreach net $cut_nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco: round $round, [llength $cut_nets] kept wires cut over a pin, routed again"
+
+  # A pin that the router still finds no access point for (DRT-1231) loses
+  # its net's wires, and the route starts again, up to three times. The
+  # router's own output names the pin; the error carries only its number.
+  file delete -force build/$level/eco_violations.rpt
   for {set attempt 1} {1} {incr attempt} {
+    set route_output ""
+    set route_start [clock seconds]
     if {![catch {
-      detailed_route \
+      tee -variable route_output [list detailed_route \
         -output_drc build/$level/eco_violations.rpt \
         -droute_end_iter $passes \
-        -verbose 1
+        -verbose 1]
     } message]} {
+      puts "eco: round $round, detailed route [expr {[clock seconds] - $route_start}] s"
       break
     }
-    if {$attempt >= 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $message -> inst_name pin_name]} {
+    if {$attempt >= 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $route_output -> inst_name pin_name]} {
       error $message
     }
     set inst [$block findInst $inst_name]
@@ -162,6 +272,16 @@ for {set round 1} {$round <= $rounds} {incr round} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  set markers 0
+  set report [open build/$level/eco_violations.rpt]
+  while {[gets $report line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr markers
+    }
+  }
+  close $report
+  puts "eco: round $round, $markers router markers left"
+  write_db build/$level/eco_round${round}_routed.odb
 }
 extracted_timing final
 check_antennas -report_file build/$level/antennas.rpt
