@@ -192,7 +192,26 @@ for {set round 1} {$round <= $rounds} {incr round} {
     repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal
   }
   repair_timing -hold -hold_margin 10
+
+  # Only the repair's own cells are legalized, and the others are held where
+  # they stand, so that no net that the repair left alone is routed again.
+  # Free to move, the detailed placement had shifted 2,192 cells of P7, port
+  # inverters among them, whose 75 um input nets then doubled their
+  # capacitance when routed again (xout_data[339], -99 ps).
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set state [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [dict get $before $name] eq $state} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
   detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
   set after [snapshot]
 
   # Nets on an instance that is new, moved, flipped or of another master lose
