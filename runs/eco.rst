@@ -1,0 +1,186 @@
+===============================
+ECO on the routed partition P7
+===============================
+
+These trials ran ``flow/eco.tcl`` on the routed database of run P7
+(``routed.odb``, 10 passes to 0 markers), with 8 threads and the detailed
+route under the shared memory lock. The command was the one that the
+``route`` stage runs, with the settings in front::
+
+   ECO_ROUNDS=1 ECO_GLOBAL=full LEVEL=ldpc_partition SDC=flow/sdc/ldpc_partition_func.sdc \
+     openroad -no_init -no_splash -exit -threads 8 -log build/ldpc_partition/eco.log flow/eco.tcl
+
+Timing is read with parasitics extracted in a session of their own
+(``flow/extract.tcl``, the kit's rules) and read back with ``read_spef``
+for the slow and the fast corner, as the stage does before and after each
+round.
+
+DRT-1231 at stage_q2[105]/SE
+============================
+
+The earlier trial stopped in the third pass of the detailed route (pass 2)
+on ``[ERROR DRT-1231] Pin u_layer_state.stage_q2\[105\]$_DFF_P_/SE does not
+have access point``. The pin access step of that run had reported
+``#stdCellPinNoAp = 0``, so the pin had access points. The cell is an
+``SDFHx1_ASAP7_75t_L`` at (163.512, 46.980) um, orientation R0, 3.6 um below
+the minima SRAM (``u_layer_state.u_minima.u_macro``, lower edge at
+y = 50.880 um, pins on its left edge at x = 146.340 um) and 11 um above the
+bank register file ``u_bank.g_macro[1]``. No placement blockage lies within
+3 um of it. Two straps of the grid cross the cell on M5, VSS at x = 164.400
+to 164.520 um and VDD at x = 164.592 to 164.712 um, each with a via stack
+down to its M2 rail at the cell's lower or upper edge.
+
+The enable pin of this cell has a bar on M2 from x = 163.723 to
+164.741 um (y = 47.016 to 47.034 um) with M1 stubs at both ends, and its
+preferred access point is at the left end, (163.737, 47.025) um on M1. The
+straps' M3 pads lie within 20 nm of the right part of the bar, and the kept
+wire of ``scan_enable_tree_463_net`` leaves the bar's right end on M2, from
+x = 164.709 to 164.817 um, and goes up to M3 only there, past the straps. The
+database holds that wire as two segments split at x = 164.730 um, which is
+gcell line 289 (570 nm grid), where a worker of an earlier pass ended. A
+worker whose box starts on that line finds the wire's end on the pin and
+adds the pin to its nets, but it keeps only the access points inside its own
+box. The bar reaches 11 nm across the line, none of the pin's access points
+do, and the router stops.
+
+The placement sets the scene (a scan flop under a strap pair, so that its
+pin is reached along its M2 bar), but what stops the router is a wire kept
+from the first route that ends on a worker boundary over a pin. Only the scan
+flops' pins with M2 shapes give that. In ``routed.odb`` 63 nets have such a
+wire (71 points on SI pins, 34 on SE and 11 on D), and after the repair of
+round 1, 60 were left. No change to ``flow/place.tcl`` or ``flow/macros.tcl``
+is proposed: a keep-out under every strap pair would not move the 1 um pin
+bars off the 570 nm gcell grid, and none of the 60 pins lies at a halo, a
+pin-escape blockage or the SRAMs' pins.
+
+The stage now destroys the wires of those nets before the detailed route, so
+that they are routed from their guides. The router's output is captured with
+``tee``, so that a remaining DRT-1231 names its pin (the Tcl error carries only
+``DRT-1231``, and the log was not yet written out when the old retry read
+it). That net's wires are then destroyed and the route is started again, up
+to three times. No DRT-1231 came up in the runs below, so the retry itself
+has not run on the design. It was tried on a stand-in error only.
+
+Global route
+============
+
+Incremental global routing was tried again in a session without a detailed
+route (``global_route -end_incremental -allow_congestion``, with the grt
+stage's layer adjustments). It took 1,063 s on one thread for the 3,593
+changed nets and ended with 14,858 units of overflow:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              361301         25184            6.97%             9 /  1 / 2479
+   M3              453473         36355            8.02%             1 /  9 / 4210
+   Total          2565004        134084            5.23%            29 / 22 / 14858
+
+Started from the routed database, the router sees 2.57 million units of
+resource against 4.35 million in the grt stage, so the changed nets are
+routed into half the tracks. The stage therefore uses a full global route of
+every net (``ECO_GLOBAL=full``, now the default), with the grt stage's
+adjustments and ``-allow_congestion``. The detailed router keeps the wires
+of untouched nets and takes the new guides for the rest.
+
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Input
+     - Repair
+     - Markers by pass
+     - Extracted after
+     - Time, memory
+   * - trial 2 (before the fix)
+     - ``routed.odb``
+     - 216 cells, 4,218 nets
+     - 11,543, 792, then DRT-1231
+     - none
+     - stopped in pass 2
+   * - full3
+     - ``routed.odb``
+     - the same
+     - killed in pass 0
+     - none
+     - killed by the kernel at 32.5 GB
+   * - pass 1
+     - ``routed.odb``
+     - 216 cells, 4,218 nets, 60 cut nets
+     - 11,947, 850, 492, 124, 10, 7, 7, 0
+     - setup -99.3 ps, hold +7.9 ps
+     - 40 min, 34.7 GB
+   * - pass 2
+     - pass 1 routed
+     - 37 cells, 1,978 nets, 15 cut nets
+     - 7,609, 613, 332, 76, 8, 5, 4, 4, 0
+     - setup -97.7 ps, hold +8.1 ps
+     - 34 min, 34.7 GB
+   * - held
+     - ``routed.odb``, ``ECO_ROUNDS=2``
+     - round 1: 216 cells, 699 nets, 63 cut nets
+     - 4,439, 214, 126, 15, 11, 11, 0
+     - setup -22.9 ps, hold +8.9 ps
+     - 1,847 s of route, 34.2 GB
+   * - held, round 2
+     - held, round 1
+     - HELD2_REPAIR
+     - HELD2_MARKERS
+     - HELD2_TIMING
+     - HELD2_TIME
+
+Run full3 was killed by the kernel's out-of-memory handler when the
+incremental global-route test above (4.1 GB) and other jobs ran beside it.
+The first two attempts of run held were killed the same way in pass 0 of the
+detailed route, at 33 GB, while jobs outside the lock (global routes,
+equivalence proofs, simulations) held about 19 GB of the machine's 47 GB.
+The repair and placement of those attempts had been the same as below.
+
+Pass 1 started at setup -66.4 ps (TNS -3.2 ns) and hold -12.1 ps. The repair
+buffered 47 nets for slew, added 41 buffers and resized 116 cells for setup,
+and added 129 hold buffers, and by its own timing (extracted parasitics, with
+placement estimates on the changed nets) reached +1.6 ps and +10.0 ps. The
+detailed placement after it moved 2,192 cells (23.8 um at most). The route
+ended with 0 markers after 8 passes, in 1,985 s with pin access. With
+parasitics extracted from the new wires, setup was -99.3 ps (TNS -1.9 ns) and
+hold +7.9 ps. The worst paths were outputs:
+
+::
+
+   xout_data[339]   before                       after pass 1
+   place23377/Y     14.6 fF, wire 13.3 ps        30.0 fF, wire 80.3 ps
+   _106313_/Y       67.4 ps                      119.2 ps
+   slack            +18.1 ps                     -99.3 ps
+
+The port's inverter ``_106313_`` had been moved by the detailed placement
+from (193.158, 65.070) to (192.726, 63.990) um, so its 75 um input net was
+routed again and came out with twice its capacitance. The repair had
+judged that net by its placement estimate.
+
+Pass 2 ran the stage once more on the routed database of pass 1
+(``ECO_INPUT``). It added 2 buffers for slew, 26 buffers and 64 resized cells
+for setup and 9 hold buffers, and read +3.9 ps and +10.0 ps by its own timing.
+The detailed placement moved 1,067 cells, and the route again ended with 0
+markers, but extracted setup came out at -97.7 ps (TNS -1.1 ns), hold
++8.1 ps. The worst path was again an output, ``xout_data[365]``, whose port
+inverter ``_106287_`` had been moved from (195.534, 64.530) to
+(195.264, 62.100) um, 219.6 ps through that inverter.
+
+The detailed placement of the stage now holds every cell that the repair did
+not add, resize or move (placement status FIRM until it ends), so only the
+repair's own cells are legalized and no untouched net is routed again. A
+check on ``routed.odb`` with one cell dropped onto ``_106313_`` moved only the
+dropped cell. Run held is the stage with that change and two rounds.
+
+In round 1 of run held the repair was the same as in pass 1, but the
+detailed placement moved only the repair's cells (716.8 um in all, 24.9 um at
+most), and 699 nets were routed again instead of 4,218. The route ended with
+0 markers after 7 passes. Its 1,847 s include about 280 s during which the
+process was stopped by hand before pin access, until the machine had the
+memory for it. With extracted parasitics setup was -22.9 ps (TNS -0.4 ns,
+worst endpoint ``_113865_/D``) and hold +8.9 ps, so round 2 ran.
+
+HELD2_TEXT
