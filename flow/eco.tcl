@@ -3,8 +3,8 @@
 # Timing is read with parasitics extracted from the routed wires (the
 # kit's extraction rules, as for the views), setup is repaired at SS and
 # hold at FF, and only the nets whose pins were added, resized or moved are
-# rerouted in detail. Up to ECO_ROUNDS rounds are run; a round with nothing
-# failing ends the repair. With ECO_ROUNDS=0 the stage only fills.
+# rerouted in detail. With ECO_ROUNDS=1 one round is run unless nothing
+# fails; with ECO_ROUNDS=0 the stage only fills.
 set level $::env(LEVEL)
 set input routed
 if {[info exists ::env(ECO_INPUT)]} {
@@ -30,9 +30,16 @@ set_global_routing_layer_adjustment M2-$top_layer 0.15
 set_global_routing_layer_adjustment M2 0.3
 set_global_routing_layer_adjustment M3 0.2
 
+# One round a session: a second repair in the session of a global route
+# stops on RSZ-0074 (the resizer builds its trees from those routes, which
+# miss pins by then). A further round reads the routed result of the last
+# one (ECO_INPUT=eco_round1_routed).
 set rounds 0
 if {[info exists ::env(ECO_ROUNDS)]} {
   set rounds $::env(ECO_ROUNDS)
+}
+if {$rounds > 1} {
+  utl::error FLW 40 "ECO_ROUNDS is 0 or 1; run the stage again with ECO_INPUT=eco_round1_routed for another round"
 }
 set incremental [expr {[info exists ::env(ECO_GLOBAL)] && $::env(ECO_GLOBAL) eq "incremental"}]
 set passes 20

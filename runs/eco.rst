@@ -127,10 +127,16 @@ Runs
      - 1,847 s of route, 34.2 GB
    * - held, round 2
      - held, round 1
-     - HELD2_REPAIR
-     - HELD2_MARKERS
-     - HELD2_TIMING
-     - HELD2_TIME
+     - stopped on RSZ-0074
+     - none
+     - none
+     - stopped in the repair
+   * - round 2
+     - held, round 1 routed
+     - R2_REPAIR
+     - R2_MARKERS
+     - R2_TIMING
+     - R2_TIME
 
 Run full3 was killed by the kernel's out-of-memory handler when the
 incremental global-route test above (4.1 GB) and other jobs ran beside it.
@@ -179,8 +185,17 @@ In round 1 of run held the repair was the same as in pass 1, but the
 detailed placement moved only the repair's cells (716.8 um in all, 24.9 um at
 most), and 699 nets were routed again instead of 4,218. The route ended with
 0 markers after 7 passes. Its 1,847 s include about 280 s during which the
-process was stopped by hand before pin access, until the machine had the
+process was stopped (SIGSTOP) before pin access, until the machine had the
 memory for it. With extracted parasitics setup was -22.9 ps (TNS -0.4 ns,
 worst endpoint ``_113865_/D``) and hold +8.9 ps, so round 2 ran.
 
-HELD2_TEXT
+Round 2 in the same session stopped in its setup repair on
+``[ERROR RSZ-0074] Failed to build tree from global routes for pin
+'place15923/Y' and net 'net15923' ... found route to 1 pins, expected 3``.
+The session's global routes of round 1 were taken by the resizer's buffering,
+and by then they miss pins. The stage now runs one round a session and stops
+at once on ``ECO_ROUNDS`` above 1. A further round is the stage run again with
+``ECO_INPUT=eco_round1_routed``, which run round 2 did with the routed
+database of round 1 of run held.
+
+R2_TEXT
