@@ -26,7 +26,7 @@ have access point``. The pin access step of that run had reported
 the minima SRAM (``u_layer_state.u_minima.u_macro``, lower edge at
 y = 50.880 um, pins on its left edge at x = 146.340 um) and 11 um above the
 bank register file ``u_bank.g_macro[1]``. No placement blockage lies within
-3 um of it. Two straps of the grid cross the cell on M5, VSS at x = 164.400
+3 um to either side of it or 1 um above or below. Two straps of the grid cross the cell on M5, VSS at x = 164.400
 to 164.520 um and VDD at x = 164.592 to 164.712 um, each with a via stack
 down to its M2 rail at the cell's lower or upper edge.
 
@@ -37,7 +37,7 @@ straps' M3 pads lie within 20 nm of the right part of the bar, and the kept
 wire of ``scan_enable_tree_463_net`` leaves the bar's right end on M2, from
 x = 164.709 to 164.817 um, and goes up to M3 only there, past the straps. The
 database holds that wire as two segments split at x = 164.730 um, which is
-gcell line 289 (570 nm grid), where a worker of an earlier pass ended. A
+gcell line 289 (570 nm grid), a boundary of the router's workers. A
 worker whose box starts on that line finds the wire's end on the pin and
 adds the pin to its nets, but it keeps only the access points inside its own
 box. The bar reaches 11 nm across the line, none of the pin's access points
@@ -45,13 +45,13 @@ do, and the router stops.
 
 The placement sets the scene (a scan flop under a strap pair, so that its
 pin is reached along its M2 bar), but what stops the router is a wire kept
-from the first route that ends on a worker boundary over a pin. Only the scan
-flops' pins with M2 shapes give that. In ``routed.odb`` 63 nets have such a
-wire (71 points on SI pins, 34 on SE and 11 on D), and after the repair of
-round 1, 60 were left. No change to ``flow/place.tcl`` or ``flow/macros.tcl``
+from the first route that ends on a worker boundary over a pin. In
+``routed.odb`` 63 nets have such a wire, all on the scan flops' pins with M2
+shapes (71 points on SI pins, 34 on SE and 11 on D). The stage found 60 of
+them after the repair of pass 1 and 63 after that of run held. No change to ``flow/place.tcl`` or ``flow/macros.tcl``
 is proposed: a keep-out under every strap pair would not move the 1 um pin
-bars off the 570 nm gcell grid, and none of the 60 pins lies at a halo, a
-pin-escape blockage or the SRAMs' pins.
+bars off the 570 nm gcell grid. The other 62 pins were not looked at one by
+one.
 
 The stage now destroys the wires of those nets before the detailed route, so
 that they are routed from their guides. The router's output is captured with
@@ -133,10 +133,10 @@ Runs
      - stopped in the repair
    * - round 2
      - held, round 1 routed
-     - R2_REPAIR
-     - R2_MARKERS
-     - R2_TIMING
-     - R2_TIME
+     - crashed in the repair (signal 11)
+     - none
+     - none
+     - 3 min
 
 Run full3 was killed by the kernel's out-of-memory handler when the
 incremental global-route test above (4.1 GB) and other jobs ran beside it.
@@ -198,4 +198,29 @@ at once on ``ECO_ROUNDS`` above 1. A further round is the stage run again with
 ``ECO_INPUT=eco_round1_routed``, which run round 2 did with the routed
 database of round 1 of run held.
 
-R2_TEXT
+Run round 2 crashed in its setup repair as well, now with signal 11 in
+``grt::GlobalRouter::getPinGridPositions``, called from
+``rsz::Resizer::makeBufferedNetGroute`` by the buffering move. After the
+parasitics are read from SPEF the resizer builds its buffer trees from global
+routes, which a session that has not routed does not hold. The first repairs
+(pass 1, pass 2, round 1 of run held) did buffer, so this does not stop every
+such session. A second round with ``-skip_buffering`` was written but not run:
+the top's detailed route took the memory lock first and would have held it
+past the end of this work.
+
+Result and settings
+===================
+
+The stage is to run with ``ECO_ROUNDS=1`` and ``ECO_GLOBAL=full`` (the default)
+at ``THREADS=8``, under the memory lock. On P7 that round took setup from
+-66.4 ps to -22.9 ps (TNS -3.2 to -0.4 ns) and hold from -12.1 ps to +8.9 ps,
+both with extracted parasitics, and the route ended with 0 markers. The stage
+still only fills by default (``ECO_ROUNDS=0``). Setup is not met after one
+round. No filled database or sign-off run was made from round 1 of run held:
+its routed database is ``build/ldpc_partition/eco_held1_routed.odb``, and
+the stage with ``ECO_INPUT=eco_held1_routed ECO_ROUNDS=0`` fills it. The
+``final.odb`` of the build is that of pass 2 (-97.7 ps, 0 markers).
+
+Not checked: the DRT-1231 retry on a real failure, a second round, and any
+other database than P7. Each run needed about 34.7 GB at its peak, and three
+of them were killed by the kernel when jobs outside the lock took 19 GB.
