@@ -32,14 +32,15 @@ set_global_routing_layer_adjustment M3 0.2
 
 # One round a session: a second repair in the session of a global route
 # stops on RSZ-0074 (the resizer builds its trees from those routes, which
-# miss pins by then). A further round reads the routed result of the last
-# one (ECO_INPUT=eco_round1_routed).
+# miss pins by then). A further round would read the routed result of the
+# last one (ECO_INPUT=eco_round1_routed), but on P7 its buffering move
+# crashed in the global router (signal 11), so none has run to the end.
 set rounds 0
 if {[info exists ::env(ECO_ROUNDS)]} {
   set rounds $::env(ECO_ROUNDS)
 }
 if {$rounds > 1} {
-  utl::error FLW 40 "ECO_ROUNDS is 0 or 1; run the stage again with ECO_INPUT=eco_round1_routed for another round"
+  utl::error FLW 40 "ECO_ROUNDS is 0 or 1"
 }
 set incremental [expr {[info exists ::env(ECO_GLOBAL)] && $::env(ECO_GLOBAL) eq "incremental"}]
 set passes 20
