@@ -66,6 +66,23 @@ def second_pass_first_late():
     return matrices.Matrix("late", layers, [65, 66, 67, 68])
 
 
+def last_word_reuse():
+    """Five layers (17, 17, 16, 16, 12), 78 entries, so the last sign word of an iteration holds two.
+
+    The weight-3 parity column closes layer 0 and opens layer 4, and every
+    free column is used once, so layer 0 of the next iteration reads its
+    first 16 entries without a stall while the phase 2 of layer 4 runs. Word 3
+    of the next iteration then takes the sign-word register of the partly
+    filled word while the phase-2 reads of layer 4 share the port with its
+    write-back and with the old-sign read of word 3.
+    """
+    m = matrices.build("lastword", [17, 17, 16, 16, 12], list(range(64)), seed=26, weight0=1)
+    closing = m.parity[0]
+    m.layers[0] = [e for e in m.layers[0] if e[0] != closing] + [e for e in m.layers[0] if e[0] == closing]
+    m.layers[-1] = [e for e in m.layers[-1] if e[0] == closing] + [e for e in m.layers[-1] if e[0] != closing]
+    return m
+
+
 def burst(channel, sigmas, settings):
     return dict(channel=channel, sigmas=list(sigmas), settings=list(settings))
 
@@ -173,6 +190,17 @@ CASES = {
                 "last iteration-2 write holds the column back",
         bursts=[
             burst(WORKLOAD_TAPS, [4.0, 7.0], [WORKLOAD_SETTINGS] * 2),
+        ]),
+    "lastword": dict(
+        matrix=last_word_reuse,
+        seed=200,
+        purpose="5 layers of 17, 17, 16, 16 and 12 entries (78), so that the last sign word of an iteration "
+                "is partly filled and is marked complete only when the next word starts; layer 0 of the next "
+                "iteration runs without a stall while the phase 2 of layer 4 reads, so that the write-back of "
+                "that word has only the few cycles before its register is taken again; one failing word far "
+                "above the threshold",
+        bursts=[
+            burst(WORKLOAD_TAPS, [9.0], [WORKLOAD_SETTINGS]),
         ]),
     "degree65": dict(
         matrix=matrices.degree65_matrix,
