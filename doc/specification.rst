@@ -916,9 +916,11 @@ case, and the counters are read over the ring.
    * - ``review_b``
      - every matrix limit broken alone and refused with its code, then
        ``degree64``, the 11-layer matrix, a 16-layer matrix of 12 entries a
-       layer, a 3-layer matrix, the case ``late`` (a second-pass column held
-       back only by its last iteration-2 write), and commits with ``MATRIX``
-       reads while the check runs
+       layer, a 3-layer matrix, the case ``lastword`` (a partly filled last
+       sign word whose register the next iteration takes again), the case
+       ``late`` (a second-pass column held back only by its last iteration-2
+       write), and commits with ``MATRIX`` reads while the check runs, each
+       followed by a codeword of ``late``
    * - ``review_c``
      - a one-codeword burst and an idle line, a cut burst, a one-cycle burst,
        a restart by ``rx_first``, and a settings write in mid-codeword

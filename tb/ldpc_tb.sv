@@ -1186,8 +1186,8 @@ module ldpc_tb;
     run_case("oddlayers", 75, "R11 oddlayers");
     run_case("short", 75, "16 layers of 12 entries");
     run_case("tiny", 100, "3 layers of 25 entries");
-    run_case("late", 100, "second pass of a column last used after a layer-end wait");
     run_case("lastword", 100, "partly filled last sign word taken again in the next iteration");
+    run_case("late", 100, "second pass of a column last used after a layer-end wait");
     commit_under_reads(6, "MATRIX reads during the check");
   endtask
 
