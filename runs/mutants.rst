@@ -5,47 +5,89 @@ Mutant runs: survivors
 ``signoff run <level> --only mutants`` draws 30 mutants over all modules and
 20 more in control logic, runs the twelve bench runs on each, and requires
 26 of 30 and 14 of 20 to be caught. The draw follows each expression's text,
-and the two runs before and after the work below drew the same numbers with
-the same changes on both levels. A mutant that no run catches is a survivor.
-Runs at commit 56d27c5 (before) and 1ada697 (after, bench and cases changed,
-RTL unchanged):
+and every run below drew the same numbers with the same changes on both
+levels. A mutant that no run catches is a survivor. Runs at commit 56d27c5
+(before), 1ada697 (bench and cases changed), f46467d (case ``lastword``
+added at the end of ``review_b``) and 24f3ae1 (``lastword`` moved ahead of
+``late``), all with the same RTL:
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Run
+     - Commit
      - All
      - Control
      - Survivors
    * - top
-     - before
+     - 56d27c5
      - 26 of 30 (86.7%)
      - 19 of 20 (95.0%)
      - 4, 7, 22, 26; 102
    * - top
-     - after
+     - 1ada697
+     - 28 of 30 (93.3%)
+     - 19 of 20 (95.0%)
+     - 7, 26; 102
+   * - top
+     - f46467d
+     - 28 of 30 (93.3%)
+     - 18 of 20 (90.0%)
+     - 7, 26; 102, 103
+   * - top
+     - 24f3ae1
      - 28 of 30 (93.3%)
      - 19 of 20 (95.0%)
      - 7, 26; 102
    * - partition
-     - before
+     - 56d27c5
      - 28 of 30 (93.3%)
      - 14 of 20 (70.0%)
      - 28, 30; 93, 95, 98, 100, 101, 104
    * - partition
-     - after
+     - 1ada697
      - 29 of 30 (96.7%)
      - 14 of 20 (70.0%)
      - 30; 93, 95, 98, 100, 101, 104
+   * - partition
+     - f46467d
+     - 30 of 30 (100%)
+     - 14 of 20 (70.0%)
+     - 93, 95, 98, 100, 101, 104
+   * - partition
+     - 24f3ae1
+     - 30 of 30 (100%)
+     - 14 of 20 (70.0%)
+     - 93, 95, 98, 100, 101, 104
 
-Both levels pass ``--only bench,coverage`` after the change (top 16 of 16
+Both levels passed ``--only bench,coverage`` at 1ada697 (top 16 of 16
 items, partition 15 of 15; lines 99.26% and branches 98.71% at the top,
 98.46% and 98.79% in the partition). The bench's RTL simulation took 24.4 s
 at the top and 23.6 s in the partition, inside the 40 s that the sign-off
 allows for all runs together. The new cases lengthen ``review_a`` from 68 to
 75 us and ``review_b`` from 218 to 231 us of simulated time, and the model
 test gains about 16 s.
+
+At 24f3ae1 both levels pass ``--only bench,coverage,mutants`` (top 16 of
+16 bench items, partition 15 of 15; coverage unchanged, lines 99.26% and
+branches 98.71% at the top, 98.46% and 98.79% in the partition). The case
+``lastword`` lengthens ``review_b`` from 231 to 245 us of simulated time.
+The twelve runs took 21.0 s (top) and 21.5 s (partition) of CPU time
+together, against 23.6 s in the partition at 1ada697; the wall times of
+these runs varied with the machine's load (load average 12 to 22) and are
+not comparable with the earlier figures.
+
+With ``lastword`` at the end of ``review_b`` (f46467d), top mutant 103
+survived. It makes the matrix check load ``shift`` from the memory's read
+data in every step instead of only in ``CAPTURE``, so a ``MATRIX`` read that
+lands between the capture and the update gives a column the wrong
+second-pass rotation. Only the commits under ``MATRIX`` reads at the end of
+``review_b`` place such reads, and each of them is followed by a codeword
+of the case loaded last. With ``late`` decoded there the wrong rotation
+changes the payload (41 failed checks); with ``lastword`` no check failed.
+At 24f3ae1 ``lastword`` runs before ``late``, and mutant 103 is caught by
+``review_b`` again. That catch depends on which case the last commits
+decode.
 
 Survivors and how each is settled
 =================================
@@ -71,6 +113,11 @@ Survivors and how each is settled
      - lane 28 codes ``|Q|`` of 24 as 15 (``q_abs < 25`` with bit 0 held)
      - case ``codes`` in ``review_a``
      - caught (``test=review_a``)
+   * - partition 30
+     - an edge marks the word register two places on as complete, instead of
+       the register of the previous edge
+     - case ``lastword`` in ``review_b``
+     - caught (``test=review_b``)
    * - top 102
      - ``group_ready`` of the input loses its synchronous reset
      - equivalence proof, ``tests/mutants/input_reset_proof.sh``
@@ -91,9 +138,21 @@ Survivors and how each is settled
        stages
      - analysis only
      - open
-   * - partition 30, 93, 95, 98, 101, 104
-     - sign unit and layer-state scheduling (below)
-     - analysis only
+   * - partition 98
+     - the layer state's store counter leaves reset at 1, so one store of
+       word 3 of layer 0 follows reset
+     - miter proof, ``tests/mutants/store_reset_proof.sh``
+     - proved equivalent under the command rules; still a survivor in the
+       sign-off run
+   * - partition 95
+     - the layer state is also fetched in iteration 1
+     - control proof, ``tests/mutants/fetch_iter_proof.sh``, and the
+       argument below
+     - settled under the command rules (outputs argued, not proved); still
+       a survivor in the sign-off run
+   * - partition 93, 101, 104
+     - sign unit's forced write-back and its priority (below)
+     - analysis and probe runs only
      - open
 
 Top 22, free-entry search
@@ -147,6 +206,42 @@ output; ``tests/model/test_model.py`` checks this for all 64 lanes in about
 16 s and fails with 17 missed lanes for seed 201. ``review_a`` fails on the
 mutant with 11 checks, all payload beats of the case.
 
+Partition 30, the last sign word marked complete late
+-----------------------------------------------------
+
+A sign-word register is written back once it is complete, that is once its
+slot 3 has passed stage 6 or the next word's first edge has. The mutant
+marks the register two places on instead of the previous one, so a word
+that ends before slot 3 is complete only two words later. Only the last
+word of an iteration can end that way, when the entry count is not a
+multiple of 4. Its register is taken again by word 3 of the next iteration,
+whose old signs must be read by the third cycle after its first edge.
+
+In the case ``lastword`` (78 entries, the last word holding entries 76 and
+77) layer 0 of the next iteration reads its entries without a stall while
+the phase 2 of layer 4 runs. With ``I`` the sign unit's cycle of word 3's
+first edge, the unmutated RTL writes the last word back in ``I-4`` and reads
+word 3's old signs in ``I+1``. With the mutant the register becomes complete
+only in ``I+2``, six cycles after word 2's first edge, so the write-back
+takes ``I+2`` and the old-sign read falls to ``I+3``, where the phase-2 read
+of word 19 for layer 4 holds the port. The read is lost, word 3 takes stale
+signs, and the decoding differs from there. The sign unit's ``miss``
+flag is not wired to any output, so only the payload shows it. The case
+holds one failing word far above the threshold (sigma 9.0, seed 200), whose
+payload changes with any wrong old sign. On the sign-off's mutant netlist
+at 24f3ae1, ``review_b`` fails with 12 checks, all payload beats of the
+case (84 at f46467d, where the case ran after ``late``)::
+
+   BENCH FAIL: payload of codeword 0 (case lastword) beat 4 differs: data differs, first 1/1, status 3/3, last 0 (at 210684000 ps)
+   BENCH FAIL: 12 checks failed in test review_b
+
+The layer degrees (17, 17, 16, 16, 12) and the place of the weight-3 parity
+column (last in layer 0, first in layer 4) were found by a sweep of 139
+matrices of 5 and 6 layers with an entry count not divisible by 4. Six of
+them caught the mutant, each through the same timing. With the chosen
+matrix, all 45 noise draws tried (seeds 200 to 214 at sigma 7.0, 8.0 and
+9.0) caught it, so the catch rests on the schedule and not on the draw.
+
 Top 102, group_ready without reset: equivalence proof
 -----------------------------------------------------
 
@@ -199,6 +294,75 @@ any edge) the original fails, as it should. The sign-off's proof, with the
 partition's inputs free, cannot use the rule, and the mutant stays a
 survivor there.
 
+Partition 98, a store after reset: equivalence proof
+----------------------------------------------------
+
+With the mutant the layer state's ``store_left`` leaves reset at 1, so the
+minima memory is written at word 3 of layer 0 in every reset cycle and in
+the first cycle after it, with whatever ``final_state`` holds. Iteration 1
+of the next codeword fetches nothing and stores all four words of layer 0
+at its end, and layer 0 of iteration 2 starts after the last layer of
+iteration 1, at least 7 cycles after the store command of layer 0 (two or
+more layers of 12 or more entries, one read a cycle, the store command 6
+cycles after the last read).
+
+``tests/mutants/store_reset_proof.sh`` builds a miter of
+``ldpc_layer_state`` against a copy with that reset value (the only edit),
+with the minima memory cut out and one read data for both. From a start of
+zeros, with every data input free, it assumes what the partition's command
+registers and the sequencer give: no fetch or store command in reset,
+store commands 12 or more cycles apart, and no fetch before 7 cycles after
+the first store command of layer 0. It proves that the memory pins agree
+in every cycle but for the mutant's extra store, that the word this store
+leaves different is written again by both before either reads it, and that
+every output agrees. Both memories therefore hold the same word at every
+read, which is what the shared read data stands for. The gated registers
+are written as enables. ``yosys-abc`` merges the copies (5,320 latches to
+1,948) and proves the property::
+
+   Verification of invariant with 70 clauses was successful.
+   Property proved.  Time =     5.30 sec
+
+With ``early_fetch``, where a fetch may come before that store, the miter
+fails in frame 5. The script runs in about 11 s and is not part of
+``make test``.
+
+Partition 95, the layer state fetched in iteration 1: control proof
+-------------------------------------------------------------------
+
+With the mutant the layer state is fetched at the first edge of every
+layer, also in iteration 1, where the lanes ignore it (``old_zero``). Each
+fetch holds the minima memory's port for five cycles, so a store of the
+previous layer may wait. ``tests/mutants/fetch_iter_proof.sh`` builds a
+miter of two copies of ``ldpc_layer_state``, one fetched as the partition
+does (iterations 2 to 4) and one in every iteration, fed by one edge
+stream through the partition's pipeline (commands at c1, old state at c5,
+running minima at c6, store command at c7). Each copy has its own macro
+output register, loaded with one free memory word at each of its reads.
+The edge stream follows the sequencer's rules: layers one after another,
+12 or more entries each and at most one edge a cycle, first edges 12 or
+more cycles apart, layer index and iteration fixed within a layer, and a
+layer index other than the one before. From a start of zeros it proves,
+for both copies, that no store command comes while a store is still
+running, that the original reads only at the address and in the cycle
+where the other copy reads too, and that it never reads a word of a layer
+whose store is still running in either copy::
+
+   Property proved.  Time =     0.53 sec
+
+Every store therefore writes the same word with the same ``final_state`` in
+both copies, and the two memories differ only in a layer that is still
+being stored, which the original does not read. In a layer that fetches,
+both copies start the same fetch in the same cycle, read the same words
+and load the same stage and active registers. The copy's extra fetches in
+iteration 1 load registers that the next fetch of a layer in iteration 2
+loads again before ``old_first``. ``run_state`` and ``final_state`` do not
+depend on the fetches. This last step is argued from the RTL; the miter
+with the outputs compared as well (``outputs``) did not finish within the
+time tried, so it is not proved. With ``short_layers`` (layers of 4 entries
+may follow each other) the control proof fails in frame 11. The script runs
+in about 1 s and is not part of ``make test``.
+
 Top 7, posterior reads in every cycle: cone check and proof
 -----------------------------------------------------------
 
@@ -228,36 +392,48 @@ Survivors left open
 -------------------
 
 None of the following is caught by a bench run or settled by a proof. Each
-is described with what it changes and why the bench does not see it.
+is described with what it changes and why no bench run can show it, as far
+as the analysis and the probe runs below go.
 
 - Top 26: partition 0's boundary decisions reach its pins two cycles early
   (a delay of 4 instead of 6). Partition 0 takes them once a column, at one
-  stage of the re-equalizer, and the table output changes only with a new
-  second-pass column or a write of the table by the next sample move. A
-  probe in seven bench runs (``workload``, ``review_a`` to ``review_c``,
-  ``overrun``, ``backpressure``, ``core_reset``) found second-pass columns
-  at least 4 cycles apart and no other change of the table output within
-  356 cycles of a new column, so both designs take the same value. A proof
-  needs the sequencer and the sample mover and was not attempted.
-- Partition 30: each edge marks the word register two places on as
-  complete instead of the previous one. That register is then clean or
-  already complete, so the only change is that the last word of an
-  iteration whose entry count is not a multiple of 4 is marked complete
-  about one word later, which delays its write-back.
+  stage of the re-equalizer. The table output changes only when the
+  sequencer's ``bt_col`` moves to a new second-pass column, at least 4
+  cycles apart, or when the sample move writes the table. The move of the
+  next codeword starts only after ``mv_ack``, which comes with the write of
+  the last second-pass column, 14 cycles after its read, and a codeword's
+  second pass waits for its own move to finish (``mv_ok``), so no table
+  write falls within two cycles of a column's read. A probe in seven bench
+  runs (``workload``, ``review_a`` to ``review_c``, ``overrun``,
+  ``backpressure``, ``core_reset``) found second-pass columns at least 4
+  cycles apart and no other change of the table output within 356 cycles
+  of a new column. A proof needs the sequencer and the sample mover and
+  was not attempted.
 - Partition 93: the write-back that a waiting read forces (``block_any``)
-  also reads at the address of word register 0. A probe on the unmutated
-  RTL counted no such write-back in ``workload``, ``review_a`` and
-  ``review_b`` (partition 0), so no run reaches it.
-- Partition 95: the layer state is also fetched in iteration 1, where the
-  lanes ignore it (``old_zero``).
-- Partition 98: one store follows reset and writes word 3 of layer 0 from
-  an uninitialised register; iteration 1 writes that word again before any
-  fetch.
-- Partitions 101 and 104: the priority of write-backs against old-sign reads
-  changes (allocation flag set on the wrong cycles; the write-back search
-  looks at the wrong register's dirty flag). Both delay write-backs, which
-  the ``block_any`` path then forces; as for 93, no run loads the sign
-  memory's port enough to show it.
+  also reads at the address of word register 0. Partition 101 sets a
+  register's allocation flag in the cycles without a new word instead of
+  in the new word's cycle, which changes only which write-back ``block_any``
+  forces and when. Partition 104 makes the write-back search look at the
+  dirty flag of register 2 or 3 for registers 0 and 1, which delays their
+  write-backs until ``block_any`` forces them or the other flag is set.
+  All three need a write-back that is still pending when its register is
+  taken by a new word. The sign unit's header gives the port budget by
+  which that write-back is done first, and by the RTL's schedule the word a
+  register held before is complete at least four cycles before the
+  register is taken again (a
+  full word at its slot 3, the partly filled last word of an iteration when
+  the next word starts). A probe that counted ``block_any`` write-backs in
+  the unmutated RTL found none in ``workload``, ``review_a`` and
+  ``review_b``, nor in 259 probe matrices of 5 to 16 layers of 12 to 20
+  entries (139 of 5 or 6 layers with the entry count
+  not divisible by 4, 120 of 10 to 16 short layers, partly reordered by
+  ``matrices.search_order``), and none of the three mutants failed on any
+  of them.
+
+A bench case cannot reach the forced write-back, so these three stay open
+unless a proof of the sign unit under the sequencer's phase-1 and phase-2
+command rules is written. The sign-off's own proof, with the partition's
+inputs free, cannot use those rules.
 
 Known weaknesses
 ================
@@ -268,8 +444,16 @@ Known weaknesses
   21 (run record Model runs: the check-message cap). The new case
   ``codes`` uses failing words at scale 16 and does not change that
   figure.
-- The survivors above stay open: top 26, partition 30, 93, 95, 98, 101 and
-  104. Top 7 and 102 and partition 100 are proved here but still count as
+- The survivors above stay open: top 26, partition 93, 101 and 104. Top 7
+  and 102 and partition 98 and 100 are proved here, and partition 95 is
+  settled by a control proof and an argument, but all still count as
   survivors in the sign-off runs. The partition's control bar is met
-  exactly (14 of 20).
+  exactly (14 of 20), and every control survivor left is one that no bench
+  case can reach under the command rules.
+- The catch of top mutant 103 depends on ``late`` being the case that the
+  commits under ``MATRIX`` reads decode at the end of ``review_b``.
+- The catch of partition 30 rests on the exact cycle of one phase-2 read
+  in the case ``lastword``. A change of the schedule of a cycle or two can
+  move that read and let the mutant survive again without any bench run
+  failing.
 - ``ITER_CYCLES_MAX`` on the test matrix is one cycle inside its limit.
