@@ -358,8 +358,9 @@ and load the same stage and active registers. The copy's extra fetches in
 iteration 1 load registers that the next fetch of a layer in iteration 2
 loads again before ``old_first``. ``run_state`` and ``final_state`` do not
 depend on the fetches. This last step is argued from the RTL; the miter
-with the outputs compared as well (``outputs``) did not finish within the
-time tried, so it is not proved. With ``short_layers`` (layers of 4 entries
+with the outputs compared as well (``outputs``, 3,930 latches after
+merging) was still undecided after 15 minutes and was stopped, so that step
+is not proved. With ``short_layers`` (layers of 4 entries
 may follow each other) the control proof fails in frame 11. The script runs
 in about 1 s and is not part of ``make test``.
 
