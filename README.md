@@ -11,6 +11,10 @@ the SS corner as a top level, `ldpc_top`, with four copies of one hardened
 partition, `ldpc_partition`, placed R0, MY, MX and R180 around a central
 spine.
 
+The integration notes (`doc/integration.rst`) give the chip integrator the
+outlines, pins, port budgets, clocks, resets, supplies and scan chains of
+both levels.
+
 ![the top level after placement: four partitions (R0, MY, MX, R180) around the spine with the hub, burst buffers and matrix memory](runs/ldpc_top_placed.png)
 
 The picture is the top after detailed placement (run T5 of the runs table in `runs/`),
@@ -23,9 +27,9 @@ with the partitions as their abstracts.
 | cycles per codeword, sustained | at most 1,380 | 1,221 mean, 1,334 max | bench `test=workload`, d9fde93 |
 | cycles per iteration (ITER_CYCLES_MAX) | at most 300 | 299 | bench `test=workload`, d9fde93 |
 | bank read to lanes, every bank and partition | at most 5, equal | 5 for all 16 pairs | `tests/access/run.sh`, 7469ef4 |
-| bench on the RTL, both levels | pass | 16 of 16 (top), 15 of 15 (partition) | `signoff run --only design,bench`, d9fde93 |
-| bench coverage, lines and branches | at least 90% | 99.26% and 98.71% | `signoff run --only coverage` (top), d9fde93 |
-| mutants caught, all and control | 85% and 70% | top 86.7% and 95%; partition 93.3% and 70% | `signoff run --only mutants`, d9fde93 (top), 7469ef4 (partition) |
+| bench on the RTL, both levels | pass | 16 of 16 (top), 15 of 15 (partition) | `signoff run --only bench,coverage`, 24f3ae1 |
+| bench coverage, lines and branches | at least 90% | top 99.26% and 98.71%; partition 98.46% and 98.79% | `signoff run --only bench,coverage`, 24f3ae1 |
+| mutants caught, all and control | 85% and 70% | top 93.3% and 95%; partition 100% and 70% | `signoff run --only mutants`, 24f3ae1 (both levels, `runs/mutants.rst`) |
 | no control output unknown after reset (four-state) | none | none, known from the first edge in reset | `tests/reset_x/run.sh`, d9fde93 |
 | partition cells (plan 24,000; setting 48,000) | 72,000 synthesized | 66,600 | `signoff run --only size`, d9fde93 |
 | top cells (plan 20,000; setting 40,000) | 60,000 synthesized | 87,012 (buffers and ties aside) | `signoff run --only size`, d9fde93 |
@@ -104,10 +108,13 @@ Open, with figures in `signoff/pending` and `runs/`:
   60,000).
 - The top's tree is 744 ps deep at SS: the root sits at the clock port on
   the south edge and the north partitions' lines are 340 um long.
-- Mutant survivors that no bench case reaches yet: in the top 4, 7, 22, 26
-  and 102 (the input's group-ready reset); in the partition the sign unit's
-  allocation and write-back (30, 93, 100, 101, 104) and three others. Both
-  levels pass the catch bars, the partition's control bar exactly.
+- Mutant survivors (`runs/mutants.rst`): in the top 26 is open, and 7 and
+  102 are shown unable to change an output by the project's own proofs in
+  `tests/mutants/`; in the partition the sign unit's forced write-back
+  (93, 101, 104) is open, 98 and 100 are proved under the sequencer's
+  command rules, and 95 has a control proof only. The sign-off runs still
+  count the proved ones as survivors. Both levels pass the catch bars, the
+  partition's control bar exactly.
 
 ## Test command
 
@@ -115,12 +122,28 @@ Open, with figures in `signoff/pending` and `runs/`:
 make test
 ```
 
-It runs the model tests, the unit benches, the bank-to-lane access test,
-the four-state reset run, `signoff run --only lock,design,bench,coverage`
-and the mutants on both levels, the flow of the
-partition through global placement with its floorplan check, the top's
-synthesis, and `signoff run --early` on both levels, and ends with a line
-`N passed, M failed`. `.ci/run` installs what is missing and calls it.
+It runs four groups side by side: the partition's flow through global
+placement, with its floorplan check and views, then `signoff run --early`;
+the top's synthesis, then `--early`, then the partition's mutants; the top's
+mutants; and the model tests, unit benches, access test, four-state reset
+run and `signoff run --only lock,design,bench,coverage` on each level. It
+ends with a line `N passed, M failed`. `.ci/run` installs what is missing and calls it.
+
+## Release
+
+```
+make signoff PARTITION_RUN=P8 TOP_RUN=T7 BIG_JOB="flock <lockfile>"
+```
+
+From a clean checkout it builds the partition, then the top on the
+partition's views, each to GDS, and writes each level's hand-off views to
+`build/<level>/handoff` (GDS, LEF abstract, Liberty at SS, TT and FF,
+netlist, SPEF and the SDC of each mode) with a manifest that names the run,
+the commit and a checksum of every file. It then runs `signoff run` on each
+level and the project's own checks (access, four-state reset, scan shift on
+the final netlists, `flow/check_final.tcl` and flat timing). The detailed
+routes, the sign-off runs and the own checks run one at a time. The release
+run has not been made yet, so no commit is named as release 1.0.
 
 ## Tools
 
@@ -139,5 +162,5 @@ and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `model/` | the bit-exact reference model, the test matrices, the encoder, the case generator and the cycle model |
 | `flow/` | synthesis, floorplan, pins, macros, power grid and placement scripts, and the SDC of each level and mode |
 | `signoff/` | the sign-off configurations, the locked limits and the pending list |
-| `doc/` | the specification, the interface specification and the design review |
+| `doc/` | the specification, the interface specification, the integration notes and the design review |
 | `runs/` | the runs table, run records, layout pictures and report excerpts |
