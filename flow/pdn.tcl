@@ -65,6 +65,14 @@ if {$level eq "ldpc_top"} {
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells $::env(MACROS) -halo {2.16 2.16 2.16 2.16}
 add_pdn_connect -grid srams -layers {M4 M5}
 
+# With only the core's M5 straps at 5.4 um, a bank of the partition reached
+# M6 through one or two straps, and its drop was 0.90% of VDD (run P7). The
+# memories get straps of their own at 2.16 um, joined to both M4 and M6.
+if {$level eq "ldpc_partition"} {
+  add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
+  add_pdn_connect -grid srams -layers {M5 M6}
+}
+
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
