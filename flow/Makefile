@@ -150,7 +150,7 @@ $(BUILD)/scan.odb: $(BUILD)/scan.sig $(BUILD)/placed.odb $(LIBS)
 
 # From the clock tree on, both the slow and the fast corner are loaded.
 $(BUILD)/cts.sig: FORCE
-	$(call signature,$(ROOT)/flow/cts.tcl $(ROOT)/flow/cts_partitions.tcl $(ROOT)/flow/port_buffers.tcl $(ROOT)/flow/clock_leaves.tcl $(ROOT)/flow/corners.tcl $(ROOT)/$(SDC),)
+	$(call signature,$(ROOT)/flow/cts.tcl $(ROOT)/flow/cts_partitions.tcl $(ROOT)/flow/port_buffers.tcl $(ROOT)/flow/clock_leaves.tcl $(ROOT)/flow/scan_leaves.tcl $(ROOT)/flow/corners.tcl $(ROOT)/$(SDC),)
 
 $(BUILD)/cts.odb: $(BUILD)/cts.sig $(BUILD)/scan.odb $(LIBS) $(FAST_LIBS)
 	cd $(ROOT) && $(OPENROAD) -log $(BUILD)/cts.log flow/cts.tcl

@@ -97,3 +97,222 @@ proc split_wide_leaves {max_span_um} {
   }
   return $split
 }
+
+# Registers on branch nets
+# The tree builder can hang a register straight on a branch net that also
+# drives leaf buffers over some 150 um, where its clock pin sees the slew of
+# the whole net. Each such register gets a leaf buffer of its own.
+proc hang_lone_registers {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set branches 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set name [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^BUFx} $name]} {
+        incr branches
+      } elseif {[regexp {^(DFF|SDF)} $name] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend registers $iterm
+      }
+    }
+    if {$branches == 0} {
+      continue
+    }
+    foreach iterm $registers {
+      set buffer [odb::dbInst_create $block $master clkbuf_lone_[incr count]]
+      set leaf [odb::dbNet_create $block clknet_lone_$count]
+      $leaf setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $leaf
+      $iterm disconnect
+      $iterm connect $leaf
+      $buffer setLocation {*}[[$iterm getInst] getLocation]
+      $buffer setPlacementStatus PLACED
+      puts "clock_leaves: [[$iterm getInst] getName] taken off the branch net [$net getName]"
+    }
+  }
+  return $count
+}
+
+# Port registers
+# Registers that a data input reaches, or that reach an output, through at
+# most three cells. The scan ports and the enable are left out, since the
+# shift mode allows them ten times the skew.
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set registers [dict create]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [regexp {^(scan_|core_clk|ring_clk)} $name] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set nets [list $net]
+    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          if {[$bterm getIoType] eq "INPUT"} {
+            if {![$iterm isInputSignal]} {
+              continue
+            }
+            if {[regexp {^(DFF|SDF)} $master]} {
+              if {[[$iterm getMTerm] getName] eq "D"} {
+                dict set registers $inst 1
+              }
+            } elseif {![[$inst getMaster] isBlock] && [$inst getFirstOutput] ne "NULL"} {
+              lappend next [[$inst getFirstOutput] getNet]
+            }
+          } else {
+            if {![$iterm isOutputSignal]} {
+              continue
+            }
+            if {[regexp {^(DFF|SDF)} $master]} {
+              dict set registers $inst 1
+            } elseif {![[$inst getMaster] isBlock]} {
+              foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                  lappend next [$input getNet]
+                }
+              }
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  return [dict keys $registers]
+}
+
+# Port registers on leaves of their own
+# Each leaf buffer that drives port registers beside others gets a copy for
+# the port registers, fed from the same net, so that the port leaves can be
+# delayed without moving the registers inside.
+proc split_port_leaves {registers} {
+  set block [ord::get_db_block]
+  set is_port [dict create]
+  foreach inst $registers {
+    dict set is_port $inst 1
+  }
+  set leaves [dict create]
+  foreach inst $registers {
+    dict lappend leaves [[$inst findITerm CLK] getNet] [$inst findITerm CLK]
+  }
+  set split 0
+  dict for {net pins} $leaves {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUFx} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![dict exists $is_port [$iterm getInst]]} {
+        incr others
+      }
+    }
+    if {$others == 0} {
+      continue
+    }
+    set original [$driver getInst]
+    set copy [odb::dbInst_create $block [$original getMaster] "[$original getName]_port"]
+    set copy_net [odb::dbNet_create $block "[$net getName]_port"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$original findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach iterm $pins {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation {*}[centre $pins]
+    $copy setPlacementStatus PLACED
+    incr split
+  }
+  puts "clock_leaves: $split leaves split into port and inner registers"
+  return $split
+}
+
+# Port leaves balanced on the mean
+# A port leaf whose registers are early on average gets buffers in front of
+# its leaf buffer (a BUFx4 adds 25 to 35 ps at the slow corner), and one that
+# is late is fed from one level higher in the tree.
+proc balance_port_leaves {registers window} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set count 0
+  set raised [dict create]
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    estimate_parasitics -placement
+    set total 0.0
+    set number 0
+    foreach inst [$block getInsts] {
+      if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+        set total [expr {$total + [get_property [sta::find_pin "[$inst getName]/CLK"] arrival_max_rise]}]
+        incr number
+      }
+    }
+    set mean [expr {$total / $number}]
+    set sums [dict create]
+    set worst 0.0
+    foreach inst $registers {
+      set arrival [get_property [sta::find_pin "[$inst getName]/CLK"] arrival_max_rise]
+      set worst [expr {max($worst, abs($arrival - $mean))}]
+      dict lappend sums [[$inst findITerm CLK] getNet] $arrival
+    }
+    puts [format "clock_leaves: pass %d, mean arrival %.1f ps, port registers up to %.1f ps from it" $pass $mean $worst]
+    set changed 0
+    dict for {net arrivals} $sums {
+      set offset [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {^BUFx} [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      set leaf [$driver getInst]
+      set input [$leaf findITerm A]
+      if {$offset < -$window} {
+        set stages [expr {max(1, round(-$offset / 30.0))}]
+        set feed [$input getNet]
+        lassign [$leaf getLocation] x y
+        for {set stage 0} {$stage < $stages} {incr stage} {
+          set buffer [odb::dbInst_create $block $master clkpad_port_[incr count]]
+          set padded [odb::dbNet_create $block clknet_pad_port_$count]
+          $padded setSigType CLOCK
+          [$buffer findITerm A] connect $feed
+          [$buffer findITerm Y] connect $padded
+          $buffer setLocation $x $y
+          $buffer setPlacementStatus PLACED
+          set feed $padded
+        }
+        $input disconnect
+        $input connect $feed
+        incr changed
+      } elseif {$offset > 2 * $window && ![dict exists $raised $leaf]} {
+        set parent [[$input getNet] getFirstOutput]
+        if {$parent eq "NULL" || ![regexp {^BUFx} [[[$parent getInst] getMaster] getName]]} {
+          continue
+        }
+        set feed [[[$parent getInst] findITerm A] getNet]
+        $input disconnect
+        $input connect $feed
+        dict set raised $leaf 1
+        incr changed
+      }
+    }
+    puts "clock_leaves: pass $pass, $changed port leaves moved"
+    if {$changed == 0} {
+      break
+    }
+    detailed_placement
+  }
+  return $count
+}

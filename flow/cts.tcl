@@ -142,6 +142,21 @@ source flow/clock_leaves.tcl
 split_wide_leaves 25
 detailed_placement
 
+# port leaves and scan order
+# The port strip is 16 um deep and 198 um long, and its registers sat on
+# leaves shared with inner registers, up to 75 ps from the mean arrival
+# (run P7). They get leaves of their own, balanced below, and the chains are
+# stitched again leaf by leaf.
+if {$level eq "ldpc_partition"} {
+  hang_lone_registers
+  set port_registers [port_registers]
+  puts "cts: [llength $port_registers] port registers"
+  split_port_leaves $port_registers
+  detailed_placement
+  source flow/scan_leaves.tcl
+  restitch_by_leaf build/$level/scan_chains.txt
+}
+
 # gated branches balanced against the deepest one
 # The tree builder balances the register tree against the deepest gated
 # branch but leaves shallower gated branches early, by up to 110 ps in this
@@ -320,6 +335,9 @@ for {set pass 1} {$pass <= ($level eq "ldpc_top" ? 0 : 3)} {incr pass} {
     break
   }
   detailed_placement
+}
+if {$level eq "ldpc_partition"} {
+  balance_port_leaves $port_registers 15
 }
 set final_means [branch_latencies]
 dict for {key mean} $final_means {
