@@ -61,11 +61,7 @@ if {$level eq "ldpc_partition"} {
   set bank_clearance 15.12
   set lower_y [snap_up [expr {$core_y0 + $bank_height + $bank_clearance}] $pin_step]
   set upper_y [snap_up [expr {$lower_y + $sram_height + 2 * $halo + 2.16}] $pin_step]
-  # The in-flight pair stands beside the port strip, since the lanes write
-  # it from the posterior registers there. West of the lanes it drew their
-  # logic past the west column, and the posterior reached the write data
-  # over two wires of about 190 ps each (run P7).
-  lassign [instances_of fakeram7_64x256] east_lower east_upper west_lower west_upper
+  lassign [instances_of fakeram7_64x256] west_lower west_upper east_lower east_upper
   place_macro -macro_name $west_lower -location [list $west_x $lower_y] -orientation MY
   place_macro -macro_name $west_upper -location [list $west_x $upper_y] -orientation MY
   place_macro -macro_name $east_lower -location [list $east_x $lower_y] -orientation R0
