@@ -23,13 +23,15 @@ repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
 repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
 
 # electrical and setup repair
-# In the partition both repairs stop at 54.9% so that it stays within its
-# utilization target. The top's figure counts the partitions and would stop
-# them at once, so the floorplan check holds the top instead. Vt swaps to the
-# LVT and SLVT cells need no area.
+# In the partition both repairs stop at 55.4%, near its utilization target.
+# The top's figure counts the partitions and would stop them at once, so the
+# floorplan check holds the top instead. Vt swaps to the LVT and SLVT cells
+# need no area. With the in-flight SRAMs beside the port strip, global
+# placement leaves the partition at 55.1%, above the former cap of 54.9%,
+# and the repair stopped on it (run P8).
 set utilization_cap {}
 if {$level eq "ldpc_partition"} {
-  set utilization_cap {-max_utilization 54.9}
+  set utilization_cap {-max_utilization 55.4}
 }
 estimate_parasitics -placement
 repair_design {*}$utilization_cap
