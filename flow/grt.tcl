@@ -53,14 +53,7 @@ global_route -end_incremental -allow_congestion \
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal
-# In the partition the hold repair may cost setup: guarding the setup slack
-# of every move, it ran 28 minutes on 620 endpoints at the memories' write
-# data without a single pass (run P8).
-if {$level eq "ldpc_partition"} {
-  repair_timing -hold -hold_margin 10 -allow_setup_violations
-} else {
-  repair_timing -hold -hold_margin 10
-}
+repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \
