@@ -1,0 +1,154 @@
+=================
+Partition run P8
+=================
+
+Run P8 took the partition from its floorplan, which now reads the outline
+fixed at the RTL freeze (die 197.964 x 198.180 um, 39,232.5 um2 against the
+goal of at most 39,300 um2), through the clock tree and global routing
+again, to work on what the full sign-off of run P7 left open. Synthesis was
+not run again. Every stage ran with ``make -f flow/Makefile
+LEVEL=ldpc_partition THREADS=8``.
+
+Static drop at the banks
+========================
+
+In P7 each bank reached the M6 pins through the core's M5 straps alone
+(0.12 um wide, a pair every 5.4 um), so a bank 8.36 um wide was fed by one
+or two straps, and the drop was 0.897% of VDD and 0.858% of VSS at
+``u_bank.g_macro[4]`` (limit 0.75%). The memories now get straps of their
+own in their grid (``flow/pdn.tcl``): M5, 0.12 um, a pair every 2.16 um
+over each memory and its halo, joined to the memories' M4 pins and to the
+M6 straps.
+
+The sign-off check cannot judge a grid before routing: it reads
+``final.odb`` and takes each instance's power from the power check, whose
+workload runs on the final netlist with extracted wires. The grid was
+therefore compared in an OpenROAD session of its own on P7's placed
+database, with the pitch as the only change: ``analyze_power_grid`` on VDD
+with each bank at 2 mW and each SRAM at 3 mW (the limits' macro power) and
+the cells at the typical corner's default activity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory straps on M5
+     - worst VDD drop
+     - where
+   * - none (P7's grid)
+     - 6.28 mV, 0.90%
+     - ``u_bank.g_macro[4]`` (120.3, 19.1 um)
+   * - pair every 2.16 um
+     - 2.94 mV, 0.42%
+     - cells at (42.9, 99.6 um)
+   * - pair every 1.62 or 1.08 um
+     - 2.94 mV, 0.42%
+     - cells at (42.9, 99.6 um)
+
+P7's grid gives the sign-off figure to the hundredth of a millivolt, so the
+banks' share of the drop is their own power and not the workload. With the
+straps the banks no longer set the worst drop, and 2.16 um was taken as the
+widest pitch that does. The drop among the cells depends on the workload's
+activity and is judged only by the sign-off run.
+
+Write data of the in-flight SRAMs
+=================================
+
+P7's worst setup path (-66 ps at SS) ran from ``xin_q[297]`` in the port
+strip (194.5, 59.9 um) to lane logic at (56.1, 59.9 um), west of the west
+SRAM column, and from there back east to ``wd_in[196]`` of
+``u_inflight.u_inflight1`` at the west column's pin edge (103.1 um): two
+wires of about 190 ps, 49 fF and 39 fF. The lanes read the minima and sign
+SRAMs and read and write the in-flight pair, and their logic spread to both
+sides of the west column.
+
+The in-flight pair was moved into the column beside the port strip, and the
+minima and sign SRAMs into the west column, each with its pin edge still
+facing the lanes. Judged at global route, this was worse on both counts:
+
+::
+
+   global route     P7: overflow 53, 1,080 mm;   P8 swap: overflow 1,082, 1,183 mm
+   setup, GRT RC    P7: -269 -> -111 ps;         P8 swap: -331 -> -171 ps (_113886_, run_q)
+
+The overflow gathered between x = 80 and 120 um below y = 60 um, where the
+west column's lower SRAM meets the bank row (629 of the 638 tiles in the
+congestion report), and the minima's read data made 1,481 of the nets
+listed on them. The swap was taken back (the
+database was not routed) and the run went on from the macros with P7's
+floorplan and the changes below. The hold repair at global route stalled on
+that database: its stack showed every hold buffer routing its nets again
+incrementally in the congested grid, with no progress in 28 minutes.
+
+A register in front of the write is not proposed yet: the floorplan with
+the swap taken back has not been judged at global route in this run.
+
+Clock tree
+==========
+
+``flow/cts.tcl`` now does the following in the partition, after the tree
+and the split of wide leaves (``flow/clock_leaves.tcl``):
+
+- A register that hangs on a branch net beside leaf buffers gets a leaf
+  buffer of its own. In P7 ``u_status.differ[58]`` sat on
+  ``clknet_4_2_0_core_clk_regs``, whose buffer at (52.5, 132.0 um) also
+  drove five leaf buffers and two SRAM clock buffers down to (99.5, 33.7
+  um), and saw 134 ps of slew at TT.
+- The port registers (reached from a data input, or reaching an output,
+  through at most three cells) get leaves of their own wherever their leaf
+  also drove inner registers.
+- After the branch padding, each port leaf whose registers are early on
+  average by more than 15 ps gets BUFx4 stages in front of its buffer, and
+  one late by more than 30 ps is fed from one level higher, in up to four
+  passes.
+
+Scan chains in leaf order
+=========================
+
+The chains are stitched on the placed design, before the tree, so a hop
+often joins two leaves. After the tree ``flow/scan_leaves.tcl`` stitches
+each chain again with the same flops, ports and synchronizer pairs, leaf by
+leaf, the leaves in the order of their mean place along the old chain. It
+reads every chain back from the database and rewrites
+``scan_chains.txt``.
+
+First pass of P8 (with the swapped SRAMs)
+=========================================
+
+::
+
+   placed           setup +5.6 ps, hold -9.7 ps, 54.9% (repair cap 55.4%)
+   clock tree       19 registers taken off branch nets; 1,152 port registers,
+                    58 leaves split; scan leaf changes 5,685 -> 2,292;
+                    port registers 38.5 -> 23.2 ps from the mean (SS,
+                    placement RC); 7,905 hold buffers (P7 12,698);
+                    setup +2.6 ps, hold +9.7 ps
+   global route     overflow 1,082; setup -331 -> -171 ps after repair;
+                    hold -24.6 ps at FF before its repair (stopped)
+
+Before and after
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - P7
+     - P8
+   * - hold buffers at the clock tree
+     - 12,698
+     - 7,905 (first pass)
+   * - port registers from the mean arrival, clock-tree stage, SS
+     - not measured
+     - 23.2 ps (first pass)
+   * - static drop, own estimate
+     - 0.90%
+     - 0.42%
+
+Not done
+========
+
+The second pass (P7's floorplan with the new grid and clock tree) had not
+reached global route when this record was written, and no database of P8
+was routed, filled or signed off. Setup, hold, sign-off IR, port skew,
+clock-pin slew, slew pins, router markers and run times of a routed P8 are
+therefore not known.
