@@ -75,9 +75,11 @@ west column's lower SRAM meets the bank row (629 of the 638 tiles in the
 congestion report), and the minima's read data made 1,481 of the nets
 listed on them. The swap was taken back (the
 database was not routed) and the run went on from the macros with P7's
-floorplan and the changes below. The hold repair at global route stalled on
-that database: its stack showed every hold buffer routing its nets again
-incrementally in the congested grid, with no progress in 28 minutes.
+floorplan and the changes below. The hold repair at global route made no
+visible progress on that database in 28 minutes and was stopped; its stack
+showed every hold buffer routing its nets again incrementally
+(``updateDirtyRoutes`` in FastRoute). The second pass, at an overflow of
+36, shows the same stack, so the overflow is not the whole cause.
 
 A register in front of the write is not proposed yet: the floorplan with
 the swap taken back has not been judged at global route in this run.
@@ -124,6 +126,28 @@ First pass of P8 (with the swapped SRAMs)
                     setup +2.6 ps, hold +9.7 ps
    global route     overflow 1,082; setup -331 -> -171 ps after repair;
                     hold -24.6 ps at FF before its repair (stopped)
+
+Second pass of P8 (P7's floorplan)
+==================================
+
+::
+
+   placed           setup +11.3 ps, hold -9.7 ps, 54.6%
+   clock tree       13 registers taken off branch nets; 1,159 port registers,
+                    52 leaves split; scan leaf changes 5,843 -> 2,246;
+                    port registers 38.5 -> 16.8 ps from the mean (SS,
+                    placement RC); hold repair 6,527 endpoints, 618 buffers,
+                    stopped 3 ps short of its 15 ps margin (RSZ-0064) at
+                    u_signs wd_in[122]; setup +0.9 ps, hold -2.8 ps
+   global route     overflow 36, 1,099 mm (P7 53, 1,080 mm);
+                    setup -249 -> +5.0 ps after repair (P7 -269 -> -111 ps);
+                    hold -41.9 ps at xin_q[157] before its repair
+
+With the in-flight SRAMs back in place, the repair at global route left no
+setup miss, where P7's stopped at -111 ps on the in-flight write data. The
+floorplan is P7's, so the change came from the stages after it (grid,
+placement repair cap, clock tree); which of them moved the write data was
+not isolated in this run.
 
 Before and after
 ================
