@@ -152,27 +152,40 @@ not isolated in this run.
 Before and after
 ================
 
+P8 here is the second pass, up to global route. The routed figures of P7
+have no counterpart in P8 yet.
+
 .. list-table::
    :header-rows: 1
 
    * - figure
      - P7
      - P8
+   * - setup after placement (placement RC)
+     - +7.3 ps
+     - +11.3 ps
    * - hold buffers at the clock tree
-     - 12,698
-     - 7,905 (first pass)
-   * - port registers from the mean arrival, clock-tree stage, SS
-     - not measured
-     - 23.2 ps (first pass)
-   * - static drop, own estimate
+     - 12,698 (margin met)
+     - 618 (3 ps short of the margin)
+   * - port registers from the mean arrival, clock tree, SS, placement RC
+     - not measured (75 ps signed off)
+     - 16.8 ps
+   * - global route overflow, wire
+     - 53, 1,080 mm
+     - 36, 1,099 mm
+   * - setup at global route before and after repair
+     - -269, -111 ps
+     - -249, +5.0 ps
+   * - static drop, own estimate on P7's cells
      - 0.90%
      - 0.42%
 
 Not done
 ========
 
-The second pass (P7's floorplan with the new grid and clock tree) had not
-reached global route when this record was written, and no database of P8
-was routed, filled or signed off. Setup, hold, sign-off IR, port skew,
-clock-pin slew, slew pins, router markers and run times of a routed P8 are
-therefore not known.
+When this record was written the second pass was in the hold repair at
+global route, and the detailed route waited for the machine's memory lock
+behind another level's route. No database of P8 was routed, filled or
+signed off, so setup and hold with extracted wires, the sign-off drop, port
+skew at every corner, clock-pin slew, slew pins, router markers and run
+times of a routed P8 are not known. The routed picture was not made.
