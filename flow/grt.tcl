@@ -58,6 +58,19 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file build/$level/grt_congestion_timing.rpt
+
+# In the partition the incremental route after the hold repair detoured nets
+# to 817 ps of slew and left the port paths at -82 ps (run P8), so slew and
+# setup are repaired once more on the new routes.
+if {$level eq "ldpc_partition"} {
+  estimate_parasitics -global_routing
+  repair_design
+  repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion \
+    -congestion_report_file build/$level/grt_congestion_final.rpt
+}
 check_placement -verbose
 global_connect
 write_db build/$level/grt.odb
