@@ -141,10 +141,19 @@ Second pass of P8 (P7's floorplan)
                     u_signs wd_in[122]; setup +0.9 ps, hold -2.8 ps
    global route     overflow 36, 1,099 mm (P7 53, 1,080 mm);
                     setup -249 -> +5.0 ps after repair (P7 -269 -> -111 ps);
-                    hold -41.9 ps at xin_q[157] before its repair
+                    hold -41.9 ps at xin_q[157] before its repair,
+                    197 hold buffers; after the last incremental route
+                    setup -82 ps (TNS -1.74 ns, 87 endpoints, xout_data[324]
+                    and xin_q port paths), hold +10.0 ps, slew up to 817 ps
+                    (_094660_/A1) and 450 to 550 ps on scan inputs
 
-With the in-flight SRAMs back in place, the repair at global route left no
-setup miss, where P7's stopped at -111 ps on the in-flight write data. The
+With the in-flight SRAMs back in place, the setup repair at global route
+left no miss, where P7's stopped at -111 ps on the in-flight write data.
+The hold repair and the incremental route after it then detoured nets past
+the slew limit, and the port paths on them missed by up to 82 ps, so the
+stage did not converge. ``flow/grt.tcl`` now repairs slew and setup once
+more after that route; the stage was started again with it and had not
+finished when this record was written. The
 floorplan is P7's, so the change came from the stages after it (grid,
 placement repair cap, clock tree); which of them moved the write data was
 not isolated in this run.
@@ -176,6 +185,12 @@ have no counterpart in P8 yet.
    * - setup at global route before and after repair
      - -269, -111 ps
      - -249, +5.0 ps
+   * - setup and hold at the end of global route
+     - -111 ps, +9.6 ps
+     - -82 ps, +10.0 ps
+   * - hold buffers at global route
+     - 675
+     - 197
    * - static drop, own estimate on P7's cells
      - 0.90%
      - 0.42%
@@ -183,9 +198,9 @@ have no counterpart in P8 yet.
 Not done
 ========
 
-When this record was written the second pass was in the hold repair at
-global route, and the detailed route waited for the machine's memory lock
-behind another level's route. No database of P8 was routed, filled or
+When this record was written the global route of the second pass was
+running again with the added repair, and its detailed route was to wait for
+the machine's memory lock behind another level's route. No database of P8 was routed, filled or
 signed off, so setup and hold with extracted wires, the sign-off drop, port
 skew at every corner, clock-pin slew, slew pins, router markers and run
 times of a routed P8 are not known. The routed picture was not made.
