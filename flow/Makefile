@@ -100,12 +100,14 @@ $(BUILD)/synth.v: $(BUILD)/synth.sig $(LIBS)
 	@awk '$$3 ~ /_ASAP7_75t_/ { cells += $$1; if ($$3 ~ /_SL$$/) slvt += $$1 } \
 	  END { printf "synth: %d kit cells, SLVT %.1f%%\n", cells, 100 * slvt / cells; exit (slvt >= 0.32 * cells) }' $(BUILD)/synth_cells.rpt || (rm -f $@; false)
 
-$(BUILD)/floorplan.sig: FORCE
-	$(call signature,$(ROOT)/flow/floorplan.tcl $(ROOT)/flow/scan_swap.tcl $(ROOT)/flow/kit.tcl $(ROOT)/$(SDC),$(MACROS))
+# The partition's views are read at every stage of the top and rewritten at
+# every stage of the partition. Their content is part of the floorplan's
+# signature, so the top is rebuilt from its floorplan whenever the abstract or
+# a timing view changes, and the layout always carries the abstract that is
+# handed off with it. A clean build makes the partition's final views first.
+$(BUILD)/floorplan.sig: FORCE | $(BLOCK_VIEWS)
+	$(call signature,$(ROOT)/flow/floorplan.tcl $(ROOT)/flow/scan_swap.tcl $(ROOT)/flow/kit.tcl $(ROOT)/$(SDC) $(BLOCK_VIEWS),$(MACROS))
 
-# The partition's views are read at every stage of the top but rewritten at
-# every stage of the partition, so the top waits for them but does not rerun
-# on their dates. A clean build makes the partition's final views first.
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.sig $(BUILD)/synth.v | $(BLOCK_VIEWS)
 	cd $(ROOT) && $(OPENROAD) -log $(BUILD)/floorplan.log flow/floorplan.tcl
 
