@@ -98,8 +98,10 @@ if {$level eq "ldpc_partition"} {
   # R0 and MY copies start on the M4 grid. The MX and R180 copies flip in y,
   # so their origin plus height must be 24 nm modulo 48 nm to keep every
   # pin on an M4 track.
+  # The outline is fixed, and partitions of 198.18 um leave a channel of
+  # 10.26 um between north and south copies.
   set south_y [expr {$core_y0 + fmod(0.024 - fmod($core_y0 + $partition_height, 0.048) + 0.096, 0.048)}]
-  set channel 10.8
+  set channel 10.26
   set north_y [snap_up [expr {$south_y + $partition_height + $channel}] $pin_step]
   set west_x $core_x0
   set east_x [expr {$core_x1 - $partition_width}]
@@ -136,6 +138,50 @@ if {$level eq "ldpc_partition"} {
   set payload [instances_of fakeram7_64x256]
   set payload_y [snap_up [expr {$buffer_south_y + $buffer_height + 2 * $halo + 2.16}] $pin_step]
   place_macro -macro_name $payload -location [list $buffer_east_x $payload_y] -orientation R0
+
+  # The partition's abstract obstructs its layers only over its core, but
+  # its own wires also use the margin between core and die. That margin is
+  # obstructed here on the same layers, so that no wire of the top is routed
+  # over the partition's own (run T5 had shorts and M6 markers there).
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] ne "ldpc_partition"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set orient [$inst getOrient]
+    foreach obstruction [$master getObstructions] {
+      set layer [$obstruction getTechLayer]
+      if {[$layer getType] ne "ROUTING"} {
+        continue
+      }
+      lassign [list [$obstruction xMin] [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]] x0 y0 x1 y1
+      if {$orient in {MY R180}} {
+        lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+      }
+      if {$orient in {MX R180}} {
+        lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+      }
+      set bx0 [$box xMin]
+      set by0 [$box yMin]
+      set bx1 [$box xMax]
+      set by1 [$box yMax]
+      set inner_x0 [expr {$bx0 + $x0}]
+      set inner_y0 [expr {$by0 + $y0}]
+      set inner_x1 [expr {$bx0 + $x1}]
+      set inner_y1 [expr {$by0 + $y1}]
+      foreach margin [list \
+          [list $bx0 $by0 $bx1 $inner_y0] [list $bx0 $inner_y1 $bx1 $by1] \
+          [list $bx0 $inner_y0 $inner_x0 $inner_y1] [list $inner_x1 $inner_y0 $bx1 $inner_y1]] {
+        lassign $margin mx0 my0 mx1 my1
+        if {$mx1 > $mx0 && $my1 > $my0} {
+          odb::dbObstruction_create $block $layer $mx0 $my0 $mx1 $my1
+        }
+      }
+    }
+  }
 
   # A third of the block's M7 tracks is left to the chip's buses, in two
   # bands over the partition columns where the top needs little M7.

@@ -54,11 +54,14 @@ if {$level eq "ldpc_top"} {
   # M6 and M8 both run east-west, so the mesh meets the top's grid at its
   # M5 straps and the partitions' M6 pins at its M9 straps, with M7 used only
   # for the pads of those via stacks. The wider cut pitch keeps V6 and V8
-  # spacing legal.
-  add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114}
+  # spacing legal. A stack's pads on M6 and M7 take the size of its cut
+  # array, and across a 1.6 um strap that broke the kit's 640 nm limit on
+  # their width (run T5, M6.W.2 and M7.W.2), so the arrays are cut to four
+  # rows or columns.
+  add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 4
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
   define_pdn_grid -name partitions -voltage_domains CORE -macro -cells ldpc_partition
-  add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.114 0.114}
+  add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.114 0.114} -max_columns 4
 }
 
 # SRAM supply pins are M4 straps, joined to the M5 straps above them
