@@ -51,6 +51,13 @@ set_input_delay {*}$core -max 400 $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
 set_output_delay {*}$core -max 400 $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
+
+# The scan enable is held low in this mode, so the scan inputs reach only
+# the flops' SI pins and the scan outputs are read by no functional logic.
+# Their setup is timed in the shift mode at 10 ns; hold stays checked here.
+set_false_path -setup -from $core_scan_inputs
+set_false_path -setup -to $core_scan_outputs
+
 set_input_delay {*}$ring -max 4500 [get_ports scan_ring_in]
 set_input_delay {*}$ring -min 0 [get_ports scan_ring_in]
 set_output_delay {*}$ring -max 4500 [get_ports scan_ring_out]
