@@ -3,16 +3,16 @@
 # A partition's registers lie its own insertion delay (from its slow view,
 # $partition_insertion) behind its clock pin. The tree builder, given the
 # pins, put them on a macro tree 250 ps off the top's registers, so the
-# pins are set aside while it builds and fed here by a line of their own:
+# pins are set aside while it builds and fed here by a trunk of their own:
 #
-#   port -> root buffer -+-> line of BUFx12 repeaters -> partition clock pin
+#   port -> root buffer -+-> trunk to the hub's centre -> four branches -> partition clock pins
 #                        +-> pad stages -> the tree builder's top tree
 #
-# The line starts at the root buffer's output, so it carries only the root's
-# delay and its own wire. If the partitions' registers then come later than
-# the mean of the top's registers, the top's whole tree is delayed by pad
-# stages after the root (every top branch alike, so the tree builder's own
-# balance between them is kept); a partition that comes early gets pad
+# The trunk starts at the root buffer's output, so the pins carry only the
+# root's delay and the trunk's. If the partitions' registers then come later
+# than the mean of the top's registers, the top's whole tree is delayed by
+# pad stages after the root (every top branch alike, so the tree builder's
+# own balance between them is kept); a partition that comes early gets pad
 # buffers in front of its pin.
 
 set dbu [$block getDbUnitsPerMicron]
@@ -45,42 +45,92 @@ proc new_clock_net {name} {
   return $net
 }
 
-# feed lines: up or down the spine from the root, then across to the pin,
-# a BUFx12 every 60 um and the last one just outside the pin's edge
-set step [expr {60.0 * $dbu}]
+# Repeater line along a path of corners, one buffer every step or less.
+# The first buffer stands at the path's start when first is set, the last
+# one at its end. Returns the last buffer's output net.
+proc buffer_line {net corners master prefix {first 0}} {
+  global feed_buffers step
+  set length 0.0
+  foreach {x0 y0} [lrange $corners 0 end-2] {x1 y1} [lrange $corners 2 end] {
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  set count [expr {max(1, int(ceil($length / $step)))}]
+  for {set i [expr {$first ? 0 : 1}]} {$i <= $count} {incr i} {
+    set along [expr {$length * $i / $count}]
+    foreach {x0 y0} [lrange $corners 0 end-2] {x1 y1} [lrange $corners 2 end] {
+      set segment [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {$along <= $segment || $segment == 0} {
+        break
+      }
+      set along [expr {$along - $segment}]
+    }
+    set fraction [expr {$segment > 0 ? min(1.0, $along / $segment) : 0.0}]
+    set x [expr {$x0 + ($x1 - $x0) * $fraction}]
+    set y [expr {$y0 + ($y1 - $y0) * $fraction}]
+    set buffer [new_buffer $master ${prefix}_$i $x $y]
+    dict set feed_buffers [$buffer getName] 1
+    [$buffer findITerm A] connect $net
+    set net [new_clock_net clknet_[string range $prefix 7 end]_$i]
+    [$buffer findITerm Y] connect $net
+  }
+  return [list $net $count $length]
+}
+
+# trunk and partition branches
+# The trunk climbs the spine from the root to the hub's centre, where the
+# channel between north and south partitions crosses it. A branch leaves the
+# centre for each partition, along the spine to the height of its clock pin
+# and across to the pin, so the four branches are equally long. The lines
+# use the fast BUFx16f at 80 um, since the partitions' registers set the
+# depth of the whole tree.
+set step [expr {80.0 * $dbu}]
+set line_master BUFx16f_ASAP7_75t_SL
 set feed_buffers [dict create]
+set inner_west 0
+set inner_east 1e12
+set south_top 0
+set north_bottom 1e12
+foreach entry $partition_clock_pins {
+  set box [[[lindex $entry 0] getInst] getBBox]
+  lassign [[lindex $entry 0] getAvgXY] found pin_x pin_y
+  if {$pin_x < $root_x} {
+    set inner_west [expr {max($inner_west, [$box xMax])}]
+  } else {
+    set inner_east [expr {min($inner_east, [$box xMin])}]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ldpc_partition"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set north [expr {[$box yMin] > [[$block getDieArea] yMax] / 2}]
+  if {$north} {
+    set north_bottom [expr {min($north_bottom, [$box yMin])}]
+  } else {
+    set south_top [expr {max($south_top, [$box yMax])}]
+  }
+}
+set hub_x [expr {($inner_west + $inner_east) / 2.0}]
+set hub_y [expr {($south_top + $north_bottom) / 2.0}]
+lassign [buffer_line $root_net [list $root_x $root_y $hub_x $root_y $hub_x $hub_y] $line_master clkbuf_trunk] hub_net trunk_count trunk_length
+puts [format "cts: trunk of %d %s over %.1f um to the hub's centre at %.1f %.1f um" $trunk_count $line_master \
+  [expr {$trunk_length / $dbu}] [expr {$hub_x / $dbu}] [expr {$hub_y / $dbu}]]
+
 set line_count 0
 foreach entry $partition_clock_pins {
   lassign $entry iterm old_net
   set inst [$iterm getInst]
   lassign [$iterm getAvgXY] found pin_x pin_y
-  set outward [expr {$root_x >= $pin_x ? 1 : -1}]
+  set outward [expr {$hub_x >= $pin_x ? 1 : -1}]
   set end_x [expr {$pin_x + $outward * 3.0 * $dbu}]
-  set length [expr {abs($pin_y - $root_y) + abs($end_x - $root_x)}]
-  set count [expr {max(1, int(ceil($length / $step)))}]
-  set net $root_net
   incr line_count
-  for {set i 1} {$i <= $count} {incr i} {
-    set along [expr {$length * $i / $count}]
-    set vertical [expr {abs($pin_y - $root_y)}]
-    if {$along <= $vertical} {
-      set x $root_x
-      set y [expr {$root_y + ($pin_y > $root_y ? 1 : -1) * $along}]
-    } else {
-      set x [expr {$root_x + ($end_x > $root_x ? 1 : -1) * ($along - $vertical)}]
-      set y $pin_y
-    }
-    set buffer [new_buffer BUFx12_ASAP7_75t_L clkbuf_part_${line_count}_$i $x $y]
-    dict set feed_buffers [$buffer getName] 1
-    [$buffer findITerm A] connect $net
-    set net [new_clock_net clknet_part_${line_count}_$i]
-    [$buffer findITerm Y] connect $net
-  }
+  lassign [buffer_line $hub_net [list $hub_x $hub_y $hub_x $pin_y $end_x $pin_y] $line_master clkbuf_part_$line_count 1] net count length
   $iterm connect $net
   if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
     odb::dbNet_destroy $old_net
   }
-  puts [format "cts: %s/core_clk fed by %d BUFx12 over %.1f um" [$inst getName] $count [expr {$length / $dbu}]]
+  puts [format "cts: %s/core_clk fed from the hub by %d %s over %.1f um" [$inst getName] [expr {$count + 1}] $line_master [expr {$length / $dbu}]]
 }
 detailed_placement
 
@@ -164,5 +214,48 @@ for {set pass 1} {$pass <= 5} {incr pass} {
   if {!$changed} {
     break
   }
+  detailed_placement
+}
+
+# early gated branches
+# Gated branches of the top's tree lie up to 60 ps before the partitions'
+# registers, and a port register on one of them (pay_data on the payload's
+# gate) then stands more than the 50 ps allowed from the mean arrival. Each
+# clock gate whose registers are early by 20 ps or more gets BUFx4 stages
+# in front of its clock pin, against the partitions' registers.
+lassign [partition_balance] top_mean partitions
+set target [expr {[tcl::mathfunc::max {*}[dict values $partitions]] - 5}]
+set padded 0
+dict for {key mean} [branch_latencies] {
+  lassign $key port gate
+  if {$port ne "core_clk" || $gate eq "" || [dict exists $partition_drivers $gate] || [dict exists $feed_buffers $gate]} {
+    continue
+  }
+  set gate_inst [$block findInst $gate]
+  if {![string match ICG* [[$gate_inst getMaster] getName]]} {
+    continue
+  }
+  set shortfall [expr {$target - $mean}]
+  if {$shortfall < 20} {
+    continue
+  }
+  set stages [expr {max(1, int(round($shortfall / 30)))}]
+  set clock_pin [$gate_inst findITerm CLK]
+  set net [$clock_pin getNet]
+  lassign [$gate_inst getLocation] x y
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    incr pad_count
+    set buffer [new_buffer BUFx4_ASAP7_75t_L clkpad_$pad_count $x $y]
+    set padded_net [new_clock_net clknet_pad_$pad_count]
+    [$buffer findITerm A] connect $net
+    $clock_pin disconnect
+    [$buffer findITerm Y] connect $padded_net
+    $clock_pin connect $padded_net
+    set net $padded_net
+  }
+  puts [format "cts: %s padded by %d stages (%.1f ps early)" $gate $stages $shortfall]
+  incr padded
+}
+if {$padded} {
   detailed_placement
 }
