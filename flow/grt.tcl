@@ -45,7 +45,13 @@ global_route \
 # routed again. A second route from the start detoured other nets past the
 # slew limit (0.83 ns on place22315/A in run P6).
 estimate_parasitics -global_routing
-repair_design
+# The top's routed nets came out over the slew limit at 644 pins (run T5)
+# where the global routes had met it, so the top repairs with a margin.
+set electrical_margin {}
+if {$level eq "ldpc_top"} {
+  set electrical_margin {-slew_margin 20 -cap_margin 15}
+}
+repair_design {*}$electrical_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \
