@@ -156,8 +156,35 @@ leaves and the cells placed in the channel's mouth share a channel now
 10.26 um tall, with nothing open on either side. T5 had routed over the
 partitions' margins there.
 
-Not done or not checked
-=======================
+After the first route, electrical repair with a 20% slew and 15% capacitance
+margin (top only) fixed 204 slew violations (168 buffers, 57 cells
+resized). Setup repair with global-route parasitics went from -95.9 ps
+(1,225 endpoints, ``u_crossbar.g_slice[2].stage4_q``) to -22.2 ps on three
+endpoints, the worst the enable of ``u_payload.u_pay_gate``. That repair
+took 35 minutes. Hold repair then started at -59.7 ps at FF (768
+endpoints, ``u_sample_mover.smp_data0[12]``) and was still running 60
+minutes later, when this record was written. The partition's whole stage
+had taken 25 minutes in run P7.
 
-See the results section below for the stages that finished before the
-record was written.
+Where the run stands
+====================
+
+The global-route stage had not finished when this record was written, so
+T7 has no detailed route, fill, GDS, views, sign-off run or flat timing
+yet. A script outside the repository waits for the stage and then runs,
+in order: the detailed route and the fill under the memory lock, the GDS,
+the views (``VIEW_STAGE=final``) with hand-off, ``flow/check_final.tcl``
+and ``tests/scan/run.sh`` beside the full sign-off run under the lock
+(``--record --out build/signoff/t7_full``), and then ``tools/flat_timing.sh``
+against P7's sign-off output. None of the routed figures that the fixes
+above aim at (markers, shorts, slew pins, IR drop) are measured yet.
+
+Not done or not checked:
+
+- the west edge's port registers on a leaf of their own (designed only);
+- the clock-pin slew limit of 60 ps at TT (171 pins in T5), not examined;
+- the overflow at the east channel's mouth, which may leave markers after
+  the detailed route;
+- the cell count (87,222 cells other than buffers and ties at the clock
+  tree stage, by this run's own count, against the limit of 92,000) is
+  not the sign-off figure.
