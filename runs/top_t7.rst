@@ -123,10 +123,12 @@ registers' branch of the ungated tree is 97 ps later than the reference
 register (``u_input.rx_data_q[81]`` CLK at 579.8 ps, the reference at
 482.4 ps). Its wires are long, and long wires speed up less than cells at
 FF. Hold on ``rx_data`` was -67.5 ps at FF before repair and -40.4 ps after
-the clock-tree stage's hold repair (7,380 hold buffers in all). The repair
-put two buffers on each such input and stopped (RSZ-0064). Re-hanging the
-west edge's port registers on a leaf of their own, fed from an earlier
-tap, is designed but not run.
+the clock-tree stage's hold repair (7,380 hold buffers in all), which put
+two buffers on each such input and stopped (RSZ-0064). The global-route
+stage's repair closed it: worst hold +7.3 ps at FF with global-route
+parasitics. Re-hanging the west edge's port registers on a leaf of their
+own, fed from an earlier tap, would take the cause away. It is designed
+but not run.
 
 Placement runtime
 =================
@@ -161,22 +163,30 @@ margin (top only) fixed 204 slew violations (168 buffers, 57 cells
 resized). Setup repair with global-route parasitics went from -95.9 ps
 (1,225 endpoints, ``u_crossbar.g_slice[2].stage4_q``) to -22.2 ps on three
 endpoints, the worst the enable of ``u_payload.u_pay_gate``. That repair
-took 35 minutes. Hold repair then started at -59.7 ps at FF (768
-endpoints, ``u_sample_mover.smp_data0[12]``) and was still running 60
-minutes later, when this record was written. The partition's whole stage
-had taken 25 minutes in run P7.
+took 35 minutes. Hold repair then took -59.7 ps at FF (768 endpoints,
+``u_sample_mover.smp_data0[12]``) to +10.0 ps with 1,600 hold buffers, in
+about 45 minutes. The stage ran 153 minutes in all, where the partition's
+whole stage took 25 minutes in run P7. The setup and hold repairs at
+global-route parasitics are the slow steps at the top.
+
+::
+
+   grt_timing.rpt  wns max -22.42, worst slack min 7.31 (SS setup, FF hold)
+   max slew        67 pins over 320 ps, worst _100814_/B 428.85 ps
+   max capacitance none
 
 Where the run stands
 ====================
 
-The global-route stage had not finished when this record was written, so
-T7 has no detailed route, fill, GDS, views, sign-off run or flat timing
-yet. A script outside the repository waits for the stage and then runs,
-in order: the detailed route and the fill under the memory lock, the GDS,
-the views (``VIEW_STAGE=final``) with hand-off, ``flow/check_final.tcl``
-and ``tests/scan/run.sh`` beside the full sign-off run under the lock
-(``--record --out build/signoff/t7_full``), and then ``tools/flat_timing.sh``
-against P7's sign-off output. None of the routed figures that the fixes
+The detailed route started at 03:08 UTC under the memory lock and was
+still running when this record was written. T7 therefore has no routed
+database, fill, GDS, views, sign-off run or flat timing yet. A script
+outside the repository runs these steps in order: the detailed route and
+the fill under the memory lock, then the GDS, then the views
+(``VIEW_STAGE=final``) with hand-off, ``flow/check_final.tcl`` and
+``tests/scan/run.sh`` beside the full sign-off run under the lock
+(``--record --out build/signoff/t7_full``), and last
+``tools/flat_timing.sh`` against P7's sign-off output. None of the routed figures that the fixes
 above aim at (markers, shorts, slew pins, IR drop) are measured yet.
 
 Not done or not checked:
