@@ -179,7 +179,9 @@ Where the run stands
 ====================
 
 The detailed route started at 03:08 UTC under the memory lock and was
-still running when this record was written. T7 therefore has no routed
+still running when this record was written: its first pass ended with
+60,249 markers (T5: 54,663), and at 03:52 UTC the second pass was at 60%
+with 37,282, at 40 GB. T7 therefore has no routed
 database, fill, GDS, views, sign-off run or flat timing yet. A script
 outside the repository runs these steps in order: the detailed route and
 the fill under the memory lock, then the GDS, then the views
