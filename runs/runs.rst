@@ -141,12 +141,44 @@ report. Records of the runs that decided something follow the table.
      - 219 (global route)
      - 0 router markers; sign-off: see Runs P6 and T5
      - 54.62% (final check), SLVT 5.62%
+   * - P7
+     - partition
+     - commit 0c3c952, port buffers, wide clock leaves cut, repair at global route
+     - routed, filled, GDS, views, full sign-off
+     - -66 (extracted, sign-off)
+     - -3.1
+     - -12 (FF, extracted, sign-off)
+     - 53 (global route)
+     - 0 router markers; sign-off: see Runs P6 and T5
+     - 58.68% (final check), SLVT 7.61%
+   * - P8
+     - partition
+     - commit 0c3c952, memory straps, port leaves, chains by clock leaf
+     - global route (detailed route not reached in the session)
+     - -82 (global route)
+     - not recorded
+     - +10.0 (FF, global route)
+     - 36 (global route)
+     - not routed
+     - not measured
+   * - T7
+     - top
+     - commit 0c3c952, partition views of P7, clock trunk, obstructed partition edges
+     - detailed route stopped in its second pass
+     - -22.4 (global route)
+     - not recorded
+     - +7.3 (FF, global route)
+     - 2,016 (global route)
+     - not routed (60,249 markers after the first pass)
+     - not measured
 
 Every run is at SS with placement parasitics and ideal clocks, before the
 clock tree, so the hold figures are only indicative, except row P5R,
 which is at global route with propagated clocks and global-route parasitics
-(hold at FF); its overflow is the global router's, and except rows P6 and
-T5, whose timing is from parasitics extracted from the routed layout.
+(hold at FF); its overflow is the global router's, except rows P6, T5
+and P7, whose timing is from parasitics extracted from the routed layout,
+and except rows P8 and T7, whose timing and overflow are from the global
+route with propagated clocks.
 
 Records
 =======
@@ -167,3 +199,13 @@ Records
 - Integration figures of P7 and T5: outlines, pins, channels, insertion
   delays and the partition's port budgets on the built top
   (``integration_figures.rst``).
+- Run P8: the partition's memory straps, the in-flight SRAM swap that was
+  taken back, port leaves and chains stitched by clock leaf, up to global
+  route (``partition_p8.rst``).
+- Run T7: the top on P7's views, the causes of T5's upper-layer markers and
+  shorts, the clock trunk and the port buffers, up to the detailed route
+  (``top_t7.rst``).
+- ECO runs on P7: the post-route repair and its detailed route
+  (``eco.rst``).
+- Mutation runs: the survivors, the cases and proofs that settle them
+  (``mutants.rst``).

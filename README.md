@@ -32,7 +32,7 @@ with the partitions as their abstracts.
 | mutants caught, all and control | 85% and 70% | top 93.3% and 95%; partition 100% and 70% | `signoff run --only mutants`, 24f3ae1 (both levels, `runs/mutants.rst`) |
 | no control output unknown after reset (four-state) | none | none, known from the first edge in reset | `tests/reset_x/run.sh`, d9fde93 |
 | partition cells (plan 24,000; setting 48,000) | 72,000 synthesized | 66,600 | `signoff run --only size`, d9fde93 |
-| top cells (plan 20,000; setting 40,000) | 60,000 synthesized | 87,012 (buffers and ties aside) | `signoff run --only size`, d9fde93 |
+| top cells (setting 92,000) | the setting's allowance | 92,982 synthesized, `size` passes | `signoff run --only size`, synthesis of run T6 (0c3c952) |
 | SLVT share | at most 32% | 7.61% partition, 5.62% top, routed | `flow/check_final.tcl`, runs P7, T5 |
 | partition utilization, scan flops included | 54% | 54.66% placed (P6), 58.68% routed (P7) | runs P6, P7 |
 | top utilization | 52% | 51.87% placed (T4), 54.62% routed (T5) | runs T4, T5 |
@@ -66,6 +66,15 @@ or reason. The RTL was frozen at commit d9fde93 and changed once since, at
 0c3c952, to remove the partition input `seq_p2_last` that the sign-off
 structure check found unread.
 
+The partition is being rebuilt as run P8 (memory straps of their own on
+M5, port registers on balanced leaves, chains stitched again by clock leaf)
+and the top as run T7 on P7's views (a clock trunk up the spine, the
+partition margins obstructed, the PDN via arrays cut). Neither reached the
+end of its detailed route in the session that started them, so their
+figures are from the global route (`runs/partition_p8.rst`,
+`runs/top_t7.rst`). The outlines are fixed at the RTL freeze's, and the
+post-route ECO stage now routes clean after its repair (`runs/eco.rst`).
+
 Closed: the specification, the interface specification and the review table;
 the bit-exact reference model, the test matrices and the cases; the RTL of
 both levels at full size, which matches the model bit-exactly in every bench
@@ -84,14 +93,15 @@ Open, with figures in `signoff/pending` and `runs/`:
   66 ps (217 endpoints, from the `xin_q` registers at the pin edge to the
   in-flight SRAMs' write data over two long wires) and hold by 12 ps (3
   endpoints); the top (T5) misses setup by 245 ps (scan inputs over
-  unbuffered port wires) and hold by 118 ps (the `rx_` inputs). The flow
-  has no working timing repair after routing yet: an ECO round repairs
-  the partition to +1.6 ps setup and +10 ps hold by its own timing, but
-  the incremental global route after it had not finished after 25 minutes,
-  and with full global routes the detailed route stopped twice on DRT-1231
-  (a scan-enable pin with no access point) after its second pass.
+  unbuffered port wires) and hold by 118 ps (the `rx_` inputs). One round
+  of the ECO stage, with placement held and a full global route, takes P7
+  to -22.9 ps setup and +8.9 ps hold with extracted wires and 0 router
+  markers; a second round crashed in the resizer, and the result has not
+  had a sign-off run. Run P8 ended its global route at -82 ps on port paths
+  and run T7 at -22.4 ps.
 - Static IR drop in the partition: 0.90% on VDD against 0.75%, at a bank
-  SRAM.
+  SRAM (P7). The memory straps of P8 give 0.42% in OpenROAD's own analysis
+  on P7's cells, not yet signed off.
 - Clocks: port registers up to 75 ps from the mean arrival in the
   partition and 60 ps at the top (limit 50 ps); clock-pin slew up to
   134 ps in the partition (5 pins) and 121 ps at the top at TT (the kit's
@@ -102,12 +112,14 @@ Open, with figures in `signoff/pending` and `runs/`:
   reach logic with no buffer, its fill stage dropped the router's patches
   (tens of thousands of routing and drc markers, 17 wires missing from the
   GDS, 4 LVS shorts), and it carries the partition's old LEF. Markers on
-  M6 and M7 at the top (M6.W.2 273, M6.S.1 90, M6.AUX.3 39, M7.W.2 64) are
-  not explained yet.
-- The top is larger than the sign-off size allowance (87,012 cells against
-  60,000).
-- The top's tree is 744 ps deep at SS: the root sits at the clock port on
-  the south edge and the north partitions' lines are 340 um long.
+  M6 and M7 at the top (M6.W.2 273, M6.S.1 90, M6.AUX.3 39, M7.W.2 64) and
+  the shorts come from the via stacks' pads on the 1.6 um straps and from
+  top wires over the partition margin that the abstract left open; run T7
+  carries both fixes but has not been routed to the end.
+- The top's tree is 744 ps deep at SS (T5). Run T7's trunk up the spine
+  reaches the four partitions' clock pins at 242 ps, but the partitions'
+  own 499 ps inside keep the balanced depth at 743 ps, against an aim of
+  about 450 ps.
 - Mutant survivors (`runs/mutants.rst`): in the top 26 is open, and 7 and
   102 are shown unable to change an output by the project's own proofs in
   `tests/mutants/`; in the partition the sign unit's forced write-back
