@@ -109,6 +109,9 @@ reset-x:
 scan-shift:
 	tests/scan/run.sh ldpc_partition build/ldpc_partition/final.v
 	tests/scan/run.sh ldpc_top build/ldpc_top/final.v build/ldpc_partition/final.v
+	for level in $(LEVELS); do \
+	    DB=build/$$level/final.odb openroad -no_init -no_splash -exit tests/scan/func_false_path.tcl || exit 1; \
+	done
 
 final-checks:
 	for level in $(LEVELS); do \

@@ -741,6 +741,17 @@ partition of P6). The shift mode's worst setup slack at SS with extracted
 parasitics is +3.55 ns in the partition (P7) and +131 ps at the top (T5);
 its hold slack is that of the functional mode.
 
+The scan outputs carry data only in the ``shift`` mode, and the chip must
+not capture them in the functional mode. The functional constraints of the
+top therefore time no setup from the scan inputs or to the scan outputs
+(hold stays checked). ``tests/scan/func_false_path.tcl`` shows on each
+level's database that a scan input reaches nothing but SI pins whose SE
+follows ``scan_enable`` (and the partitions' scan inputs), and that every
+scan output is driven by a scan flop or a partition's scan output alone. It
+passes on P7's final database (16 ports) and on T7's clock-tree database
+(80 ports), and ``tools/check_selftest.sh`` shows it failing on a scan input
+wired to a NAND gate and on a scan flop whose SE is taken from a scan input.
+
 Measuring the figures
 =====================
 

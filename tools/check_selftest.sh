@@ -108,6 +108,34 @@ if {$fault eq "slvt"} {
 } elseif {$fault eq "low_layer"} {
   add_wire planted_low M1 250000 50000 260000 50000
   puts "added an M1 wire"
+} elseif {$fault in {scan_functional scan_select}} {
+  set scan_net [[$block findBTerm {scan_in[0]}] getNet]
+  if {$fault eq "scan_functional"} {
+    foreach inst [$block getInsts] {
+      if {[string match NAND2* [[$inst getMaster] getName]]} {
+        break
+      }
+    }
+    set iterm [$inst findITerm A]
+  } else {
+    set iterm ""
+    while {$iterm eq ""} {
+      foreach load [$scan_net getITerms] {
+        if {[$load isInputSignal]} {
+          set inst [$load getInst]
+          if {[string match SDFH* [[$inst getMaster] getName]]} {
+            set iterm [$inst findITerm SE]
+          } else {
+            set scan_net [[lindex [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0] getNet]
+          }
+          break
+        }
+      }
+    }
+  }
+  $iterm disconnect
+  $iterm connect $scan_net
+  puts "connected [$inst getName]/[[$iterm getMTerm] getName] to [$scan_net getName]"
 }
 write_db $::env(FAULT_DB)
 EOF
@@ -162,6 +190,20 @@ ldpc_top band M7_band ^FAIL .* signal shapes on M7 enter the reserved bands
 ldpc_partition high_layer partition_top_layer ^FAIL .* signal shapes outside M1 to M6
 ldpc_top low_layer top_bottom_layer ^FAIL .* signal shapes outside M2 to M7
 EOF
+
+# scan ports in the functional mode, on the partition
+DB=build/ldpc_partition/final.odb openroad -no_init -no_splash -exit -threads 4 tests/scan/func_false_path.tcl > "$out/false_path_clean.log" 2>&1
+if [ $? -ne 0 ]; then
+    echo "SELFTEST FAIL: the scan false-path check fails on the unchanged partition (log $out/false_path_clean.log)"
+    failures=$((failures + 1))
+fi
+for fault in scan_functional scan_select; do
+    if plant ldpc_partition "$fault"; then
+        DB=$out/$fault.odb openroad -no_init -no_splash -exit -threads 4 tests/scan/func_false_path.tcl > "$out/false_path_$fault.log" 2>&1
+        status=$?
+        expect_failure "scan false path, $fault" "^fail: scan_in\[0\] reaches" "$out/false_path_$fault.log" $status
+    fi
+done
 
 if [ $failures -ne 0 ]; then
     echo "SELFTEST FAIL: $failures problems"

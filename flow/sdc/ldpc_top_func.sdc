@@ -55,6 +55,10 @@ set_output_delay {*}$core -min 0 $core_scan_outputs
 # The scan enable is held low in this mode, so the scan inputs reach only
 # the flops' SI pins and the scan outputs are read by no functional logic.
 # Their setup is timed in the shift mode at 10 ns; hold stays checked here.
+# tests/scan/func_false_path.tcl proves the structure on each level's
+# database: every load of a scan input is an SI pin whose SE follows
+# scan_enable, or a partition's scan input, and every scan output is driven
+# by a scan flop or a partition's scan output only.
 set_false_path -setup -from $core_scan_inputs
 set_false_path -setup -to $core_scan_outputs
 
