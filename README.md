@@ -120,6 +120,14 @@ Open, with figures in `signoff/pending` and `runs/`:
   reaches the four partitions' clock pins at 242 ps, but the partitions'
   own 499 ps inside keep the balanced depth at 743 ps, against an aim of
   about 450 ps.
+- Port budgets on the built top (T5 with P7's views, own script
+  `flow/integration_timing.tcl`): `core_rst_n` reaches the north copies
+  409.8 and 456.4 ps after the top's mean clock arrival at SS, against its
+  400 ps budget (setup still met), and `xout_data` of `u_partition_3`
+  misses hold by 6.8 ps at SS (`doc/integration.rst`).
+- The top's slow view of T5 gives a clock tree path of 293.8 ps, which ends
+  at the partitions' clock pins rather than at the top's registers (673.5 to
+  783.0 ps), so it is not fit for the chip's clock balance yet.
 - Mutant survivors (`runs/mutants.rst`): in the top 26 is open, and 7 and
   102 are shown unable to change an output by the project's own proofs in
   `tests/mutants/`; in the partition the sign unit's forced write-back
