@@ -17,8 +17,10 @@ both levels.
 
 ![the top level after placement: four partitions (R0, MY, MX, R180) around the spine with the hub, burst buffers and matrix memory](runs/ldpc_top_placed.png)
 
-The picture is the top after detailed placement (run T5 of the runs table in `runs/`),
-with the partitions as their abstracts.
+The picture is the top after detailed placement (run T7 of the runs table in
+`runs/`, on the views of partition run P7), with the partitions as their
+abstracts. The report excerpt beside it (`runs/ldpc_top_placed.txt`) is
+still that of run T4.
 
 ## Targets and results
 
