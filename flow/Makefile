@@ -86,9 +86,14 @@ $(BUILD)/lib_fast/%.lib: $(KIT)/lib/NLDM/%.lib | $(BUILD)/lib_fast
 
 # A stage's signature holds the content of its inputs and settings, and is
 # rewritten only when that changes, so a touched but unchanged file reruns nothing.
+# Scripts count as this level runs them (flow/level_text.tcl), so an edit in
+# the other level's branch of a shared script rebuilds nothing here.
 define signature
 	@mkdir -p $(@D)
-	@(cd $(ROOT) && for file in $(call relative,$(1)); do echo $$file; cat $$file; done; echo '$(2)') | sha256sum > $@.new
+	@cd $(ROOT) && { cat flow/level_text.tcl && for file in $(call relative,$(1)); do \
+	    case $$file in *.tcl) tclsh flow/level_text.tcl $(LEVEL) $$file || exit 1;; *) echo $$file && cat $$file || exit 1;; esac; \
+	  done && echo '$(2)'; } > $@.text
+	@sha256sum < $@.text > $@.new && rm $@.text
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 

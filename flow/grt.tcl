@@ -47,11 +47,11 @@ global_route \
 estimate_parasitics -global_routing
 # The top's routed nets came out over the slew limit at 644 pins (run T5)
 # where the global routes had met it, so the top repairs with a margin.
-set electrical_margin {}
 if {$level eq "ldpc_top"} {
-  set electrical_margin {-slew_margin 20 -cap_margin 15}
+  repair_design -slew_margin 20 -cap_margin 15
+} else {
+  repair_design
 }
-repair_design {*}$electrical_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \
