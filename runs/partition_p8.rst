@@ -195,12 +195,34 @@ have no counterpart in P8 yet.
      - 0.90%
      - 0.42%
 
+Global route with the added repair
+==================================
+
+The stage was run again from the clock tree with the repair after the hold
+route (43 minutes, 8 threads). The overflow stayed at 36, and the last
+repair_design added 68 buffers on 41 nets, but setup ended worse than
+without it, on the output ports:
+
+::
+
+   tns max -299.37
+   wns max -92.73
+   worst slack min 10.00
+   xout_data[260]$_DFF_P_ -> xout_data[260] (output)   -92.73 ps
+   xout_data[338]$_DFF_P_ -> xout_data[338] (output)   -60.37 ps
+   slew: _106392_/A 374.82 ps, _059798_/A 367.59 ps (limit 320 ps)
+
+Fifteen endpoints miss, all on port paths. The port registers now sit on
+leaves of their own, balanced on the mean arrival, so their paths to the
+pins are budgeted from a later clock than in P7, where the same outputs
+missed by 48 ps after routing. Which of the two, the later clock or the
+detoured nets, takes the larger share was not measured.
+
 Not done
 ========
 
-When this record was written the global route of the second pass was
-running again with the added repair, and its detailed route was to wait for
-the machine's memory lock behind another level's route. No database of P8 was routed, filled or
+The detailed route of P8 was not started, because it could not have been
+filled and signed off within the session. No database of P8 was routed, filled or
 signed off, so setup and hold with extracted wires, the sign-off drop, port
 skew at every corner, clock-pin slew, slew pins, router markers and run
 times of a routed P8 are not known. The routed picture was not made.

@@ -154,9 +154,9 @@ report. Records of the runs that decided something follow the table.
    * - P8
      - partition
      - commit 0c3c952, memory straps, port leaves, chains by clock leaf
-     - global route (detailed route not reached in the session)
-     - -82 (global route)
-     - not recorded
+     - global route (detailed route not started)
+     - -93 (global route)
+     - -0.30
      - +10.0 (FF, global route)
      - 36 (global route)
      - not routed

@@ -99,8 +99,8 @@ Open, with figures in `signoff/pending` and `runs/`:
   of the ECO stage, with placement held and a full global route, takes P7
   to -22.9 ps setup and +8.9 ps hold with extracted wires and 0 router
   markers; a second round crashed in the resizer, and the result has not
-  had a sign-off run. Run P8 ended its global route at -82 ps on port paths
-  and run T7 at -22.4 ps.
+  had a sign-off run. Run P8 ended its global route at -92.7 ps on output
+  port paths and run T7 at -22.4 ps.
 - Static IR drop in the partition: 0.90% on VDD against 0.75%, at a bank
   SRAM (P7). The memory straps of P8 give 0.42% in OpenROAD's own analysis
   on P7's cells, not yet signed off.
