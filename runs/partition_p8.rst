@@ -212,11 +212,30 @@ without it, on the output ports:
    xout_data[338]$_DFF_P_ -> xout_data[338] (output)   -60.37 ps
    slew: _106392_/A 374.82 ps, _059798_/A 367.59 ps (limit 320 ps)
 
-Fifteen endpoints miss, all on port paths. The port registers now sit on
-leaves of their own, balanced on the mean arrival, so their paths to the
-pins are budgeted from a later clock than in P7, where the same outputs
-missed by 48 ps after routing. Which of the two, the later clock or the
-detoured nets, takes the larger share was not measured.
+Fifteen endpoints miss, all on port paths. The two worst were read
+afterwards on the saved ``grt.odb`` (global-route parasitics, slow corner,
+``report_checks -format full_clock_expanded``):
+
+::
+
+   xout_data[260]$_DFF_P_/CLK   445.4 ps   (reference register 447.8 ps)
+   .../QN                       103.4 ps
+   place23621/Y  BUFx2   32.3 fF, slew 216 ps      74.6 ps
+   _106392_/Y    INVx1   (input slew 375 ps)      219.6 ps
+   place10306/Y  BUFx2                             61.6 ps   slack -92.7 ps
+
+   xin_data[163] -> xin_q[163]: ten hold buffers, 350 ps in all
+   clkbuf_leaf_20_u_xin_gate.gclk/Y  BUFx8, 4.8 fF  115.9 ps (its input wire)
+   xin_q[163]$_DFF_P_/CLK      432.8 ps                           slack -21.0 ps
+
+The clock of the output register is on time, so the output miss is a
+long net behind a BUFx2 (32 fF, 216 ps slew, 375 ps at the far end) into
+the port's INVx1: the register stands far from its pin, and the slew repair
+left that net over the limit. On the input side the port leaf
+``clkbuf_leaf_20_u_xin_gate.gclk`` is fed over a long wire from its branch,
+which makes it late at the fast corner, and hold repair answered with ten
+buffers on the input, which setup then cannot afford. Both point at the
+port leaves' drivers and the port registers' placement, not at the budgets.
 
 Not done
 ========
