@@ -236,6 +236,13 @@ left that net over the limit. On the input side the port leaf
 which makes it late at the fast corner, and hold repair answered with ten
 buffers on the input, which setup then cannot afford. Both point at the
 port leaves' drivers and the port registers' placement, not at the budgets.
+The placed positions confirm it: ``xout_data[260]`` stands at (75.5, 21.3)
+um and ``xout_data[338]`` at (89.7, 5.9) um, among the lanes, while their
+pins are on the east edge at x = 197.8 um (the port's inverter at 193.0 um,
+the BUFx2 at 83.8 um). The output registers follow their fan-in west,
+so each output crosses the partition on one net. The port leaf's buffer
+stands at (193.2, 61.6) um in the strip and its branch buffer at (143.2,
+54.5) um.
 
 Not done
 ========
