@@ -3,13 +3,39 @@
 # Timing is read with parasitics extracted from the routed wires (the
 # kit's extraction rules, as for the views), setup is repaired at SS and
 # hold at FF, and only the nets whose pins were added, resized or moved are
-# rerouted in detail. With ECO_ROUNDS=1 one round is run unless nothing
-# fails; with ECO_ROUNDS=0 the stage only fills.
+# rerouted in detail. ECO_ROUNDS rounds are run at most, each in a session
+# of its own, and a round that finds nothing failing ends them; with
+# ECO_ROUNDS=0 the stage only fills.
 set level $::env(LEVEL)
 set input routed
 if {[info exists ::env(ECO_INPUT)]} {
   set input $::env(ECO_INPUT)
 }
+set rounds 0
+if {[info exists ::env(ECO_ROUNDS)]} {
+  set rounds $::env(ECO_ROUNDS)
+}
+
+# rounds
+# Each round is this script again in a new session (ECO_ROUND), which reads
+# the result of the round before. The detailed router keeps its memory to the
+# end of its session (31.5 GB of P7 through the next round's extraction), and
+# a second repair after a global route in the same session stopped on
+# RSZ-0074.
+if {![info exists ::env(ECO_ROUND)]} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set result build/$level/eco_round${round}_routed.odb
+    set start [clock seconds]
+    exec env ECO_ROUND=$round ECO_INPUT=$input openroad -no_init -no_splash -exit -threads [thread_count] \
+      -log build/$level/eco_round$round.log flow/eco.tcl >@stdout 2>@stderr
+    if {![file exists $result] || [file mtime $result] < $start} {
+      puts "eco: round $round, nothing to repair"
+      break
+    }
+    set input eco_round${round}_routed
+  }
+}
+
 read_db build/$level/$input.odb
 source flow/corners.tcl
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
@@ -30,18 +56,6 @@ set_global_routing_layer_adjustment M2-$top_layer 0.15
 set_global_routing_layer_adjustment M2 0.3
 set_global_routing_layer_adjustment M3 0.2
 
-# One round a session: a second repair in the session of a global route
-# stops on RSZ-0074 (the resizer builds its trees from those routes, which
-# miss pins by then). A further round would read the routed result of the
-# last one (ECO_INPUT=eco_round1_routed), but on P7 its buffering move
-# crashed in the global router (signal 11), so none has run to the end.
-set rounds 0
-if {[info exists ::env(ECO_ROUNDS)]} {
-  set rounds $::env(ECO_ROUNDS)
-}
-if {$rounds > 1} {
-  utl::error FLW 40 "ECO_ROUNDS is 0 or 1"
-}
 set incremental [expr {[info exists ::env(ECO_GLOBAL)] && $::env(ECO_GLOBAL) eq "incremental"}]
 set passes 20
 if {[info exists ::env(DRT_PASSES)]} {
@@ -181,23 +195,42 @@ proc nets_cut_over_pins {} {
   return $found
 }
 
-for {set round 1} {$round <= $rounds} {incr round} {
+# one round, in a session of its own
+if {[info exists ::env(ECO_ROUND)]} {
+  set round $::env(ECO_ROUND)
   lassign [extracted_timing "round${round}_before"] setup hold
   if {$setup >= 0 && $hold >= 0} {
     puts "eco: round $round, nothing to repair"
-    break
+    exit
   }
   set before [snapshot]
   set nets_before [dict create]
   foreach net [$block getNets] {
     dict set nets_before [$net getName] [llength [$net getITerms]]
   }
+  # On a database whose every net has wires, repair_timing takes the
+  # parasitics as detailed routes, and the resizer then marks the nets that it
+  # changes in the global router and builds its buffer trees from global
+  # routes. A session that has not routed holds neither, and the resizer
+  # crashed (signal 11, P7's second round on net _018633_), so the nets are
+  # routed globally first. Buffering and cloning stay off there, since trees
+  # taken from those routes miss pins (RSZ-0074, RSZ-0075); sizing and
+  # threshold-voltage swaps remain. Once repair_design has added a buffer the
+  # database counts as unrouted, and every move is used with placement
+  # estimates.
   if {$incremental} {
     global_route -start_incremental
+  } else {
+    global_route -congestion_iterations 10 -allow_congestion
   }
   repair_design
   if {$setup < 0} {
-    repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal
+    set moves {}
+    if {[design_is_routed]} {
+      set moves {-skip_buffering -skip_gate_cloning}
+      puts "eco: round $round, database routed, setup repaired by sizing only"
+    }
+    repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal {*}$moves
   }
   repair_timing -hold -hold_margin 10
 
@@ -309,6 +342,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   close $report
   puts "eco: round $round, $markers router markers left"
   write_db build/$level/eco_round${round}_routed.odb
+  exit
 }
 extracted_timing final
 check_antennas -report_file build/$level/antennas.rpt
