@@ -98,6 +98,44 @@ proc snapshot {} {
   return $state
 }
 
+# Same place and orientation, and the same master or one with the same
+# outline, pins and routing obstructions (a threshold-voltage swap), so that
+# the instance's wires can stay.
+proc kept_in_place {before after} {
+  lassign $before x0 y0 orient0 master0
+  lassign $after x1 y1 orient1 master1
+  if {$x0 != $x1 || $y0 != $y1 || $orient0 ne $orient1} {
+    return 0
+  }
+  return [expr {$master0 eq $master1 || [footprint $master0] eq [footprint $master1]}]
+}
+
+proc footprint {name} {
+  global footprints
+  if {[info exists footprints($name)]} {
+    return $footprints($name)
+  }
+  set master [[ord::get_db] findMaster $name]
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        set layer_name [expr {$layer eq "NULL" ? "" : [$layer getName]}]
+        lappend shapes [list [$mterm getName] $layer_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}} {
+      lappend shapes [list OBS [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set footprints($name) [list [$master getWidth] [$master getHeight] [lsort $shapes]]
+  return $footprints($name)
+}
+
 # Kept wires cut on a gcell line over a pin of their own net
 # The detailed router splits a wire where a worker's box ends. A later worker
 # whose box starts on that line takes the pin from the wire's end but looks
@@ -244,7 +282,7 @@ if {[info exists ::env(ECO_ROUND)]} {
     set name [$inst getName]
     set state [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-        && [dict get $before $name] eq $state} {
+        && [kept_in_place [dict get $before $name] $state]} {
       $inst setPlacementStatus FIRM
       lappend held $inst
     }
@@ -255,12 +293,16 @@ if {[info exists ::env(ECO_ROUND)]} {
   }
   set after [snapshot]
 
-  # Nets on an instance that is new, moved, flipped or of another master lose
-  # their wires, and so do nets whose pin count changed, so that the detailed
-  # router routes them again; the rest keep theirs.
+  # Nets on an instance that is new, moved, flipped or of another footprint
+  # lose their wires, and so do nets whose pin count changed, so that the
+  # detailed router routes them again; the rest keep theirs.
   set touched [dict create]
+  set swapped 0
   dict for {name state} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+    if {[dict exists $before $name] && [kept_in_place [dict get $before $name] $state]} {
+      if {[dict get $before $name] ne $state} {
+        incr swapped
+      }
       continue
     }
     foreach iterm [[$block findInst $name] getITerms] {
@@ -279,7 +321,7 @@ if {[info exists ::env(ECO_ROUND)]} {
     }
   }
   set changed [expr {[dict size $after] - [dict size $before]}]
-  puts "eco: round $round, $changed instances added, [dict size $touched] nets to reroute"
+  puts "eco: round $round, $changed instances added, $swapped swapped in place, [dict size $touched] nets to reroute"
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
