@@ -98,6 +98,114 @@ proc snapshot {} {
   return $state
 }
 
+# Far loads over the slew limit, by net
+# The resizer judges a net's slew by its Steiner estimate, and on P7 it left
+# long nets whose far loads read up to 457 ps (limit 320 ps) with extracted
+# parasitics. Clock nets are left to the tree. The report is parsed, and a
+# count that differs from the timer's own stops the stage.
+proc slow_loads {} {
+  global level block
+  set report build/$level/eco_slew.rpt
+  report_check_types -max_slew -violators -max_count 100000 -no_line_splits > $report
+  set pins {}
+  set stream [open $report]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  close $stream
+  set count [sta::max_slew_violation_count]
+  if {[llength $pins] != $count} {
+    utl::error FLW 41 "[llength $pins] slew violations read from $report, the timer counts $count"
+  }
+  set loads [dict create]
+  foreach name $pins {
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    if {[$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    if {[get_property $pin direction] eq "input"} {
+      dict lappend loads [$net getName] $name
+    } elseif {![dict exists $loads [$net getName]]} {
+      dict set loads [$net getName] {}
+    }
+  }
+  return $loads
+}
+
+# Each net with far loads over the limit gets a buffer halfway from its
+# driver to those loads, which drives them. A net whose driver alone is over
+# hands the farther half of its loads to the buffer.
+proc split_slow_nets {loads tag} {
+  global block
+  set count 0
+  dict for {name far} $loads {
+    set net [$block findNet $name]
+    set driver {}
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      if {[$iterm isOutputSignal]} {
+        set driver $point
+      } else {
+        dict set sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $point
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      if {[$bterm getIoType] eq "INPUT"} {
+        set driver $point
+      }
+    }
+    if {$driver eq "" || [dict size $sinks] == 0} {
+      continue
+    }
+    lassign $driver x0 y0
+    if {[llength $far] == 0} {
+      set reach 0
+      dict for {sink point} $sinks {
+        lassign $point x y
+        set reach [expr {max($reach, abs($x - $x0) + abs($y - $y0))}]
+      }
+      dict for {sink point} $sinks {
+        lassign $point x y
+        if {abs($x - $x0) + abs($y - $y0) > $reach / 2} {
+          lappend far $sink
+        }
+      }
+    }
+    set x_sum 0
+    set y_sum 0
+    set load_pins {}
+    foreach sink $far {
+      set key [string map {\\ {}} $sink]
+      dict for {sink_name point} $sinks {
+        if {[string map {\\ {}} $sink_name] eq $key} {
+          lassign $point x y
+          set x_sum [expr {$x_sum + $x}]
+          set y_sum [expr {$y_sum + $y}]
+          lappend load_pins [get_pins [string map {[ \\[ ] \\]} $key]]
+        }
+      }
+    }
+    if {[llength $load_pins] == 0} {
+      continue
+    }
+    set units [$block getDbUnitsPerMicron]
+    set x [expr {($x0 + $x_sum / [llength $load_pins]) / 2.0 / $units}]
+    set y [expr {($y0 + $y_sum / [llength $load_pins]) / 2.0 / $units}]
+    # without its names given, insert_buffer crashed (signal 11)
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -net $name -load_pins $load_pins -location [list $x $y] \
+      -buffer_name ${tag}_$count -net_name ${tag}_${count}_net
+    incr count
+  }
+  return $count
+}
+
 # Same place and orientation, and the same master or one with the same
 # outline, pins and routing obstructions (a threshold-voltage swap), so that
 # the instance's wires can stay.
@@ -237,7 +345,8 @@ proc nets_cut_over_pins {} {
 if {[info exists ::env(ECO_ROUND)]} {
   set round $::env(ECO_ROUND)
   lassign [extracted_timing "round${round}_before"] setup hold
-  if {$setup >= 0 && $hold >= 0} {
+  set slow [slow_loads]
+  if {$setup >= 0 && $hold >= 0 && [dict size $slow] == 0} {
     puts "eco: round $round, nothing to repair"
     exit
   }
@@ -262,6 +371,7 @@ if {[info exists ::env(ECO_ROUND)]} {
     global_route -congestion_iterations 10 -allow_congestion
   }
   repair_design
+  puts "eco: round $round, [split_slow_nets $slow eco${round}_slew] of [dict size $slow] nets with far loads over the slew limit buffered"
   if {$setup < 0} {
     set moves {}
     if {[design_is_routed]} {
