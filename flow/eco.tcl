@@ -362,9 +362,9 @@ if {[info exists ::env(ECO_ROUND)]} {
   # crashed (signal 11, P7's second round on net _018633_), so the nets are
   # routed globally first. Buffering and cloning stay off there, since trees
   # taken from those routes miss pins (RSZ-0074, RSZ-0075); sizing and
-  # threshold-voltage swaps remain. Once repair_design has added a buffer the
-  # database counts as unrouted, and every move is used with placement
-  # estimates.
+  # threshold-voltage swaps remain. Once a buffer has been added (by
+  # repair_design or for slew) the database counts as unrouted, and every
+  # move is used with placement estimates.
   if {$incremental} {
     global_route -start_incremental
   } else {
