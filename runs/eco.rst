@@ -137,6 +137,18 @@ Runs
      - none
      - none
      - 3 min
+   * - fixed 2, first attempt
+     - held, round 1 routed
+     - 8 in place of 66 cells, 8 hold buffers, 43 nets
+     - killed in pass 0
+     - none
+     - killed by the kernel at 33.6 GB
+   * - fixed 2
+     - held, round 1 routed
+     - 8 slew buffers, 14 buffers, 29 resized, 8 hold buffers, 76 nets, 15 cut nets
+     - 587, 39, 23, 0
+     - setup -11.8 ps, hold +10.0 ps
+     - 1,824 s of route, 37 min, 34.4 GB
 
 Run full3 was killed by the kernel's out-of-memory handler when the
 incremental global-route test above (4.1 GB) and other jobs ran beside it.
@@ -200,13 +212,108 @@ database of round 1 of run held.
 
 Run round 2 crashed in its setup repair as well, now with signal 11 in
 ``grt::GlobalRouter::getPinGridPositions``, called from
-``rsz::Resizer::makeBufferedNetGroute`` by the buffering move. After the
-parasitics are read from SPEF the resizer builds its buffer trees from global
-routes, which a session that has not routed does not hold. The first repairs
-(pass 1, pass 2, round 1 of run held) did buffer, so this does not stop every
-such session. A second round with ``-skip_buffering`` was written but not run:
-the top's detailed route took the memory lock first and would have held it
-past the end of this work.
+``rsz::Resizer::makeBufferedNetGroute`` by the buffering move.
+
+Second round
+============
+
+The crash was reproduced outside the memory lock on round 1's routed database
+of run held, with the stage's settings and round 1's extracted parasitics,
+under ``gdb``. The buffering move took net ``_018633_`` (driver
+``_062782_/Y``, an ``OR2x2``, loads ``place22421/A`` and ``_062783_/A``) on
+the path to ``_113865_/D``, the worst endpoint. The global router looked the
+net up among its own nets, found none and read through the empty entry.
+
+``repair_timing`` sets the parasitics source to detailed routing whenever
+every net of the block has wires (``design_is_routed``). In that mode the
+resizer builds its buffer trees from global routes and marks every net that
+it changes as dirty in the global router. A session that reads a routed
+database and has not run ``global_route`` holds neither. With buffering
+switched off, the first threshold-voltage swap crashed the same way, in
+``grt::GlobalRouter::addDirtyNet`` under ``odb::dbInst::swapMaster``. Round 1
+had escaped because ``repair_design`` added 46 buffers ahead of it, so that
+the database counted as unrouted and the resizer kept placement estimates.
+In round 2 ``repair_design`` found 8 slew violations and added nothing.
+
+With a global route in the session first (6 s on the routed database), the
+swaps run, but buffering still fails: ``RSZ-0075`` (makeBufferedNet failed)
+on ten drivers, then ``[ERROR RSZ-0074] ... pin 'xin_q\[297\]$_DFF_P_/QN' and
+net '_011082_' ... found route to 1 pins, expected 2``, as in the second
+round of run held. The stage now routes globally before each repair, and on
+a routed database it repairs setup by sizing and threshold-voltage swaps
+only (``-skip_buffering -skip_gate_cloning``). Without a detailed route, that
+repair took round 2 from -22.9 ps to +2.2 ps by the resizer's own timing
+(66 cells, 15 sized up, 51 swapped), and 8 hold buffers took hold to
++10.0 ps.
+
+Three further changes came with the second round:
+
+- Each round runs in an openroad session of its own, started by the stage
+  with ``ECO_ROUND`` set, and the stage's own session reads the last round's
+  result for the fill. The detailed router of run held kept 31.5 GB to the end
+  of its session, through the next round's extraction and repair, so a second
+  route in that session would not have fitted beside other work.
+- A cell whose master changes to one of the same outline, pins and routing
+  obstructions (a threshold-voltage swap; the kit's L, R and SL views differ
+  only in their implant layers) keeps its wires and its place. In the trial
+  above, 49 of the 66 resized cells were such swaps, and 43 nets were left
+  to route.
+- Slew is checked with the extracted parasitics before the repair. Round 1's
+  routed database held 27 pins over the 320 ps limit at SS (17 at FF), on 8
+  signal nets and the clock input ``core_clk``, up to 457 ps at
+  ``_072281_/B``. ``repair_design`` judges a net by its Steiner estimate and
+  left them all. The six of them that were looked at run 50 um to 140 um from
+  driver to far load (``net25028``, for example, is a ``BUFx6f`` driving
+  39.4 fF of wire). Each signal net now gets a
+  ``BUFx4f_ASAP7_75t_SL`` halfway from its driver to its failing loads, which
+  it drives. Without its names given, ``insert_buffer`` crashed (signal 11 in
+  ``odb::dbBlock::makeNewInstName``). A round now also runs for slew alone.
+
+The first attempt of run fixed 2 had no slew step and repaired by sizing
+only. It was killed by the kernel in pass 0 of the detailed route at 33.6 GB,
+when jobs outside the lock held about 14 GB. Run fixed 2 then ran with the
+slew step. Its 8 slew buffers left the database unrouted, so the repair used
+every move with placement estimates, as in round 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extracted, SS setup and FF hold
+     - Before (held, round 1 routed)
+     - After run fixed 2
+   * - setup WNS, slow corner
+     - -22.9 ps (``_113865_/D``)
+     - -11.8 ps (``u_layer_state.run_q[801]$_DFF_P_/D``)
+   * - setup TNS, failing endpoints
+     - -438.0 ps, 47
+     - -119.4 ps, 24
+   * - hold WNS, fast corner
+     - +8.9 ps
+     - +10.0 ps
+   * - hold WNS, slow corner
+     - +20.8 ps
+     - +20.9 ps
+   * - pins over the slew limit, SS
+     - 27 (457.1 ps at ``_072281_/B``)
+     - 1 (334.0 ps at ``clkbuf_0_core_clk/A``)
+   * - pins over the slew limit, FF
+     - 17 (447.4 ps)
+     - 0
+   * - pins over the capacitance or fanout limit
+     - 0
+     - 0
+   * - router markers
+     - 0
+     - 0
+
+The figures come from ``report_checks``, ``report_check_types`` and the
+timer's violation counts in a session of their own, with the round's
+extraction read for each corner. The repair read +5.1 ps by its own timing
+and the route ended at -11.8 ps, so the placement estimates of the changed
+nets were again about 17 ps too kind (24 ps in round 1). The detailed route
+took 5 min of pin access and 4 passes (24.6 min), and the whole stage 37 min
+at 34.4 GB. Fill placed 114,505 cells, and ``check_antennas`` found 0
+violations.
 
 Result and settings
 ===================
