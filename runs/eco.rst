@@ -149,6 +149,12 @@ Runs
      - 587, 39, 23, 0
      - setup -11.8 ps, hold +10.0 ps
      - 1,824 s of route, 37 min, 34.4 GB
+   * - rounds 3 and 4, round 3
+     - fixed 2 routed, ``ECO_ROUNDS=2``
+     - 37 resized (27 in place), 2 hold buffers, 21 nets, 15 cut nets
+     - 620, 33, 19, 2, 2, 0
+     - setup -3.4 ps, hold +10.0 ps
+     - 1,873 s of route, 33.6 GB
 
 Run full3 was killed by the kernel's out-of-memory handler when the
 incremental global-route test above (4.1 GB) and other jobs ran beside it.
@@ -315,19 +321,49 @@ took 5 min of pin access and 4 passes (24.6 min), and the whole stage 37 min
 at 34.4 GB. Fill placed 114,505 cells, and ``check_antennas`` found 0
 violations.
 
+Run rounds 3 and 4 is the stage with ``ECO_ROUNDS=2`` on the routed result
+of run fixed 2 (``ECO_INPUT``), so that both rounds and the fill ran in one
+call of the stage. Round 3 found only the clock input over the slew limit,
+so nothing was buffered and the database stayed routed. The setup repair
+therefore ran by sizing only, the path that had crashed, and resized 37
+cells (8 sized up, 29 swapped), of which 27 kept their wires. With 2 hold
+buffers, 21 nets and the 15 cut nets were routed again, and the route ended
+with 0 markers after 6 passes. With extracted parasitics setup was -3.4 ps
+on a single endpoint (``u_layer_state.run_q[590]$_DFF_P_/D``, TNS -3.4 ps),
+hold +10.0 ps at FF and +20.9 ps at SS, and only ``clkbuf_0_core_clk/A``
+(334.0 ps at SS) was over the slew limit. The repair had read +5.1 ps, so
+the gap between the resizer's timing and the extracted one was 8 ps on a
+round of sizing alone.
+
 Result and settings
 ===================
 
-The stage is to run with ``ECO_ROUNDS=1`` and ``ECO_GLOBAL=full`` (the default)
-at ``THREADS=8``, under the memory lock. On P7 that round took setup from
--66.4 ps to -22.9 ps (TNS -3.2 to -0.4 ns) and hold from -12.1 ps to +8.9 ps,
-both with extracted parasitics, and the route ended with 0 markers. The stage
-still only fills by default (``ECO_ROUNDS=0``). Setup is not met after one
-round. No filled database or sign-off run was made from round 1 of run held:
-its routed database is ``build/ldpc_partition/eco_held1_routed.odb``, and
-the stage with ``ECO_INPUT=eco_held1_routed ECO_ROUNDS=0`` fills it. The
-``final.odb`` of the build is that of pass 2 (-97.7 ps, 0 markers).
+The stage is to run under the memory lock at ``THREADS=8``, with
+``ECO_GLOBAL=full`` (the default) and as many rounds as ``ECO_ROUNDS`` allows.
+The stage still only fills by default (``ECO_ROUNDS=0``). Its interface is
+unchanged: the same make targets, ``ECO_ROUNDS``, ``ECO_INPUT``,
+``ECO_GLOBAL`` and ``DRT_PASSES``, and the same files
+(``eco_round<N>_routed.odb``, ``final.odb``, ``eco_timing.rpt``). New are one
+log for each round (``eco_round<N>.log``), the slew report ``eco_slew.rpt``,
+the stop ``FLW-0041`` when that report cannot be read, and ``ECO_ROUND``,
+which the stage sets for its own round sessions. ``ECO_ROUNDS`` above 1 no
+longer stops the stage (``FLW-0040`` is gone). A round's routed database is
+named by its number within the call, so ``ECO_INPUT`` should not name the
+file that the call will write.
 
-Not checked: the DRT-1231 retry on a real failure, a second round, and any
-other database than P7. Each run needed about 34.7 GB at its peak, and three
-of them were killed by the kernel when jobs outside the lock took 19 GB.
+On P7, from the routed database of run held (one round, -22.9 ps), two more
+rounds took setup to -3.4 ps on one endpoint, with hold at +10.0 ps, one pin
+over the slew limit (the clock input) and 0 router markers. Setup is not met
+yet. Every round routed about 30 minutes and needed 33.6 GB to 34.4 GB, so
+each costs the memory lock for about 40 minutes. The filled database of the
+build is that of the last call (``final.odb``). No sign-off run was made from
+any of them.
+
+Not checked: the DRT-1231 retry on a real failure, the slew buffers on
+another database than P7, ``ECO_GLOBAL=incremental`` with the new global route
+before the repair, and any other database than P7. The slew check and its
+buffers use the flow's extraction (``flow/extract.tcl``); sign-off's
+electrical check counted 117 pins over the limit on P7 before any ECO, and
+it has not been run on these results. The clock input ``core_clk`` reaches
+its root buffer ``clkbuf_0_core_clk`` 136 um from the port (42.1 fF of wire)
+at 334 ps at SS, and no ECO round touches clock nets.
