@@ -139,7 +139,7 @@ Runs
      - 3 min
    * - fixed 2, first attempt
      - held, round 1 routed
-     - 8 in place of 66 cells, 8 hold buffers, 43 nets
+     - 66 resized (49 in place), 8 hold buffers, 43 nets, 15 cut nets
      - killed in pass 0
      - none
      - killed by the kernel at 33.6 GB
@@ -155,6 +155,12 @@ Runs
      - 620, 33, 19, 2, 2, 0
      - setup -3.4 ps, hold +10.0 ps
      - 1,873 s of route, 33.6 GB
+   * - rounds 3 and 4, round 4
+     - round 3 routed
+     - 9 resized (4 in place), 9 nets, 13 cut nets
+     - 236, 23, 12, 0
+     - setup -4.9 ps, hold +10.0 ps
+     - 2,089 s of route, 78 min for both rounds, 35.8 GB
 
 Run full3 was killed by the kernel's out-of-memory handler when the
 incremental global-route test above (4.1 GB) and other jobs ran beside it.
@@ -260,8 +266,9 @@ Three further changes came with the second round:
   of its session, through the next round's extraction and repair, so a second
   route in that session would not have fitted beside other work.
 - A cell whose master changes to one of the same outline, pins and routing
-  obstructions (a threshold-voltage swap; the kit's L, R and SL views differ
-  only in their implant layers) keeps its wires and its place. In the trial
+  obstructions keeps its wires and its place. That is a threshold-voltage
+  swap, since the kit's L, R and SL views differ only in their implant
+  layers. In the trial
   above, 49 of the 66 resized cells were such swaps, and 43 nets were left
   to route.
 - Slew is checked with the extracted parasitics before the repair. Round 1's
@@ -284,41 +291,69 @@ every move with placement estimates, as in round 1.
 .. list-table::
    :header-rows: 1
 
-   * - Extracted, SS setup and FF hold
-     - Before (held, round 1 routed)
-     - After run fixed 2
-   * - setup WNS, slow corner
-     - -22.9 ps (``_113865_/D``)
-     - -11.8 ps (``u_layer_state.run_q[801]$_DFF_P_/D``)
-   * - setup TNS, failing endpoints
-     - -438.0 ps, 47
-     - -119.4 ps, 24
-   * - hold WNS, fast corner
+   * - Extracted
+     - Before (held, round 1)
+     - After fixed 2
+     - After round 3
+     - After round 4
+   * - setup WNS, SS
+     - -22.9 ps
+     - -11.8 ps
+     - -3.4 ps
+     - -4.9 ps
+   * - setup TNS, SS
+     - -438.0 ps
+     - -119.4 ps
+     - -3.4 ps
+     - -5.4 ps
+   * - failing setup endpoints
+     - 47
+     - 24
+     - 1
+     - 2
+   * - hold WNS, FF
      - +8.9 ps
      - +10.0 ps
-   * - hold WNS, slow corner
+     - +10.0 ps
+     - +10.0 ps
+   * - hold WNS, SS
      - +20.8 ps
      - +20.9 ps
+     - +20.9 ps
+     - +20.9 ps
    * - pins over the slew limit, SS
-     - 27 (457.1 ps at ``_072281_/B``)
-     - 1 (334.0 ps at ``clkbuf_0_core_clk/A``)
+     - 27 (457.1 ps)
+     - 1 (334.0 ps)
+     - 1 (334.0 ps)
+     - 1 (334.0 ps)
    * - pins over the slew limit, FF
      - 17 (447.4 ps)
      - 0
+     - 0
+     - 0
    * - pins over the capacitance or fanout limit
+     - 0
+     - 0
      - 0
      - 0
    * - router markers
      - 0
      - 0
+     - 0
+     - 0
+
+The worst setup endpoint was ``_113865_/D`` before, then
+``u_layer_state.run_q[801]$_DFF_P_/D`` and, in rounds 3 and 4,
+``u_layer_state.run_q[590]$_DFF_P_/D``. The one pin left over the slew limit
+is the clock input ``clkbuf_0_core_clk/A``.
 
 The figures come from ``report_checks``, ``report_check_types`` and the
 timer's violation counts in a session of their own, with the round's
-extraction read for each corner. The repair read +5.1 ps by its own timing
-and the route ended at -11.8 ps, so the placement estimates of the changed
-nets were again about 17 ps too kind (24 ps in round 1). The detailed route
-took 5 min of pin access and 4 passes (24.6 min), and the whole stage 37 min
-at 34.4 GB. Fill placed 114,505 cells, and ``check_antennas`` found 0
+extraction read for each corner. In run fixed 2 the repair read +5.1 ps by
+its own timing and the route ended at -11.8 ps, so the placement estimates
+of the changed nets were again about 17 ps too kind (24 ps in round 1). Its
+detailed route took 5 min of pin access and 4 passes (24.6 min), and the
+whole stage 37 min at 34.4 GB. Fill placed 114,505 cells, and ``check_antennas`` found 0
 violations.
 
 Run rounds 3 and 4 is the stage with ``ECO_ROUNDS=2`` on the routed result
@@ -334,6 +369,15 @@ hold +10.0 ps at FF and +20.9 ps at SS, and only ``clkbuf_0_core_clk/A``
 (334.0 ps at SS) was over the slew limit. The repair had read +5.1 ps, so
 the gap between the resizer's timing and the extracted one was 8 ps on a
 round of sizing alone.
+
+Round 4 resized 9 cells (5 sized up, 4 swapped in place) and read +5.3 ps
+by its own timing, but came out at -4.9 ps on the same endpoint, and
+``u_layer_state.run_q[576]$_DFF_P_/D`` fell to -0.5 ps (TNS -5.4 ps). The
+nets of the sized-up cells were routed again, and the round lost 1.5 ps
+where it meant to gain 8.7 ps. That path was not taken apart. The route
+waited 7 minutes, stopped before pin access, for the memory that jobs
+outside the lock held. Fill placed 114,501 cells, ``check_antennas`` found
+0 violations, and the whole call took 78 min at 35.8 GB.
 
 Result and settings
 ===================
@@ -351,18 +395,24 @@ longer stops the stage (``FLW-0040`` is gone). A round's routed database is
 named by its number within the call, so ``ECO_INPUT`` should not name the
 file that the call will write.
 
-On P7, from the routed database of run held (one round, -22.9 ps), two more
-rounds took setup to -3.4 ps on one endpoint, with hold at +10.0 ps, one pin
-over the slew limit (the clock input) and 0 router markers. Setup is not met
-yet. Every round routed about 30 minutes and needed 33.6 GB to 34.4 GB, so
-each costs the memory lock for about 40 minutes. The filled database of the
-build is that of the last call (``final.odb``). No sign-off run was made from
-any of them.
+On P7, from the routed database of run held (one round, -22.9 ps), three
+more rounds took setup to -3.4 ps on one endpoint after round 3 and -4.9 ps
+on two after round 4, with hold at +10.0 ps, one pin over the slew limit
+(the clock input) and 0 router markers. Setup is not met. The resizer's own
+timing was 8 ps to 10 ps kinder than the extraction after a round of sizing,
+more than the 5 ps setup margin of the repair. A larger margin for the
+rounds after the first has not been tried. Every round routed for about 30
+minutes and needed 33.6 GB to 35.8 GB, so each holds the memory lock for
+about 40 minutes. The filled database of the
+build is that of round 4 (``final.odb``). Round 3's routed database, the
+better one, is kept as ``build/ldpc_partition/eco2_round3_routed.odb``, and
+the stage with ``ECO_INPUT=eco2_round3_routed ECO_ROUNDS=0`` fills it. No
+sign-off run was made from any of them.
 
 Not checked: the DRT-1231 retry on a real failure, the slew buffers on
 another database than P7, ``ECO_GLOBAL=incremental`` with the new global route
 before the repair, and any other database than P7. The slew check and its
-buffers use the flow's extraction (``flow/extract.tcl``); sign-off's
+buffers use the flow's extraction (``flow/extract.tcl``). Sign-off's
 electrical check counted 117 pins over the limit on P7 before any ECO, and
 it has not been run on these results. The clock input ``core_clk`` reaches
 its root buffer ``clkbuf_0_core_clk`` 136 um from the port (42.1 fF of wire)
