@@ -373,8 +373,15 @@ round of sizing alone.
 Round 4 resized 9 cells (5 sized up, 4 swapped in place) and read +5.3 ps
 by its own timing, but came out at -4.9 ps on the same endpoint, and
 ``u_layer_state.run_q[576]$_DFF_P_/D`` fell to -0.5 ps (TNS -5.4 ps). The
-nets of the sized-up cells were routed again, and the round lost 1.5 ps
-where it meant to gain 8.7 ps. That path was not taken apart. The route
+round lost 1.5 ps where it meant to gain 8.7 ps. On the worst path the
+swap of ``place23865`` (``BUFx6f``, L to SL), whose 17.6 fF of wire was
+kept, cut the cell's delay by 7.4 ps but added 9.8 ps of wire delay and took
+the slew at ``_062479_/B`` from 64 ps to 89 ps, which slowed that gate by
+4.3 ps. Sizing ``_062525_`` up to ``OR2x6`` gained back 6 ps. In this mode
+the resizer takes a changed net's parasitics from its global route, not
+from the extraction (the ``EST-0026`` warnings of missing routes come from
+there), which is the likely reason that it saw a gain, but this was not
+traced in the resizer. The route
 waited 7 minutes, stopped before pin access, for the memory that jobs
 outside the lock held. Fill placed 114,501 cells, ``check_antennas`` found
 0 violations, and the whole call took 78 min at 35.8 GB.
