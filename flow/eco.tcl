@@ -3,13 +3,39 @@
 # Timing is read with parasitics extracted from the routed wires (the
 # kit's extraction rules, as for the views), setup is repaired at SS and
 # hold at FF, and only the nets whose pins were added, resized or moved are
-# rerouted in detail. With ECO_ROUNDS=1 one round is run unless nothing
-# fails; with ECO_ROUNDS=0 the stage only fills.
+# rerouted in detail. ECO_ROUNDS rounds are run at most, each in a session
+# of its own, and a round that finds nothing failing ends them; with
+# ECO_ROUNDS=0 the stage only fills.
 set level $::env(LEVEL)
 set input routed
 if {[info exists ::env(ECO_INPUT)]} {
   set input $::env(ECO_INPUT)
 }
+set rounds 0
+if {[info exists ::env(ECO_ROUNDS)]} {
+  set rounds $::env(ECO_ROUNDS)
+}
+
+# rounds
+# Each round is this script again in a new session (ECO_ROUND), which reads
+# the result of the round before. The detailed router keeps its memory to the
+# end of its session (31.5 GB of P7 through the next round's extraction), and
+# a second repair after a global route in the same session stopped on
+# RSZ-0074.
+if {![info exists ::env(ECO_ROUND)]} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set result build/$level/eco_round${round}_routed.odb
+    set start [clock seconds]
+    exec env ECO_ROUND=$round ECO_INPUT=$input openroad -no_init -no_splash -exit -threads [thread_count] \
+      -log build/$level/eco_round$round.log flow/eco.tcl >@stdout 2>@stderr
+    if {![file exists $result] || [file mtime $result] < $start} {
+      puts "eco: round $round, nothing to repair"
+      break
+    }
+    set input eco_round${round}_routed
+  }
+}
+
 read_db build/$level/$input.odb
 source flow/corners.tcl
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
@@ -30,18 +56,6 @@ set_global_routing_layer_adjustment M2-$top_layer 0.15
 set_global_routing_layer_adjustment M2 0.3
 set_global_routing_layer_adjustment M3 0.2
 
-# One round a session: a second repair in the session of a global route
-# stops on RSZ-0074 (the resizer builds its trees from those routes, which
-# miss pins by then). A further round would read the routed result of the
-# last one (ECO_INPUT=eco_round1_routed), but on P7 its buffering move
-# crashed in the global router (signal 11), so none has run to the end.
-set rounds 0
-if {[info exists ::env(ECO_ROUNDS)]} {
-  set rounds $::env(ECO_ROUNDS)
-}
-if {$rounds > 1} {
-  utl::error FLW 40 "ECO_ROUNDS is 0 or 1"
-}
 set incremental [expr {[info exists ::env(ECO_GLOBAL)] && $::env(ECO_GLOBAL) eq "incremental"}]
 set passes 20
 if {[info exists ::env(DRT_PASSES)]} {
@@ -82,6 +96,152 @@ proc snapshot {} {
     dict set state [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
   }
   return $state
+}
+
+# Far loads over the slew limit, by net
+# The resizer judges a net's slew by its Steiner estimate, and on P7 it left
+# long nets whose far loads read up to 457 ps (limit 320 ps) with extracted
+# parasitics. Clock nets are left to the tree. The report is parsed, and a
+# count that differs from the timer's own stops the stage.
+proc slow_loads {} {
+  global level block
+  set report build/$level/eco_slew.rpt
+  report_check_types -max_slew -violators -max_count 100000 -no_line_splits > $report
+  set pins {}
+  set stream [open $report]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  close $stream
+  set count [sta::max_slew_violation_count]
+  if {[llength $pins] != $count} {
+    utl::error FLW 41 "[llength $pins] slew violations read from $report, the timer counts $count"
+  }
+  set loads [dict create]
+  foreach name $pins {
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    if {[$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    if {[get_property $pin direction] eq "input"} {
+      dict lappend loads [$net getName] $name
+    } elseif {![dict exists $loads [$net getName]]} {
+      dict set loads [$net getName] {}
+    }
+  }
+  return $loads
+}
+
+# Each net with far loads over the limit gets a buffer halfway from its
+# driver to those loads, which drives them. A net whose driver alone is over
+# hands the farther half of its loads to the buffer.
+proc split_slow_nets {loads tag} {
+  global block
+  set count 0
+  dict for {name far} $loads {
+    set net [$block findNet $name]
+    set driver {}
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      if {[$iterm isOutputSignal]} {
+        set driver $point
+      } else {
+        dict set sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $point
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      if {[$bterm getIoType] eq "INPUT"} {
+        set driver $point
+      }
+    }
+    if {$driver eq "" || [dict size $sinks] == 0} {
+      continue
+    }
+    lassign $driver x0 y0
+    if {[llength $far] == 0} {
+      set reach 0
+      dict for {sink point} $sinks {
+        lassign $point x y
+        set reach [expr {max($reach, abs($x - $x0) + abs($y - $y0))}]
+      }
+      dict for {sink point} $sinks {
+        lassign $point x y
+        if {abs($x - $x0) + abs($y - $y0) > $reach / 2} {
+          lappend far $sink
+        }
+      }
+    }
+    set x_sum 0
+    set y_sum 0
+    set load_pins {}
+    foreach sink $far {
+      set key [string map {\\ {}} $sink]
+      dict for {sink_name point} $sinks {
+        if {[string map {\\ {}} $sink_name] eq $key} {
+          lassign $point x y
+          set x_sum [expr {$x_sum + $x}]
+          set y_sum [expr {$y_sum + $y}]
+          lappend load_pins [get_pins [string map {[ \\[ ] \\]} $key]]
+        }
+      }
+    }
+    if {[llength $load_pins] == 0} {
+      continue
+    }
+    set units [$block getDbUnitsPerMicron]
+    set x [expr {($x0 + $x_sum / [llength $load_pins]) / 2.0 / $units}]
+    set y [expr {($y0 + $y_sum / [llength $load_pins]) / 2.0 / $units}]
+    # without its names given, insert_buffer crashed (signal 11)
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_SL -net $name -load_pins $load_pins -location [list $x $y] \
+      -buffer_name ${tag}_$count -net_name ${tag}_${count}_net
+    incr count
+  }
+  return $count
+}
+
+# Same place and orientation, and the same master or one with the same
+# outline, pins and routing obstructions (a threshold-voltage swap), so that
+# the instance's wires can stay.
+proc kept_in_place {before after} {
+  lassign $before x0 y0 orient0 master0
+  lassign $after x1 y1 orient1 master1
+  if {$x0 != $x1 || $y0 != $y1 || $orient0 ne $orient1} {
+    return 0
+  }
+  return [expr {$master0 eq $master1 || [footprint $master0] eq [footprint $master1]}]
+}
+
+proc footprint {name} {
+  global footprints
+  if {[info exists footprints($name)]} {
+    return $footprints($name)
+  }
+  set master [[ord::get_db] findMaster $name]
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        set layer_name [expr {$layer eq "NULL" ? "" : [$layer getName]}]
+        lappend shapes [list [$mterm getName] $layer_name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}} {
+      lappend shapes [list OBS [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set footprints($name) [list [$master getWidth] [$master getHeight] [lsort $shapes]]
+  return $footprints($name)
 }
 
 # Kept wires cut on a gcell line over a pin of their own net
@@ -181,23 +341,44 @@ proc nets_cut_over_pins {} {
   return $found
 }
 
-for {set round 1} {$round <= $rounds} {incr round} {
+# one round, in a session of its own
+if {[info exists ::env(ECO_ROUND)]} {
+  set round $::env(ECO_ROUND)
   lassign [extracted_timing "round${round}_before"] setup hold
-  if {$setup >= 0 && $hold >= 0} {
+  set slow [slow_loads]
+  if {$setup >= 0 && $hold >= 0 && [dict size $slow] == 0} {
     puts "eco: round $round, nothing to repair"
-    break
+    exit
   }
   set before [snapshot]
   set nets_before [dict create]
   foreach net [$block getNets] {
     dict set nets_before [$net getName] [llength [$net getITerms]]
   }
+  # On a database whose every net has wires, repair_timing takes the
+  # parasitics as detailed routes, and the resizer then marks the nets that it
+  # changes in the global router and builds its buffer trees from global
+  # routes. A session that has not routed holds neither, and the resizer
+  # crashed (signal 11, P7's second round on net _018633_), so the nets are
+  # routed globally first. Buffering and cloning stay off there, since trees
+  # taken from those routes miss pins (RSZ-0074, RSZ-0075); sizing and
+  # threshold-voltage swaps remain. Once a buffer has been added (by
+  # repair_design or for slew) the database counts as unrouted, and every
+  # move is used with placement estimates.
   if {$incremental} {
     global_route -start_incremental
+  } else {
+    global_route -congestion_iterations 10 -allow_congestion
   }
   repair_design
+  puts "eco: round $round, [split_slow_nets $slow eco${round}_slew] of [dict size $slow] nets with far loads over the slew limit buffered"
   if {$setup < 0} {
-    repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal
+    set moves {}
+    if {[design_is_routed]} {
+      set moves {-skip_buffering -skip_gate_cloning}
+      puts "eco: round $round, database routed, setup repaired by sizing only"
+    }
+    repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal {*}$moves
   }
   repair_timing -hold -hold_margin 10
 
@@ -211,7 +392,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set name [$inst getName]
     set state [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-        && [dict get $before $name] eq $state} {
+        && [kept_in_place [dict get $before $name] $state]} {
       $inst setPlacementStatus FIRM
       lappend held $inst
     }
@@ -222,12 +403,16 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   set after [snapshot]
 
-  # Nets on an instance that is new, moved, flipped or of another master lose
-  # their wires, and so do nets whose pin count changed, so that the detailed
-  # router routes them again; the rest keep theirs.
+  # Nets on an instance that is new, moved, flipped or of another footprint
+  # lose their wires, and so do nets whose pin count changed, so that the
+  # detailed router routes them again; the rest keep theirs.
   set touched [dict create]
+  set swapped 0
   dict for {name state} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+    if {[dict exists $before $name] && [kept_in_place [dict get $before $name] $state]} {
+      if {[dict get $before $name] ne $state} {
+        incr swapped
+      }
       continue
     }
     foreach iterm [[$block findInst $name] getITerms] {
@@ -246,7 +431,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
   }
   set changed [expr {[dict size $after] - [dict size $before]}]
-  puts "eco: round $round, $changed instances added, [dict size $touched] nets to reroute"
+  puts "eco: round $round, $changed instances added, $swapped swapped in place, [dict size $touched] nets to reroute"
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -309,6 +494,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   close $report
   puts "eco: round $round, $markers router markers left"
   write_db build/$level/eco_round${round}_routed.odb
+  exit
 }
 extracted_timing final
 check_antennas -report_file build/$level/antennas.rpt
