@@ -136,8 +136,10 @@ Survivors and how each is settled
    * - top 26
      - boundary-decision delay line of partition 0 shortened from 6 to 4
        stages
-     - analysis only
-     - open
+     - cone check and lemma proofs,
+       ``tests/mutants/boundary_delay_proof.sh``
+     - proved equivalent at partition 0's inputs where it takes them;
+       still a survivor in the sign-off run
    * - partition 98
      - the layer state's store counter leaves reset at 1, so one store of
        word 3 of layer 0 follows reset
@@ -389,6 +391,58 @@ valid no longer follows the read condition, the output differs in frame 21.
 The proof rests on the cone check for the rest of the partition and on the
 copied registers matching the RTL; it is not a proof of the whole top.
 
+Top 26, boundary-decision delay: cone check and two lemmas
+----------------------------------------------------------
+
+The hub delays ``bt_dec``, the boundary-table entry that the sequencer's
+``bt_col`` selects, by six registers on its way to partition 0's
+``nbr_in_dec`` and ``nbr_in_soft``. The mutant feeds the fourth register
+from the first, so the pins show in ``I+6`` the entry of ``I+2`` instead of
+that of ``I``, where ``I`` is the cycle of a second-pass read command
+(``seq_op`` 2). ``tests/mutants/boundary_delay_proof.sh`` shows in three
+steps that partition 0 takes the same decisions from both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What it shows
+     - Result
+   * - cone check (Yosys, partition with ``part_index`` tied to 0)
+     - nothing reads ``nbr_in_soft``, and ``nbr_in_dec`` reaches only its
+       input register and, behind it, the re-equalizer's ``dec_hold``, an
+       enabled register that reads the stage pipeline
+     - holds
+   * - sequencer lemma (PDR, matrix memory and matrix check cut out, every
+       input free)
+     - a command with ``seq_op`` 2 in ``I`` follows ``mv_done`` in ``I-2``,
+       no other follows in ``I+1`` or ``I+2``, and ``bt_col`` holds from
+       ``I`` to ``I+2`` unless a reset comes between
+     - proved, 35 clauses, 0.19 s
+   * - sample mover lemma (PDR, burst buffer answering a grant in the next
+       cycle, every other input free)
+     - the boundary table is never written in the second and third cycle
+       after a cycle with ``mv_done``
+     - proved, 5 clauses, 0.04 s
+
+``dec_hold`` loads in stage 1 of the re-equalizer, which is ``I+7`` for the
+command of ``I``, from the input register that holds the pins of ``I+6``.
+The table entries that ``bt_col`` selects are the same in ``I`` and
+``I+2``, since the mover does not write the table in ``I`` or ``I+1``, so
+``bt_dec`` is the same in ``I`` and ``I+2``. A reset between ``I`` and
+``I+7`` clears the partition's command pipeline, and the load does not
+happen. Every register of partition 0 therefore holds the same value in
+both designs, and so does every output of the top. In the RTL, ``dec_hold``
+is loaded only by that stage, and the top connects the hub's outputs for
+partition 0 only to ``u_partition_0``; both were read, not proved.
+
+Asked for windows that the design does not keep, the same script fails:
+with ``wrong_windows`` the cone check of a partition with ``part_index`` 1
+finds ``nbr_in_soft`` read, and bounded model checking finds a second read
+four cycles after the first (frame 24) and a table write some cycles after
+``mv_done`` (frame 368). The proofs take about 2 minutes, the failing runs
+about 6, and neither is part of ``make test``.
+
 Survivors left open
 -------------------
 
@@ -396,20 +450,6 @@ None of the following is caught by a bench run or settled by a proof. Each
 is described with what it changes and why no bench run can show it, as far
 as the analysis and the probe runs below go.
 
-- Top 26: partition 0's boundary decisions reach its pins two cycles early
-  (a delay of 4 instead of 6). Partition 0 takes them once a column, at one
-  stage of the re-equalizer. The table output changes only when the
-  sequencer's ``bt_col`` moves to a new second-pass column, at least 4
-  cycles apart, or when the sample move writes the table. The move of the
-  next codeword starts only after ``mv_ack``, which comes with the write of
-  the last second-pass column, 14 cycles after its read, and a codeword's
-  second pass waits for its own move to finish (``mv_ok``), so no table
-  write falls within two cycles of a column's read. A probe in seven bench
-  runs (``workload``, ``review_a`` to ``review_c``, ``overrun``,
-  ``backpressure``, ``core_reset``) found second-pass columns at least 4
-  cycles apart and no other change of the table output within 356 cycles
-  of a new column. A proof needs the sequencer and the sample mover and
-  was not attempted.
 - Partition 93: the write-back that a waiting read forces (``block_any``)
   also reads at the address of word register 0. Partition 101 sets a
   register's allocation flag in the cycles without a new word instead of
@@ -445,7 +485,7 @@ Known weaknesses
   21 (run record Model runs: the check-message cap). The new case
   ``codes`` uses failing words at scale 16 and does not change that
   figure.
-- The survivors above stay open: top 26, partition 93, 101 and 104. Top 7
+- The survivors above stay open: partition 93, 101 and 104. Top 7, 26
   and 102 and partition 98 and 100 are proved here, and partition 95 is
   settled by a control proof and an argument, but all still count as
   survivors in the sign-off runs. The partition's control bar is met
