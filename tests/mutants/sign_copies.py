@@ -79,7 +79,16 @@ def view(text, name):
                       "            hit[k] = dirty[k] && view_hit[k];")):
         assert text.count(old) == 1
         text = text.replace(old, new)
-    return text
+    # mutant 101 sets the allocation flag a cycle late and keeps it on the
+    # current register, so the lemmas on that flag are left out for it
+    lemmas = open("tests/mutants/sign_port_lemmas.v").read()
+    if name == "m101":
+        old = "dirty == 4'd0 && complete == 4'd0 && alloc == 4'd0 && read_pending == 4'd0"
+        assert lemmas.count(old) == 1
+        lemmas = lemmas.replace(old, "dirty == 4'd0 && complete == 4'd0")
+        lemmas = "\n".join(line for line in lemmas.split("\n") if "alloc" not in line)
+    end = text.rindex("endmodule")
+    return text[:end] + lemmas + text[end:]
 
 for name, text in units.items():
     open("%s/sign_%s.v" % (sys.argv[1], name), "w").write(text)

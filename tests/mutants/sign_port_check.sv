@@ -4,6 +4,7 @@ module sign_port_check (
     input  wire         edge_valid,
     input  wire [7:0]   edge_index,
     input  wire         edge_fetch,
+    input  wire         edge_last,
     input  wire [63:0]  new_sign,
     input  wire         p2_valid,
     input  wire [7:0]   p2_edge,
@@ -81,42 +82,66 @@ module sign_port_check (
     endgenerate
 
     // sequencer's edge stream
-    // An iteration walks its entries in order, at most one a cycle, and the
-    // next starts at entry 0 after an entry of 68 or more (every column is
-    // used at least once). Old signs are fetched in whole iterations, and
-    // the stream starts at entry 0 after a reset.
+    // An iteration walks its entries in order, at most one a cycle, in
+    // layers of 12 or more entries whose first entries are 12 or more cycles
+    // apart. The next iteration starts at entry 0 after a layer's last entry
+    // of 68 or more (every column is used at least once). Old signs are
+    // fetched in whole iterations, and the stream starts at entry 0 after a
+    // reset. edge_last marks a layer's last entry.
     reg       edge_seen = 1'b0;
     reg [7:0] edge_prev = 8'd0;
     reg       fetch_prev = 1'b0;
+    reg       last_prev = 1'b0;
+    reg [3:0] layer_size = 4'd0;
+    reg [3:0] since_first = 4'd15;
+    reg [7:0] layer_first = 8'd0;
     always @(posedge clk) begin
         if (!rst_n) begin
             edge_seen <= 1'b0;
-        end else if (edge_valid) begin
-            edge_seen <= 1'b1;
-            edge_prev <= edge_index;
-            fetch_prev <= edge_fetch;
+            last_prev <= 1'b0;
+            since_first <= 4'd15;
+        end else begin
+            if (edge_valid && (!edge_seen || last_prev))
+                since_first <= 4'd1;
+            else if (since_first != 4'd15)
+                since_first <= since_first + 4'd1;
+            if (edge_valid) begin
+                edge_seen <= 1'b1;
+                edge_prev <= edge_index;
+                fetch_prev <= edge_fetch;
+                last_prev <= edge_last;
+                if (!edge_seen || last_prev) begin
+                    layer_size <= 4'd1;
+                    layer_first <= edge_index;
+                end else if (layer_size != 4'd15) begin
+                    layer_size <= layer_size + 4'd1;
+                end
+            end
         end
     end
-    wire edge_wrap = edge_index == 8'd0 && (!edge_seen || edge_prev >= 8'd68);
+    wire edge_wrap = edge_index == 8'd0 && (!edge_seen || last_prev && edge_prev >= 8'd68);
+    wire layer_start = !edge_seen || last_prev;
+    wire [3:0] size_now = layer_start ? 4'd1 : (layer_size == 4'd15 ? 4'd15 : layer_size + 4'd1);
 
     // phase-2 runs
-    // A run starts with p2_first and takes entries in order, with gaps. It
-    // starts where the run before it ended, at entry 0 after an entry of 68
-    // or more (a new iteration), or at entry 0 after a reset, since the runs
-    // follow the layers in order. Run starts are 12 or more cycles apart
-    // (layers of 12 or more entries).
+    // A run starts exactly six cycles after its layer's last entry, with the
+    // layer's first entry and p2_first, and then takes entries in order,
+    // with gaps. The run before it has then ended with the entry before
+    // (layers follow each other), or with an entry of 68 or more before a
+    // run of entry 0; after a reset the first run starts at entry 0.
+    reg [6:1] start_pipe = 6'd0;
+    reg [7:0] start_entry = 8'd0;
     reg       p2_seen = 1'b0;
     reg [7:0] p2_prev = 8'd0;
-    reg [3:0] since_p2_first = 4'd15;
+    wire      p2_start = start_pipe[6];
     always @(posedge clk) begin
         if (!rst_n) begin
+            start_pipe <= 6'd0;
             p2_seen <= 1'b0;
-            since_p2_first <= 4'd15;
         end else begin
-            if (p2_valid && p2_first)
-                since_p2_first <= 4'd1;
-            else if (since_p2_first != 4'd15)
-                since_p2_first <= since_p2_first + 4'd1;
+            start_pipe <= {start_pipe[5:1], edge_valid && edge_last};
+            if (edge_valid && edge_last)
+                start_entry <= layer_start ? edge_index : layer_first;
             if (p2_valid) begin
                 p2_seen <= 1'b1;
                 p2_prev <= p2_edge;
@@ -154,13 +179,16 @@ module sign_port_check (
         if (run && edge_valid) begin
             assume (edge_index == edge_prev + 8'd1 && edge_seen || edge_wrap);
             if (!edge_wrap) assume (edge_fetch == fetch_prev);
+            if (layer_start) assume (since_first >= 4'd12);
+            if (edge_last) assume (size_now >= 4'd12);
         end
-                if (run && p2_valid && p2_first) assume (since_p2_first >= 4'd12);
-`ifndef FREE_P2
-        if (run && p2_valid && p2_first)
-            assume (p2_seen ? (p2_edge == p2_prev + 8'd1 || p2_edge == 8'd0 && p2_prev >= 8'd68) : p2_edge == 8'd0);
-`endif
-`ifndef FREE_P2
+`ifdef FREE_P2
+        if (run && p2_valid && !p2_first) assume (p2_seen);
+`else
+        if (run) assume ((p2_valid && p2_first) == p2_start);
+        if (run && p2_start) assume (p2_valid && p2_edge == start_entry
+                                     && (p2_seen ? p2_prev + 8'd1 == start_entry || start_entry == 8'd0 && p2_prev >= 8'd68
+                                                 : start_entry == 8'd0));
         if (run && p2_valid && !p2_first) assume (p2_seen && p2_edge == p2_prev + 8'd1);
 `endif
 `ifndef FORCED
@@ -203,8 +231,8 @@ module sign_port_check (
 `ifdef FORCED
             assert (!held);
 `elsif VIEW
-            assert (new_word == (edge_valid && (!cur_valid || edge_index[1:0] == 2'd0)));
-            assert (p2_need == (p2_valid && (p2_first || !p2_word_valid || p2_edge[1:0] == 2'd0)));
+            assert (new_word == (edge_valid && edge_index[1:0] == 2'd0));
+            assert (p2_need == (p2_valid && (p2_first || p2_edge[1:0] == 2'd0)));
 `else
             if (fetch_pipe[4]) assert (old_sign[0] == reference);
             if (p2_check) assert (p2_sign[0] == p2_expect);

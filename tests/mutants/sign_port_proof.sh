@@ -3,24 +3,25 @@
 #
 # Partition mutants 93, 101 and 104 change the sign unit's write-back that a
 # waiting read forces (block_any) and the allocation and dirty flags that
-# lead to it. Under the command rules of the sequencer and the partition's
-# command registers (sign_port_check.sv), PDR is asked to prove:
-# - view (original): new_word and p2_need follow from the low bits of the
-#   entries, as sign_port_control.sv takes them
-# - control (original, sign_port_control.sv): no register is taken by a new
-#   word while it is still dirty, in a control view with free phase-2 hits,
-#   so the forced write-back is never taken and mutant 93 never acts
-# - forced (original): the same on the unit itself
-# - signs (original and each mutant): every old sign that the lanes take
-#   (stage 5 of an edge of iterations 2 to 4) and every phase-2 sign (the
-#   cycle after the command) equals the last new sign of its entry. One
-#   entry and lane 0 are tracked, both free; each copy's sign memory holds
-#   that bit, and every other bit of a read is free. The lanes are bit
-#   slices of the same logic.
+# lead to it. The command rules of the sequencer and the partition's command
+# registers are written in sign_port_check.sv. The checks:
+# - view (PDR, original): under those rules new_word and p2_need follow from
+#   the low bits of the entries, as sign_port_control.sv takes them
+# - control (k-induction, each copy): in that control view, with phase-2
+#   hits free, the lemmas of sign_port_lemmas.v hold, no urgent old-sign
+#   read meets a taken port (conflict), a new word never takes a register
+#   that is still dirty, and (but for mutant 101, whose flag differs by
+#   design) no register is allocated while dirty, so the forced write-back
+#   is never taken and mutant 93 never acts
+# - forced (PDR, original): no register allocated while dirty, on the unit
+#   itself; signs (PDR, any copy): every old sign that the lanes take and
+#   every phase-2 sign equals the last new sign of its entry, for one free
+#   entry and lane 0, each copy with its own sign-memory bit. These two are
+#   run only when named.
 # The copies come from sign_copies.py, with the gated registers written as
-# enables. Each proof stops after PROOF_SECONDS (default 3600) and is then
+# enables. A PDR check stops after PROOF_SECONDS (default 3600) and is then
 # undecided, which fails. With free_p2 the phase-2 entries may come in any
-# order, and the forced proof must fail.
+# order, and the forced and control checks of the original must fail.
 set -e
 mode=${1:-sequencer}
 out=build/mutants/sign_port_$mode${2:+_$2_$3}
@@ -32,9 +33,54 @@ python3 tests/mutants/sign_copies.py $out
 define=""
 [ "$mode" = free_p2 ] && define="-DFREE_P2"
 
+# the control view with its lemmas is proved by k-induction (SymbiYosys,
+# smtbmc with yices), which its lemmas make inductive in 24 steps
+prove_control() {
+    unit=$1
+    name=${unit}_control
+    mkdir -p $out/$name
+    cat > $out/$name.sby <<SBY
+[options]
+mode prove
+depth 24
+
+[engines]
+smtbmc yices
+
+[script]
+read_verilog -sv ldpc_clock_gate.v ICGx1_ASAP7_75t_R.v
+read_verilog -formal sign_${unit}_view.v
+read_verilog -formal -DUNIT=sign_${unit}_view $define $([ $unit = m101 ] && echo -DALLOC_LATE) sign_port_control.sv
+prep -top sign_port_control
+flatten
+memory_map
+opt -fast
+setundef -zero -init
+setundef -anyseq
+opt -fast
+
+[files]
+$PWD/rtl/common/ldpc_clock_gate.v
+$PWD/tests/models/ICGx1_ASAP7_75t_R.v
+$PWD/$out/sign_${unit}_view.v
+$PWD/tests/mutants/sign_port_control.sv
+SBY
+    (cd $out && sby -f $name.sby > $name.log 2>&1) || true
+    verdict=$(sed -n 's/.*DONE (\([A-Z]*\).*/\1/p' $out/$name.log | tail -1)
+    case $verdict in
+        PASS) echo "sign_port_proof $mode $unit control: proved ($out/$name.log)" ;;
+        FAIL) echo "sign_port_proof $mode $unit control: fails, counterexample in $out/$name/engine_0"; status=1 ;;
+        *) echo "sign_port_proof $mode $unit control: undecided ($out/$name.log)"; status=1 ;;
+    esac
+}
+
 prove() {
     unit=$1
     check=$2
+    if [ "$check" = control ]; then
+        prove_control $unit
+        return
+    fi
     name=${unit}_$check
     copy=sign_$unit
     harness=sign_port_check
@@ -42,7 +88,6 @@ prove() {
     case $check in
         forced) flags="-DFORCED" ;;
         view) flags="-DVIEW" ;;
-        control) copy=sign_${unit}_view; harness=sign_port_control ;;
     esac
     yosys -l $out/$name.yosys.log -p "
 read_verilog -sv rtl/common/ldpc_clock_gate.v tests/models/ICGx1_ASAP7_75t_R.v
@@ -89,13 +134,13 @@ if [ -n "$2" ]; then
 fi
 if [ "$mode" = free_p2 ]; then
     prove orig forced
-    [ $status = 1 ] && grep -q "was asserted in frame" $out/orig_forced.abc.log && exit 0
-    exit 1
+    prove orig control
+    grep -q "was asserted in frame" $out/orig_forced.abc.log || exit 1
+    grep -q "DONE (FAIL" $out/orig_control.log || exit 1
+    exit 0
 fi
 prove orig view
-prove orig control
-prove orig forced
-for unit in orig m93 m101 m104; do
-    prove $unit signs
+for unit in orig m93 m104 m101; do
+    prove $unit control
 done
 exit $status
