@@ -152,9 +152,21 @@ Survivors and how each is settled
        argument below
      - settled under the command rules (outputs argued, not proved); still
        a survivor in the sign-off run
-   * - partition 93, 101, 104
-     - sign unit's forced write-back and its priority (below)
-     - analysis and probe runs only
+   * - partition 93
+     - the sign unit's forced write-back also reads at word register 0's
+       address
+     - control proof, ``tests/mutants/sign_port_proof.sh``
+     - proved unable to act under the command rules (no forced write-back
+       is ever taken); still a survivor in the sign-off run
+   * - partition 104
+     - the write-back search takes register 2's or 3's dirty flag for the
+       current register 0 or 1
+     - control proof and the argument below
+     - settled under the command rules (deadlines proved, data path
+       argued, not proved); still a survivor in the sign-off run
+   * - partition 101
+     - the allocation flag is set in the cycles without a new word
+     - control proof attempted, probe
      - open
 
 Top 22, free-entry search
@@ -443,38 +455,119 @@ four cycles after the first (frame 24) and a table write some cycles after
 ``mv_done`` (frame 368). The proofs take about 2 minutes, the failing runs
 about 6, and neither is part of ``make test``.
 
+Partition 93, 101 and 104, the sign unit's forced write-back
+-------------------------------------------------------------
+
+All three mutants act through ``block_any``, the write-back that a waiting
+old-sign read forces when the register allocated to a new word still holds
+the previous word unwritten. Mutant 93 also reads, with the write, at the
+address of word register 0, which corrupts the sign memory. Mutant 104 takes
+the dirty flag of register 2 or 3 for the current register 0 or 1 in the
+write-back search, so that register's write-back waits until the next word
+starts. Mutant 101 sets the allocation flag in the cycles without a new word,
+so the current register counts as allocated and ``block_any`` can force its
+write-back ahead of a pending old-sign read.
+
+``tests/mutants/sign_port_check.sv`` writes the command rules that the
+sequencer and the partition's command registers give the sign unit:
+
+- each iteration takes its entries in order, at most one a cycle, in
+  layers of 12 or more entries whose first entries are 12 or more cycles
+  apart, and the next iteration starts at entry 0 after a layer's last
+  entry of 68 or more (every column is used at least once)
+- old signs are fetched in whole iterations, and after a reset of two
+  cycles or more the stream starts at entry 0
+- a phase-2 run starts exactly six cycles after its layer's last entry,
+  with the layer's first entry and ``p2_first``, takes the entries in
+  order with any gaps, and the run before it has ended with the entry
+  before (or, before entry 0, with an entry of 68 or more)
+
+The last rule is the one that matters. With phase-2 entries in any order,
+or with runs that start anywhere, three phase-2 reads can fall in three
+cycles (a run ending on the first entry of a word, the next run starting on
+the last entry of another, then its second entry), and a register is then
+taken while still dirty: an earlier form of the rules without the tie
+between runs and layers reached that state in frame 93. Such a sequence
+meets the port table of the interface specification but not the layer
+loop of the decoder specification, and ``ldpc_sequencer`` never issues it,
+since a run is started by its layer's last read and takes the layer's
+entries in order. The partition's bench reaches the partition only through
+``ldpc_sequencer``, so no bench case can give it.
+
+``tests/mutants/sign_port_proof.sh`` then proves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it shows
+     - Result
+   * - view (PDR, original, under the rules above)
+     - ``new_word`` is a valid entry in slot 0, ``p2_need`` a valid phase-2
+       entry with ``p2_first`` or in slot 0
+     - proved, 24 clauses
+   * - control (k-induction, 24 steps, ``sign_port_control.sv``)
+     - with those two taken from the entries' low bits and phase-2 hits
+       free: the lemmas of ``sign_port_lemmas.v``, no urgent read meets a
+       taken port, no new word takes a dirty register, and no register is
+       allocated while dirty
+     - proved for the original, mutant 93 and mutant 104, about 3 s each
+   * - control, mutant 101 (allocation lemmas and the last check left out)
+     - no urgent read meets a taken port, no new word takes a dirty
+       register
+     - undecided: the 24-step induction fails from an unreached state
+       (stale allocation flags on three registers)
+
+Because no register is ever allocated while dirty, ``block_any`` is never
+set in the original, and mutant 93, which differs only where ``block_any``
+is taken, behaves exactly as the original in every cycle. The rules admit
+every command stream that ``ldpc_sequencer`` gives, and more (any gaps in
+either phase, any entry count from 69, a matrix change between any two
+codewords).
+
+Mutant 104 changes the timing of write-backs (a completed current word
+waits for the next word before it is written), so the sign memory's pins
+differ from the original's. Its control proof shows that it still writes every word back before the
+register is taken again, never lets an urgent read meet a taken port, and
+never forces a write-back. Every old-sign read then finds the word's last
+write-back in the memory, and every phase-2 read finds either that or the
+dirty register that still holds the word, as in the original, so every sign
+the lanes take is the same. That last step is argued from the RTL and not
+proved: the data proof (``signs``, one tracked entry and lane) was still
+undecided after the time given below.
+
+With ``free_p2`` (phase-2 entries in any order) the forced-write-back check
+fails in frame 21 and the control check fails with an urgent read meeting a
+taken port in step 6. The view and control checks take about 15 s
+together and are not part of ``make test``.
+
+``tests/mutants/sign_port_probe.sh`` drives the unit alone with random
+streams by the same rules (matrices of 69 to 128 entries in layers of 12 to
+13, 20 or 64 entries, random stalls and phase-2 gaps, a new matrix after
+some codewords) and compares every old and phase-2 sign with the last new
+sign of its entry. In 12 runs of 300,000 cycles for each copy, the
+original, mutant 93 and mutant 104 never took the forced write-back, and no
+copy gave a wrong sign; mutant 101 forced a write-back 107 to 224 times
+in each of 9 runs (none in the 3 runs without gaps or stalls), with every
+sign right. A planted fault
+(old-sign reads that never land) gives a wrong sign at every check. The
+probe takes about 2.5 minutes.
+
 Survivors left open
 -------------------
 
-None of the following is caught by a bench run or settled by a proof. Each
-is described with what it changes and why no bench run can show it, as far
-as the analysis and the probe runs below go.
-
-- Partition 93: the write-back that a waiting read forces (``block_any``)
-  also reads at the address of word register 0. Partition 101 sets a
-  register's allocation flag in the cycles without a new word instead of
-  in the new word's cycle, which changes only which write-back ``block_any``
-  forces and when. Partition 104 makes the write-back search look at the
-  dirty flag of register 2 or 3 for registers 0 and 1, which delays their
-  write-backs until ``block_any`` forces them or the other flag is set.
-  All three need a write-back that is still pending when its register is
-  taken by a new word. The sign unit's header gives the port budget by
-  which that write-back is done first, and by the RTL's schedule the word a
-  register held before is complete at least four cycles before the
-  register is taken again (a
-  full word at its slot 3, the partly filled last word of an iteration when
-  the next word starts). A probe that counted ``block_any`` write-backs in
-  the unmutated RTL found none in ``workload``, ``review_a`` and
-  ``review_b``, nor in 259 probe matrices of 5 to 16 layers of 12 to 20
-  entries (139 of 5 or 6 layers with the entry count
-  not divisible by 4, 120 of 10 to 16 short layers, partly reordered by
-  ``matrices.search_order``), and none of the three mutants failed on any
-  of them.
-
-A bench case cannot reach the forced write-back, so these three stay open
-unless a proof of the sign unit under the sequencer's phase-1 and phase-2
-command rules is written. The sign-off's own proof, with the partition's
-inputs free, cannot use those rules.
+Partition 101 is neither caught by a bench run nor settled by a proof. Its
+current register counts as allocated in every cycle without a new word, so
+a completed current word, or an older word whose allocation flag was left
+set when the next word started, can be written back ahead of a pending
+old-sign read. That can delay the read by a cycle. Its control check
+(without the allocation lemmas, which the mutant breaks by design) holds
+for 24 steps from reset, but the 24-step induction fails from a state with
+stale allocation flags on three registers, and no lemma that excludes it
+was found. Under the sequencer's rules the mutant does take its forced
+write-back (in 9 of the 12 probe runs), so the memory's pins differ
+from the original's, but the probe gives every sign right with it, and no
+output difference is known that a bench case could show.
 
 Known weaknesses
 ================
@@ -485,12 +578,13 @@ Known weaknesses
   21 (run record Model runs: the check-message cap). The new case
   ``codes`` uses failing words at scale 16 and does not change that
   figure.
-- The survivors above stay open: partition 93, 101 and 104. Top 7, 26
-  and 102 and partition 98 and 100 are proved here, and partition 95 is
-  settled by a control proof and an argument, but all still count as
-  survivors in the sign-off runs. The partition's control bar is met
-  exactly (14 of 20), and every control survivor left is one that no bench
-  case can reach under the command rules.
+- Partition 101 stays open. Top 7, 26 and 102 and partition 93, 98 and
+  100 are proved here, and partitions 95 and 104 are settled by a control
+  proof and an argument, but all still count as survivors in the sign-off
+  runs. The partition's control bar is met exactly (14 of 20).
+- Mutant 104's equivalence rests on the argument for the data path after
+  its control proof, and mutant 95's on its argument; neither data path is
+  proved.
 - The catch of top mutant 103 depends on ``late`` being the case that the
   commits under ``MATRIX`` reads decode at the end of ``review_b``.
 - The catch of partition 30 rests on the exact cycle of one phase-2 read
