@@ -543,15 +543,19 @@ together and are not part of ``make test``.
 
 ``tests/mutants/sign_port_probe.sh`` drives the unit alone with random
 streams by the same rules (matrices of 69 to 128 entries in layers of 12 to
-13, 20 or 64 entries, random stalls and phase-2 gaps, a new matrix after
-some codewords) and compares every old and phase-2 sign with the last new
-sign of its entry. In 12 runs of 300,000 cycles for each copy, the
-original, mutant 93 and mutant 104 never took the forced write-back, and no
-copy gave a wrong sign; mutant 101 forced a write-back 107 to 224 times
-in each of 9 runs (none in the 3 runs without gaps or stalls), with every
-sign right. A planted fault
-(old-sign reads that never land) gives a wrong sign at every check. The
-probe takes about 2.5 minutes.
+13, 20 or 64 entries, random stalls and phase-2 gaps, and a new matrix after
+some codewords once the last run has ended) and compares every old and
+phase-2 sign with the last new sign of its entry. In 12 runs of 300,000
+cycles for each copy (97,000 to 218,000 old-sign and 128,000 to 291,000
+phase-2 checks a run), the original, mutant 93 and mutant 104 never took
+the forced write-back, and no copy gave a wrong sign. Mutant 101 forced a
+write-back 137 to 359 times a run, with every sign right. A planted fault
+(old-sign reads that never land) gives a wrong sign at every old-sign
+check. A first form of the probe changed the matrix while the last
+phase-2 run was still going, which the interface specification forbids
+(``MATRIX`` writes only while idle); the original then gave wrong phase-2
+signs for entries that the new matrix's first layer had already rewritten.
+The probe takes about a minute.
 
 Survivors left open
 -------------------
@@ -565,7 +569,7 @@ old-sign read. That can delay the read by a cycle. Its control check
 for 24 steps from reset, but the 24-step induction fails from a state with
 stale allocation flags on three registers, and no lemma that excludes it
 was found. Under the sequencer's rules the mutant does take its forced
-write-back (in 9 of the 12 probe runs), so the memory's pins differ
+write-back (in every probe run), so the memory's pins differ
 from the original's, but the probe gives every sign right with it, and no
 output difference is known that a bench case could show.
 

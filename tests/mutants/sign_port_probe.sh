@@ -22,7 +22,7 @@ for unit in orig m93 m101 m104 fault; do
     verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DUNIT=sign_$unit --top-module sign_port_probe \
         --Mdir $out/obj_$unit -o probe tests/mutants/sign_port_probe.sv $out/sign_$unit.v \
         rtl/common/ldpc_clock_gate.v tests/models/ICGx1_ASAP7_75t_R.v > $out/build_$unit.log 2>&1
-    for settings in "+gap=20" "+gap=0 +largest=13" "+gap=50 +stall=20" "+gap=30 +largest=64"; do
+    for settings in "+gap=20" "+gap=0 +largest=13" "+gap=50 +stall=20" "+gap=60 +largest=64"; do
         for seed in 1 2 3; do
             line=$($out/obj_$unit/probe +verilator+seed+$seed $settings | grep '^PROBE')
             echo "$unit $settings seed $seed: $line"

@@ -2,8 +2,8 @@
 // rules: matrices of 69 to 128 entries in layers of 12 to a set size, each
 // iteration in entry order, first entries of layers 12 or more cycles
 // apart, phase-2 runs six cycles after their layer's last entry and done
-// before the next run starts, random stalls and gaps, a new matrix after
-// some codewords
+// before the next run starts, random stalls and gaps, and a new matrix after
+// some codewords, once the block is idle
 module sign_port_probe;
     reg         clk = 1'b0;
     reg         rst_n = 1'b0;
@@ -70,6 +70,7 @@ module sign_port_probe;
     integer iterations;
     integer k;
     reg     last_edge;
+    reg     matrix_wait;
 
     // reference: the last new sign of every entry
     reg [63:0] reference [0:255];
@@ -110,6 +111,7 @@ module sign_port_probe;
         p2_checks = 0;
         iterations = 0;
         p2_check = 1'b0;
+        matrix_wait = 1'b0;
         for (k = 1; k <= 5; k = k + 1)
             pipe_valid[k] = 1'b0;
         new_matrix;
@@ -192,7 +194,12 @@ module sign_port_probe;
             // run ends within five cycles
             edge_valid = 1'b0;
             last_edge = left == 1;
-            if (($urandom % 100) >= stall
+            // a matrix is written only while the block is idle
+            if (matrix_wait && !running && pending_first < 0) begin
+                matrix_wait = 1'b0;
+                new_matrix;
+            end
+            if (!matrix_wait && ($urandom % 100) >= stall
                 && !(next_edge == layer_start && since_first < 12)
                 && !(last_edge && running && run_end - run_next + 1 > 5)
                 && !(last_edge && pending_first >= 0))
@@ -221,7 +228,7 @@ module sign_port_probe;
                         if (iteration == 4) begin
                             iteration = 0;
                             if ($urandom % 4 == 0)
-                                new_matrix;
+                                matrix_wait = 1'b1;
                         end
                     end
                     left = sizes[layer];
