@@ -59,6 +59,16 @@ added at the end of ``review_b``) and 24f3ae1 (``lastword`` moved ahead of
      - 30 of 30 (100%)
      - 14 of 20 (70.0%)
      - 93, 95, 98, 100, 101, 104
+   * - top
+     - 00347b4
+     - 28 of 30 (93.3%)
+     - 19 of 20 (95.0%)
+     - 7, 26; 102
+   * - partition
+     - 00347b4
+     - 30 of 30 (100%)
+     - 14 of 20 (70.0%)
+     - 93, 95, 98, 100, 101, 104
 
 Both levels passed ``--only bench,coverage`` at 1ada697 (top 16 of 16
 items, partition 15 of 15; lines 99.26% and branches 98.71% at the top,
@@ -76,6 +86,11 @@ The twelve runs took 21.0 s (top) and 21.5 s (partition) of CPU time
 together, against 23.6 s in the partition at 1ada697; the wall times of
 these runs varied with the machine's load (load average 12 to 22) and are
 not comparable with the earlier figures.
+
+The runs at 00347b4 are those of ``make test`` (12 steps passed), on the RTL,
+bench and cases of 24f3ae1. No bench case was added since: the survivors
+below are settled by proofs, which the sign-off runs do not take into
+account, so the catch rates stay as they were.
 
 With ``lastword`` at the end of ``review_b`` (f46467d), top mutant 103
 survived. It makes the matrix check load ``shift`` from the memory's read
@@ -486,8 +501,8 @@ The last rule is the one that matters. With phase-2 entries in any order,
 or with runs that start anywhere, three phase-2 reads can fall in three
 cycles (a run ending on the first entry of a word, the next run starting on
 the last entry of another, then its second entry), and a register is then
-taken while still dirty: an earlier form of the rules without the tie
-between runs and layers reached that state in frame 93. Such a sequence
+taken while still dirty. A form of the rules without the tie between runs
+and layers (not kept) reached that state by PDR in frame 93. Such a sequence
 meets the port table of the interface specification but not the layer
 loop of the decoder specification, and ``ldpc_sequencer`` never issues it,
 since a run is started by its layer's last read and takes the layer's
@@ -522,13 +537,13 @@ Because no register is ever allocated while dirty, ``block_any`` is never
 set in the original, and mutant 93, which differs only where ``block_any``
 is taken, behaves exactly as the original in every cycle. The rules admit
 every command stream that ``ldpc_sequencer`` gives, and more (any gaps in
-either phase, any entry count from 69, a matrix change between any two
-codewords).
+either phase, any entry count from 69, layer boundaries that change from
+one iteration to the next).
 
 Mutant 104 changes the timing of write-backs (a completed current word
 waits for the next word before it is written), so the sign memory's pins
-differ from the original's. Its control proof shows that it still writes every word back before the
-register is taken again, never lets an urgent read meet a taken port, and
+differ from the original's. Its control proof shows that it still writes
+every word back before the register is taken again, never lets an urgent read meet a taken port, and
 never forces a write-back. Every old-sign read then finds the word's last
 write-back in the memory, and every phase-2 read finds either that or the
 dirty register that still holds the word, as in the original, so every sign
