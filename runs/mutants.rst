@@ -553,8 +553,10 @@ undecided after the time given below.
 
 With ``free_p2`` (phase-2 entries in any order) the forced-write-back check
 fails in frame 21 and the control check fails with an urgent read meeting a
-taken port in step 6. The view and control checks take about 15 s
-together and are not part of ``make test``.
+taken port in step 6. The view and control checks take about 45 s
+together (the script ends with a failure while mutant 101's check is
+undecided), the ``free_p2`` run about a minute, and neither is part of
+``make test``.
 
 ``tests/mutants/sign_port_probe.sh`` drives the unit alone with random
 streams by the same rules (matrices of 69 to 128 entries in layers of 12 to
