@@ -69,6 +69,16 @@ added at the end of ``review_b``) and 24f3ae1 (``lastword`` moved ahead of
      - 30 of 30 (100%)
      - 14 of 20 (70.0%)
      - 93, 95, 98, 100, 101, 104
+   * - top
+     - e36bbf2
+     - 28 of 30 (93.3%)
+     - 19 of 20 (95.0%)
+     - 7, 26; 102
+   * - partition
+     - e36bbf2
+     - 30 of 30 (100%)
+     - 14 of 20 (70.0%)
+     - 93, 95, 98, 100, 101, 104
 
 Both levels passed ``--only bench,coverage`` at 1ada697 (top 16 of 16
 items, partition 15 of 15; lines 99.26% and branches 98.71% at the top,
@@ -87,10 +97,11 @@ together, against 23.6 s in the partition at 1ada697; the wall times of
 these runs varied with the machine's load (load average 12 to 22) and are
 not comparable with the earlier figures.
 
-The runs at 00347b4 are those of ``make test`` (12 steps passed), on the RTL,
-bench and cases of 24f3ae1. No bench case was added since: the survivors
-below are settled by proofs, which the sign-off runs do not take into
-account, so the catch rates stay as they were.
+The runs at 00347b4 and e36bbf2 are those of ``make test`` (12 steps
+passed each time; 23 minutes at e36bbf2 with the partition's placement
+already built), on the RTL, bench and cases of 24f3ae1. No bench case was
+added since: the survivors below are settled by proofs, which the sign-off
+runs do not take into account, so the catch rates stay as they were.
 
 With ``lastword`` at the end of ``review_b`` (f46467d), top mutant 103
 survived. It makes the matrix check load ``shift`` from the memory's read
@@ -548,8 +559,9 @@ never forces a write-back. Every old-sign read then finds the word's last
 write-back in the memory, and every phase-2 read finds either that or the
 dirty register that still holds the word, as in the original, so every sign
 the lanes take is the same. That last step is argued from the RTL and not
-proved: the data proof (``signs``, one tracked entry and lane) was still
-undecided after the time given below.
+proved: the data proof (``signs``, one tracked entry and lane, 247
+latches) of the original and of mutant 104 was stopped undecided after 35
+minutes each, at frame 18.
 
 With ``free_p2`` (phase-2 entries in any order) the forced-write-back check
 fails in frame 21 and the control check fails with an urgent read meeting a
