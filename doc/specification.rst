@@ -1006,7 +1006,7 @@ reservation and the routing layers on a final database, and
 netlist and parasitics, in both modes at SS and FF. The scripts in
 ``tests/mutants/`` prove that six of the sign-off's surviving mutants change
 no output, three of them under the command rules of the sequencer, and take
-two more as far as a control proof (run record Mutant runs: survivors, with
+three more as far as a control proof (run record Mutant runs: survivors, with
 what each proves and leaves open). Each has a mode with looser rules or a
 wrong claim in which it must fail. ``tools/check_selftest.sh``
 plants a fault for each of these checks and passes only if each one fails.

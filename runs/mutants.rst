@@ -192,8 +192,9 @@ Survivors and how each is settled
        argued, not proved); still a survivor in the sign-off run
    * - partition 101
      - the allocation flag is set in the cycles without a new word
-     - control proof attempted, probe
-     - open
+     - control proof and the argument below
+     - settled under the command rules (deadlines proved, data path
+       argued, not proved); still a survivor in the sign-off run
 
 Top 22, free-entry search
 -------------------------
@@ -538,11 +539,11 @@ entries in order. The partition's bench reaches the partition only through
        taken port, no new word takes a dirty register, and no register is
        allocated while dirty
      - proved for the original, mutant 93 and mutant 104, about 3 s each
-   * - control, mutant 101 (allocation lemmas and the last check left out)
-     - no urgent read meets a taken port, no new word takes a dirty
-       register
-     - undecided: the 24-step induction fails from an unreached state
-       (stale allocation flags on three registers)
+   * - control, mutant 101 (the lemmas on the allocation flag and the last
+       check left out, since the mutant changes that flag)
+     - the other lemmas, no urgent read meets a taken port, no new word
+       takes a dirty register
+     - proved, about 3 s
 
 Because no register is ever allocated while dirty, ``block_any`` is never
 set in the original, and mutant 93, which differs only where ``block_any``
@@ -551,23 +552,29 @@ every command stream that ``ldpc_sequencer`` gives, and more (any gaps in
 either phase, any entry count from 69, layer boundaries that change from
 one iteration to the next).
 
-Mutant 104 changes the timing of write-backs (a completed current word
-waits for the next word before it is written), so the sign memory's pins
-differ from the original's. Its control proof shows that it still writes
-every word back before the register is taken again, never lets an urgent read meet a taken port, and
-never forces a write-back. Every old-sign read then finds the word's last
-write-back in the memory, and every phase-2 read finds either that or the
-dirty register that still holds the word, as in the original, so every sign
-the lanes take is the same. That last step is argued from the RTL and not
-proved: the data proof (``signs``, one tracked entry and lane, 247
-latches) of the original and of mutant 104 was stopped undecided after 35
-minutes each, at frame 18.
+Mutants 104 and 101 change the order and timing of write-backs, so the
+sign memory's pins differ from the original's. In mutant 104 a completed
+current word waits for the next word before it is written. In mutant 101
+the allocation flag stays set on the current register, and on an older one
+whose word ended before the next word started, so ``block_any`` writes such
+a word back ahead of a pending old-sign read. Their control proofs show
+that each still writes every word back before its register is taken
+again, and never lets an urgent read meet a taken port. Every old-sign
+read then finds the word's last write-back in the memory, and every
+phase-2 read finds either that or the dirty register that still holds the
+word, as in the original, so every sign the lanes take is the same. That
+last step is argued from the RTL and not proved: the data proof
+(``signs``, one tracked entry and lane, 247 latches) of the original and
+of mutant 104 was stopped undecided after 35 minutes each, at frame 18.
+The control proof of mutant 101 needed a lemma that ties the last entry's
+slot to the completion flag of the register that took it; without it the
+induction failed from an unreached state with stale allocation flags on
+three registers.
 
 With ``free_p2`` (phase-2 entries in any order) the forced-write-back check
 fails in frame 21 and the control check fails with an urgent read meeting a
-taken port in step 6. The view and control checks take about 45 s
-together (the script ends with a failure while mutant 101's check is
-undecided), the ``free_p2`` run about a minute, and neither is part of
+taken port in step 6. The view and control checks take about 15 s
+together, the ``free_p2`` run about a minute, and neither is part of
 ``make test``.
 
 ``tests/mutants/sign_port_probe.sh`` drives the unit alone with random
@@ -589,18 +596,9 @@ The probe takes about a minute.
 Survivors left open
 -------------------
 
-Partition 101 is neither caught by a bench run nor settled by a proof. Its
-current register counts as allocated in every cycle without a new word, so
-a completed current word, or an older word whose allocation flag was left
-set when the next word started, can be written back ahead of a pending
-old-sign read. That can delay the read by a cycle. Its control check
-(without the allocation lemmas, which the mutant breaks by design) holds
-for 24 steps from reset, but the 24-step induction fails from a state with
-stale allocation flags on three registers, and no lemma that excludes it
-was found. Under the sequencer's rules the mutant does take its forced
-write-back (in every probe run), so the memory's pins differ
-from the original's, but the probe gives every sign right with it, and no
-output difference is known that a bench case could show.
+None. Partitions 95, 101 and 104 rest on a control proof and an argument
+for the data path, and every survivor proved or settled here still counts
+as a survivor in the sign-off runs.
 
 Known weaknesses
 ================
@@ -611,13 +609,17 @@ Known weaknesses
   21 (run record Model runs: the check-message cap). The new case
   ``codes`` uses failing words at scale 16 and does not change that
   figure.
-- Partition 101 stays open. Top 7, 26 and 102 and partition 93, 98 and
-  100 are proved here, and partitions 95 and 104 are settled by a control
-  proof and an argument, but all still count as survivors in the sign-off
-  runs. The partition's control bar is met exactly (14 of 20).
-- Mutant 104's equivalence rests on the argument for the data path after
-  its control proof, and mutant 95's on its argument; neither data path is
-  proved.
+- Top 7, 26 and 102 and partition 93, 98 and 100 are proved here, and
+  partitions 95, 101 and 104 are settled by a control proof and an
+  argument, but all still count as survivors in the sign-off runs. The
+  partition's control bar is met exactly (14 of 20).
+- The equivalence of partition mutants 95, 101 and 104 rests on arguments
+  for the data path after their control proofs; no data path is proved.
+- The sign unit's proofs hold under the command rules written in
+  ``sign_port_check.sv``. A sequencer that started a phase-2 run other than
+  six cycles after its layer's last read, or elsewhere than where the run
+  before ended, could make the unit take the forced write-back, and mutant
+  93 would then corrupt the sign memory.
 - The catch of top mutant 103 depends on ``late`` being the case that the
   commits under ``MATRIX`` reads decode at the end of ``review_b``.
 - The catch of partition 30 rests on the exact cycle of one phase-2 read

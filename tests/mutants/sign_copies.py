@@ -70,7 +70,9 @@ def view(text, name):
     text = text.replace("module sign_%s (" % name, "module sign_%s_view (\n"
                         "    input  wire         view_new_word,\n"
                         "    input  wire         view_p2_need,\n"
-                        "    input  wire [3:0]   view_hit," % name, 1)
+                        "    input  wire [3:0]   view_hit,\n"
+                        "    input  wire         view_edge_seen,\n"
+                        "    input  wire [1:0]   view_slot_prev," % name, 1)
     for old, new in (("    wire         new_word = edge_valid && (!cur_valid || edge_word != cur_word);",
                       "    wire         new_word = view_new_word;"),
                      ("    wire         p2_need = p2_valid && (p2_first || !p2_word_valid || p2_word != p2_word_q);",

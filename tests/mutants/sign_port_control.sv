@@ -26,6 +26,7 @@ module sign_port_control (
     wire p2_need_view = p2_valid && (p2_first || p2_edge[1:0] == 2'd0);
 
     `UNIT u_unit (.view_new_word(new_word_view), .view_p2_need(p2_need_view), .view_hit(free_hit),
+        .view_edge_seen(edge_seen), .view_slot_prev(slot_prev),
         .probe_cur_valid(cur_valid), .probe_p2_word_valid(p2_word_valid),
         .ram_ce(), .ram_we(), .ram_addr(), .ram_wdata(), .ram_rdata(free_rdata),
         .probe_forced(forced), .probe_held(held),

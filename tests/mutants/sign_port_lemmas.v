@@ -27,6 +27,8 @@
             if (cur_valid && last_valid && st_valid == 5'd0) assert (last_index == cur_index);
             if (st_valid[2]) assert (st_index[2] == cur_index);
             if (last_valid) assert (cur_index - last_index <= 2'd2);
+            if (view_edge_seen && last_valid && st_valid == 5'd0 && dirty[last_index])
+                assert (complete[last_index] == (view_slot_prev == 2'd3));
             assert (!conflict);
             if (new_word) assert (!dirty[edge_reg] || do_write && !p2_read && do_write_index == edge_reg);
         end
