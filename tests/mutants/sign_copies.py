@@ -92,6 +92,25 @@ def view(text, name):
     end = text.rindex("endmodule")
     return text[:end] + lemmas + text[end:]
 
+def lemmas_for(name):
+    lemmas = open("tests/mutants/sign_port_lemmas.v").read()
+    if name == "m101":
+        old = "dirty == 4'd0 && complete == 4'd0 && alloc == 4'd0 && read_pending == 4'd0"
+        lemmas = lemmas.replace(old, "dirty == 4'd0 && complete == 4'd0")
+        lemmas = "\n".join(line for line in lemmas.split("\n") if "alloc" not in line)
+    return lemmas
+
+# the unit itself with the control lemmas assumed, which the control proof
+# and the view lemma justify, for the data proof
+def assumed(text, name):
+    text = text.replace("module sign_%s (" % name, "module sign_%s_assumed (\n"
+                        "    input  wire         view_edge_seen,\n"
+                        "    input  wire [1:0]   view_slot_prev," % name, 1)
+    lemmas = lemmas_for(name).replace("assert (", "assume (")
+    end = text.rindex("endmodule")
+    return text[:end] + lemmas + text[end:]
+
 for name, text in units.items():
     open("%s/sign_%s.v" % (sys.argv[1], name), "w").write(text)
     open("%s/sign_%s_view.v" % (sys.argv[1], name), "w").write(view(text, name))
+    open("%s/sign_%s_assumed.v" % (sys.argv[1], name), "w").write(assumed(text, name))

@@ -27,8 +27,14 @@ module sign_port_check (
     wire         cur_valid;
     wire         p2_word_valid;
     wire         miss;
+    wire         lemma_edge_seen;
+    wire [1:0]   lemma_slot_prev;
 
-    `UNIT u_unit (.ram_ce(ram_ce), .ram_we(ram_we), .ram_addr(ram_addr), .ram_wdata(ram_wdata),
+    `UNIT u_unit (
+`ifdef ASSUMED
+        .view_edge_seen(lemma_edge_seen), .view_slot_prev(lemma_slot_prev),
+`endif
+        .ram_ce(ram_ce), .ram_we(ram_we), .ram_addr(ram_addr), .ram_wdata(ram_wdata),
         .ram_rdata(ram_rdata), .probe_forced(forced), .probe_held(held),
         .probe_new_word(new_word), .probe_p2_need(p2_need), .probe_cur_valid(cur_valid),
         .probe_p2_word_valid(p2_word_valid),
@@ -119,6 +125,8 @@ module sign_port_check (
             end
         end
     end
+    assign lemma_edge_seen = edge_seen;
+    assign lemma_slot_prev = edge_prev[1:0];
     wire edge_wrap = edge_index == 8'd0 && (!edge_seen || last_prev && edge_prev >= 8'd68);
     wire layer_start = !edge_seen || last_prev;
     wire [3:0] size_now = layer_start ? 4'd1 : (layer_size == 4'd15 ? 4'd15 : layer_size + 4'd1);

@@ -16,8 +16,9 @@
 # - forced (PDR, original): no register allocated while dirty, on the unit
 #   itself; signs (PDR, any copy): every old sign that the lanes take and
 #   every phase-2 sign equals the last new sign of its entry, for one free
-#   entry and lane 0, each copy with its own sign-memory bit. These two are
-#   run only when named.
+#   entry and lane 0, each copy with its own sign-memory bit; assumed: the
+#   same with the control lemmas assumed, which the view and control checks
+#   justify. These three are run only when named.
 # The copies come from sign_copies.py, with the gated registers written as
 # enables. A PDR check stops after PROOF_SECONDS (default 3600) and is then
 # undecided, which fails. With free_p2 the phase-2 entries may come in any
@@ -88,10 +89,11 @@ prove() {
     case $check in
         forced) flags="-DFORCED" ;;
         view) flags="-DVIEW" ;;
+        assumed) copy=sign_${unit}_assumed; flags="-DASSUMED" ;;
     esac
     yosys -l $out/$name.yosys.log -p "
 read_verilog -sv rtl/common/ldpc_clock_gate.v tests/models/ICGx1_ASAP7_75t_R.v
-read_verilog $out/$copy.v
+read_verilog -formal $out/$copy.v
 read_verilog -formal -DUNIT=$copy $define $flags tests/mutants/$harness.sv
 prep -top $harness
 flatten
