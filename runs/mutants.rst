@@ -565,7 +565,10 @@ phase-2 read finds either that or the dirty register that still holds the
 word, as in the original, so every sign the lanes take is the same. That
 last step is argued from the RTL and not proved: the data proof
 (``signs``, one tracked entry and lane, 247 latches) of the original and
-of mutant 104 was stopped undecided after 35 minutes each, at frame 18.
+of mutant 104 was stopped undecided after 35 minutes each, at frame 18,
+and with the control lemmas assumed (``assumed``, 249 latches) it reached
+the 50-minute limit undecided for the original, mutant 101 and mutant 104,
+at frames 20, 20 and 21.
 The control proof of mutant 101 needed a lemma that ties the last entry's
 slot to the completion flag of the register that took it; without it the
 induction failed from an unreached state with stale allocation flags on
