@@ -59,6 +59,26 @@ added at the end of ``review_b``) and 24f3ae1 (``lastword`` moved ahead of
      - 30 of 30 (100%)
      - 14 of 20 (70.0%)
      - 93, 95, 98, 100, 101, 104
+   * - top
+     - 00347b4
+     - 28 of 30 (93.3%)
+     - 19 of 20 (95.0%)
+     - 7, 26; 102
+   * - partition
+     - 00347b4
+     - 30 of 30 (100%)
+     - 14 of 20 (70.0%)
+     - 93, 95, 98, 100, 101, 104
+   * - top
+     - e36bbf2
+     - 28 of 30 (93.3%)
+     - 19 of 20 (95.0%)
+     - 7, 26; 102
+   * - partition
+     - e36bbf2
+     - 30 of 30 (100%)
+     - 14 of 20 (70.0%)
+     - 93, 95, 98, 100, 101, 104
 
 Both levels passed ``--only bench,coverage`` at 1ada697 (top 16 of 16
 items, partition 15 of 15; lines 99.26% and branches 98.71% at the top,
@@ -76,6 +96,12 @@ The twelve runs took 21.0 s (top) and 21.5 s (partition) of CPU time
 together, against 23.6 s in the partition at 1ada697; the wall times of
 these runs varied with the machine's load (load average 12 to 22) and are
 not comparable with the earlier figures.
+
+The runs at 00347b4 and e36bbf2 are those of ``make test`` (12 steps
+passed each time; 23 minutes at e36bbf2 with the partition's placement
+already built), on the RTL, bench and cases of 24f3ae1. No bench case was
+added since: the survivors below are settled by proofs, which the sign-off
+runs do not take into account, so the catch rates stay as they were.
 
 With ``lastword`` at the end of ``review_b`` (f46467d), top mutant 103
 survived. It makes the matrix check load ``shift`` from the memory's read
@@ -136,8 +162,10 @@ Survivors and how each is settled
    * - top 26
      - boundary-decision delay line of partition 0 shortened from 6 to 4
        stages
-     - analysis only
-     - open
+     - cone check and lemma proofs,
+       ``tests/mutants/boundary_delay_proof.sh``
+     - proved equivalent at partition 0's inputs where it takes them;
+       still a survivor in the sign-off run
    * - partition 98
      - the layer state's store counter leaves reset at 1, so one store of
        word 3 of layer 0 follows reset
@@ -150,10 +178,23 @@ Survivors and how each is settled
        argument below
      - settled under the command rules (outputs argued, not proved); still
        a survivor in the sign-off run
-   * - partition 93, 101, 104
-     - sign unit's forced write-back and its priority (below)
-     - analysis and probe runs only
-     - open
+   * - partition 93
+     - the sign unit's forced write-back also reads at word register 0's
+       address
+     - control proof, ``tests/mutants/sign_port_proof.sh``
+     - proved unable to act under the command rules (no forced write-back
+       is ever taken); still a survivor in the sign-off run
+   * - partition 104
+     - the write-back search takes register 2's or 3's dirty flag for the
+       current register 0 or 1
+     - control proof and the argument below
+     - settled under the command rules (deadlines proved, data path
+       argued, not proved); still a survivor in the sign-off run
+   * - partition 101
+     - the allocation flag is set in the cycles without a new word
+     - control proof and the argument below
+     - settled under the command rules (deadlines proved, data path
+       argued, not proved); still a survivor in the sign-off run
 
 Top 22, free-entry search
 -------------------------
@@ -389,52 +430,178 @@ valid no longer follows the read condition, the output differs in frame 21.
 The proof rests on the cone check for the rest of the partition and on the
 copied registers matching the RTL; it is not a proof of the whole top.
 
+Top 26, boundary-decision delay: cone check and two lemmas
+----------------------------------------------------------
+
+The hub delays ``bt_dec``, the boundary-table entry that the sequencer's
+``bt_col`` selects, by six registers on its way to partition 0's
+``nbr_in_dec`` and ``nbr_in_soft``. The mutant feeds the fourth register
+from the first, so the pins show in ``I+6`` the entry of ``I+2`` instead of
+that of ``I``, where ``I`` is the cycle of a second-pass read command
+(``seq_op`` 2). ``tests/mutants/boundary_delay_proof.sh`` shows in three
+steps that partition 0 takes the same decisions from both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What it shows
+     - Result
+   * - cone check (Yosys, partition with ``part_index`` tied to 0)
+     - nothing reads ``nbr_in_soft``, and ``nbr_in_dec`` reaches only its
+       input register and, behind it, the re-equalizer's ``dec_hold``, an
+       enabled register that reads the stage pipeline
+     - holds
+   * - sequencer lemma (PDR, matrix memory and matrix check cut out, every
+       input free)
+     - a command with ``seq_op`` 2 in ``I`` follows ``mv_done`` in ``I-2``,
+       no other follows in ``I+1`` or ``I+2``, and ``bt_col`` holds from
+       ``I`` to ``I+2`` unless a reset comes between
+     - proved, 35 clauses, 0.19 s
+   * - sample mover lemma (PDR, burst buffer answering a grant in the next
+       cycle, every other input free)
+     - the boundary table is never written in the second and third cycle
+       after a cycle with ``mv_done``
+     - proved, 5 clauses, 0.04 s
+
+``dec_hold`` loads in stage 1 of the re-equalizer, which is ``I+7`` for the
+command of ``I``, from the input register that holds the pins of ``I+6``.
+The table entries that ``bt_col`` selects are the same in ``I`` and
+``I+2``, since the mover does not write the table in ``I`` or ``I+1``, so
+``bt_dec`` is the same in ``I`` and ``I+2``. A reset between ``I`` and
+``I+7`` clears the partition's command pipeline, and the load does not
+happen. Every register of partition 0 therefore holds the same value in
+both designs, and so does every output of the top. In the RTL, ``dec_hold``
+is loaded only by that stage, and the top connects the hub's outputs for
+partition 0 only to ``u_partition_0``; both were read, not proved.
+
+Asked for windows that the design does not keep, the same script fails:
+with ``wrong_windows`` the cone check of a partition with ``part_index`` 1
+finds ``nbr_in_soft`` read, and bounded model checking finds a second read
+four cycles after the first (frame 24) and a table write some cycles after
+``mv_done`` (frame 368). The proofs take about 2 minutes, the failing runs
+about 6, and neither is part of ``make test``.
+
+Partition 93, 101 and 104, the sign unit's forced write-back
+-------------------------------------------------------------
+
+All three mutants act through ``block_any``, the write-back that a waiting
+old-sign read forces when the register allocated to a new word still holds
+the previous word unwritten. Mutant 93 also reads, with the write, at the
+address of word register 0, which corrupts the sign memory. Mutant 104 takes
+the dirty flag of register 2 or 3 for the current register 0 or 1 in the
+write-back search, so that register's write-back waits until the next word
+starts. Mutant 101 sets the allocation flag in the cycles without a new word,
+so the current register counts as allocated and ``block_any`` can force its
+write-back ahead of a pending old-sign read.
+
+``tests/mutants/sign_port_check.sv`` writes the command rules that the
+sequencer and the partition's command registers give the sign unit:
+
+- each iteration takes its entries in order, at most one a cycle, in
+  layers of 12 or more entries whose first entries are 12 or more cycles
+  apart, and the next iteration starts at entry 0 after a layer's last
+  entry of 68 or more (every column is used at least once)
+- old signs are fetched in whole iterations, and after a reset of two
+  cycles or more the stream starts at entry 0
+- a phase-2 run starts exactly six cycles after its layer's last entry,
+  with the layer's first entry and ``p2_first``, takes the entries in
+  order with any gaps, and the run before it has ended with the entry
+  before (or, before entry 0, with an entry of 68 or more)
+
+The last rule is the one that matters. With phase-2 entries in any order,
+or with runs that start anywhere, three phase-2 reads can fall in three
+cycles (a run ending on the first entry of a word, the next run starting on
+the last entry of another, then its second entry), and a register is then
+taken while still dirty. A form of the rules without the tie between runs
+and layers (not kept) reached that state by PDR in frame 93. Such a sequence
+meets the port table of the interface specification but not the layer
+loop of the decoder specification, and ``ldpc_sequencer`` never issues it,
+since a run is started by its layer's last read and takes the layer's
+entries in order. The partition's bench reaches the partition only through
+``ldpc_sequencer``, so no bench case can give it.
+
+``tests/mutants/sign_port_proof.sh`` then proves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it shows
+     - Result
+   * - view (PDR, original, under the rules above)
+     - ``new_word`` is a valid entry in slot 0, ``p2_need`` a valid phase-2
+       entry with ``p2_first`` or in slot 0
+     - proved, 24 clauses
+   * - control (k-induction, 24 steps, ``sign_port_control.sv``)
+     - with those two taken from the entries' low bits and phase-2 hits
+       free: the lemmas of ``sign_port_lemmas.v``, no urgent read meets a
+       taken port, no new word takes a dirty register, and no register is
+       allocated while dirty
+     - proved for the original, mutant 93 and mutant 104, about 3 s each
+   * - control, mutant 101 (the lemmas on the allocation flag and the last
+       check left out, since the mutant changes that flag)
+     - the other lemmas, no urgent read meets a taken port, no new word
+       takes a dirty register
+     - proved, about 3 s
+
+Because no register is ever allocated while dirty, ``block_any`` is never
+set in the original, and mutant 93, which differs only where ``block_any``
+is taken, behaves exactly as the original in every cycle. The rules admit
+every command stream that ``ldpc_sequencer`` gives, and more (any gaps in
+either phase, any entry count from 69, layer boundaries that change from
+one iteration to the next).
+
+Mutants 104 and 101 change the order and timing of write-backs, so the
+sign memory's pins differ from the original's. In mutant 104 a completed
+current word waits for the next word before it is written. In mutant 101
+the allocation flag stays set on the current register, and on an older one
+whose word ended before the next word started, so ``block_any`` writes such
+a word back ahead of a pending old-sign read. Their control proofs show
+that each still writes every word back before its register is taken
+again, and never lets an urgent read meet a taken port. Every old-sign
+read then finds the word's last write-back in the memory, and every
+phase-2 read finds either that or the dirty register that still holds the
+word, as in the original, so every sign the lanes take is the same. That
+last step is argued from the RTL and not proved: the data proof
+(``signs``, one tracked entry and lane, 247 latches) of the original and
+of mutant 104 was stopped undecided after 35 minutes each, at frame 18,
+and with the control lemmas assumed (``assumed``, 249 latches) it reached
+the 50-minute limit undecided for the original, mutant 101 and mutant 104,
+at frames 20, 20 and 21.
+The control proof of mutant 101 needed a lemma that ties the last entry's
+slot to the completion flag of the register that took it; without it the
+induction failed from an unreached state with stale allocation flags on
+three registers.
+
+With ``free_p2`` (phase-2 entries in any order) the forced-write-back check
+fails in frame 21 and the control check fails with an urgent read meeting a
+taken port in step 6. The view and control checks take about 15 s
+together, the ``free_p2`` run about a minute, and neither is part of
+``make test``.
+
+``tests/mutants/sign_port_probe.sh`` drives the unit alone with random
+streams by the same rules (matrices of 69 to 128 entries in layers of 12 to
+13, 20 or 64 entries, random stalls and phase-2 gaps, and a new matrix after
+some codewords once the last run has ended) and compares every old and
+phase-2 sign with the last new sign of its entry. In 12 runs of 300,000
+cycles for each copy (97,000 to 218,000 old-sign and 128,000 to 291,000
+phase-2 checks a run), the original, mutant 93 and mutant 104 never took
+the forced write-back, and no copy gave a wrong sign. Mutant 101 forced a
+write-back 137 to 359 times a run, with every sign right. A planted fault
+(old-sign reads that never land) gives a wrong sign at every old-sign
+check. A first form of the probe changed the matrix while the last
+phase-2 run was still going, which the interface specification forbids
+(``MATRIX`` writes only while idle); the original then gave wrong phase-2
+signs for entries that the new matrix's first layer had already rewritten.
+The probe takes about a minute.
+
 Survivors left open
 -------------------
 
-None of the following is caught by a bench run or settled by a proof. Each
-is described with what it changes and why no bench run can show it, as far
-as the analysis and the probe runs below go.
-
-- Top 26: partition 0's boundary decisions reach its pins two cycles early
-  (a delay of 4 instead of 6). Partition 0 takes them once a column, at one
-  stage of the re-equalizer. The table output changes only when the
-  sequencer's ``bt_col`` moves to a new second-pass column, at least 4
-  cycles apart, or when the sample move writes the table. The move of the
-  next codeword starts only after ``mv_ack``, which comes with the write of
-  the last second-pass column, 14 cycles after its read, and a codeword's
-  second pass waits for its own move to finish (``mv_ok``), so no table
-  write falls within two cycles of a column's read. A probe in seven bench
-  runs (``workload``, ``review_a`` to ``review_c``, ``overrun``,
-  ``backpressure``, ``core_reset``) found second-pass columns at least 4
-  cycles apart and no other change of the table output within 356 cycles
-  of a new column. A proof needs the sequencer and the sample mover and
-  was not attempted.
-- Partition 93: the write-back that a waiting read forces (``block_any``)
-  also reads at the address of word register 0. Partition 101 sets a
-  register's allocation flag in the cycles without a new word instead of
-  in the new word's cycle, which changes only which write-back ``block_any``
-  forces and when. Partition 104 makes the write-back search look at the
-  dirty flag of register 2 or 3 for registers 0 and 1, which delays their
-  write-backs until ``block_any`` forces them or the other flag is set.
-  All three need a write-back that is still pending when its register is
-  taken by a new word. The sign unit's header gives the port budget by
-  which that write-back is done first, and by the RTL's schedule the word a
-  register held before is complete at least four cycles before the
-  register is taken again (a
-  full word at its slot 3, the partly filled last word of an iteration when
-  the next word starts). A probe that counted ``block_any`` write-backs in
-  the unmutated RTL found none in ``workload``, ``review_a`` and
-  ``review_b``, nor in 259 probe matrices of 5 to 16 layers of 12 to 20
-  entries (139 of 5 or 6 layers with the entry count
-  not divisible by 4, 120 of 10 to 16 short layers, partly reordered by
-  ``matrices.search_order``), and none of the three mutants failed on any
-  of them.
-
-A bench case cannot reach the forced write-back, so these three stay open
-unless a proof of the sign unit under the sequencer's phase-1 and phase-2
-command rules is written. The sign-off's own proof, with the partition's
-inputs free, cannot use those rules.
+None. Partitions 95, 101 and 104 rest on a control proof and an argument
+for the data path, and every survivor proved or settled here still counts
+as a survivor in the sign-off runs.
 
 Known weaknesses
 ================
@@ -445,12 +612,17 @@ Known weaknesses
   21 (run record Model runs: the check-message cap). The new case
   ``codes`` uses failing words at scale 16 and does not change that
   figure.
-- The survivors above stay open: top 26, partition 93, 101 and 104. Top 7
-  and 102 and partition 98 and 100 are proved here, and partition 95 is
-  settled by a control proof and an argument, but all still count as
-  survivors in the sign-off runs. The partition's control bar is met
-  exactly (14 of 20), and every control survivor left is one that no bench
-  case can reach under the command rules.
+- Top 7, 26 and 102 and partition 93, 98 and 100 are proved here, and
+  partitions 95, 101 and 104 are settled by a control proof and an
+  argument, but all still count as survivors in the sign-off runs. The
+  partition's control bar is met exactly (14 of 20).
+- The equivalence of partition mutants 95, 101 and 104 rests on arguments
+  for the data path after their control proofs; no data path is proved.
+- The sign unit's proofs hold under the command rules written in
+  ``sign_port_check.sv``. A sequencer that started a phase-2 run other than
+  six cycles after its layer's last read, or elsewhere than where the run
+  before ended, could make the unit take the forced write-back, and mutant
+  93 would then corrupt the sign memory.
 - The catch of top mutant 103 depends on ``late`` being the case that the
   commits under ``MATRIX`` reads decode at the end of ``review_b``.
 - The catch of partition 30 rests on the exact cycle of one phase-2 read
