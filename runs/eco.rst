@@ -413,14 +413,61 @@ minutes and needed 33.6 GB to 35.8 GB, so each holds the memory lock for
 about 40 minutes. The filled database of the
 build is that of round 4 (``final.odb``). Round 3's routed database, the
 better one, is kept as ``build/ldpc_partition/eco2_round3_routed.odb``, and
-the stage with ``ECO_INPUT=eco2_round3_routed ECO_ROUNDS=0`` fills it. No
-sign-off run was made from any of them.
+the stage with ``ECO_INPUT=eco2_round3_routed ECO_ROUNDS=0`` fills it. The
+sign-off run of round 4's database (run P7E) follows.
 
 Not checked: the DRT-1231 retry on a real failure, the slew buffers on
 another database than P7, ``ECO_GLOBAL=incremental`` with the new global route
 before the repair, and any other database than P7. The slew check and its
-buffers use the flow's extraction (``flow/extract.tcl``). Sign-off's
-electrical check counted 117 pins over the limit on P7 before any ECO, and
-it has not been run on these results. The clock input ``core_clk`` reaches
+buffers use the flow's extraction (``flow/extract.tcl``). The clock input ``core_clk`` reaches
 its root buffer ``clkbuf_0_core_clk`` 136 um from the port (42.1 fF of wire)
 at 334 ps at SS, and no ECO round touches clock nets.
+
+Sign-off run of the ECO database (run P7E)
+==========================================
+
+Round 4's filled database (``final.odb``, with its DEF streamed to GDS by
+``flow/gds.py`` and P7's synthesized netlist beside it) was signed off with
+the constraints of main at commit f28ffc2:
+``signoff run signoff/ldpc_partition.toml -j 6 --record``, 32 minutes under
+the memory lock. The verdict is SIGNOFF OPEN with 24 checks passed. The
+open items are those of P7, and every one of them is smaller but for the
+grid and the clock tree, which no ECO round changes::
+
+   fail slew/func/SS: 1 pins over; worst clkbuf_0_core_clk/A 0.334 ns (at most 0.32)
+   fail setup/func/SS: -0.004909 ns, xin_q[236]$_DFF_P_/QN to u_layer_state.run_q[590]$_DFF_P_/D;
+        2 of 27125 endpoints miss, by 0.005399 ns in all
+   fail port_skew/func/SS/core_clk: 0.078678 ns (at most 0.05), 167 of 1199 port registers over
+   fail slew/func/TT: 132.45 ps (at most 60), u_status.differ[58]$_DFFE_PP_/CLK; 5 of 12713 pins over
+   fail drop/VDD: 0.89743 % (at most 0.75), 6.28 mV at u_bank.g_macro[4].u_macro
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - P7
+     - P7E (ECO rounds 1 to 4)
+   * - setup at SS
+     - -66.4 ps, 217 endpoints
+     - -4.9 ps, 2 endpoints
+   * - hold (worst corner)
+     - -11.9 ps, 3 endpoints
+     - +10.0 ps
+   * - pins over the slew limit at SS
+     - 117 (worst 0.56 ns)
+     - 1 (the clock root's input, 0.334 ns)
+   * - port registers over 50 ps from the mean, SS
+     - 127 (75 ps)
+     - 167 (78.7 ps)
+   * - static drop VDD, VSS
+     - 0.897%, 0.858%
+     - 0.897%, 0.858%
+   * - routing, drc, lvs, gatesim, power
+     - pass
+     - pass
+
+The sign-off's setup figure agrees with the stage's own extraction after
+round 4 (-4.9 ps on two endpoints). P7E was built by the scripts of P7 up to
+the route and by the ECO stage of f28ffc2 after it, so it is a measurement of
+the ECO stage and not a database that the scripts of main rebuild from
+synthesis.

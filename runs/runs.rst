@@ -171,6 +171,16 @@ report. Records of the runs that decided something follow the table.
      - 2,016 (global route)
      - not routed (60,249 markers after the first pass)
      - not measured
+   * - P7E
+     - partition
+     - P7's routed database after four rounds of the ECO stage (commit f28ffc2)
+     - sign-off run (SIGNOFF OPEN, 24 passed)
+     - -4.9
+     - -0.005
+     - +10.0 (sign-off)
+     - not applicable
+     - 0 router markers, drc passed
+     - 12,605 (cell area, sign-off)
 
 Every run is at SS with placement parasitics and ideal clocks, before the
 clock tree, so the hold figures are only indicative, except row P5R,
@@ -178,7 +188,7 @@ which is at global route with propagated clocks and global-route parasitics
 (hold at FF); its overflow is the global router's, except rows P6, T5
 and P7, whose timing is from parasitics extracted from the routed layout,
 and except rows P8 and T7, whose timing and overflow are from the global
-route with propagated clocks.
+route with propagated clocks. Row P7E is the sign-off run's own figures.
 
 Records
 =======
@@ -205,7 +215,7 @@ Records
 - Run T7: the top on P7's views, the causes of T5's upper-layer markers and
   shorts, the clock trunk and the port buffers, up to the detailed route
   (``top_t7.rst``).
-- ECO runs on P7: the post-route repair and its detailed route
-  (``eco.rst``).
+- ECO runs on P7: the post-route repair and its detailed route, rounds
+  after the first, and the sign-off run P7E (``eco.rst``).
 - Mutation runs: the survivors, the cases and proofs that settle them
   (``mutants.rst``).
