@@ -183,6 +183,27 @@ if {$level eq "ldpc_partition"} {
     }
   }
 
+  # Channels kept clear of cells
+  # With the partitions' margins obstructed, the channels between the north
+  # and south copies hold 10.3 um of routing only. Run T7 placed crossbar
+  # logic in the east channel's mouth and the rx_ registers with their hold
+  # buffers at the west edge, and its global route overflowed by 2,016 there.
+  # Hard blockages keep every cell out of each channel, from a 5.4 um strip at
+  # the die edge (the port buffers' rows) to 5.4 um into the spine. Soft
+  # blockages would not: run P7's global placement put 435 cells into one.
+  set port_strip 5.4
+  set mouth 5.4
+  set channel_y0 [expr {double([[[$block findInst $partition_2] getBBox] yMax]) / $dbu}]
+  set channel_y1 [expr {double([[[$block findInst $partition_0] getBBox] yMin]) / $dbu}]
+  set west_inner [expr {double([[[$block findInst $partition_0] getBBox] xMax]) / $dbu}]
+  set east_inner [expr {double([[[$block findInst $partition_1] getBBox] xMin]) / $dbu}]
+  foreach {x0 x1} [list [expr {$core_x0 + $port_strip}] [expr {$west_inner + $mouth}] \
+                        [expr {$east_inner - $mouth}] [expr {$core_x1 - $port_strip}]] {
+    odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($channel_y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($channel_y1 * $dbu)}]
+    puts [format "macros: channel blockage %.2f %.2f %.2f %.2f" $x0 $channel_y0 $x1 $channel_y1]
+  }
+
   # A third of the block's M7 tracks is left to the chip's buses, in two
   # bands over the partition columns where the top needs little M7.
   set die [$block getDieArea]

@@ -1,5 +1,43 @@
 set level $::env(LEVEL)
 read_db build/$level/gpl.odb
+
+# cells out of the channels
+# Global placement still leaves a few hundred cells in the channels' hard
+# blockages or in the port strips beside them, up to 100 um from a free row,
+# where the legalizer failed on 196 (run T8). They go to the spine end of
+# their channel, and the blockages then turn soft: the legalizer and the
+# later stages may put repair and hold buffers in the channel, as long
+# nets need them, while no further global placement runs.
+set block [ord::get_db_block]
+if {$level eq "ldpc_top"} {
+  set core [$block getCoreArea]
+  set center_x [expr {([$core xMin] + [$core xMax]) / 2}]
+  set moved 0
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      continue
+    }
+    set box [$blockage getBBox]
+    set west [expr {[$box xMax] <= $center_x}]
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] ne "PLACED"} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if {$y < [$box yMin] || $y >= [$box yMax] || ($west ? $x >= [$box xMax] : $x < [$box xMin])} {
+        continue
+      }
+      if {$west} {
+        $inst setLocation [$box xMax] $y
+      } else {
+        $inst setLocation [expr {[$box xMin] - [[$inst getMaster] getWidth]}] $y
+      }
+      incr moved
+    }
+    $blockage setSoft
+  }
+  puts "place: $moved cells moved out of the channels"
+}
 source flow/kit.tcl
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 read_sdc $::env(SDC)
