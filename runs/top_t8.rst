@@ -161,3 +161,102 @@ pin stands 200 um from the gate across the east channel (two wire buffers,
 106 ps). The next paths end at the crossbar's ``stage4_q`` registers of
 slice 3 (-33.0 ps). Hold stops on the payload buffer's write data
 (``u_payload.u_buffer.u_macro/wd_in``, -49.2 ps, RSZ-0064).
+
+Global route
+============
+
+The grt stage's first global route left no overflow, where T7's left 2,016
+units at the same stage, with the same layers and adjustments:
+
+::
+
+   M2             1090425        451608           41.42%             0 /  0 /  0
+   M4             1361308        462757           33.99%             0 /  0 /  0
+   M6             1099358        225537           20.52%             0 /  0 /  0
+   Total          7895164       2585329           32.75%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1730065 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route, before its repairs
+     - T7
+     - T8
+   * - overflow after the first route
+     - 2,016
+     - 0
+   * - wirelength
+     - 1,735,665 um
+     - 1,730,065 um
+   * - slew violations at global-route parasitics
+     - 204
+     - 133
+   * - setup at SS, global-route parasitics
+     - -95.9 ps, 1,225 endpoints
+     - -54.3 ps, 630 endpoints
+
+Stage runtimes
+==============
+
+At 8 threads, on a machine whose load stood between 10 and 31 on its 15
+cores during the clock tree stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - T7
+     - T8
+   * - synthesis
+     - not recorded
+     - 2.5 min
+   * - floorplan to grid
+     - 1.5 min
+     - 2 min
+   * - global placement
+     - 19.3 min
+     - 17.8 min (peak 2.7 GB)
+   * - placement
+     - 4.4 min
+     - 7.2 min
+   * - scan
+     - 2.8 min
+     - 2.6 min
+   * - clock tree
+     - 42 min
+     - 131 min (the tree 4.5 min, peak 3.3 GB)
+   * - global route
+     - 153 min
+     - still running when this record was written (setup repair at
+       global-route parasitics 45 min in)
+
+Where the run stands
+====================
+
+When this record was written the grt stage was still in its setup repair,
+and T8 had no routed database, fill, GDS, views, hand-off, sign-off run
+or flat timing. A script outside the repository continues once the stage
+ends: it starts the detailed route under the memory lock if the stage's
+global routes left under 200 units of overflow, then fills, writes the
+GDS, the final views with the hand-off (``RUN=T8``), and runs
+``flow/check_final.tcl``, ``tests/scan/func_false_path.tcl`` and
+``tests/scan/run.sh`` beside the full sign-off run
+(``--record --out build/signoff/t8_full``), and last
+``tools/flat_timing.sh`` against P7's sign-off output, which matches the
+partition GDS used here. None of the routed figures (markers, DRC, LVS,
+slew pins, IR drop, power, gate-level simulation) are measured yet.
+
+Not done or not checked:
+
+- the ``pay_ready`` path to the payload's clock gate (-57.3 ps at the
+  clock tree stage). Its cells lie spread over about 500 um of wire, from
+  the east pin across the channel to the hub (y 221 to 245 um) and back
+  down to the gate at (303.9, 109.1) um. Keeping that logic beside the gate
+  is not done;
+- the hold at the payload buffer's write data (-49.2 ps at the clock tree
+  stage), left to the grt stage's repair;
+- the clock-pin slew limit of 60 ps at TT and the port-register skew, not
+  examined on this run;
+- the partition's own soft pin-escape blockages do not keep cells out
+  either (535, 430 and 210 cells in its three on P7's placed database);
+  the partition is not rebuilt here.
