@@ -194,6 +194,17 @@ units at the same stage, with the same layers and adjustments:
    * - setup at SS, global-route parasitics
      - -95.9 ps, 1,225 endpoints
      - -54.3 ps, 630 endpoints
+   * - setup after the stage's setup repair
+     - -22.2 ps, 3 endpoints (35 min)
+     - -52.5 ps, 19 endpoints, TNS -0.22 ns (about 70 min)
+   * - hold at FF before the hold repair
+     - -59.7 ps, 768 endpoints
+     - -52.6 ps, 896 endpoints
+
+The setup repair spent its time on the ``pay_ready`` path to
+``u_payload.u_pay_gate`` (-52.4 ps after 2,364 iterations), which resizing
+cannot close (see below). Hold again starts at the payload buffer's write
+data (``u_payload.u_buffer.u_macro/wd_in[220]``).
 
 Stage runtimes
 ==============
@@ -227,13 +238,13 @@ cores during the clock tree stage:
      - 131 min (the tree 4.5 min, peak 3.3 GB)
    * - global route
      - 153 min
-     - still running when this record was written (setup repair at
-       global-route parasitics 45 min in)
+     - still running when this record was written (its hold repair
+       started about 90 min in)
 
 Where the run stands
 ====================
 
-When this record was written the grt stage was still in its setup repair,
+When this record was written the grt stage was still in its hold repair,
 and T8 had no routed database, fill, GDS, views, hand-off, sign-off run
 or flat timing. A script outside the repository continues once the stage
 ends: it starts the detailed route under the memory lock if the stage's
