@@ -8,8 +8,8 @@ read_db build/$level/gpl.odb
 # their channel, and the blockages then turn soft: the legalizer and the
 # later stages may put repair and hold buffers in the channel, as long
 # nets need them, while no further global placement runs.
-set block [ord::get_db_block]
 if {$level eq "ldpc_top"} {
+  set block [ord::get_db_block]
   set core [$block getCoreArea]
   set center_x [expr {([$core xMin] + [$core xMax]) / 2}]
   set moved 0
