@@ -181,13 +181,23 @@ report. Records of the runs that decided something follow the table.
      - not applicable
      - 0 router markers, drc passed
      - 12,605 (cell area, sign-off)
+   * - T8
+     - top
+     - commit 9ef0300, partition views of P7, channels kept clear of cells
+     - global route, stopped in its hold repair
+     - -52.5 (global route)
+     - -0.22
+     - -52.6 (FF, before the hold repair)
+     - 0 (global route)
+     - not routed
+     - 52.34% (floorplan check, placed)
 
 Every run is at SS with placement parasitics and ideal clocks, before the
 clock tree, so the hold figures are only indicative, except row P5R,
 which is at global route with propagated clocks and global-route parasitics
 (hold at FF); its overflow is the global router's, except rows P6, T5
 and P7, whose timing is from parasitics extracted from the routed layout,
-and except rows P8 and T7, whose timing and overflow are from the global
+and except rows P8, T7 and T8, whose timing and overflow are from the global
 route with propagated clocks. Row P7E is the sign-off run's own figures.
 
 Records
@@ -215,6 +225,8 @@ Records
 - Run T7: the top on P7's views, the causes of T5's upper-layer markers and
   shorts, the clock trunk and the port buffers, up to the detailed route
   (``top_t7.rst``).
+- Run T8: the top's channels kept clear of cells, up to global route
+  (``top_t8.rst``).
 - ECO runs on P7: the post-route repair and its detailed route, rounds
   after the first, and the sign-off run P7E (``eco.rst``).
 - Mutation runs: the survivors, the cases and proofs that settle them
