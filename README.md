@@ -45,11 +45,11 @@ still that of run T4.
 | placed WNS at SS, scan flops, partition | -50 ps or better | +4.3 ps worst slack, TNS 0 | run P5, e8a57a9 |
 | placed WNS at SS, scan flops, top | -50 ps or better | +24.5 ps worst slack, TNS 0 | run T4, 229bdd3 |
 | routed, router markers | 0 | partition 0 (run P7); top 0 (run T5) | runs P7, T5 |
-| setup / hold with extracted parasitics, partition | 0 ps | -66 ps / -12 ps (sign-off, SS / FF) | run P7, `signoff run` |
+| setup / hold with extracted parasitics, partition | 0 ps | -4.9 ps (2 endpoints) / +10.0 ps (sign-off, SS / FF); P7 before the ECO -66 / -12 ps | run P7E (P7 after four ECO rounds), `signoff run` |
 | setup / hold with extracted parasitics, top | 0 ps | -245 ps / -118 ps (sign-off, SS; partition views of P6) | run T5, `signoff run` |
 | flat timing, both netlists, func SS / FF | 0 ps | setup -443.9 / -326.8 ps, hold -134.6 / -99.5 ps (P6 inside T5) | `tools/flat_timing.sh`, runs P6, T5 |
 | scan shift on the final netlist | every chain | partition 8 of 8 (P7); top 41 of 41 (9 own, 32 through the partitions; T5 with P6) | `tests/scan/run.sh`, runs P7, T5 |
-| full `signoff run` | SIGNOFF PASS | partition SIGNOFF FAIL, 17 checks pass, 5 open (P7); top SIGNOFF FAIL, 16 pass (T5) | runs P7, T5 (`runs/routing.rst`) |
+| full `signoff run` | SIGNOFF PASS | partition SIGNOFF OPEN, 24 checks pass, 4 open: ir, slack, clocks, electrical (P7E); top SIGNOFF FAIL, 16 pass (T5) | runs P7E (`runs/eco.rst`), T5 (`runs/routing.rst`) |
 
 ## State
 
@@ -68,14 +68,24 @@ or reason. The RTL was frozen at commit d9fde93 and changed once since, at
 0c3c952, to remove the partition input `seq_p2_last` that the sign-off
 structure check found unread.
 
-The partition is being rebuilt as run P8 (memory straps of their own on
-M5, port registers on balanced leaves, chains stitched again by clock leaf)
-and the top as run T7 on P7's views (a clock trunk up the spine, the
-partition margins obstructed, the PDN via arrays cut). Neither reached the
-end of its detailed route in the session that started them, so their
-figures are from the global route (`runs/partition_p8.rst`,
-`runs/top_t7.rst`). The outlines are fixed at the RTL freeze's, and the
-post-route ECO stage now routes clean after its repair (`runs/eco.rst`).
+The post-route ECO stage now runs several rounds (global route first, then
+sizing and threshold-voltage swaps only on a routed database, and buffers
+on far loads that break the slew limit). Four rounds on P7's routed
+database gave run P7E, whose sign-off run ends SIGNOFF OPEN with 24 checks
+passing: setup -4.9 ps on 2 endpoints, hold met, one pin over the slew
+limit (the clock root's input), and the port skew, clock-pin slew and IR
+drop of P7 unchanged, since no ECO round touches the tree or the grid
+(`runs/eco.rst`). P7E is a measurement of the stage. It was built by P7's
+scripts up to the route, not rebuilt by the scripts of main.
+
+The partition is being rebuilt as run P9, which carries P8's memory
+straps, port leaves and chains stitched by clock leaf, groups the output
+registers at their pins and feeds the port leaves from beside the port
+strip (`runs/partition_p9.rst`). The top was rebuilt as run T8 on P7's
+views with its channels kept clear of cells, and its first global route
+after the clock tree has no overflow, against 2,016 in T7
+(`runs/top_t8.rst`). Neither reached the detailed route in the session
+that started them. The outlines are fixed at the RTL freeze's.
 
 Closed: the specification, the interface specification and the review table;
 the bit-exact reference model, the test matrices and the cases; the RTL of
@@ -91,16 +101,15 @@ and connectivity as sign-off reads them (run P7).
 
 Open, with figures in `signoff/pending` and `runs/`:
 
-- Timing with extracted parasitics. The partition (P7) misses setup by
-  66 ps (217 endpoints, from the `xin_q` registers at the pin edge to the
-  in-flight SRAMs' write data over two long wires) and hold by 12 ps (3
-  endpoints); the top (T5) misses setup by 245 ps (scan inputs over
-  unbuffered port wires) and hold by 118 ps (the `rx_` inputs). One round
-  of the ECO stage, with placement held and a full global route, takes P7
-  to -22.9 ps setup and +8.9 ps hold with extracted wires and 0 router
-  markers; a second round crashed in the resizer, and the result has not
-  had a sign-off run. Run P8 ended its global route at -92.7 ps on output
-  port paths and run T7 at -22.4 ps.
+- Timing with extracted parasitics. The partition misses setup by 4.9 ps
+  on 2 endpoints after four ECO rounds (P7E, sign-off), 66 ps before them
+  (P7). The resizer judges a round 8 to 10 ps kinder than the extraction,
+  so the last rounds lose some of what they predict. The top (T5) misses
+  setup by 245 ps (scan inputs over unbuffered port wires) and hold by
+  118 ps (the `rx_` inputs). Run P8 ended its global route at -92.7 ps on
+  output port paths. Run T8's global route misses setup by 52.5 ps on
+  `pay_ready` to the payload's clock gate, whose gate is clocked 215 ps
+  before the mean arrival and whose logic spans about 500 um.
 - Static IR drop in the partition: 0.90% on VDD against 0.75%, at a bank
   SRAM (P7). The memory straps of P8 give 0.42% in OpenROAD's own analysis
   on P7's cells, not yet signed off.
@@ -108,7 +117,9 @@ Open, with figures in `signoff/pending` and `runs/`:
   partition and 60 ps at the top (limit 50 ps); clock-pin slew up to
   134 ps in the partition (5 pins) and 121 ps at the top at TT (the kit's
   limit, 60 ps).
-- Slew: 117 pins over the limit in the partition, 644 at the top (T5).
+- Slew: one pin over the limit in the partition after the ECO (P7E, the
+  clock root's input 136 um from the `core_clk` port, 334 ps), 117 before
+  it (P7); 644 at the top (T5).
 - The top (T5) predates the fixes of run P7: its netlists have their ports
   split into bits (so gatesim, power and ir cannot run there), 73 ports
   reach logic with no buffer, its fill stage dropped the router's patches
@@ -130,13 +141,15 @@ Open, with figures in `signoff/pending` and `runs/`:
 - The top's slow view of T5 gives a clock tree path of 293.8 ps, which ends
   at the partitions' clock pins rather than at the top's registers (673.5 to
   783.0 ps), so it is not fit for the chip's clock balance yet.
-- Mutant survivors (`runs/mutants.rst`): in the top 26 is open, and 7 and
-  102 are shown unable to change an output by the project's own proofs in
-  `tests/mutants/`; in the partition the sign unit's forced write-back
-  (93, 101, 104) is open, 98 and 100 are proved under the sequencer's
-  command rules, and 95 has a control proof only. The sign-off runs still
-  count the proved ones as survivors. Both levels pass the catch bars, the
-  partition's control bar exactly.
+- Mutant survivors (`runs/mutants.rst`): top 7, 26 and 102 and partition
+  93, 98 and 100 are proved unable to change an output by the project's
+  own proofs in `tests/mutants/` (93, 98 and 100 under the sequencer's
+  command rules). Partition 95, 101 and 104 have control proofs, with the
+  data path argued, since their data proofs stopped undecided. No bench
+  case catches any of them, because the partition is reached only through
+  the sequencer, which never issues the sequences that would. The sign-off
+  runs still count all nine as survivors. Both levels pass the catch bars,
+  the partition's control bar exactly.
 
 ## Test command
 
