@@ -138,13 +138,13 @@ $(BUILD)/pdn.odb: $(BUILD)/pdn.sig $(BUILD)/pins.odb
 # Global placement fails on a name in the SDC that matches nothing, an
 # unconstrained endpoint, an illegal macro and an unconnected supply.
 $(BUILD)/gpl.sig: FORCE
-	$(call signature,$(ROOT)/flow/gpl.tcl $(ROOT)/flow/kit.tcl $(ROOT)/$(SDC),)
+	$(call signature,$(ROOT)/flow/gpl.tcl $(ROOT)/flow/port_group.tcl $(ROOT)/flow/kit.tcl $(ROOT)/$(SDC),)
 
 $(BUILD)/gpl.odb: $(BUILD)/gpl.sig $(BUILD)/pdn.odb $(LIBS)
 	cd $(ROOT) && $(OPENROAD) -log $(BUILD)/gpl.log flow/gpl.tcl
 
 $(BUILD)/place.sig: FORCE
-	$(call signature,$(ROOT)/flow/place.tcl $(ROOT)/flow/fanout_tree.tcl $(ROOT)/flow/vt_swap.tcl $(ROOT)/flow/kit.tcl $(ROOT)/$(SDC),)
+	$(call signature,$(ROOT)/flow/place.tcl $(ROOT)/flow/port_group.tcl $(ROOT)/flow/fanout_tree.tcl $(ROOT)/flow/vt_swap.tcl $(ROOT)/flow/kit.tcl $(ROOT)/$(SDC),)
 
 $(BUILD)/placed.odb: $(BUILD)/place.sig $(BUILD)/gpl.odb $(LIBS)
 	cd $(ROOT) && $(OPENROAD) -log $(BUILD)/place.log flow/place.tcl

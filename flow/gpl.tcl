@@ -139,7 +139,50 @@ set routability {}
 if {$level eq "ldpc_top"} {
   set routability {-routability_target_rc_metric 1.08}
 }
+
+# port registers in the strip
+# In run P8 the output registers followed their fan-in among the lanes, up
+# to 120 um from their pins, so each output crossed the partition on one
+# net. The data ports' registers and the cells between them and their pins
+# are now placed as a group in the strip east of the macros. The placers
+# keep every other cell out of a group's region, inclusive or not, so the
+# group is dissolved once placed, and later buffers may use the strip.
+if {$level eq "ldpc_partition"} {
+  source flow/port_group.tcl
+  set strip_x0 [$core xMin]
+  foreach inst $macros {
+    set strip_x0 [expr {max($strip_x0, [[$inst getBBox] xMax])}]
+  }
+  set region [odb::dbRegion_create $block port_strip]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $strip_x0 [$core yMin] [$core xMax] [$core yMax]
+  set group [odb::dbGroup_create $region port_strip]
+  set port_cells [port_path_cells]
+  dict for {inst kind} $port_cells {
+    $group addInst $inst
+  }
+  puts [format "gpl: %d port registers and %d cells on their paths grouped east of x = %.2f um" \
+    [llength [lsearch -all [dict values $port_cells] register]] [llength [lsearch -all [dict values $port_cells] logic]] \
+    [expr {double($strip_x0) / $dbu}]]
+}
+
 global_placement -timing_driven -routability_driven {*}$routability -density $density
+
+if {$level eq "ldpc_partition"} {
+  set outside 0
+  set farthest 0
+  dict for {inst kind} $port_cells {
+    $group removeInst $inst
+    set distance [expr {$strip_x0 - [[$inst getBBox] xMin]}]
+    if {$distance > 0} {
+      incr outside
+      set farthest [expr {max($farthest, $distance)}]
+    }
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+  puts [format "gpl: %d cells of the port paths reach west of the strip, by up to %.2f um" $outside [expr {double($farthest) / $dbu}]]
+}
 write_db build/$level/gpl.odb
 
 # timing at SS after global placement

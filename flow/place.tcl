@@ -50,6 +50,29 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# The port registers were placed in the strip east of the macros (flow/gpl.tcl).
+if {$level eq "ldpc_partition"} {
+  source flow/port_group.tcl
+  set block [ord::get_db_block]
+  set strip_x0 [[$block getCoreArea] xMin]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set strip_x0 [expr {max($strip_x0, [[$inst getBBox] xMax])}]
+    }
+  }
+  set registers 0
+  set outside {}
+  dict for {inst kind} [port_path_cells] {
+    if {$kind eq "register"} {
+      incr registers
+      if {[[$inst getBBox] xMin] < $strip_x0} {
+        lappend outside [$inst getName]
+      }
+    }
+  }
+  puts "place: [llength $outside] of $registers port registers west of the strip [lrange $outside 0 4]"
+}
+
 # the ties and buffers added here get their supplies
 global_connect
 check_power_grid -net VDD
