@@ -316,3 +316,71 @@ proc balance_port_leaves {registers window} {
   }
   return $count
 }
+
+# Port branches beside the strip
+# The tree builder left the branch buffers of the strip's leaves 40 to 50 um
+# west of it (clkbuf_2_3_0_u_xin_gate.gclk at x = 143.2 um fed 18 leaves
+# between 182 and 195 um in run P8). A port leaf at the far end of such a
+# net saw about 90 ps of wire at every corner, so it was on time at SS and
+# 100 ps late at FF. A buffer that feeds port leaves in the strip is moved
+# beside them when they are all it feeds, and otherwise gets a copy there,
+# fed from its own input, which takes over those leaves. The next pass does
+# the same one level up, for the buffers so brought to the strip.
+proc feed_port_leaves_near {registers strip_x0 min_distance_um} {
+  set block [ord::get_db_block]
+  set min_distance [expr {round($min_distance_um * [$block getDbUnitsPerMicron])}]
+  set loads {}
+  foreach inst $registers {
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      lappend loads [$driver getInst]
+    }
+  }
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    set fed [dict create]
+    foreach load [lsort -unique $loads] {
+      if {![regexp {^BUFx} [[$load getMaster] getName]] || [lindex [$load getLocation] 0] < $strip_x0} {
+        continue
+      }
+      set branch [[[$load findITerm A] getNet] getFirstOutput]
+      if {$branch eq "NULL" || ![regexp {^BUFx} [[[$branch getInst] getMaster] getName]]} {
+        continue
+      }
+      dict set fed [$branch getInst] [$load findITerm A] 1
+    }
+
+    set moved 0
+    set copied 0
+    set loads {}
+    dict for {branch inputs} $fed {
+      set inputs [dict keys $inputs]
+      lassign [centre $inputs] x y
+      lassign [$branch getLocation] branch_x branch_y
+      if {abs($x - $branch_x) + abs($y - $branch_y) < $min_distance} {
+        continue
+      }
+      set net [[$branch findITerm Y] getNet]
+      if {[llength [$net getITerms]] == [llength $inputs] + 1} {
+        $branch setLocation $x $y
+        $branch setPlacementStatus PLACED
+        lappend loads $branch
+        incr moved
+        continue
+      }
+      set copy [odb::dbInst_create $block [$branch getMaster] "[$branch getName]_strip"]
+      set copy_net [odb::dbNet_create $block "[$net getName]_strip"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect [[$branch findITerm A] getNet]
+      [$copy findITerm Y] connect $copy_net
+      foreach iterm $inputs {
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      lappend loads $copy
+      incr copied
+    }
+    puts "clock_leaves: port branches, pass $pass, $moved buffers moved beside the strip, $copied copied there"
+  }
+}

@@ -152,6 +152,13 @@ if {$level eq "ldpc_partition"} {
   set port_registers [port_registers]
   puts "cts: [llength $port_registers] port registers"
   split_port_leaves $port_registers
+  set strip_x0 [[$block getCoreArea] xMin]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set strip_x0 [expr {max($strip_x0, [[$inst getBBox] xMax])}]
+    }
+  }
+  feed_port_leaves_near $port_registers $strip_x0 20
   detailed_placement
   source flow/scan_leaves.tcl
   restitch_by_leaf build/$level/scan_chains.txt
