@@ -144,18 +144,25 @@ if {$level eq "ldpc_top"} {
 # In run P8 the output registers followed their fan-in among the lanes, up
 # to 120 um from their pins, so each output crossed the partition on one
 # net. The data ports' registers and the cells between them and their pins
-# are now placed as a group in the strip east of the macros. The placers
-# keep every other cell out of a group's region, inclusive or not, so the
-# group is dissolved once placed, and later buffers may use the strip.
+# are now placed as a group in the east 10.8 um of the strip east of the
+# macros. The placer keeps every other cell out of a group's region,
+# inclusive or not. Placed so once, the 870 um2 of inner logic that stood
+# in the strip in P8 went west, and global routing overflowed by 1,492
+# where the lanes meet the banks (run P9). The group is therefore
+# dissolved, its cells are held where they stand, and the other cells are
+# placed again around them. The region is no narrower because the placer
+# counts the soft blockages (1,331 um2, none in the strip) against its free
+# area (GPL-0301 at 8.1 um).
 if {$level eq "ldpc_partition"} {
   source flow/port_group.tcl
   set strip_x0 [$core xMin]
   foreach inst $macros {
     set strip_x0 [expr {max($strip_x0, [[$inst getBBox] xMax])}]
   }
+  set region_x0 [expr {[$core xMax] - round(10.8 * $dbu)}]
   set region [odb::dbRegion_create $block port_strip]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region $strip_x0 [$core yMin] [$core xMax] [$core yMax]
+  odb::dbBox_create $region $region_x0 [$core yMin] [$core xMax] [$core yMax]
   set group [odb::dbGroup_create $region port_strip]
   set port_cells [port_path_cells]
   dict for {inst kind} $port_cells {
@@ -163,7 +170,7 @@ if {$level eq "ldpc_partition"} {
   }
   puts [format "gpl: %d port registers and %d cells on their paths grouped east of x = %.2f um" \
     [llength [lsearch -all [dict values $port_cells] register]] [llength [lsearch -all [dict values $port_cells] logic]] \
-    [expr {double($strip_x0) / $dbu}]]
+    [expr {double($region_x0) / $dbu}]]
 }
 
 global_placement -timing_driven -routability_driven {*}$routability -density $density
@@ -182,6 +189,14 @@ if {$level eq "ldpc_partition"} {
   odb::dbGroup_destroy $group
   odb::dbRegion_destroy $region
   puts [format "gpl: %d cells of the port paths reach west of the strip, by up to %.2f um" $outside [expr {double($farthest) / $dbu}]]
+
+  dict for {inst kind} $port_cells {
+    $inst setPlacementStatus FIRM
+  }
+  global_placement -timing_driven -routability_driven {*}$routability -density $density
+  dict for {inst kind} $port_cells {
+    $inst setPlacementStatus PLACED
+  }
 }
 write_db build/$level/gpl.odb
 
