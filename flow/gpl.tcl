@@ -140,19 +140,19 @@ if {$level eq "ldpc_top"} {
   set routability {-routability_target_rc_metric 1.08}
 }
 
-# port registers in the strip
+# output registers in the strip
 # In run P8 the output registers followed their fan-in among the lanes, up
 # to 120 um from their pins, so each output crossed the partition on one
-# net. The data ports' registers and the cells between them and their pins
-# are now placed as a group in the east 10.8 um of the strip east of the
-# macros. The placer keeps every other cell out of a group's region,
-# inclusive or not. Placed so once, the 870 um2 of inner logic that stood
-# in the strip in P8 went west, and global routing overflowed by 1,492
-# where the lanes meet the banks (run P9). The group is therefore
-# dissolved, its cells are held where they stand, and the other cells are
-# placed again around them. The region is no narrower because the placer
-# counts the soft blockages (1,331 um2, none in the strip) against its free
-# area (GPL-0301 at 8.1 um).
+# net. They and the cells between them and their pins are now placed as a
+# group in the east 10.8 um of the strip east of the macros. The placer
+# keeps every other cell out of a group's region, inclusive or not, so the
+# group is dissolved once placed, its cells are held where they stand, and
+# the other cells are placed again around them. With the input registers in
+# the group as well, the lanes stretched east and global routing overflowed
+# by 951 where the lanes meet the banks (run P9), so the input registers are
+# left to the placer (361 of the 384 xin_q stood in the strip in P8). The region is no narrower because the
+# placer counts the soft blockages (1,331 um2, none in the strip) against
+# its free area (GPL-0301 at 8.1 um).
 if {$level eq "ldpc_partition"} {
   source flow/port_group.tcl
   set strip_x0 [$core xMin]
@@ -164,7 +164,7 @@ if {$level eq "ldpc_partition"} {
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region $region_x0 [$core yMin] [$core xMax] [$core yMax]
   set group [odb::dbGroup_create $region port_strip]
-  set port_cells [port_path_cells]
+  set port_cells [port_path_cells OUTPUT]
   dict for {inst kind} $port_cells {
     $group addInst $inst
   }

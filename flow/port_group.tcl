@@ -1,15 +1,16 @@
 # Cells of the data ports
 # The registers that a data input reaches, or that reach a data output,
-# through at most three cells, and the cells on the way. The reset and the
-# instance index reach deep into the lanes and stay out, and so do scan and
-# the clocks.
-proc port_path_cells {} {
+# through at most three cells, and the cells on the way, for the directions
+# given. The reset and the instance index reach deep into the lanes and stay
+# out, and so do scan and the clocks.
+proc port_path_cells {{directions {INPUT OUTPUT}}} {
   set block [ord::get_db_block]
   set cells [dict create]
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}
-        || [regexp {^(scan_|core_clk|ring_clk|core_rst_n|part_index)} [$bterm getName]]} {
+        || [regexp {^(scan_|core_clk|ring_clk|core_rst_n|part_index)} [$bterm getName]]
+        || [$bterm getIoType] ni $directions} {
       continue
     }
     set input [expr {[$bterm getIoType] eq "INPUT"}]
