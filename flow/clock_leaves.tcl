@@ -145,7 +145,10 @@ proc hang_lone_registers {} {
 # Port registers
 # Registers that a data input reaches, or that reach an output, through at
 # most three cells. The scan ports and the enable are left out, since the
-# shift mode allows them ten times the skew.
+# shift mode allows them ten times the skew. Buffers and inverters are not
+# counted: once placement had buffered the reset, the count stopped short of
+# the registers behind it (u_sign_unit.p2_word_q, 69 ps late at SS with
+# global-route wires, run P9).
 proc port_registers {} {
   set block [ord::get_db_block]
   set registers [dict create]
@@ -155,41 +158,45 @@ proc port_registers {} {
     if {$net eq "NULL" || [regexp {^(scan_|core_clk|ring_clk)} $name] || [$net getSigType] in {POWER GROUND}} {
       continue
     }
-    set nets [list $net]
-    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
-      set next {}
-      foreach net $nets {
-        foreach iterm [$net getITerms] {
-          set inst [$iterm getInst]
-          set master [[$inst getMaster] getName]
-          if {[$bterm getIoType] eq "INPUT"} {
-            if {![$iterm isInputSignal]} {
-              continue
-            }
-            if {[regexp {^(DFF|SDF)} $master]} {
-              if {[[$iterm getMTerm] getName] eq "D"} {
-                dict set registers $inst 1
-              }
-            } elseif {![[$inst getMaster] isBlock] && [$inst getFirstOutput] ne "NULL"} {
-              lappend next [[$inst getFirstOutput] getNet]
-            }
-          } else {
-            if {![$iterm isOutputSignal]} {
-              continue
-            }
-            if {[regexp {^(DFF|SDF)} $master]} {
+    set pending [list [list $net 0]]
+    set visited [dict create]
+    while {[llength $pending]} {
+      lassign [lindex $pending 0] net depth
+      set pending [lrange $pending 1 end]
+      if {[dict exists $visited $net]} {
+        continue
+      }
+      dict set visited $net 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set next_depth [expr {[regexp {^(BUF|INV|HB)} $master] ? $depth : $depth + 1}]
+        if {[$bterm getIoType] eq "INPUT"} {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          if {[regexp {^(DFF|SDF)} $master]} {
+            if {[[$iterm getMTerm] getName] eq "D"} {
               dict set registers $inst 1
-            } elseif {![[$inst getMaster] isBlock]} {
-              foreach input [$inst getITerms] {
-                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-                  lappend next [$input getNet]
-                }
+            }
+          } elseif {![[$inst getMaster] isBlock] && [$inst getFirstOutput] ne "NULL" && $next_depth <= 3} {
+            lappend pending [list [[$inst getFirstOutput] getNet] $next_depth]
+          }
+        } else {
+          if {![$iterm isOutputSignal]} {
+            continue
+          }
+          if {[regexp {^(DFF|SDF)} $master]} {
+            dict set registers $inst 1
+          } elseif {![[$inst getMaster] isBlock] && $next_depth <= 3} {
+            foreach input [$inst getITerms] {
+              if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                lappend pending [list [$input getNet] $next_depth]
               }
             }
           }
         }
       }
-      set nets $next
     }
   }
   return [dict keys $registers]
