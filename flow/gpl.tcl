@@ -150,9 +150,9 @@ if {$level eq "ldpc_top"} {
 # the other cells are placed again around them. With the input registers in
 # the group as well, the lanes stretched east and global routing overflowed
 # by 951 where the lanes meet the banks (run P9), so the input registers are
-# left to the placer (361 of the 384 xin_q stood in the strip in P8). The region is no narrower because the
-# placer counts the soft blockages (1,331 um2, none in the strip) against
-# its free area (GPL-0301 at 8.1 um).
+# left to the placer (361 of the 384 xin_q stood in the strip in P8). The
+# region is no narrower because the placer counts the soft blockages
+# (1,331 um2, none in the strip) against its free area (GPL-0301 at 8.1 um).
 if {$level eq "ldpc_partition"} {
   source flow/port_group.tcl
   set strip_x0 [$core xMin]
