@@ -59,6 +59,15 @@ global_route -end_incremental -allow_congestion \
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal
+
+# Hold is repaired on placement estimates. On global-route parasitics every
+# hold buffer routed its nets again at once, and each such route scanned the
+# whole congested grid (updateDirtyRoutes, getOverflow2Dmaze): the repair
+# made no visible progress in 28 minutes in P8, and was still running 46
+# minutes into the stage at an overflow of 251 in run P9. Hold paths are
+# short, so the estimate is close for them, and the routes are made again
+# below.
+estimate_parasitics -placement
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement
