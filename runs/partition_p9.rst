@@ -63,14 +63,16 @@ against P8's 1,208 um2), but overflowed at the same place: where the lanes
 meet the bank row and the west SRAM column, between the banks' pin edge at
 x = 102.4 um and the in-flight SRAMs' at 103.1 um. There the nets of the
 minima SRAM (pins at x = 146.3 um) that reach west of x = 100 um, with a
-pin below y = 60 um, rose from 68 in P8 to 239 in pass 2, and the in-flight SRAMs' read loads moved west
-(mean x = 66 um against P8's 96 um). With every port register held at the
+pin below y = 60 um, rose from 68 in P8 to 239 in pass 2, and the
+in-flight SRAMs' read loads moved west (mean x = 66 um against P8's
+96 um). With every port register held at the
 east edge, the lanes stretched across the SRAM columns.
 
 A global route of the globally placed cells alone (``global_route`` with
-the grt stage's layers and adjustments, no repair) ranks the placements
-in a few minutes: P8's placement 0, pass 2's 629, and a placement with
-only the output registers grouped 73, all at the same place. Pass 3
+the grt stage's layers and adjustments, no repair) ranks placements in 10
+to 20 minutes. P8's placement reported no congestion, pass 2's overflowed
+by 629 and one with only the output registers grouped by 73, both at the
+same place. Pass 3
 groups only the output side (``port_path_cells OUTPUT``) and leaves the
 input registers to the placer.
 
@@ -123,7 +125,7 @@ The input and output paths now have room, before any repair. The
 registers off the mean are not on port leaves: the late ones at SS are
 ``u_sign_unit.p2_word_q`` and the early ones at FF ``op_s7[1]``,
 ``u_status.check_last`` and ``u_layer_state.store_layer``, which the
-reset reaches through placement's buffers. The clock tree stage's count
+port paths reach only through placement's buffers. The clock tree stage's count
 (1,168) stopped at three cells of any kind and so missed them, and their
 leaves were neither split nor balanced. ``port_registers`` in
 ``flow/clock_leaves.tcl`` now passes buffers and inverters freely (1,208
@@ -164,11 +166,31 @@ process's stack showed each hold buffer routing its nets again at once
 route per buffer. Opened only after the repair, the incremental route
 crashed the next detailed placement (signal 11 in
 ``GlobalRouter::addDirtyNet`` from ``Opendp::updateDbInstLocations``, 20
-minutes into the stage), since the router had not been told of the hold
-buffers' nets. The incremental route is now opened before the hold
-repair, and the stage was started again with it.
+minutes into the stage). The likely cause is that the router had not
+been told of the hold buffers' nets, which were made before the
+incremental route was opened. The incremental route is now opened before
+the hold repair, and the stage was started again with it.
 
-PLACEHOLDER-grtresult
+The third attempt of the stage, up to the time of writing:
+
+::
+
+   first route       overflow 251; slew repair 164 buffers on 110 nets
+   setup repair      -305.5 ps (2,085 endpoints, pnew_q[220]) -> -142.8 ps
+                     (1,179 endpoints, u_inflight.u_inflight1 write data);
+                     112 buffers, 2,105 cells resized (1,789 by flavour)
+   hold repair       2,488 endpoints, 3,724 hold buffers (+1.2% area), to
+                     +10.0 ps on placement estimates
+   last repair       slew 36 buffers on 27 nets; setup repair started at
+                     -128.6 ps (1,190 endpoints, u_sign_unit.u_signs write
+                     data) and was still running
+
+Setup at global route is far from P8's (-249 ps before and +5.0 ps after
+the first repair) and misses on the SRAMs' write data, so the lanes'
+stretch shows in timing as well as in routing. The hold repair on
+placement estimates bought its speed with many more buffers than P8's 197
+on global-route parasitics: the clock tree stage had left hold at +8.6 ps
+on the same estimates, and 2,488 endpoints lay under the 10 ps margin.
 
 Clock tree hold buffers
 =======================
@@ -224,7 +246,7 @@ from global route unless a line says otherwise.
    * - setup and hold at the end of global route
      - -111 ps, +9.6 ps
      - -92.7 ps, +10.0 ps
-     - PLACEHOLDER-grtfig
+     - -142.8 ps after the first repair, +10.0 ps (estimates); last repair not finished
 
 Not done and unchecked
 ======================
@@ -256,8 +278,10 @@ port-branch change does not act on them, and their skew after routing is
 not known.
 
 The hold repair on placement estimates (``flow/grt.tcl``) has run only
-in the stage started last. Its hold slack on global-route parasitics is
-read from the stage's own report.
+in the stage started last, and its hold slack on global-route parasitics
+was not read. Whether its speed is worth 3,724 hold buffers is open; a
+smaller margin on the estimates, or the repair on global-route parasitics
+once the overflow is down to P8's, are the alternatives.
 
 Stage run times
 ===============
@@ -277,4 +301,4 @@ runs, so the times are long. Peaks are from ``/usr/bin/time -v``.
    pass 3: placement, scan, clock tree      17.8 min, 2.1 GB
    pass 3: global route, first attempt      stopped in hold repair after 46 min, 3.4 GB
    pass 3: global route, second attempt     crashed after 20 min (signal 11), 3.4 GB
-   pass 3: global route, third attempt      PLACEHOLDER-grttime
+   pass 3: global route, third attempt      running after 31 min, 3.4 GB so far
