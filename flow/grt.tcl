@@ -59,18 +59,8 @@ global_route -end_incremental -allow_congestion \
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal
-
-# Hold is repaired on placement estimates. On global-route parasitics every
-# hold buffer routed its nets again at once, and each such route scanned the
-# whole congested grid (updateDirtyRoutes, getOverflow2Dmaze): the repair
-# made no visible progress in 28 minutes in P8, and was still running 46
-# minutes into the stage at an overflow of 251 in run P9. Hold paths are
-# short, so the estimate is close for them. The incremental route must be
-# open before the repair, so that the router learns of the new nets: opened
-# after it, the detailed placement crashed in addDirtyNet (run P9).
-global_route -start_incremental
-estimate_parasitics -placement
 repair_timing -hold -hold_margin 10
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file build/$level/grt_congestion_timing.rpt
