@@ -171,7 +171,7 @@ been told of the hold buffers' nets, which were made before the
 incremental route was opened. The incremental route is now opened before
 the hold repair, and the stage was started again with it.
 
-The third attempt of the stage, up to the time of writing:
+The third attempt of the stage ran to its end in 33 minutes:
 
 ::
 
@@ -181,16 +181,22 @@ The third attempt of the stage, up to the time of writing:
                      112 buffers, 2,105 cells resized (1,789 by flavour)
    hold repair       2,488 endpoints, 3,724 hold buffers (+1.2% area), to
                      +10.0 ps on placement estimates
-   last repair       slew 36 buffers on 27 nets; setup repair started at
-                     -128.6 ps (1,190 endpoints, u_sign_unit.u_signs write
-                     data) and was still running
+   last repair       slew 36 buffers on 27 nets; setup -128.6 ps (1,190
+                     endpoints, u_sign_unit.u_signs write data) -> -89.7 ps
+                     by the repair's own count (368 endpoints, pnew_q[220])
+   grt_timing.rpt    setup -103.9 ps (TNS -5.65 ns), hold -29.1 ps on
+                     global-route parasitics; 32 pins over the slew limit
+                     (place45275/A 430 ps); overflow 251
 
 Setup at global route is far from P8's (-249 ps before and +5.0 ps after
 the first repair) and misses on the SRAMs' write data, so the lanes'
 stretch shows in timing as well as in routing. The hold repair on
 placement estimates bought its speed with many more buffers than P8's 197
-on global-route parasitics: the clock tree stage had left hold at +8.6 ps
-on the same estimates, and 2,488 endpoints lay under the 10 ps margin.
+on global-route parasitics (the clock tree stage had left hold at +8.6 ps
+on the same estimates, and 2,488 endpoints lay under the 10 ps margin),
+and still left -29.1 ps on global-route parasitics. ``flow/grt.tcl`` was
+therefore put back to its hold repair on global-route parasitics, whose
+slowness at this overflow remains. The database was not routed.
 
 Clock tree hold buffers
 =======================
@@ -246,7 +252,7 @@ from global route unless a line says otherwise.
    * - setup and hold at the end of global route
      - -111 ps, +9.6 ps
      - -92.7 ps, +10.0 ps
-     - -142.8 ps after the first repair, +10.0 ps (estimates); last repair not finished
+     - -103.9 ps, -29.1 ps (hold repaired on placement estimates)
 
 Not done and unchecked
 ======================
@@ -277,11 +283,9 @@ west of the strip. Their clock leaves are then not in the strip, so the
 port-branch change does not act on them, and their skew after routing is
 not known.
 
-The hold repair on placement estimates (``flow/grt.tcl``) has run only
-in the stage started last, and its hold slack on global-route parasitics
-was not read. Whether its speed is worth 3,724 hold buffers is open; a
-smaller margin on the estimates, or the repair on global-route parasitics
-once the overflow is down to P8's, are the alternatives.
+The hold repair at global route is slow at this overflow, and on
+placement estimates it leaves hold misses on global-route parasitics. No
+version of it that is both fast and accurate was found.
 
 Stage run times
 ===============
@@ -301,4 +305,4 @@ runs, so the times are long. Peaks are from ``/usr/bin/time -v``.
    pass 3: placement, scan, clock tree      17.8 min, 2.1 GB
    pass 3: global route, first attempt      stopped in hold repair after 46 min, 3.4 GB
    pass 3: global route, second attempt     crashed after 20 min (signal 11), 3.4 GB
-   pass 3: global route, third attempt      running after 31 min, 3.4 GB so far
+   pass 3: global route, third attempt      33.5 min, 3.4 GB
