@@ -162,14 +162,14 @@ global-route parasitics was still running 46 minutes into the stage: the
 process's stack showed each hold buffer routing its nets again at once
 (``updateDirtyRoutes``), each route scanning the congested grid
 (``getOverflow2Dmaze``), as in P8's first pass. The stage was stopped.
-``flow/grt.tcl`` now repairs hold on placement estimates, which need no
-route per buffer. Opened only after the repair, the incremental route
+``flow/grt.tcl`` was changed to repair hold on placement estimates,
+which need no route per buffer. Opened only after the repair, the incremental route
 crashed the next detailed placement (signal 11 in
 ``GlobalRouter::addDirtyNet`` from ``Opendp::updateDbInstLocations``, 20
 minutes into the stage). The likely cause is that the router had not
 been told of the hold buffers' nets, which were made before the
-incremental route was opened. The incremental route is now opened before
-the hold repair, and the stage was started again with it.
+incremental route was opened. With the incremental route opened before
+the hold repair, the stage was started again.
 
 The third attempt of the stage ran to its end in 33 minutes:
 
