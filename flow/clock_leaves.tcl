@@ -145,7 +145,10 @@ proc hang_lone_registers {} {
 # Port registers
 # Registers that a data input reaches, or that reach an output, through at
 # most three cells. The scan ports and the enable are left out, since the
-# shift mode allows them ten times the skew.
+# shift mode allows them ten times the skew. Buffers and inverters are not
+# counted: once placement had buffered the reset, the count stopped short of
+# the registers behind it (u_sign_unit.p2_word_q, 69 ps late at SS with
+# global-route wires, run P9).
 proc port_registers {} {
   set block [ord::get_db_block]
   set registers [dict create]
@@ -155,41 +158,45 @@ proc port_registers {} {
     if {$net eq "NULL" || [regexp {^(scan_|core_clk|ring_clk)} $name] || [$net getSigType] in {POWER GROUND}} {
       continue
     }
-    set nets [list $net]
-    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
-      set next {}
-      foreach net $nets {
-        foreach iterm [$net getITerms] {
-          set inst [$iterm getInst]
-          set master [[$inst getMaster] getName]
-          if {[$bterm getIoType] eq "INPUT"} {
-            if {![$iterm isInputSignal]} {
-              continue
-            }
-            if {[regexp {^(DFF|SDF)} $master]} {
-              if {[[$iterm getMTerm] getName] eq "D"} {
-                dict set registers $inst 1
-              }
-            } elseif {![[$inst getMaster] isBlock] && [$inst getFirstOutput] ne "NULL"} {
-              lappend next [[$inst getFirstOutput] getNet]
-            }
-          } else {
-            if {![$iterm isOutputSignal]} {
-              continue
-            }
-            if {[regexp {^(DFF|SDF)} $master]} {
+    set pending [list [list $net 0]]
+    set visited [dict create]
+    while {[llength $pending]} {
+      lassign [lindex $pending 0] net depth
+      set pending [lrange $pending 1 end]
+      if {[dict exists $visited $net]} {
+        continue
+      }
+      dict set visited $net 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set next_depth [expr {[regexp {^(BUF|INV|HB)} $master] ? $depth : $depth + 1}]
+        if {[$bterm getIoType] eq "INPUT"} {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          if {[regexp {^(DFF|SDF)} $master]} {
+            if {[[$iterm getMTerm] getName] eq "D"} {
               dict set registers $inst 1
-            } elseif {![[$inst getMaster] isBlock]} {
-              foreach input [$inst getITerms] {
-                if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-                  lappend next [$input getNet]
-                }
+            }
+          } elseif {![[$inst getMaster] isBlock] && [$inst getFirstOutput] ne "NULL" && $next_depth <= 3} {
+            lappend pending [list [[$inst getFirstOutput] getNet] $next_depth]
+          }
+        } else {
+          if {![$iterm isOutputSignal]} {
+            continue
+          }
+          if {[regexp {^(DFF|SDF)} $master]} {
+            dict set registers $inst 1
+          } elseif {![[$inst getMaster] isBlock] && $next_depth <= 3} {
+            foreach input [$inst getITerms] {
+              if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                lappend pending [list [$input getNet] $next_depth]
               }
             }
           }
         }
       }
-      set nets $next
     }
   }
   return [dict keys $registers]
@@ -315,4 +322,72 @@ proc balance_port_leaves {registers window} {
     detailed_placement
   }
   return $count
+}
+
+# Port branches beside the strip
+# The tree builder left the branch buffers of the strip's leaves 40 to 50 um
+# west of it (clkbuf_2_3_0_u_xin_gate.gclk at x = 143.2 um fed 18 leaves
+# between 182 and 195 um in run P8). A port leaf at the far end of such a
+# net saw about 90 ps of wire at every corner, so it was on time at SS and
+# 100 ps late at FF. A buffer that feeds port leaves in the strip is moved
+# beside them when they are all it feeds, and otherwise gets a copy there,
+# fed from its own input, which takes over those leaves. The next pass does
+# the same one level up, for the buffers so brought to the strip.
+proc feed_port_leaves_near {registers strip_x0 min_distance_um} {
+  set block [ord::get_db_block]
+  set min_distance [expr {round($min_distance_um * [$block getDbUnitsPerMicron])}]
+  set loads {}
+  foreach inst $registers {
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      lappend loads [$driver getInst]
+    }
+  }
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    set fed [dict create]
+    foreach load [lsort -unique $loads] {
+      if {![regexp {^BUFx} [[$load getMaster] getName]] || [lindex [$load getLocation] 0] < $strip_x0} {
+        continue
+      }
+      set branch [[[$load findITerm A] getNet] getFirstOutput]
+      if {$branch eq "NULL" || ![regexp {^BUFx} [[[$branch getInst] getMaster] getName]]} {
+        continue
+      }
+      dict set fed [$branch getInst] [$load findITerm A] 1
+    }
+
+    set moved 0
+    set copied 0
+    set loads {}
+    dict for {branch inputs} $fed {
+      set inputs [dict keys $inputs]
+      lassign [centre $inputs] x y
+      lassign [$branch getLocation] branch_x branch_y
+      if {abs($x - $branch_x) + abs($y - $branch_y) < $min_distance} {
+        continue
+      }
+      set net [[$branch findITerm Y] getNet]
+      if {[llength [$net getITerms]] == [llength $inputs] + 1} {
+        $branch setLocation $x $y
+        $branch setPlacementStatus PLACED
+        lappend loads $branch
+        incr moved
+        continue
+      }
+      set copy [odb::dbInst_create $block [$branch getMaster] "[$branch getName]_strip"]
+      set copy_net [odb::dbNet_create $block "[$net getName]_strip"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect [[$branch findITerm A] getNet]
+      [$copy findITerm Y] connect $copy_net
+      foreach iterm $inputs {
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      lappend loads $copy
+      incr copied
+    }
+    puts "clock_leaves: port branches, pass $pass, $moved buffers moved beside the strip, $copied copied there"
+  }
 }

@@ -139,7 +139,65 @@ set routability {}
 if {$level eq "ldpc_top"} {
   set routability {-routability_target_rc_metric 1.08}
 }
+
+# output registers in the strip
+# In run P8 the output registers followed their fan-in among the lanes, up
+# to 120 um from their pins, so each output crossed the partition on one
+# net. They and the cells between them and their pins are now placed as a
+# group in the east 10.8 um of the strip east of the macros. The placer
+# keeps every other cell out of a group's region, inclusive or not, so the
+# group is dissolved once placed, its cells are held where they stand, and
+# the other cells are placed again around them. With the input registers in
+# the group as well, the lanes stretched east and global routing overflowed
+# by 951 where the lanes meet the banks (run P9), so the input registers are
+# left to the placer (361 of the 384 xin_q stood in the strip in P8). The
+# region is no narrower because the placer counts the soft blockages
+# (1,331 um2, none in the strip) against its free area (GPL-0301 at 8.1 um).
+if {$level eq "ldpc_partition"} {
+  source flow/port_group.tcl
+  set strip_x0 [$core xMin]
+  foreach inst $macros {
+    set strip_x0 [expr {max($strip_x0, [[$inst getBBox] xMax])}]
+  }
+  set region_x0 [expr {[$core xMax] - round(10.8 * $dbu)}]
+  set region [odb::dbRegion_create $block port_strip]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $region_x0 [$core yMin] [$core xMax] [$core yMax]
+  set group [odb::dbGroup_create $region port_strip]
+  set port_cells [port_path_cells OUTPUT]
+  dict for {inst kind} $port_cells {
+    $group addInst $inst
+  }
+  puts [format "gpl: %d port registers and %d cells on their paths grouped east of x = %.2f um" \
+    [llength [lsearch -all [dict values $port_cells] register]] [llength [lsearch -all [dict values $port_cells] logic]] \
+    [expr {double($region_x0) / $dbu}]]
+}
+
 global_placement -timing_driven -routability_driven {*}$routability -density $density
+
+if {$level eq "ldpc_partition"} {
+  set outside 0
+  set farthest 0
+  dict for {inst kind} $port_cells {
+    $group removeInst $inst
+    set distance [expr {$strip_x0 - [[$inst getBBox] xMin]}]
+    if {$distance > 0} {
+      incr outside
+      set farthest [expr {max($farthest, $distance)}]
+    }
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+  puts [format "gpl: %d cells of the port paths reach west of the strip, by up to %.2f um" $outside [expr {double($farthest) / $dbu}]]
+
+  dict for {inst kind} $port_cells {
+    $inst setPlacementStatus FIRM
+  }
+  global_placement -timing_driven -routability_driven {*}$routability -density $density
+  dict for {inst kind} $port_cells {
+    $inst setPlacementStatus PLACED
+  }
+}
 write_db build/$level/gpl.odb
 
 # timing at SS after global placement
