@@ -191,13 +191,23 @@ report. Records of the runs that decided something follow the table.
      - 0 (global route)
      - not routed
      - 52.34% (floorplan check, placed)
+   * - P9
+     - partition
+     - commit 4f3f7c4, output registers grouped at their pins, port leaves fed beside the strip
+     - global route (detailed route not started)
+     - -103.9 (global route)
+     - not recorded
+     - -29.1 (FF, global route)
+     - 251 (global route)
+     - not routed
+     - not measured
 
 Every run is at SS with placement parasitics and ideal clocks, before the
 clock tree, so the hold figures are only indicative, except row P5R,
 which is at global route with propagated clocks and global-route parasitics
 (hold at FF); its overflow is the global router's, except rows P6, T5
 and P7, whose timing is from parasitics extracted from the routed layout,
-and except rows P8, T7 and T8, whose timing and overflow are from the global
+and except rows P8, T7, T8 and P9, whose timing and overflow are from the global
 route with propagated clocks. Row P7E is the sign-off run's own figures.
 
 Records
@@ -225,6 +235,8 @@ Records
 - Run T7: the top on P7's views, the causes of T5's upper-layer markers and
   shorts, the clock trunk and the port buffers, up to the detailed route
   (``top_t7.rst``).
+- Run P9: output registers at their pins, port leaves fed from beside the
+  strip, and the global-route overflow that followed (``partition_p9.rst``).
 - Run T8: the top's channels kept clear of cells, up to global route
   (``top_t8.rst``).
 - ECO runs on P7: the post-route repair and its detailed route, rounds

@@ -78,14 +78,16 @@ drop of P7 unchanged, since no ECO round touches the tree or the grid
 (`runs/eco.rst`). P7E is a measurement of the stage. It was built by P7's
 scripts up to the route, not rebuilt by the scripts of main.
 
-The partition is being rebuilt as run P9, which carries P8's memory
-straps, port leaves and chains stitched by clock leaf, groups the output
-registers at their pins and feeds the port leaves from beside the port
-strip (`runs/partition_p9.rst`). The top was rebuilt as run T8 on P7's
+The partition was rebuilt as run P9, which carries P8's memory straps,
+port leaves and chains stitched by clock leaf, groups the output registers
+at their pins and feeds the port leaves from beside the port strip
+(`runs/partition_p9.rst`). Its port paths meet timing at global route
+before repair, but holding the port cells at the east edge pulls the lanes
+across the SRAM columns, and its global route overflows by 251 (P8: 36)
+where the lanes meet the bank row. The top was rebuilt as run T8 on P7's
 views with its channels kept clear of cells, and its first global route
 after the clock tree has no overflow, against 2,016 in T7
-(`runs/top_t8.rst`). Neither reached the detailed route in the session
-that started them. The outlines are fixed at the RTL freeze's.
+(`runs/top_t8.rst`). Neither was routed in detail. The outlines are fixed at the RTL freeze's.
 
 Closed: the specification, the interface specification and the review table;
 the bit-exact reference model, the test matrices and the cases; the RTL of
