@@ -247,8 +247,8 @@ stands at (193.2, 61.6) um in the strip and its branch buffer at (143.2,
 Not done
 ========
 
-The detailed route of P8 was not started, because it could not have been
-filled and signed off within the session. No database of P8 was routed, filled or
+The detailed route of P8 was not started, since timing at the end of global
+route was not nearly met. No database of P8 was routed, filled or
 signed off, so setup and hold with extracted wires, the sign-off drop, port
 skew at every corner, clock-pin slew, slew pins, router markers and run
 times of a routed P8 are not known. The routed picture was not made.
