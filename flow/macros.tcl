@@ -68,9 +68,11 @@ if {$level eq "ldpc_partition"} {
   place_macro -macro_name $east_upper -location [list $east_x $upper_y] -orientation R0
 
   # Pin escape: a soft blockage 5.4 um deep in front of each pin edge (the
-  # SRAMs' and the westmost bank's) keeps the placer's cells out, so that
-  # M1 to M3 there are left to the pins' wires; repair buffers may still
-  # go in. Its 523 pins on one 47 um edge made these the congested spots.
+  # SRAMs' and the westmost bank's), meant to leave M1 to M3 there to the
+  # pins' wires. Global placement does not honour soft blockages, so it
+  # does not keep cells out: run P7's placed database held 535, 430 and 210
+  # cells in them. Its 523 pins on one 47 um edge made these the congested
+  # spots.
   set escape 5.4
   set blockages {}
   foreach {x0 x1} [list [expr {$west_x + $sram_width + $halo}] [expr {$west_x + $sram_width + $halo + $escape}] \
