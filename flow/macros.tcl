@@ -70,8 +70,8 @@ if {$level eq "ldpc_partition"} {
   # Pin escape: a soft blockage 5.4 um deep in front of each pin edge (the
   # SRAMs' and the westmost bank's), meant to leave M1 to M3 there to the
   # pins' wires. It does not keep cells out: run P7's placed database held
-  # 535, 430 and 210 cells in them. Its 523 pins on one 47 um edge made these the congested
-  # spots.
+  # 535, 430 and 210 cells in them. Its 523 pins on one 47 um edge made
+  # these the congested spots.
   set escape 5.4
   set blockages {}
   foreach {x0 x1} [list [expr {$west_x + $sram_width + $halo}] [expr {$west_x + $sram_width + $halo + $escape}] \
