@@ -287,6 +287,27 @@ The hold repair at global route is slow at this overflow, and on
 placement estimates it leaves hold misses on global-route parasitics. No
 version of it that is both fast and accurate was found.
 
+Probe: output registers moved after a free placement
+====================================================
+
+One of the untried ways was probed afterwards on P8's placed database
+(``build_part``, detailed placement before scan stitching and the tree,
+placed without any group): ``flow/probe_output_move.tcl`` moves every output
+register, with the buffers and inverters between it and its pin, to 8 um
+inside the east edge at its pin's height, legalizes, and runs the flow's
+global route settings on the placed cells (6 threads)::
+
+   MOVE=0 (P8 as placed)   overflow 0, wire 921,838 um
+   MOVE=1                  probe: moved 1000 cells; legalizer's largest
+                           move 3.7 um; overflow 0, wire 933,803 um
+
+The same global route of a global placement with only the output registers
+grouped overflowed by 73 (above). Moving the output registers after a free
+placement leaves the lanes where they were, and the routes stay open at
+this stage. The probe has no
+clock tree or repair, and the timing of the registers' longer inputs was
+not measured.
+
 Stage run times
 ===============
 
