@@ -31,6 +31,11 @@ LIBS := $(addprefix $(BUILD)/lib/,$(CELL_LIBS) $(addsuffix .lib,$(MACROS)))
 TYPICAL_LIBS := $(addprefix $(BUILD)/lib_typical/,$(call corner_libs,TT) $(addsuffix .lib,$(MACROS)))
 FAST_LIBS := $(addprefix $(BUILD)/lib_fast/,$(call corner_libs,FF) $(addsuffix .lib,$(MACROS)))
 
+# rounds of the post-route ECO stage at most (flow/eco.tcl); a round that
+# finds nothing failing ends them
+ECO_ROUNDS ?= 4
+export ECO_ROUNDS
+
 relative = $(patsubst $(ROOT)/%,%,$(1))
 export LEVEL THREADS
 export RTL_FILES := $(call relative,$(RTL_FILES))

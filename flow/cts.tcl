@@ -345,6 +345,33 @@ for {set pass 1} {$pass <= ($level eq "ldpc_top" ? 0 : 3)} {incr pass} {
 }
 if {$level eq "ldpc_partition"} {
   balance_port_leaves $port_registers 15
+
+  # clock entry buffer
+  # The tree's root buffer stands near the middle of the partition, and in
+  # run P7E the port's driver (the SDC's BUFx4) reached its input over 136 um
+  # of wire at 334 ps at SS, over the 320 ps limit. A BUFx12 beside the
+  # core_clk pin now drives that wire and every other load of the port. It
+  # is added after the balancing, so it delays every branch alike.
+  set port_term [$block findBTerm core_clk]
+  set port_net [$port_term getNet]
+  set pin_box [$port_term getBBox]
+  set core [$block getCoreArea]
+  set entry [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clkbuf_entry_core_clk]
+  set entry_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [[$entry getMaster] getWidth])}]
+  set entry_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [[$entry getMaster] getHeight])}]
+  $entry setLocation $entry_x $entry_y
+  $entry setPlacementStatus PLACED
+  set entry_net [odb::dbNet_create $block clknet_entry_core_clk]
+  $entry_net setSigType CLOCK
+  set loads [$port_net getITerms]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $entry_net
+  }
+  [$entry findITerm A] connect $port_net
+  [$entry findITerm Y] connect $entry_net
+  puts "cts: [llength $loads] loads of core_clk behind clkbuf_entry_core_clk"
+  detailed_placement
 }
 set final_means [branch_latencies]
 dict for {key mean} $final_means {

@@ -140,63 +140,25 @@ if {$level eq "ldpc_top"} {
   set routability {-routability_target_rc_metric 1.08}
 }
 
-# output registers in the strip
-# In run P8 the output registers followed their fan-in among the lanes, up
-# to 120 um from their pins, so each output crossed the partition on one
-# net. They and the cells between them and their pins are now placed as a
-# group in the east 10.8 um of the strip east of the macros. The placer
-# keeps every other cell out of a group's region, inclusive or not, so the
-# group is dissolved once placed, its cells are held where they stand, and
-# the other cells are placed again around them. With the input registers in
-# the group as well, the lanes stretched east and global routing overflowed
-# by 951 where the lanes meet the banks (run P9), so the input registers are
-# left to the placer (361 of the 384 xin_q stood in the strip in P8). The
-# region is no narrower because the placer counts the soft blockages
-# (1,331 um2, none in the strip) against its free area (GPL-0301 at 8.1 um).
-if {$level eq "ldpc_partition"} {
-  source flow/port_group.tcl
-  set strip_x0 [$core xMin]
-  foreach inst $macros {
-    set strip_x0 [expr {max($strip_x0, [[$inst getBBox] xMax])}]
-  }
-  set region_x0 [expr {[$core xMax] - round(10.8 * $dbu)}]
-  set region [odb::dbRegion_create $block port_strip]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region $region_x0 [$core yMin] [$core xMax] [$core yMax]
-  set group [odb::dbGroup_create $region port_strip]
-  set port_cells [port_path_cells OUTPUT]
-  dict for {inst kind} $port_cells {
-    $group addInst $inst
-  }
-  puts [format "gpl: %d port registers and %d cells on their paths grouped east of x = %.2f um" \
-    [llength [lsearch -all [dict values $port_cells] register]] [llength [lsearch -all [dict values $port_cells] logic]] \
-    [expr {double($region_x0) / $dbu}]]
-}
-
 global_placement -timing_driven -routability_driven {*}$routability -density $density
 
+# output registers at their pins
+# In run P8 the output registers followed their fan-in among the lanes, up
+# to 120 um from their pins, so each output crossed the partition on one
+# net. Run P9 placed them and their pin paths as a group in the east strip
+# during global placement; that pulled the lanes across the SRAM columns,
+# and global routing overflowed by 251 where the lanes meet the bank row.
+# Now the placement is free, and only afterwards each output register and
+# the cells between it and its pin are moved to 8 um inside the east core
+# edge at the pin's height, where the legalizer spreads them. On P8's
+# placement this routed globally with no overflow, for 1.3% more wire
+# (flow/probe_output_move.tcl). The lanes stay where the placer put them;
+# the register-to-register paths into the moved registers have a full cycle.
 if {$level eq "ldpc_partition"} {
-  set outside 0
-  set farthest 0
-  dict for {inst kind} $port_cells {
-    $group removeInst $inst
-    set distance [expr {$strip_x0 - [[$inst getBBox] xMin]}]
-    if {$distance > 0} {
-      incr outside
-      set farthest [expr {max($farthest, $distance)}]
-    }
-  }
-  odb::dbGroup_destroy $group
-  odb::dbRegion_destroy $region
-  puts [format "gpl: %d cells of the port paths reach west of the strip, by up to %.2f um" $outside [expr {double($farthest) / $dbu}]]
-
-  dict for {inst kind} $port_cells {
-    $inst setPlacementStatus FIRM
-  }
-  global_placement -timing_driven -routability_driven {*}$routability -density $density
-  dict for {inst kind} $port_cells {
-    $inst setPlacementStatus PLACED
-  }
+  source flow/port_group.tcl
+  lassign [move_output_chains [expr {round(8.0 * $dbu)}]] moved registers farthest
+  puts [format "gpl: %d cells of %d output paths moved to their pins, by up to %.1f um" \
+    $moved $registers [expr {double($farthest) / $dbu}]]
 }
 write_db build/$level/gpl.odb
 

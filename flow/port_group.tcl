@@ -52,3 +52,70 @@ proc port_path_cells {{directions {INPUT OUTPUT}}} {
   }
   return $cells
 }
+
+# Output registers at their pins
+# Each output's driver chain, from its pin back through at most three
+# buffers or gates (one input followed) to the register, is moved to `inset`
+# database units inside the east core edge at the pin's height. Chains that
+# end elsewhere than on a register, and fixed cells, stay. Returns the moved
+# cells, the registers and the longest move in database units.
+proc move_output_chains {inset} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set x [expr {[$core xMax] - $inset}]
+  set moved 0
+  set registers 0
+  set farthest 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [regexp {^scan_} [$bterm getName]]} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set pin_box [$bterm getBBox]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set chain {}
+    for {set depth 0} {$depth < 4} {incr depth} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || [[$driver getMaster] isBlock]} {
+        break
+      }
+      lappend chain $driver
+      if {[regexp {^(DFF|SDF)} [[$driver getMaster] getName]]} {
+        break
+      }
+      set next ""
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set next [$iterm getNet]
+          break
+        }
+      }
+      if {$next eq ""} {
+        break
+      }
+      set net $next
+    }
+    if {$chain eq "" || ![regexp {^(DFF|SDF)} [[[lindex $chain end] getMaster] getName]]} {
+      continue
+    }
+    incr registers
+    foreach inst $chain {
+      if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED}} {
+        continue
+      }
+      lassign [$inst getLocation] old_x old_y
+      set farthest [expr {max($farthest, abs($old_x - $x) + abs($old_y - $pin_y))}]
+      $inst setLocation $x $pin_y
+      incr moved
+    }
+  }
+  return [list $moved $registers $farthest]
+}
