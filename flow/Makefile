@@ -33,7 +33,7 @@ FAST_LIBS := $(addprefix $(BUILD)/lib_fast/,$(call corner_libs,FF) $(addsuffix .
 
 # rounds of the post-route ECO stage at most (flow/eco.tcl); a round that
 # finds nothing failing ends them
-ECO_ROUNDS ?= 4
+ECO_ROUNDS ?= 2
 export ECO_ROUNDS
 
 relative = $(patsubst $(ROOT)/%,%,$(1))
@@ -49,7 +49,7 @@ export SDC
 VIEW_STAGE ?= $(if $(wildcard $(BUILD)/final.odb),final,$(if $(wildcard $(BUILD)/cts.odb),cts,$(if $(wildcard $(BUILD)/placed.odb),placed,$(if $(wildcard $(BUILD)/gpl.odb),gpl,placed))))
 VIEWS := $(BUILD)/views/$(LEVEL).lef $(foreach corner,slow typical fast,$(BUILD)/views/$(LEVEL)_$(corner).lib)
 
-.PHONY: all synth floorplan macros pins pdn gpl place scan cts grt routed route gds check views views-ideal handoff picture clean FORCE
+.PHONY: all synth floorplan macros pins pdn gpl place scan cts grt routed route gds check views views-ideal handoff picture routed-picture clean FORCE
 .DELETE_ON_ERROR:
 all: place check
 
@@ -250,12 +250,16 @@ PICTURE_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/l
   $(foreach macro,$(MACROS),$(KIT)/lef/$(macro).lef) $(filter %.lef,$(BLOCK_VIEWS))
 
 picture: $(ROOT)/runs/$(LEVEL)_placed.png
+routed-picture: $(ROOT)/runs/$(LEVEL)_routed.png
 
 $(BUILD)/placed.def: $(BUILD)/placed.odb
 	cd $(ROOT) && $(OPENROAD) -log $(BUILD)/write_def.log flow/write_def.tcl
 
 $(ROOT)/runs/$(LEVEL)_placed.png: $(ROOT)/flow/picture.py $(BUILD)/placed.def
 	klayout -b -r $(ROOT)/flow/picture.py -rd def_file=$(BUILD)/placed.def -rd lefs="$(PICTURE_LEFS)" -rd out=$@ -rd width=1200
+
+$(ROOT)/runs/$(LEVEL)_routed.png: $(ROOT)/flow/picture.py $(BUILD)/final.odb
+	klayout -b -r $(ROOT)/flow/picture.py -rd def_file=$(BUILD)/final.def -rd lefs="$(PICTURE_LEFS)" -rd out=$@ -rd width=1200 -rd routed=1
 
 # The top makes the partition's views only where they are missing. A clean
 # build ('make levels') routes the partition and writes its final views

@@ -28,6 +28,15 @@ styles = {
     "M6": (0x808080, 0x808080, 9),
     "M7": (0xb060b0, 0xb060b0, 9),
 }
+
+# a routed layout shows its signal wires under the cells' outlines
+if globals().get("routed") == "1":
+    styles.update({
+        "M2": (0x9fc59f, 0x9fc59f, 9),
+        "M3": (0xd8c070, 0xd8c070, 9),
+        "M4": (0x70b0d0, 0x70b0d0, 9),
+        "M5": (0xd090c0, 0xd090c0, 9),
+    })
 view.clear_layers()
 for index in layout.layer_indexes():
     info = layout.get_info(index)
