@@ -220,15 +220,20 @@ module ldpc_payload (
     // output link
     assign load_out = word_valid && (!pay_valid || pay_ready);
 
+    // The gate opens on any buffered word and the registers load on
+    // load_out. pay_ready stays out of the gate's enable, because the gate
+    // is clocked a whole gated branch ahead of the registers and pay_ready
+    // arrives late from the east edge.
     ldpc_clock_gate u_pay_gate (
         .clk         (clk),
-        .enable      (load_out),
+        .enable      (word_valid),
         .scan_enable (scan_enable),
         .gclk        (pay_clk)
     );
 
     always @(posedge pay_clk) begin
-        pay_data <= next_half ? ram_rdata[255:128] : ram_rdata[127:0];
+        if (load_out)
+            pay_data <= next_half ? ram_rdata[255:128] : ram_rdata[127:0];
     end
 
     always @(posedge clk) begin
