@@ -157,8 +157,11 @@ $(BUILD)/scan.odb: $(BUILD)/scan.sig $(BUILD)/placed.odb $(LIBS)
 	cd $(ROOT) && $(OPENROAD) -log $(BUILD)/scan.log flow/scan_stitch.tcl
 
 # From the clock tree on, both the slow and the fast corner are loaded.
+# The clock taps script runs at the top only, so it is left out of the
+# partition's signature.
+CTS_TOP_SCRIPTS := $(if $(filter ldpc_top,$(LEVEL)),$(ROOT)/flow/clock_taps.tcl)
 $(BUILD)/cts.sig: FORCE
-	$(call signature,$(ROOT)/flow/cts.tcl $(ROOT)/flow/cts_partitions.tcl $(ROOT)/flow/port_buffers.tcl $(ROOT)/flow/clock_leaves.tcl $(ROOT)/flow/scan_leaves.tcl $(ROOT)/flow/corners.tcl $(ROOT)/$(SDC),)
+	$(call signature,$(ROOT)/flow/cts.tcl $(ROOT)/flow/cts_partitions.tcl $(CTS_TOP_SCRIPTS) $(ROOT)/flow/port_buffers.tcl $(ROOT)/flow/clock_leaves.tcl $(ROOT)/flow/scan_leaves.tcl $(ROOT)/flow/corners.tcl $(ROOT)/$(SDC),)
 
 $(BUILD)/cts.odb: $(BUILD)/cts.sig $(BUILD)/scan.odb $(LIBS) $(FAST_LIBS)
 	cd $(ROOT) && $(OPENROAD) -log $(BUILD)/cts.log flow/cts.tcl

@@ -287,6 +287,7 @@ set pad_count 0
 set targets [dict create]
 if {$level eq "ldpc_top"} {
   source flow/cts_partitions.tcl
+  source flow/clock_taps.tcl
 }
 for {set pass 1} {$pass <= ($level eq "ldpc_top" ? 0 : 3)} {incr pass} {
   set means [branch_latencies]
