@@ -1,14 +1,23 @@
-# SRAM clock taps at the top (sourced by flow/cts.tcl at the top level,
-# after flow/cts_partitions.tcl)
-#
-# Each SRAM's clock buffer hangs beside a register leaf, so the SRAM is
-# clocked about 30 ps after the gated registers that launch its write data,
-# while it asks for 50 ps of hold. At the top that made the SRAMs' write data
-# the worst hold endpoints (737 of 1,618 before repair in run T8, down to
-# -67.8 ps at FF). Such an SRAM's buffer is fed instead from an earlier net
-# of the ungated tree. The constraints are read here against the built tree,
-# since the setup slack at the SRAM's inputs (a port path among them) bounds
-# the move.
+# Scan order and SRAM clock taps at the top (sourced by flow/cts.tcl at the
+# top level, after flow/cts_partitions.tcl)
+
+# scan chains leaf by leaf
+# The top's chains are stitched by place before the tree exists, and 8,936
+# hops of its eight core chains joined flops of two leaves in run T9. Most
+# of the top's hold endpoints under the repair's margin were those scan
+# inputs, so the chains are stitched again leaf by leaf, as in the
+# partition. The ring chain keeps its order and its line in the chain list.
+source flow/scan_leaves.tcl
+set chains_file build/$level/scan_chains.txt
+set file [open $chains_file r]
+set ring_chains [lsearch -all -inline [split [read $file] "\n"] scan_ring_in*]
+close $file
+restitch_by_leaf $chains_file
+set file [open $chains_file a]
+foreach line $ring_chains {
+  puts $file $line
+}
+close $file
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -67,6 +76,12 @@ proc net_distance {net x y} {
 set tap_nets [ungated_tap_nets core_clk]
 
 # SRAM clocks against their inputs' hold
+# Each SRAM's clock buffer hangs beside a register leaf, so the SRAM is
+# clocked about 30 ps after the gated registers that launch its write data,
+# while it asks for 50 ps of hold (run T8: 743 of 1,618 hold endpoints
+# before repair, down to -67.8 ps at FF). The constraints are read above
+# against the built tree, since the setup slack at the SRAM's inputs (a port
+# path among them) bounds the move.
 # An SRAM whose inputs miss hold at FF by the repair's margin (15 ps) is
 # clocked earlier by the shortfall, from the latest tap net that reaches it,
 # as far as the setup slack of its inputs allows at SS with 25 ps to spare.
