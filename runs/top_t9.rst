@@ -386,8 +386,13 @@ run P10, will carry all three changes.
 Not done or not checked:
 
 - the ``pay_ready`` paths, still -41.3 ps at the clock tree stage
-  (``pending_valid``, the status registers and ``pay_data``). They cross
-  265 um from the east pin to the payload's control at the hub;
+  (``pending_valid``, the status registers and ``pay_data``). On T9's
+  ``cts.odb`` the path to ``pending_valid`` spends 96 ps from the pin
+  across the channel, 113 ps in ``load_out`` and its buffers, and then
+  five more levels (182 ps, an ``OR5x1`` of 84 ps among them) in the
+  status registers' priority logic at the hub (248, 226) um. Restructuring
+  that logic so that ``load_out`` selects last was not tried, since the top
+  could not be synthesized again after 12:30 UTC;
 - the hold at the payload SRAM's write data (255 endpoints, -78.9 ps at
   FF before repair), which the taps cannot move because the SRAM's chip
   enable carries ``pay_ready``;
