@@ -387,8 +387,8 @@ Not done or not checked:
 
 - the ``pay_ready`` paths, still -41.3 ps at the clock tree stage
   (``pending_valid``, the status registers and ``pay_data``). On T9's
-  ``cts.odb`` the path to ``pending_valid`` spends 96 ps from the pin
-  across the channel, 113 ps in ``load_out`` and its buffers, and then
+  ``cts.odb`` the path to ``pending_valid`` spends 96 ps in two wire buffers
+  across the channel, 139 ps in ``load_out`` and its buffers, and then
   five more levels (182 ps, an ``OR5x1`` of 84 ps among them) in the
   status registers' priority logic at the hub (248, 226) um. Restructuring
   that logic so that ``load_out`` selects last was not tried, since the top
