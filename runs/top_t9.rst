@@ -57,7 +57,9 @@ The gate now opens on ``word_valid`` (a register) and the registers load on
 every cycle as before, since ``load_out`` is never high without
 ``word_valid``, so the cycle model and the bench are unchanged. ``pay_ready``
 now ends at flip-flop data pins clocked with the other registers. The gate
-saves power only while a word is buffered and ``pay_ready`` is low.
+now stops the clock only while no word is buffered. While a word waits on a
+low ``pay_ready`` the registers are clocked and hold their value through
+the enable.
 
 .. list-table::
    :header-rows: 1
@@ -109,7 +111,7 @@ come later in the stage):
    * - payload buffer SRAM, write data
      - 255
      - -67.8 ps
-   * - matrix SRAM, write data
+   * - matrix SRAM, inputs
      - 37
      - -9.3 ps
    * - crossbar ``stage4_q``
@@ -214,7 +216,9 @@ fixes. Of its 1,150 failing endpoints, 992 are crossbar ``stage4_q``
 registers (-221.1 ps), reached through the eleven AO22 levels of the
 rotator from ``stage3_q``. The tree came out with slice 0's ``stage3``
 branch late (786.5 ps) and slice 2's ``stage4`` branch early (731.5 ps),
-where T8 had 759.4 and 773.1 ps, so the rotator lost about 150 ps to skew.
+where T8 had 737.8 and 773.1 ps. On the worst path the launch clock stood
+146 ps after the capture clock, of which 43 ps came back as reconvergence
+pessimism.
 The gated branches still spread from 718.6 to 786.5 ps after padding (T8:
 716.6 to 816.0 ps), because padding only delays early branches. The
 register-to-register hold that remains (the loader's ``ld_data``, 317
@@ -277,7 +281,7 @@ times are not a like comparison. The stages' own repair tables are:
      - 11,814 endpoints under the 15 ps margin
      - 10,765, worst -78.9 ps
    * - hold buffers
-     - 7,539
+     - 7,539, stopped at -48.8 ps (RSZ-0064)
      - 8,128, stopped at -60.3 ps (RSZ-0064)
 
 ::
@@ -367,11 +371,10 @@ The hold repair now reaches its margin everywhere, the payload SRAM's
 write data included, but it still inserts about 7,600 buffers. Of the 4,856
 scan inputs left under the margin, 4,637 have 10 to 15 ps of hold (median
 14.3 ps), so most of those buffers only buy the last few picoseconds of the
-15 ps margin on hops inside one leaf. Setup
-before repair gets worse because a flop's ``QN`` net carries both its
-functional loads and the next scan input, and the new order gives some
-functional nets a long branch. How much of that the setup repair recovers
-is not measured.
+margin. Setup before repair gets worse because a flop's ``QN`` net carries
+both its functional loads and the next scan input, and the new order gives
+some functional nets a long branch. How much of that the setup repair
+recovers is not measured.
 
 Where the run stands
 ====================
@@ -379,9 +382,9 @@ Where the run stands
 Run T9 ended at the clock tree stage (``cts.odb``, 32.4 minutes, peak
 3.3 GB), with the RTL change and the SRAM taps but before the scan order
 step, which was added to ``flow/clock_taps.tcl`` afterwards. It was not
-taken through global route, since the machine was given to a partition
-detailed route from 12:30 UTC. The next top run, on the views of partition
-run P10, will carry all three changes.
+taken through global route, because a partition detailed route held the
+machine's memory from 12:30 UTC. All three changes are in the flow for the
+next top run.
 
 Not done or not checked:
 
@@ -391,8 +394,7 @@ Not done or not checked:
   across the channel, 139 ps in ``load_out`` and its buffers, and then
   five more levels (182 ps, an ``OR5x1`` of 84 ps among them) in the
   status registers' priority logic at the hub (248, 226) um. Restructuring
-  that logic so that ``load_out`` selects last was not tried, since the top
-  could not be synthesized again after 12:30 UTC;
+  that logic so that ``load_out`` selects last was not tried;
 - the hold at the payload SRAM's write data (255 endpoints, -78.9 ps at
   FF before repair), which the taps cannot move because the SRAM's chip
   enable carries ``pay_ready``;
