@@ -366,15 +366,34 @@ stage:
    * - setup before repair, failing endpoints and TNS
      - 1,149, -65.9 ns
      - 1,526, -78.6 ns
+   * - electrical repair alone, buffers
+     - 352
+     - 1,291
+   * - setup repair alone, time
+     - 448 s
+     - 1,231 s
+   * - setup repair alone, end
+     - -46.1 ps, 739 endpoints, TNS -7.23 ns
+     - -42.5 ps, 543 endpoints, TNS -5.09 ns
+
+The repairs in this table were run as the clock tree stage runs them
+(``repair_design``, then ``repair_timing -setup -setup_margin 10``, or
+``repair_timing -hold -hold_margin 15``), each in a session of its own on
+the tree database at 4 threads, so they leave out the stage's port buffers
+and the interplay between the two repairs.
 
 The hold repair now reaches its margin everywhere, the payload SRAM's
 write data included, but it still inserts about 7,600 buffers. Of the 4,856
 scan inputs left under the margin, 4,637 have 10 to 15 ps of hold (median
 14.3 ps), so most of those buffers only buy the last few picoseconds of the
-margin. Setup before repair gets worse because a flop's ``QN`` net carries
-both its functional loads and the next scan input, and the new order gives
-some functional nets a long branch. How much of that the setup repair
-recovers is not measured.
+margin. The cost is on the setup side. A flop's ``QN`` net carries both its
+functional loads and the next scan input, and the new order gives some of
+those nets a long branch, so the electrical repair adds 939 more buffers
+and the setup repair takes 13 minutes longer, though it ends better. Taken
+together the change trades a longer setup repair at the clock tree stage
+for a hold repair that converges, which T8's global route stage did not
+reach before it was stopped. Whether that trade pays at global route is
+not measured.
 
 Where the run stands
 ====================
@@ -402,7 +421,7 @@ Not done or not checked:
   the crossbar's setup and the loader's hold;
 - about 7,600 hold buffers even with the chains in leaf order, mostly on
   scan hops with 10 to 15 ps of hold against the 15 ps margin;
-- the scan order step in a clock tree stage run, the setup repair after it,
-  and the scan shift test on a netlist with the new order;
+- the scan order step in a clock tree stage run and at global route, and
+  the scan shift test on a netlist with the new order;
 - global route, detailed routing and sign-off;
 - the mutant runs on the changed payload RTL.
