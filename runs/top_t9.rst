@@ -391,9 +391,9 @@ functional loads and the next scan input, and the new order gives some of
 those nets a long branch, so the electrical repair adds 939 more buffers
 and the setup repair takes 13 minutes longer, though it ends better. Taken
 together the change trades a longer setup repair at the clock tree stage
-for a hold repair that converges, which T8's global route stage did not
-reach before it was stopped. Whether that trade pays at global route is
-not measured.
+for a hold repair that converges, where the clock tree stages of T8 and T9
+stopped on RSZ-0064. Whether that trade pays at global route, where T8's
+hold repair was stopped unfinished, is not measured.
 
 Where the run stands
 ====================
