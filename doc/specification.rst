@@ -644,7 +644,13 @@ to a chain, so no lockup latch is needed. Within the strip of flops that a
 chain takes, the flops behind one clock gate follow each other (groups in
 the order of their mean place along the strip), so that a shift path
 crosses between clock branches only where the chain leaves a group: 194
-times in the partition's eight chains (run P6). Gated branches of ``core_clk``
+times in the partition's eight chains (run P6). Once the clock tree exists,
+both levels stitch their ``core_clk`` chains again leaf by leaf
+(``flow/scan_leaves.tcl``). Each chain keeps its flops, ports and
+synchronizer pairs but takes them one clock leaf after another, since a
+shift path between two leaves carries their skew into its hold. At the top
+this cut the leaf changes inside the chains from 8,936 to 2,904 (run T9).
+The ring chain keeps its order. Gated branches of ``core_clk``
 belong to the ``core_clk`` chains, because their clock gates pass the clock
 while ``scan_enable`` is high. A synchronizer's first stage is never the
 last flop of a chain. The reset synchronizers' ``DFFASRHQNx1`` stages have
@@ -830,7 +836,13 @@ the first buffer of the ungated registers' tree), against the deepest
 branch after the tree is built. The SRAM clock pins are taken off while the
 tree is built, and each then gets a ``BUFx8`` of its own, fed from the net
 that feeds the nearest leaf buffer of registers, so it is clocked with the
-registers around it.
+registers around it. The SRAMs ask for 50 ps of hold, and their write data
+comes from gated registers that are padded only to within 20 ps. At the
+top (``flow/clock_taps.tcl``), an SRAM whose inputs still miss hold at FF
+by the repair's 15 ps margin is therefore fed from an earlier net of the
+ungated tree, as far as the setup slack of its inputs allows with 25 ps to
+spare, and the move is kept only where hold improves. The payload buffer's
+SRAM cannot move, because its chip enable follows ``pay_ready``.
 
 At the top (``flow/cts_partitions.tcl``), the partitions' clock pins are
 also taken off while the tree is built. Each is then fed by a line of its
