@@ -31,6 +31,11 @@ LIBS := $(addprefix $(BUILD)/lib/,$(CELL_LIBS) $(addsuffix .lib,$(MACROS)))
 TYPICAL_LIBS := $(addprefix $(BUILD)/lib_typical/,$(call corner_libs,TT) $(addsuffix .lib,$(MACROS)))
 FAST_LIBS := $(addprefix $(BUILD)/lib_fast/,$(call corner_libs,FF) $(addsuffix .lib,$(MACROS)))
 
+# rounds of the post-route ECO stage at most (flow/eco.tcl); a round that
+# finds nothing failing ends them
+ECO_ROUNDS ?= 2
+export ECO_ROUNDS
+
 relative = $(patsubst $(ROOT)/%,%,$(1))
 export LEVEL THREADS
 export RTL_FILES := $(call relative,$(RTL_FILES))
@@ -44,7 +49,7 @@ export SDC
 VIEW_STAGE ?= $(if $(wildcard $(BUILD)/final.odb),final,$(if $(wildcard $(BUILD)/cts.odb),cts,$(if $(wildcard $(BUILD)/placed.odb),placed,$(if $(wildcard $(BUILD)/gpl.odb),gpl,placed))))
 VIEWS := $(BUILD)/views/$(LEVEL).lef $(foreach corner,slow typical fast,$(BUILD)/views/$(LEVEL)_$(corner).lib)
 
-.PHONY: all synth floorplan macros pins pdn gpl place scan cts grt routed route gds check views views-ideal handoff picture clean FORCE
+.PHONY: all synth floorplan macros pins pdn gpl place scan cts grt routed route gds check views views-ideal handoff picture routed-picture clean FORCE
 .DELETE_ON_ERROR:
 all: place check
 
@@ -157,8 +162,11 @@ $(BUILD)/scan.odb: $(BUILD)/scan.sig $(BUILD)/placed.odb $(LIBS)
 	cd $(ROOT) && $(OPENROAD) -log $(BUILD)/scan.log flow/scan_stitch.tcl
 
 # From the clock tree on, both the slow and the fast corner are loaded.
+# The clock taps script runs at the top only, so it is left out of the
+# partition's signature.
+CTS_TOP_SCRIPTS := $(if $(filter ldpc_top,$(LEVEL)),$(ROOT)/flow/clock_taps.tcl)
 $(BUILD)/cts.sig: FORCE
-	$(call signature,$(ROOT)/flow/cts.tcl $(ROOT)/flow/cts_partitions.tcl $(ROOT)/flow/port_buffers.tcl $(ROOT)/flow/clock_leaves.tcl $(ROOT)/flow/scan_leaves.tcl $(ROOT)/flow/corners.tcl $(ROOT)/$(SDC),)
+	$(call signature,$(ROOT)/flow/cts.tcl $(ROOT)/flow/cts_partitions.tcl $(CTS_TOP_SCRIPTS) $(ROOT)/flow/port_buffers.tcl $(ROOT)/flow/clock_leaves.tcl $(ROOT)/flow/scan_leaves.tcl $(ROOT)/flow/corners.tcl $(ROOT)/$(SDC),)
 
 $(BUILD)/cts.odb: $(BUILD)/cts.sig $(BUILD)/scan.odb $(LIBS) $(FAST_LIBS)
 	cd $(ROOT) && $(OPENROAD) -log $(BUILD)/cts.log flow/cts.tcl
@@ -245,12 +253,16 @@ PICTURE_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/l
   $(foreach macro,$(MACROS),$(KIT)/lef/$(macro).lef) $(filter %.lef,$(BLOCK_VIEWS))
 
 picture: $(ROOT)/runs/$(LEVEL)_placed.png
+routed-picture: $(ROOT)/runs/$(LEVEL)_routed.png
 
 $(BUILD)/placed.def: $(BUILD)/placed.odb
 	cd $(ROOT) && $(OPENROAD) -log $(BUILD)/write_def.log flow/write_def.tcl
 
 $(ROOT)/runs/$(LEVEL)_placed.png: $(ROOT)/flow/picture.py $(BUILD)/placed.def
 	klayout -b -r $(ROOT)/flow/picture.py -rd def_file=$(BUILD)/placed.def -rd lefs="$(PICTURE_LEFS)" -rd out=$@ -rd width=1200
+
+$(ROOT)/runs/$(LEVEL)_routed.png: $(ROOT)/flow/picture.py $(BUILD)/final.odb
+	klayout -b -r $(ROOT)/flow/picture.py -rd def_file=$(BUILD)/final.def -rd lefs="$(PICTURE_LEFS)" -rd out=$@ -rd width=1200 -rd routed=1
 
 # The top makes the partition's views only where they are missing. A clean
 # build ('make levels') routes the partition and writes its final views
