@@ -29,11 +29,9 @@ styles = {
     "M7": (0xb060b0, 0xb060b0, 9),
 }
 
-# a routed layout shows its signal wires under the cells' outlines
+# a routed layout shows its upper signal layers faintly over the cells
 if globals().get("routed") == "1":
     styles.update({
-        "M2": (0x9fc59f, 0x9fc59f, 9),
-        "M3": (0xd8c070, 0xd8c070, 9),
         "M4": (0x70b0d0, 0x70b0d0, 9),
         "M5": (0xd090c0, 0xd090c0, 9),
     })

@@ -201,6 +201,26 @@ report. Records of the runs that decided something follow the table.
      - 251 (global route)
      - not routed
      - not measured
+   * - T9
+     - top
+     - commit a899909, partition views of P7, payload gate enable without pay_ready, SRAM clock taps
+     - clock tree
+     - -41.3 (clock tree, after repair)
+     - -5.58
+     - -59.3 (FF, after 8,128 hold buffers)
+     - not measured
+     - not routed
+     - not measured
+   * - P10
+     - partition
+     - commit 2fe43b4, output registers moved to their pins after a free placement, clock entry buffer, two ECO rounds
+     - sign-off run (SIGNOFF OPEN, 25 passed)
+     - -12.4
+     - -0.094
+     - +7.0 (sign-off, FF)
+     - 12 (first global route)
+     - 0 router markers, drc passed
+     - 12,465 (cell area, sign-off)
 
 Every run is at SS with placement parasitics and ideal clocks, before the
 clock tree, so the hold figures are only indicative, except row P5R,
@@ -208,7 +228,8 @@ which is at global route with propagated clocks and global-route parasitics
 (hold at FF); its overflow is the global router's, except rows P6, T5
 and P7, whose timing is from parasitics extracted from the routed layout,
 and except rows P8, T7, T8 and P9, whose timing and overflow are from the global
-route with propagated clocks. Row P7E is the sign-off run's own figures.
+route with propagated clocks, and row T9, whose timing is from its clock tree
+stage. Rows P7E and P10 are the sign-off runs' own figures.
 
 Records
 =======
@@ -241,5 +262,11 @@ Records
   (``top_t8.rst``).
 - ECO runs on P7: the post-route repair and its detailed route, rounds
   after the first, and the sign-off run P7E (``eco.rst``).
+- Run T9: the payload clock gate's enable, the SRAM clock taps and the
+  top's chains stitched again by clock leaf, up to the clock tree
+  (``top_t9.rst``).
+- Run P10: output registers moved to their pins after a free placement,
+  the clock entry buffer, the ECO stage and the sign-off run
+  (``partition_p10.rst``).
 - Mutation runs: the survivors, the cases and proofs that settle them
   (``mutants.rst``).
