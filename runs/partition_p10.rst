@@ -189,8 +189,9 @@ ends. The clock tree put its BUFx12 branch buffers
 and two delay buffers of the port leaves there. The VDD maximum, at
 (182.6, 150.9) um beside the sign SRAM's corner, sits among the same
 level's buffers ``clkbuf_4_12__f`` and ``clkbuf_4_13__f`` (27 and 21 uW).
-P7's worst spot, at the bank SRAMs, is gone with the memory straps of
-run P8. The fix is the grid: straps or via stacks for every rail in the
+In the bank row, P7's worst spot, the drop is now 0.32% on VDD and 0.34%
+on VSS (read from the sign-off run's voltage files), with the memory
+straps of run P8. The fix is the grid: straps or via stacks for every rail in the
 channels, which means a new power grid and a new run from placement.
 
 Not done in P10: a third ECO round, the grid in the channels, the
