@@ -35,8 +35,8 @@ still that of run T4.
 | no control output unknown after reset (four-state) | none | none, known from the first edge in reset | `tests/reset_x/run.sh`, d9fde93 |
 | partition cells (plan 24,000; setting 48,000) | 72,000 synthesized | 66,600 | `signoff run --only size`, d9fde93 |
 | top cells (setting 92,000) | the setting's allowance | 92,982 synthesized, `size` passes | `signoff run --only size`, synthesis of run T6 (0c3c952) |
-| SLVT share | at most 32% | 7.61% partition, 5.62% top, routed | `flow/check_final.tcl`, runs P7, T5 |
-| partition utilization, scan flops included | 54% | 54.66% placed (P6), 58.68% routed (P7) | runs P6, P7 |
+| SLVT share | at most 32% | 6.03% partition (P10), 5.62% top (T5), routed | `flow/check_final.tcl`, runs P10, T5 |
+| partition utilization, scan flops included | 54% | 54.66% placed (P6), 58.37% routed (P10) | runs P6, P10 |
 | top utilization | 52% | 51.87% placed (T4), 54.62% routed (T5) | runs T4, T5 |
 | plain channels | at most 12 um | 10.824 um | run T5, final check |
 | M7 tracks left to the chip | a third | 33.33%, no signal wire in the bands | run T5, final check |
@@ -44,12 +44,12 @@ still that of run T4.
 | scan chains | one per domain, stitched by location | partition 8 of 1,589 or 1,590; top 8 of 2,519 and 1 of 181 | runs P5, T4 |
 | placed WNS at SS, scan flops, partition | -50 ps or better | +4.3 ps worst slack, TNS 0 | run P5, e8a57a9 |
 | placed WNS at SS, scan flops, top | -50 ps or better | +24.5 ps worst slack, TNS 0 | run T4, 229bdd3 |
-| routed, router markers | 0 | partition 0 (run P7); top 0 (run T5) | runs P7, T5 |
-| setup / hold with extracted parasitics, partition | 0 ps | -4.9 ps (2 endpoints) / +10.0 ps (sign-off, SS / FF); P7 before the ECO -66 / -12 ps | run P7E (P7 after four ECO rounds), `signoff run` |
+| routed, router markers | 0 | partition 0 (run P10); top 0 (run T5) | runs P10, T5 |
+| setup / hold with extracted parasitics, partition | 0 ps | -12.4 ps (16 endpoints) / +7.0 ps (sign-off, SS / FF); before the ECO rounds -55.6 / -18.5 ps | run P10 at 2fe43b4, `signoff run` (P7E, P7 after four ECO rounds: -4.9 / +10.0 ps) |
 | setup / hold with extracted parasitics, top | 0 ps | -245 ps / -118 ps (sign-off, SS; partition views of P6) | run T5, `signoff run` |
 | flat timing, both netlists, func SS / FF | 0 ps | setup -443.9 / -326.8 ps, hold -134.6 / -99.5 ps (P6 inside T5) | `tools/flat_timing.sh`, runs P6, T5 |
-| scan shift on the final netlist | every chain | partition 8 of 8 (P7); top 41 of 41 (9 own, 32 through the partitions; T5 with P6) | `tests/scan/run.sh`, runs P7, T5 |
-| full `signoff run` | SIGNOFF PASS | partition SIGNOFF OPEN, 24 checks pass, 4 open: ir, slack, clocks, electrical (P7E); top SIGNOFF FAIL, 16 pass (T5) | runs P7E (`runs/eco.rst`), T5 (`runs/routing.rst`) |
+| scan shift on the final netlist | every chain | partition 8 of 8 (P10); top 41 of 41 (9 own, 32 through the partitions; T5 with P6) | `tests/scan/run.sh`, runs P10, T5 |
+| full `signoff run` | SIGNOFF PASS | partition SIGNOFF OPEN, 25 checks pass, 3 open: ir, slack, clocks (P10); top SIGNOFF FAIL, 16 pass (T5) | runs P10 (`runs/partition_p10.rst`), T5 (`runs/routing.rst`) |
 
 ## State
 
@@ -64,9 +64,13 @@ gatesim, ir, slack, clocks and electrical. Gatesim has passed since on the
 same netlists (24 of 24 runs), once the bench judged `pay_valid` in core
 reset only from the edge that the specification promises. The top's (T5) ends SIGNOFF FAIL
 with 16 passing. Every failing check is in `signoff/pending` with its figure
-or reason. The RTL was frozen at commit d9fde93 and changed once since, at
+or reason. The RTL was frozen at commit d9fde93 and changed twice since: at
 0c3c952, to remove the partition input `seq_p2_last` that the sign-off
-structure check found unread.
+structure check found unread, and at a3687f3, where the payload's output
+register gate opens on any buffered word and the registers load through
+their own enable, so that `pay_ready` no longer reaches a clock gate's
+enable (`pay_data` is unchanged in every cycle; the top's bench, unit
+benches and mutant run pass).
 
 The post-route ECO stage now runs several rounds (global route first, then
 sizing and threshold-voltage swaps only on a routed database, and buffers
@@ -77,6 +81,21 @@ limit (the clock root's input), and the port skew, clock-pin slew and IR
 drop of P7 unchanged, since no ECO round touches the tree or the grid
 (`runs/eco.rst`). P7E is a measurement of the stage. It was built by P7's
 scripts up to the route, not rebuilt by the scripts of main.
+
+The partition was rebuilt as run P10 from global placement on P9's
+synthesis, floorplan and grid, and is the first partition since P7 that
+main's scripts build to a routed database with a full sign-off run (`runs/partition_p10.rst`).
+Its output registers are moved to their pins after a free placement, so
+the first global route overflows by 12 (P9: 251), a BUFx12 at the
+`core_clk` pin drives the tree's root, and two ECO rounds follow the
+detailed route. Its sign-off run ends SIGNOFF OPEN with 25 checks
+passing, electrical and the clock-pin slew among them, and three open:
+setup -12.4 ps on 16 endpoints, port registers up to 69 ps from the mean
+clock arrival, and a static drop of 1.62% on VSS in the channel between
+two SRAMs, where the SRAM grid's halo leaves most rails without vias and
+the tree put its branch buffers. The top was taken through its clock tree
+as run T9 on P7's views, with the payload gate's enable no longer taking
+`pay_ready` (`runs/top_t9.rst`).
 
 The partition was rebuilt as run P9, which carries P8's memory straps,
 port leaves and chains stitched by clock leaf, groups the output registers
@@ -99,29 +118,33 @@ a shift test of its own, which passes on both levels' final netlists;
 synthesis, floorplan, pins, macros, power grid, placement, clock trees and
 detailed routing of both levels; the clock-domain crossings of both levels
 (listed schemes, `crossings` passes); the partition's routing, layout rules
-and connectivity as sign-off reads them (run P7).
+and connectivity, slew and capacitance, gate-level simulation and
+power as sign-off reads them (run P10).
 
 Open, with figures in `signoff/pending` and `runs/`:
 
-- Timing with extracted parasitics. The partition misses setup by 4.9 ps
-  on 2 endpoints after four ECO rounds (P7E, sign-off), 66 ps before them
-  (P7). The resizer judges a round 8 to 10 ps kinder than the extraction,
-  so the last rounds lose some of what they predict. The top (T5) misses
-  setup by 245 ps (scan inputs over unbuffered port wires) and hold by
-  118 ps (the `rx_` inputs). Run P8 ended its global route at -92.7 ps on
-  output port paths. Run T8's global route misses setup by 52.5 ps on
-  `pay_ready` to the payload's clock gate, whose gate is clocked 215 ps
-  before the mean arrival and whose logic spans about 500 um.
-- Static IR drop in the partition: 0.90% on VDD against 0.75%, at a bank
-  SRAM (P7). The memory straps of P8 give 0.42% in OpenROAD's own analysis
-  on P7's cells, not yet signed off.
-- Clocks: port registers up to 75 ps from the mean arrival in the
-  partition and 60 ps at the top (limit 50 ps); clock-pin slew up to
-  134 ps in the partition (5 pins) and 121 ps at the top at TT (the kit's
-  limit, 60 ps).
-- Slew: one pin over the limit in the partition after the ECO (P7E, the
-  clock root's input 136 um from the `core_clk` port, 334 ps), 117 before
-  it (P7); 644 at the top (T5).
+- Timing with extracted parasitics. The partition misses setup by
+  12.4 ps on 16 endpoints after two ECO rounds (P10, sign-off), where the
+  resizer ended each round at +5.1 ps by its own count; the worst path
+  loses 67 ps to a late gated branch. P7E, P7 after four rounds, missed by
+  4.9 ps. The top (T5) misses setup by 245 ps (scan inputs over
+  unbuffered port wires) and hold by 118 ps (the `rx_` inputs). Run T9
+  removed `pay_ready` from the payload gate's enable; at its clock tree
+  stage `pay_ready` still misses by 41.3 ps into the payload's status
+  registers, and hold by 59.3 ps at FF at the payload SRAM.
+- Static IR drop in the partition: 1.62% on VSS and 0.90% on VDD against
+  0.75% (P10). The VSS spot is in the channel between the minima and sign
+  SRAMs, where the SRAM grid's 2.16 um halo keeps the core grid's straps
+  away from most rails, and where the tree placed BUFx12 branch buffers.
+  The bank row, P7's worst spot, is at 0.34%.
+- Clocks: port registers up to 69 ps from the mean arrival in the
+  partition (P10; 27.4 ps on the clock tree stage's placement wires) and
+  60 ps at the top (limit 50 ps); clock-pin slew 121 ps at the top at TT
+  (T5, the kit's limit is 60 ps). The partition passes the clock-pin slew
+  (55.0 ps, P10).
+- The partition's clock insertion at SS grew from 499 ps (P7's views) to
+  625 ps (P10's views, latest register), partly from the entry buffer's
+  wire to the tree's root, which works against the top's aim.
 - The top (T5) predates the fixes of run P7: its netlists have their ports
   split into bits (so gatesim, power and ir cannot run there), 73 ports
   reach logic with no buffer, its fill stage dropped the router's patches
@@ -169,7 +192,7 @@ ends with a line `N passed, M failed`. `.ci/run` installs what is missing and ca
 ## Release
 
 ```
-make signoff PARTITION_RUN=P8 TOP_RUN=T7 BIG_JOB="flock <lockfile>"
+make signoff PARTITION_RUN=P11 TOP_RUN=T10 BIG_JOB="flock <lockfile>"
 ```
 
 From a clean checkout it builds the partition, then the top on the
