@@ -194,6 +194,12 @@ on VSS (read from the sign-off run's voltage files), with the memory
 straps of run P8. The fix is the grid: straps or via stacks for every rail in the
 channels, which means a new power grid and a new run from placement.
 
+The project's own checks on P10's final database and netlist:
+``flow/check_final.tcl`` passes (SLVT 6.03% of 90,434 cells, utilization
+58.37%, signal wires on M2 to M6 only), ``tests/scan/run.sh`` shifts all 8
+chains (1,790 shift cycles), and ``tests/scan/func_false_path.tcl`` finds
+no failure on its 16 scan ports.
+
 Not done in P10: a third ECO round, the grid in the channels, the
 balance of the port leaves on extracted wires, the flat timing with the
 top, and the top on P10's views beyond its clock tree.
