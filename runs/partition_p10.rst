@@ -194,6 +194,25 @@ on VSS (read from the sign-off run's voltage files), with the memory
 straps of run P8. The fix is the grid: straps or via stacks for every rail in the
 channels, which means a new power grid and a new run from placement.
 
+A probe (``flow/probe_grid_halo.tcl``) built P10's grid again on its final
+database with the SRAM halo cut to 0.27 um above and below the SRAMs (2.16
+um kept at the pin edges) and ran OpenROAD's own static analysis (TT,
+input activity 0.2, the M6 pins as sources) on both grids. It reads more
+drop than sign-off, whose activity comes from the bench, so only the ratio
+counts:
+
+::
+
+   grid                      VDD worst            VSS worst
+   P10 as built              12.89 mV (1.84%)     19.99 mV (2.86%), clkbuf_4_8__f
+   halo 0.27 um above/below   7.81 mV (1.12%)      9.57 mV (1.37%), at (21.3, 47.5) um
+
+The channel spot is gone with the thinner halo, and the worst point moves
+west. Scaled by the ratio, sign-off's 0.90% and 1.62% would become about
+0.55% and 0.78%, so the halo alone may not be enough for VSS. Vias so close
+to the SRAMs' upper and lower edges have not been routed or checked
+against the rules.
+
 The project's own checks on P10's final database and netlist:
 ``flow/check_final.tcl`` passes (SLVT 6.03% of 90,434 cells, utilization
 58.37%, signal wires on M2 to M6 only), ``tests/scan/run.sh`` shifts all 8
