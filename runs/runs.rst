@@ -221,6 +221,16 @@ report. Records of the runs that decided something follow the table.
      - 12 (first global route)
      - 0 router markers, drc passed
      - 12,465 (cell area, sign-off)
+   * - T10
+     - top
+     - commit 2fe43b4, partition views of P10
+     - clock tree
+     - -63.7 (clock tree, after repair)
+     - -12.6
+     - -34.9 (FF, after 1,001 hold buffers)
+     - not measured
+     - not routed
+     - not measured
 
 Every run is at SS with placement parasitics and ideal clocks, before the
 clock tree, so the hold figures are only indicative, except row P5R,
@@ -228,8 +238,8 @@ which is at global route with propagated clocks and global-route parasitics
 (hold at FF); its overflow is the global router's, except rows P6, T5
 and P7, whose timing is from parasitics extracted from the routed layout,
 and except rows P8, T7, T8 and P9, whose timing and overflow are from the global
-route with propagated clocks, and row T9, whose timing is from its clock tree
-stage. Rows P7E and P10 are the sign-off runs' own figures.
+route with propagated clocks, and rows T9 and T10, whose timing is from their clock
+tree stages. Rows P7E and P10 are the sign-off runs' own figures.
 
 Records
 =======
@@ -268,5 +278,7 @@ Records
 - Run P10: output registers moved to their pins after a free placement,
   the clock entry buffer, the ECO stage and the sign-off run
   (``partition_p10.rst``).
+- Run T10: the top on P10's views through the clock tree
+  (``top_t10.rst``).
 - Mutation runs: the survivors, the cases and proofs that settle them
   (``mutants.rst``).
