@@ -95,7 +95,9 @@ clock arrival, and a static drop of 1.62% on VSS in the channel between
 two SRAMs, where the SRAM grid's halo leaves most rails without vias and
 the tree put its branch buffers. The top was taken through its clock tree
 as run T9 on P7's views, with the payload gate's enable no longer taking
-`pay_ready` (`runs/top_t9.rst`).
+`pay_ready` (`runs/top_t9.rst`), and as run T10 on P10's views, whose tree
+balances the top's registers at about 850 ps behind the partition's deeper
+insertion (`runs/top_t10.rst`).
 
 The partition was rebuilt as run P9, which carries P8's memory straps,
 port leaves and chains stitched by clock leaf, groups the output registers
