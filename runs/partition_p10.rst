@@ -219,6 +219,22 @@ The project's own checks on P10's final database and netlist:
 chains (1,790 shift cycles), and ``tests/scan/func_false_path.tcl`` finds
 no failure on its 16 scan ports.
 
+A third round as a trial
+------------------------
+
+A third ECO round was run on a copy of P10's build from the database of
+round 2 (``make ... ECO_INPUT=eco_round2_routed ECO_ROUNDS=1 route``), with
+the round's setup margin raised from 5 to 20 ps in a scratch copy of
+``flow/eco.tcl``, to see whether a margin makes up for the resizer's
+optimism. The resizer resized 305 cells and ended at +20.0 ps by its own
+count. Extracted, setup stayed at -12.55 ps (TNS -0.078 ns) and hold at
++9.6 ps. The worst path then ran from ``xin_q[307]``, clocked at 571 ps,
+to the in-flight SRAM ``u_inflight.u_inflight1``, clocked at 522 ps.
+Sizing cannot recover skew: the failing paths of P10 start at registers
+whose clocks come out 45 to 70 ps after the mean when extracted, the same
+error that the port skew shows in the other direction. The trial was not
+taken into the flow, and the margin stays at 5 ps.
+
 Not done in P10: a third ECO round, the grid in the channels, the
 balance of the port leaves on extracted wires, the flat timing with the
 top, and the top on P10's views beyond its clock tree.
