@@ -178,6 +178,17 @@ inner tree's longer wires come out about 50 ps slower than estimated,
 and the short port leaves do not. The balance is judged on estimates that
 miss exactly the difference that it is meant to remove.
 
+On P10's final database, the clock arrival at each of the 12,713
+registers was read twice in sessions of their own at SS: once with
+placement estimates and the clock wires on M5 (as the clock tree stage
+estimates them) and once with the slow SPEF of the views. The extracted
+arrival is later by 96.9 ps on average, with a standard deviation of
+19.6 ps and a range of 32.7 to 199.4 ps, and by 81.3 ps for the registers
+east of x = 180 um against 99.4 ps for the others. A spread of that size
+cannot be balanced to 50 ps on estimates. (The views' extraction gives a
+mean of 561.0 ps, the sign-off run's 527.7 ps; the views and sign-off have
+differed in this way since P7.)
+
 IR drop. The 64 VSS points over the limit lie on rails in the 6.5 um
 channel between the minima SRAM (y up to 97.7 um) and the sign SRAM
 (from 104.2 um), at x = 105 to 174 um. The SRAM grid has a halo of
