@@ -144,6 +144,9 @@ Open, with figures in `signoff/pending` and `runs/`:
   60 ps at the top (limit 50 ps); clock-pin slew 121 ps at the top at TT
   (T5, the kit's limit is 60 ps). The partition passes the clock-pin slew
   (55.0 ps, P10).
+- Slew and capacitance: none over the limits in the partition (P10,
+  worst slew 319.2 ps at SS against 320 ps); 644 pins over the slew limit
+  at the top (T5).
 - The partition's clock insertion at SS grew from 499 ps (P7's views) to
   625 ps (P10's views, latest register), partly from the entry buffer's
   wire to the tree's root, which works against the top's aim.
