@@ -428,6 +428,62 @@ proc pad_early_leaves {registers skip mean window_ps tag label} {
   return $padded
 }
 
+# Late gated port branches
+# A gated branch that feeds port registers starts at an ICGx1, which on P11
+# drove 50 um of wire to the port strip in 91 ps at SS. Its xin_q registers
+# came out 30 to 53 ps after the mean arrival when extracted, beyond the port
+# check's 50 ps, and they launch the slowest paths into u_layer_state.run_q
+# and the in-flight SRAMs' write data. Such a gate is taken one size up when
+# its latest port register is more than window_ps late, which moves the whole
+# branch earlier without touching its leaves. With ICGx3 and larger a trial
+# on P11 read a worst slack of -1.19 ns whose path was not read, so ICGx2 is
+# the limit.
+proc branch_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[regexp {^ICG} $master]} {
+      return $cell
+    }
+    if {![regexp {^BUF} $master]} {
+      return NULL
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  return NULL
+}
+
+proc upsize_late_gates {registers mean window_ps tag} {
+  set latest [dict create]
+  foreach inst $registers {
+    set gate [branch_gate $inst]
+    if {$gate eq "NULL"} {
+      continue
+    }
+    set offset [expr {[get_property [sta::find_pin "[$inst getName]/CLK"] arrival_max_rise] - $mean}]
+    if {![dict exists $latest $gate] || $offset > [dict get $latest $gate]} {
+      dict set latest $gate $offset
+    }
+  }
+  set resized 0
+  dict for {gate offset} $latest {
+    set master [[$gate getMaster] getName]
+    if {$offset <= $window_ps || ![regexp {^ICGx1_} $master]} {
+      continue
+    }
+    regsub {^ICGx1_} $master ICGx2_ larger
+    $gate swapMaster [[ord::get_db] findMaster $larger]
+    incr resized
+    puts [format "eco: %s, %s %s to %s, latest port register %+.1f ps" $tag [$gate getName] $master $larger $offset]
+  }
+  return $resized
+}
+
 # one round, in a session of its own
 if {[info exists ::env(ECO_ROUND)]} {
   set round $::env(ECO_ROUND)
@@ -438,16 +494,22 @@ if {[info exists ::env(ECO_ROUND)]} {
   foreach net [$block getNets] {
     dict set nets_before [$net getName] [llength [$net getITerms]]
   }
-  # early port leaves beyond 25 ps, the others beyond 40 ps
+  # early port leaves beyond 45 ps, the others beyond 40 ps
+  # The input registers launch paths of about 850 ps into u_layer_state.run_q,
+  # and P11's rounds with a 25 ps window padded exactly those leaves and took
+  # away the skew that the paths lived on (setup -46.2 to -149.2 ps). 45 ps
+  # keeps the port check's 50 ps with a margin for the next extraction.
   # A padded leaf's net loses the leaf and gains the pad, so its pin count
   # stays, and every net that the padding changes is listed to be routed
   # again.
   set leaves_moved 0
+  set gates_resized 0
   set balanced_nets {}
   if {$level eq "ldpc_partition"} {
     source flow/clock_leaves.tcl
-    set mean [mean_register_arrival]
     set ports [port_registers]
+    set gates_resized [upsize_late_gates $ports [mean_register_arrival] 25 eco${round}_gate]
+    set mean [mean_register_arrival]
     set port_nets [dict create]
     foreach inst $ports {
       dict set port_nets [[[$inst findITerm CLK] getNet] getName] 1
@@ -458,7 +520,7 @@ if {[info exists ::env(ECO_ROUND)]} {
         lappend others $inst
       }
     }
-    incr leaves_moved [pad_early_leaves $ports {} $mean 25 eco${round}_port "[llength $ports] port registers"]
+    incr leaves_moved [pad_early_leaves $ports {} $mean 45 eco${round}_port "[llength $ports] port registers"]
     incr leaves_moved [pad_early_leaves $others $port_nets $mean 40 eco${round}_inner "the other registers"]
 
     # The timer's parasitics came from the extraction, which knows none of
@@ -472,7 +534,7 @@ if {[info exists ::env(ECO_ROUND)]} {
       }
     }
   }
-  if {$setup >= 0 && $hold >= 0 && [dict size $slow] == 0 && $leaves_moved == 0} {
+  if {$setup >= 0 && $hold >= 0 && [dict size $slow] == 0 && $leaves_moved == 0 && $gates_resized == 0} {
     puts "eco: round $round, nothing to repair"
     exit
   }
