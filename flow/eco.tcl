@@ -524,10 +524,11 @@ if {[info exists ::env(ECO_ROUND)]} {
     incr leaves_moved [pad_early_leaves $others $port_nets $mean 40 eco${round}_inner "the other registers"]
 
     # The timer's parasitics came from the extraction, which knows none of
-    # the new clock nets, and the estimator then stopped on EST-0104. The
-    # nets are estimated again and the extraction read once more, so that
-    # only the new and changed nets keep their estimates.
-    if {$leaves_moved > 0} {
+    # the new clock nets, and the estimator then stopped on EST-0104, also
+    # after a gate's master alone was swapped. The nets are estimated again
+    # and the extraction read once more, so that only the new and changed
+    # nets keep their estimates.
+    if {$leaves_moved > 0 || $gates_resized > 0} {
       estimate_parasitics -placement
       foreach corner {slow fast} {
         read_spef -corner $corner build/$level/eco_round${round}_before.spef
