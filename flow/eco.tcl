@@ -484,6 +484,78 @@ proc upsize_late_gates {registers mean window_ps tag} {
   return $resized
 }
 
+# Useful skew on gated branches
+# On P11 the worst setup paths end at u_layer_state.run_q, whose run_clk
+# branch sits at the mean arrival while its registers' outgoing paths keep
+# more than 300 ps. A branch whose registers fail setup on the way in and
+# keep ample slack on the way out is delayed as a whole by BUFx4 stages
+# ahead of its gate (about 30 ps each at SS), so that paths within the branch
+# keep their skew. Branches with port registers are left to the port check.
+proc pad_slow_gates {ports margin_ps tag} {
+  global block
+  set port_set [dict create]
+  foreach inst $ports {
+    dict set port_set $inst 1
+  }
+  set members [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      set gate [branch_gate $inst]
+      if {$gate ne "NULL"} {
+        dict lappend members $gate $inst
+      }
+    }
+  }
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set count 0
+  set padded 0
+  dict for {gate registers} $members {
+    set worst_in 1e9
+    set worst_out 1e9
+    set has_port 0
+    foreach inst $registers {
+      set name [$inst getName]
+      if {[dict exists $port_set $inst]} {
+        set has_port 1
+      }
+      set worst_in [expr {min($worst_in, [get_property [sta::find_pin $name/D] slack_max])}]
+      foreach pin {Q QN} {
+        if {[$inst findITerm $pin] ne "NULL"} {
+          set worst_out [expr {min($worst_out, [get_property [sta::find_pin $name/$pin] slack_max])}]
+        }
+      }
+    }
+    if {$has_port || $worst_in >= 0} {
+      continue
+    }
+    set stages [expr {min(int(ceil(-$worst_in / 30.0)), int(floor(($worst_out - $margin_ps) / 30.0)), 3)}]
+    if {$stages < 1} {
+      continue
+    }
+    set clock_pin [$gate findITerm CLK]
+    set feed [$clock_pin getNet]
+    lappend ::balanced_nets [$feed getName]
+    lassign [$gate getLocation] x y
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set buffer [odb::dbInst_create $block $master ${tag}_gatepad_[incr count]]
+      set pad_net [odb::dbNet_create $block ${tag}_gatepad_net_$count]
+      $pad_net setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $pad_net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set feed $pad_net
+    }
+    lappend ::balanced_nets [$feed getName]
+    $clock_pin disconnect
+    $clock_pin connect $feed
+    incr padded
+    puts [format "eco: %s, %s (%d registers) %d stages, setup in %.1f ps, out %.1f ps" \
+      $tag [$gate getName] [llength $registers] $stages $worst_in $worst_out]
+  }
+  return $padded
+}
+
 # one round, in a session of its own
 if {[info exists ::env(ECO_ROUND)]} {
   set round $::env(ECO_ROUND)
@@ -509,6 +581,13 @@ if {[info exists ::env(ECO_ROUND)]} {
     source flow/clock_leaves.tcl
     set ports [port_registers]
     set gates_resized [upsize_late_gates $ports [mean_register_arrival] 25 eco${round}_gate]
+    incr gates_resized [pad_slow_gates $ports 100 eco${round}]
+    if {$gates_resized > 0} {
+      estimate_parasitics -placement
+      foreach corner {slow fast} {
+        read_spef -corner $corner build/$level/eco_round${round}_before.spef
+      }
+    }
     set mean [mean_register_arrival]
     set port_nets [dict create]
     foreach inst $ports {
@@ -528,7 +607,7 @@ if {[info exists ::env(ECO_ROUND)]} {
     # after a gate's master alone was swapped. The nets are estimated again
     # and the extraction read once more, so that only the new and changed
     # nets keep their estimates.
-    if {$leaves_moved > 0 || $gates_resized > 0} {
+    if {$leaves_moved > 0} {
       estimate_parasitics -placement
       foreach corner {slow fast} {
         read_spef -corner $corner build/$level/eco_round${round}_before.spef
