@@ -623,11 +623,9 @@ if {[info exists ::env(ECO_ROUND)]} {
   # changes in the global router and builds its buffer trees from global
   # routes. A session that has not routed holds neither, and the resizer
   # crashed (signal 11, P7's second round on net _018633_), so the nets are
-  # routed globally first. Buffering and cloning stay off there, since trees
-  # taken from those routes miss pins (RSZ-0074, RSZ-0075); sizing and
-  # threshold-voltage swaps remain. Once a buffer has been added (by
-  # repair_design or for slew) the database counts as unrouted, and every
-  # move is used with placement estimates.
+  # routed globally first. Buffering and cloning stay off in the setup
+  # repair (below), since trees taken from those routes miss pins (RSZ-0074,
+  # RSZ-0075).
   if {$incremental} {
     global_route -start_incremental
   } else {
@@ -635,13 +633,12 @@ if {[info exists ::env(ECO_ROUND)]} {
   }
   repair_design
   puts "eco: round $round, [split_slow_nets $slow eco${round}_slew] of [dict size $slow] nets with far loads over the slew limit buffered"
+  # Setup is repaired by sizing and threshold-voltage swaps only. In P12's
+  # first attempt the rounds also buffered, on placement estimates, and the
+  # extraction then read run_q paths through the new rebuffer chains at
+  # -88.8 and -145.7 ps where the resizer had counted +5 ps.
   if {$setup < 0} {
-    set moves {}
-    if {[design_is_routed]} {
-      set moves {-skip_buffering -skip_gate_cloning}
-      puts "eco: round $round, database routed, setup repaired by sizing only"
-    }
-    repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal {*}$moves
+    repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal -skip_buffering -skip_gate_cloning
   }
   repair_timing -hold -hold_margin 10
 
