@@ -32,9 +32,11 @@ TYPICAL_LIBS := $(addprefix $(BUILD)/lib_typical/,$(call corner_libs,TT) $(addsu
 FAST_LIBS := $(addprefix $(BUILD)/lib_fast/,$(call corner_libs,FF) $(addsuffix .lib,$(MACROS)))
 
 # rounds of the post-route ECO stage at most (flow/eco.tcl); a round that
-# finds nothing failing ends them
-ECO_ROUNDS ?= 2
-export ECO_ROUNDS
+# finds nothing failing ends them. ECO_FIRST_ROUND, with ECO_INPUT naming the
+# round before it, resumes the rounds from that round's database.
+ECO_ROUNDS ?= $(if $(filter ldpc_partition,$(LEVEL)),3,2)
+ECO_FIRST_ROUND ?= 1
+export ECO_ROUNDS ECO_FIRST_ROUND
 
 relative = $(patsubst $(ROOT)/%,%,$(1))
 export LEVEL THREADS
@@ -185,7 +187,7 @@ $(BUILD)/routed.odb: $(BUILD)/route.sig $(BUILD)/grt.odb
 
 # timing repair on the routed database (ECO), fill and the final database
 $(BUILD)/eco.sig: FORCE
-	$(call signature,$(ROOT)/flow/eco.tcl $(ROOT)/flow/extract.tcl $(ROOT)/flow/clock_leaves.tcl $(ROOT)/flow/corners.tcl $(ROOT)/$(SDC),$(ECO_ROUNDS) $(ECO_GLOBAL) $(ECO_INPUT) $(DRT_PASSES))
+	$(call signature,$(ROOT)/flow/eco.tcl $(ROOT)/flow/extract.tcl $(ROOT)/flow/clock_leaves.tcl $(ROOT)/flow/corners.tcl $(ROOT)/$(SDC),$(ECO_ROUNDS) $(ECO_FIRST_ROUND) $(ECO_GLOBAL) $(ECO_INPUT) $(DRT_PASSES))
 
 $(BUILD)/final.odb: $(BUILD)/eco.sig $(BUILD)/routed.odb
 	cd $(ROOT) && $(OPENROAD) -log $(BUILD)/eco.log flow/eco.tcl

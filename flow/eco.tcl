@@ -15,6 +15,10 @@ set rounds 0
 if {[info exists ::env(ECO_ROUNDS)]} {
   set rounds $::env(ECO_ROUNDS)
 }
+set first_round 1
+if {[info exists ::env(ECO_FIRST_ROUND)]} {
+  set first_round $::env(ECO_FIRST_ROUND)
+}
 
 # rounds
 # Each round is this script again in a new session (ECO_ROUND), which reads
@@ -23,7 +27,7 @@ if {[info exists ::env(ECO_ROUNDS)]} {
 # a second repair after a global route in the same session stopped on
 # RSZ-0074.
 if {![info exists ::env(ECO_ROUND)]} {
-  for {set round 1} {$round <= $rounds} {incr round} {
+  for {set round $first_round} {$round <= $rounds} {incr round} {
     set result build/$level/eco_round${round}_routed.odb
     set start [clock seconds]
     exec env ECO_ROUND=$round ECO_INPUT=$input openroad -no_init -no_splash -exit -threads [thread_count] \
