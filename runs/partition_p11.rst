@@ -142,14 +142,3 @@ and 53.5 ps). A leaf fed from one level higher keeps its wire to a driver
 that can stand far away, and it loads the net above, which delays the
 other branches on that net. The stage was stopped there, and the rounds now
 pad early leaves only and leave late ones alone.
-
-Correction
-==========
-
-The explanation above of the ECO rounds' setup is not borne out by P11's
-routed database. A timing session on it with the first round's extraction
-(run P12, section "What P11's extraction shows") puts the xin_q leaves 30 to
-53 ps after the mean arrival before any round, so the padding did not move
-the input registers. The fall to -149.2 ps came with the rounds' setup
-repair buffering on placement estimates, which P12's first attempt
-repeated without padding any port leaf (-88.8 ps after round 1).
