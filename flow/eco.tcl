@@ -15,6 +15,10 @@ set rounds 0
 if {[info exists ::env(ECO_ROUNDS)]} {
   set rounds $::env(ECO_ROUNDS)
 }
+set first_round 1
+if {[info exists ::env(ECO_FIRST_ROUND)]} {
+  set first_round $::env(ECO_FIRST_ROUND)
+}
 
 # rounds
 # Each round is this script again in a new session (ECO_ROUND), which reads
@@ -23,7 +27,7 @@ if {[info exists ::env(ECO_ROUNDS)]} {
 # a second repair after a global route in the same session stopped on
 # RSZ-0074.
 if {![info exists ::env(ECO_ROUND)]} {
-  for {set round 1} {$round <= $rounds} {incr round} {
+  for {set round $first_round} {$round <= $rounds} {incr round} {
     set result build/$level/eco_round${round}_routed.odb
     set start [clock seconds]
     exec env ECO_ROUND=$round ECO_INPUT=$input openroad -no_init -no_splash -exit -threads [thread_count] \
@@ -428,6 +432,134 @@ proc pad_early_leaves {registers skip mean window_ps tag label} {
   return $padded
 }
 
+# Late gated port branches
+# A gated branch that feeds port registers starts at an ICGx1, which on P11
+# drove 50 um of wire to the port strip in 91 ps at SS. Its xin_q registers
+# came out 30 to 53 ps after the mean arrival when extracted, beyond the port
+# check's 50 ps, and they launch the slowest paths into u_layer_state.run_q
+# and the in-flight SRAMs' write data. Such a gate is taken one size up when
+# its latest port register is more than window_ps late, which moves the whole
+# branch earlier without touching its leaves. With ICGx3 and larger a trial
+# on P11 read a worst slack of -1.19 ns whose path was not read, so ICGx2 is
+# the limit.
+proc branch_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[regexp {^ICG} $master]} {
+      return $cell
+    }
+    if {![regexp {^BUF} $master]} {
+      return NULL
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  return NULL
+}
+
+proc upsize_late_gates {registers mean window_ps tag} {
+  set latest [dict create]
+  foreach inst $registers {
+    set gate [branch_gate $inst]
+    if {$gate eq "NULL"} {
+      continue
+    }
+    set offset [expr {[get_property [sta::find_pin "[$inst getName]/CLK"] arrival_max_rise] - $mean}]
+    if {![dict exists $latest $gate] || $offset > [dict get $latest $gate]} {
+      dict set latest $gate $offset
+    }
+  }
+  set resized 0
+  dict for {gate offset} $latest {
+    set master [[$gate getMaster] getName]
+    if {$offset <= $window_ps || ![regexp {^ICGx1_} $master]} {
+      continue
+    }
+    regsub {^ICGx1_} $master ICGx2_ larger
+    $gate swapMaster [[ord::get_db] findMaster $larger]
+    incr resized
+    puts [format "eco: %s, %s %s to %s, latest port register %+.1f ps" $tag [$gate getName] $master $larger $offset]
+  }
+  return $resized
+}
+
+# Useful skew on gated branches
+# On P11 the worst setup paths end at u_layer_state.run_q, whose run_clk
+# branch sits at the mean arrival while its registers' outgoing paths keep
+# more than 300 ps. A branch whose registers fail setup on the way in and
+# keep ample slack on the way out is delayed as a whole by BUFx4 stages
+# ahead of its gate (about 30 ps each at SS), so that paths within the branch
+# keep their skew. Branches with port registers are left to the port check.
+proc pad_slow_gates {ports margin_ps tag} {
+  global block
+  set port_set [dict create]
+  foreach inst $ports {
+    dict set port_set $inst 1
+  }
+  set members [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      set gate [branch_gate $inst]
+      if {$gate ne "NULL"} {
+        dict lappend members $gate $inst
+      }
+    }
+  }
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set count 0
+  set padded 0
+  dict for {gate registers} $members {
+    set worst_in 1e9
+    set worst_out 1e9
+    set has_port 0
+    foreach inst $registers {
+      set name [$inst getName]
+      if {[dict exists $port_set $inst]} {
+        set has_port 1
+      }
+      set worst_in [expr {min($worst_in, [get_property [sta::find_pin $name/D] slack_max])}]
+      foreach pin {Q QN} {
+        if {[$inst findITerm $pin] ne "NULL"} {
+          set worst_out [expr {min($worst_out, [get_property [sta::find_pin $name/$pin] slack_max])}]
+        }
+      }
+    }
+    if {$has_port || $worst_in >= 0} {
+      continue
+    }
+    set stages [expr {min(int(ceil(-$worst_in / 30.0)), int(floor(($worst_out - $margin_ps) / 30.0)), 3)}]
+    if {$stages < 1} {
+      continue
+    }
+    set clock_pin [$gate findITerm CLK]
+    set feed [$clock_pin getNet]
+    lappend ::balanced_nets [$feed getName]
+    lassign [$gate getLocation] x y
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set buffer [odb::dbInst_create $block $master ${tag}_gatepad_[incr count]]
+      set pad_net [odb::dbNet_create $block ${tag}_gatepad_net_$count]
+      $pad_net setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $pad_net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set feed $pad_net
+    }
+    lappend ::balanced_nets [$feed getName]
+    $clock_pin disconnect
+    $clock_pin connect $feed
+    incr padded
+    puts [format "eco: %s, %s (%d registers) %d stages, setup in %.1f ps, out %.1f ps" \
+      $tag [$gate getName] [llength $registers] $stages $worst_in $worst_out]
+  }
+  return $padded
+}
+
 # one round, in a session of its own
 if {[info exists ::env(ECO_ROUND)]} {
   set round $::env(ECO_ROUND)
@@ -438,16 +570,29 @@ if {[info exists ::env(ECO_ROUND)]} {
   foreach net [$block getNets] {
     dict set nets_before [$net getName] [llength [$net getITerms]]
   }
-  # early port leaves beyond 25 ps, the others beyond 40 ps
+  # early port leaves beyond 45 ps, the others beyond 40 ps
+  # The input registers launch paths of about 850 ps into u_layer_state.run_q,
+  # and P11's rounds with a 25 ps window padded exactly those leaves and took
+  # away the skew that the paths lived on (setup -46.2 to -149.2 ps). 45 ps
+  # keeps the port check's 50 ps with a margin for the next extraction.
   # A padded leaf's net loses the leaf and gains the pad, so its pin count
   # stays, and every net that the padding changes is listed to be routed
   # again.
   set leaves_moved 0
+  set gates_resized 0
   set balanced_nets {}
   if {$level eq "ldpc_partition"} {
     source flow/clock_leaves.tcl
-    set mean [mean_register_arrival]
     set ports [port_registers]
+    set gates_resized [upsize_late_gates $ports [mean_register_arrival] 25 eco${round}_gate]
+    incr gates_resized [pad_slow_gates $ports 100 eco${round}]
+    if {$gates_resized > 0} {
+      estimate_parasitics -placement
+      foreach corner {slow fast} {
+        read_spef -corner $corner build/$level/eco_round${round}_before.spef
+      }
+    }
+    set mean [mean_register_arrival]
     set port_nets [dict create]
     foreach inst $ports {
       dict set port_nets [[[$inst findITerm CLK] getNet] getName] 1
@@ -458,13 +603,14 @@ if {[info exists ::env(ECO_ROUND)]} {
         lappend others $inst
       }
     }
-    incr leaves_moved [pad_early_leaves $ports {} $mean 25 eco${round}_port "[llength $ports] port registers"]
+    incr leaves_moved [pad_early_leaves $ports {} $mean 45 eco${round}_port "[llength $ports] port registers"]
     incr leaves_moved [pad_early_leaves $others $port_nets $mean 40 eco${round}_inner "the other registers"]
 
     # The timer's parasitics came from the extraction, which knows none of
-    # the new clock nets, and the estimator then stopped on EST-0104. The
-    # nets are estimated again and the extraction read once more, so that
-    # only the new and changed nets keep their estimates.
+    # the new clock nets, and the estimator then stopped on EST-0104, also
+    # after a gate's master alone was swapped. The nets are estimated again
+    # and the extraction read once more, so that only the new and changed
+    # nets keep their estimates.
     if {$leaves_moved > 0} {
       estimate_parasitics -placement
       foreach corner {slow fast} {
@@ -472,7 +618,7 @@ if {[info exists ::env(ECO_ROUND)]} {
       }
     }
   }
-  if {$setup >= 0 && $hold >= 0 && [dict size $slow] == 0 && $leaves_moved == 0} {
+  if {$setup >= 0 && $hold >= 0 && [dict size $slow] == 0 && $leaves_moved == 0 && $gates_resized == 0} {
     puts "eco: round $round, nothing to repair"
     exit
   }
@@ -481,11 +627,9 @@ if {[info exists ::env(ECO_ROUND)]} {
   # changes in the global router and builds its buffer trees from global
   # routes. A session that has not routed holds neither, and the resizer
   # crashed (signal 11, P7's second round on net _018633_), so the nets are
-  # routed globally first. Buffering and cloning stay off there, since trees
-  # taken from those routes miss pins (RSZ-0074, RSZ-0075); sizing and
-  # threshold-voltage swaps remain. Once a buffer has been added (by
-  # repair_design or for slew) the database counts as unrouted, and every
-  # move is used with placement estimates.
+  # routed globally first. Buffering and cloning stay off in the setup
+  # repair (below), since trees taken from those routes miss pins (RSZ-0074,
+  # RSZ-0075).
   if {$incremental} {
     global_route -start_incremental
   } else {
@@ -493,13 +637,12 @@ if {[info exists ::env(ECO_ROUND)]} {
   }
   repair_design
   puts "eco: round $round, [split_slow_nets $slow eco${round}_slew] of [dict size $slow] nets with far loads over the slew limit buffered"
+  # Setup is repaired by sizing and threshold-voltage swaps only. In P12's
+  # first attempt the rounds also buffered, on placement estimates, and the
+  # extraction then read run_q paths through the new rebuffer chains at
+  # -88.8 and -145.7 ps where the resizer had counted +5 ps.
   if {$setup < 0} {
-    set moves {}
-    if {[design_is_routed]} {
-      set moves {-skip_buffering -skip_gate_cloning}
-      puts "eco: round $round, database routed, setup repaired by sizing only"
-    }
-    repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal {*}$moves
+    repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal -skip_buffering -skip_gate_cloning
   }
   repair_timing -hold -hold_margin 10
 
