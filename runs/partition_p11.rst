@@ -228,3 +228,15 @@ only what the port check needs (beyond about 45 ps) and leave the input
 registers' useful skew alone; the late port leaves (up to 53.3 ps), which
 need a nearer driver rather than a feed from one level higher; the two slew
 pins; and the margin on VDD at the clock entry buffer.
+
+Correction
+==========
+
+The account of the ECO rounds' setup above does not hold. A timing
+session on P11's routed database with the first round's extraction (run
+P12, section "What P11's extraction shows") puts the xin_q leaves 30 to
+53 ps after the mean arrival before any round, so the padding did not take
+skew away from the input registers. The fall to -149.2 ps came with the
+rounds' setup repair, which buffered on placement estimates once a slew
+buffer had been added. P12's first attempt repeated it without padding
+any port leaf (-88.8 ps after round 1, -145.7 ps at the end).
