@@ -162,9 +162,9 @@ $(BUILD)/scan.odb: $(BUILD)/scan.sig $(BUILD)/placed.odb $(LIBS)
 	cd $(ROOT) && $(OPENROAD) -log $(BUILD)/scan.log flow/scan_stitch.tcl
 
 # From the clock tree on, both the slow and the fast corner are loaded.
-# The clock taps script runs at the top only, so it is left out of the
-# partition's signature.
-CTS_TOP_SCRIPTS := $(if $(filter ldpc_top,$(LEVEL)),$(ROOT)/flow/clock_taps.tcl)
+# The clock taps and port leaf scripts run at the top only, so they are left
+# out of the partition's signature.
+CTS_TOP_SCRIPTS := $(if $(filter ldpc_top,$(LEVEL)),$(ROOT)/flow/clock_taps.tcl $(ROOT)/flow/clock_ports.tcl)
 $(BUILD)/cts.sig: FORCE
 	$(call signature,$(ROOT)/flow/cts.tcl $(ROOT)/flow/cts_partitions.tcl $(CTS_TOP_SCRIPTS) $(ROOT)/flow/port_buffers.tcl $(ROOT)/flow/clock_leaves.tcl $(ROOT)/flow/scan_leaves.tcl $(ROOT)/flow/corners.tcl $(ROOT)/$(SDC),)
 

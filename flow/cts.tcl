@@ -48,6 +48,13 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clock_pins] macro clock pins set aside"
 
+# port registers off the tree
+if {$level eq "ldpc_top"} {
+  source flow/clock_leaves.tcl
+  source flow/clock_ports.tcl
+  set port_clock_pins [take_port_registers_off core_clk]
+}
+
 # tree
 repair_clock_inverters
 clock_tree_synthesis \
@@ -297,6 +304,7 @@ set_propagated_clock [all_clocks]
 set pad_count 0
 set targets [dict create]
 if {$level eq "ldpc_top"} {
+  hang_port_registers core_clk $port_clock_pins 20 40
   source flow/cts_partitions.tcl
 
   # The top's chains are stitched by place before the tree exists, and 8,936
@@ -451,7 +459,15 @@ if {$level eq "ldpc_top"} {
 # timing repair with the clock tree
 # Hold is repaired at the fast corner with 15 ps to spare, since flat timing
 # reads hold inside a block a few picoseconds worse than alone.
-repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_buffer_removal
+# The top's setup repair is bounded. In run T11 it ran for 102 minutes on
+# pay_data endpoints, whose shortfall lies in the clock and the wire from
+# the pin, until the stage was stopped. T10's repair had ended by itself
+# after 2,600 iterations, and the global route stage repairs setup again.
+set setup_bound {}
+if {$level eq "ldpc_top"} {
+  set setup_bound {-max_iterations 2000}
+}
+repair_timing -setup -setup_margin 10 -skip_pin_swap -skip_buffer_removal {*}$setup_bound
 repair_timing -hold -hold_margin 15
 detailed_placement
 optimize_mirroring

@@ -66,8 +66,15 @@ detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file build/$level/grt_congestion_repair.rpt
 
+# Each setup move at the top reroutes its nets, and run T8 spent about 70
+# minutes on 2,364 iterations for 1.8 ps on the pay_ready path, so the top's
+# setup repair is bounded here too.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal
+set setup_bound {}
+if {$level eq "ldpc_top"} {
+  set setup_bound {-max_iterations 600}
+}
+repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal {*}$setup_bound
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement
