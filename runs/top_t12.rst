@@ -150,11 +150,12 @@ report. The payload gate's branch was padded by two stages (65.4 ps before
 the mean of 807.6 ps), which takes the early clock off ``pay_data``, and
 its endpoints no longer lead the list after 1,200 iterations.
 
-At about 0.6 iterations a second, the 2,000 iterations took about
-40 minutes, more than the 10 minutes assumed from T10, so the stage took
-52.6 minutes in all, not the 30 aimed at. A bound of about 700 iterations
-would hold the stage to about 30 minutes; what that costs in setup was not
-measured.
+The first 1,200 iterations took 23 to 32 minutes (0.6 to 0.9 a second),
+far slower than the rate that T10's 21-minute stage had suggested, so the
+stage took 52.6 minutes in all, not the 30 aimed at. A bound of about 700
+iterations would bring it near 30 minutes. At 1,200 iterations setup
+still stood at -26.6 ps, so a lower bound would leave more to the global
+route stage; that cost was not measured.
 
 At global route the repair started at -63.4 ps on 500 endpoints (worst the
 ``pay_data[66]`` output) and ended at -14.5 ps (132 endpoints, TNS
@@ -194,3 +195,68 @@ account for about 80 ps of that 141 ps. At the tree, on placement
 estimates, the payload gate's branch stood at 796.4 ps after its two pad
 stages, against 815.3 ps for the ungated registers. The output stage has
 not been moved to the east channel's spine end (see run T11).
+
+Detailed route and after
+========================
+
+The detailed route (``flow/drt.tcl``, 20 passes at most, 6 threads) ran
+under the memory lock from 00:42. Its first pass ended with 48,303
+markers after about 29 minutes, at 35 GB, and its second pass started at
+40 GB. A script outside the repository then runs, one step at a time: the
+fill stage with ``ECO_ROUNDS=0`` (no repair round; extraction, fill and the
+final database) under the lock, ``make`` of ``final.gds``, the full
+sign-off run ``signoff run signoff/ldpc_top.toml -j 8 --record --out
+build/signoff/t12`` under the lock, and last ``make views handoff
+RUN=T12``. The ECO rounds were left out to keep the sign-off run within
+reach of this session. Their figures are not in this record.
+
+Run time
+========
+
+Stage times at 6 threads, measured with ``/usr/bin/time -v``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - T11 (4 threads)
+     - T12
+     - T12 peak memory
+   * - synthesis
+     - 1.6 min
+     - 1.5 min
+     - 0.8 GB
+   * - floorplan to grid
+     - 1.5 min
+     - 1.5 min
+     - 1.5 GB
+   * - global placement
+     - 19.0 min
+     - 17.5 min
+     - 2.7 GB
+   * - placement
+     - 4.6 min
+     - 4.0 min
+     - 3.1 GB
+   * - scan
+     - 2.6 min
+     - 2.3 min
+     - 0.6 GB
+   * - clock tree
+     - 90.1 min (first run); second run stopped after 111.7 min
+     - 52.6 min
+     - 3.3 GB
+   * - global route
+     - not run
+     - 39.1 min
+     - 5.7 GB
+
+In the clock tree stage the tree, the port leaves, the trunk, the padding,
+the restitch, the electrical repair and the taps took about 10.5 minutes
+(22:29:59 to the setup repair's first line, read at 22:40:47). The setup
+repair's line for iteration 1,200 appeared between 23:03 and 23:12, and
+the stage ended at 23:22:35 after the hold repair. The global
+route stage was started twice by mistake, and a second copy of it ran
+beside the first for its first 11 minutes before it was stopped, so its
+time is overstated and its log (``grt.log``) holds the two copies' lines
+mixed, without the last incremental route. Every stage stayed under 8 GB.
