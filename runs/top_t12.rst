@@ -260,3 +260,61 @@ route stage was started twice by mistake, and a second copy of it ran
 beside the first for its first 11 minutes before it was stopped, so its
 time is overstated and its log (``grt.log``) holds the two copies' lines
 mixed, without the last incremental route. Every stage stayed under 8 GB.
+
+Before and after
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock tree stage
+     - T11
+     - T12
+   * - long wires of the tree builder (RSZ-0047)
+     - 3, with 5 buffers
+     - 1 (port to root), with 1 buffer
+   * - strip rx_data_q leaf at FF
+     - 805.4 ps, reference register 603.0 ps
+     - 434.0 ps, mean 430.6 ps
+   * - rx_data_q hold before repair
+     - -216.8 ps
+     - -66.5 ps
+   * - rx_data_q hold after repair
+     - -99.3 ps (stage report, first run)
+     - +31.4 ps (timing session on ``cts.odb``)
+   * - setup repair, start
+     - -70.3 ps, 676 endpoints (second run)
+     - -60.3 ps, 517 endpoints
+   * - setup after repair, stage report
+     - -19.4 ps, TNS -0.56 ns (first run)
+     - +7.77 ps, TNS 0
+   * - hold repair
+     - 8,314 endpoints from -228.0 ps, 9,187 buffers
+     - 8,068 endpoints from -103.3 ps, 7,980 buffers
+   * - hold after repair, stage report (FF)
+     - -99.3 ps
+     - +12.35 ps
+   * - stage time, peak memory
+     - 90.1 min, 3.4 GB (first run); second run stopped at 111.7 min
+     - 52.6 min, 3.3 GB
+   * - global route: overflow, setup, hold
+     - not run
+     - 0; -15.02 ps (TNS -0.40 ns); +6.38 ps
+
+Not done or not checked
+=======================
+
+- The detailed route, fill, GDS, full sign-off run, views and hand-off
+  were still running or waiting when this record was written, so no
+  routed or sign-off figure of T12 is given here.
+- No ECO round runs after the detailed route in T12 (``ECO_ROUNDS=0``).
+- ``pay_ready`` into ``pay_data`` misses setup by 15.0 ps at global
+  route. The output stage is not yet at the east channel's spine end.
+- The gated branches still spread (the crossbar's stage-4 registers are
+  captured about 100 ps after the loader's ``ld_data`` at FF), and the
+  hold repair needs 7,980 buffers.
+- The bound on the setup repair is in iterations, and the global route
+  stage's table printed more iterations than its bound; the rate per
+  iteration varies by stage and run, so the bound does not fix a time.
+- Flat timing (``flow/flat_timing.tcl``), the scan shift test and the
+  gate-level bench were not run on T12.
