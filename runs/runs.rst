@@ -251,6 +251,16 @@ report. Records of the runs that decided something follow the table.
      - not measured
      - not routed
      - not measured
+   * - T12
+     - top
+     - commit 6e1ec00, partition views of P11, port registers on leaves of their own, setup repair bounded
+     - global route (detailed route running)
+     - -15.0 (global route, after repair)
+     - -0.40
+     - +6.4 (FF, global route; +12.35 at the clock tree after 7,980 hold buffers)
+     - 0 (first global route)
+     - not measured yet
+     - not measured
 
 Every run is at SS with placement parasitics and ideal clocks, before the
 clock tree, so the hold figures are only indicative, except row P5R,
@@ -258,8 +268,8 @@ which is at global route with propagated clocks and global-route parasitics
 (hold at FF); its overflow is the global router's, except rows P6, T5
 and P7, whose timing is from parasitics extracted from the routed layout,
 and except rows P8, T7, T8 and P9, whose timing and overflow are from the global
-route with propagated clocks, and rows T9, T10 and T11, whose timing is from their clock
-tree stages. Rows P7E, P10 and P11 are the sign-off runs' own figures.
+route with propagated clocks, rows T9, T10 and T11, whose timing is from their clock
+tree stages, and row T12, whose timing and overflow are from its global route. Rows P7E, P10 and P11 are the sign-off runs' own figures.
 
 Records
 =======
@@ -306,5 +316,8 @@ Records
 - Run T11: the payload link's skid register, the SRAM taps after the
   electrical repair, late gated branches fed higher up the tree (dropped),
   and where the clock tree stage spends its time (``top_t11.rst``).
+- Run T12: the top's port registers on leaves of their own (the rx_data_q
+  leaf), the bounded setup repairs, and the top routed globally on P11's
+  views (``top_t12.rst``).
 - Mutation runs: the survivors, the cases and proofs that settle them
   (``mutants.rst``).
