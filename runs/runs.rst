@@ -254,12 +254,12 @@ report. Records of the runs that decided something follow the table.
    * - T12
      - top
      - commit 6e1ec00, partition views of P11, port registers on leaves of their own, setup repair bounded
-     - global route (detailed route running)
+     - global route (detailed route stopped in its third pass, 7,614 markers)
      - -15.0 (global route, after repair)
      - -0.40
      - +6.4 (FF, global route; +12.35 at the clock tree after 7,980 hold buffers)
      - 0 (first global route)
-     - not measured yet
+     - not routed
      - not measured
 
 Every run is at SS with placement parasitics and ideal clocks, before the

@@ -196,19 +196,26 @@ estimates, the payload gate's branch stood at 796.4 ps after its two pad
 stages, against 815.3 ps for the ungated registers. The output stage has
 not been moved to the east channel's spine end (see run T11).
 
-Detailed route and after
-========================
+Detailed route
+==============
 
-The detailed route (``flow/drt.tcl``, 20 passes at most, 6 threads) ran
-under the memory lock from 00:42. Its first pass ended with 48,303
-markers after about 29 minutes, at 35 GB, and its second pass started at
-40 GB. A script outside the repository then runs, one step at a time: the
-fill stage with ``ECO_ROUNDS=0`` (no repair round; extraction, fill and the
-final database) under the lock, ``make`` of ``final.gds``, the full
-sign-off run ``signoff run signoff/ldpc_top.toml -j 8 --record --out
-build/signoff/t12`` under the lock, and last ``make views handoff
-RUN=T12``. The ECO rounds were left out to keep the sign-off run within
-reach of this session. Their figures are not in this record.
+The detailed route (``flow/drt.tcl``, 20 passes at most, 6 threads) waited
+for the memory lock from 00:01 and ran from about 00:42, beside a
+partition run's ECO rounds. Its passes:
+
+::
+
+   pass 0   48,303 markers   31.3 min   wire 1,562,871 um, peak 40.2 GB
+   pass 1    8,880 markers   35.9 min   peak 41.1 GB
+   pass 2    7,614 markers at 60% of the pass, 11.7 min in
+
+The process was ended by a SIGTERM from outside this run at 02:10:11,
+after 2 h 8 min under the lock (peak 42.1 GB), and the lock passed to a
+partition job that had waited for it since 01:29. No ``routed.odb`` was
+written. The fill stage (planned with ``ECO_ROUNDS=0``), the GDS, the
+full sign-off run (``signoff run signoff/ldpc_top.toml -j 8 --record
+--out build/signoff/t12``), the views and the hand-off did not run, so T12
+has no routed, extracted or sign-off figure.
 
 Run time
 ========
@@ -250,6 +257,10 @@ Stage times at 6 threads, measured with ``/usr/bin/time -v``:
      - not run
      - 39.1 min
      - 5.7 GB
+   * - detailed route
+     - not run
+     - ended from outside after 88 min of routing, in its third pass
+     - 42.1 GB (under the lock)
 
 In the clock tree stage the tree, the port leaves, the trunk, the padding,
 the restitch, the electrical repair and the taps took about 10.5 minutes
@@ -259,7 +270,8 @@ the stage ended at 23:22:35 after the hold repair. The global
 route stage was started twice by mistake, and a second copy of it ran
 beside the first for its first 11 minutes before it was stopped, so its
 time is overstated and its log (``grt.log``) holds the two copies' lines
-mixed, without the last incremental route. Every stage stayed under 8 GB.
+mixed, without the last incremental route. Every stage outside the lock
+stayed under 8 GB.
 
 Before and after
 ================
@@ -304,10 +316,11 @@ Before and after
 Not done or not checked
 =======================
 
-- The detailed route, fill, GDS, full sign-off run, views and hand-off
-  were still running or waiting when this record was written, so no
-  routed or sign-off figure of T12 is given here.
-- No ECO round runs after the detailed route in T12 (``ECO_ROUNDS=0``).
+- The detailed route did not finish (ended from outside in its third
+  pass at 7,614 markers), so the fill, GDS, full sign-off run, views and
+  hand-off were not run, and no routed or sign-off figure of T12 exists.
+  At the rate seen, the route needs well over two hours at 6 threads.
+- No ECO round was planned after the detailed route (``ECO_ROUNDS=0``).
 - ``pay_ready`` into ``pay_data`` misses setup by 15.0 ps at global
   route. The output stage is not yet at the east channel's spine end.
 - The gated branches still spread (the crossbar's stage-4 registers are
