@@ -12,6 +12,9 @@ The run changed two things in the clock tree stage: the ungated port
 registers are taken off the clock before the tree is built and hung on
 leaves of their own afterwards (``flow/clock_ports.tcl``), and the setup
 repair of the top is bounded, in the clock tree stage and at global route.
+The top was routed globally with no overflow. Its detailed route was ended
+from outside in its third pass, so T12 has no routed database and no
+sign-off run.
 
 The rx_data_q leaf
 ==================
