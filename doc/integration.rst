@@ -546,9 +546,11 @@ from the parasitics of the table above gives 418.1 and 561.3 ps, the same
 latest sink as the table. The views were written from an extraction of
 their own, and the cause of the 62 ps between the two has not been found.
 
-The views of run P11 give 433.9 and 591.4 ps at SS, 330.9 and 476.2 ps at
-TT, and 267.4 and 408.2 ps at FF (P10: 441.1 and 625.5, 335.5 and 508.8,
-272.4 and 440.2 ps). Since P10 the tree's root is driven from a buffer at
+The views of run P12 give 433.1 and 616.3 ps at SS, 330.6 and 494.7 ps at
+TT, and 267.2 and 422.7 ps at FF (P11: 433.9 and 591.4, 330.9 and 476.2,
+267.4 and 408.2 ps; P10: 441.1 and 625.5 ps at SS). The latest sinks of
+P12 lie behind the buffer that its ECO rounds put ahead of the run gate.
+Since P10 the tree's root is driven from a buffer at
 the ``core_clk`` pin, and the wire from that buffer to the root adds to
 every path, so a top built on these views is balanced against about 90 ps
 more than on P7's.
@@ -668,8 +670,8 @@ levels because their drops add:
        power check, whose activity IR analysis takes, cannot run
    * - ``ldpc_partition``
      - 0.75%, from its M6 pins
-     - 0.747% on VDD (5.23 mV) at the clock entry buffer beside the
-       ``core_clk`` pin and 0.655% on VSS (4.58 mV) (P11), within the
+     - 0.731% on VDD (5.12 mV) at the clock entry buffer beside the
+       ``core_clk`` pin and 0.641% on VSS (4.49 mV) (P12), within the
        limit with little margin on VDD
 
 The SRAMs have no power model of their own. Power and IR analysis take each
@@ -703,7 +705,7 @@ SRAM at full activity at the figures below, which are estimates:
      - 1
      - 1.0
 
-The partition's power on the bench's sustained run is 85.8 mW at TT (P11,
+The partition's power on the bench's sustained run is 85.8 mW at TT (P12,
 sign-off power check, *estimate* because of the SRAM figures). The top's
 has not been measured yet, for the same reason as its IR drop.
 

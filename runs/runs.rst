@@ -231,6 +231,16 @@ report. Records of the runs that decided something follow the table.
      - 2 (first global route)
      - 0 router markers, drc passed
      - 12,619 (cell area, sign-off)
+   * - P12
+     - partition
+     - commit cd348b5, P11's routed database; ECO rounds with the xin_q gate one size up, buffers ahead of the run and pnew gates, sizing-only setup repair, three rounds
+     - sign-off run (SIGNOFF FAIL, slack on 1 endpoint; clocks, electrical, ir pass)
+     - -6.4
+     - -0.006
+     - +9.2 (sign-off, FF)
+     - 2 (P11's first global route)
+     - 0 router markers, drc passed
+     - 12,589 (cell area, sign-off)
    * - T10
      - top
      - commit 2fe43b4, partition views of P10
@@ -269,7 +279,7 @@ which is at global route with propagated clocks and global-route parasitics
 and P7, whose timing is from parasitics extracted from the routed layout,
 and except rows P8, T7, T8 and P9, whose timing and overflow are from the global
 route with propagated clocks, rows T9, T10 and T11, whose timing is from their clock
-tree stages, and row T12, whose timing and overflow are from its global route. Rows P7E, P10 and P11 are the sign-off runs' own figures.
+tree stages, and row T12, whose timing and overflow are from its global route. Rows P7E, P10, P11 and P12 are the sign-off runs' own figures.
 
 Records
 =======
@@ -310,6 +320,9 @@ Records
   (``partition_p10.rst``).
 - Run T10: the top on P10's views through the clock tree
   (``top_t10.rst``).
+- Run P12: the ECO rounds on P11's routed database, with the xin_q gate one
+  size up, useful skew ahead of the run and pnew gates and sizing-only
+  setup repair, and the sign-off run (``partition_p12.rst``).
 - Run P11: the SRAM grid beside the channels, the clock tree balanced on
   M3 estimates, the ECO rounds' leaf balancing on extracted wires and what
   it did to setup, and the sign-off run (``partition_p11.rst``).

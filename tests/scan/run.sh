@@ -79,10 +79,13 @@ if [ ! -s $cells ]; then
     mv $cells.new $cells
 fi
 
-# The Vt swap in placement gives clock gates of every flavour; they share
-# the function of the project's RVT model, so the others are renamed copies.
-for vt in R L SL; do
-    sed "s/ICGx1_ASAP7_75t_R/ICGx1_ASAP7_75t_$vt/" tests/models/ICGx1_ASAP7_75t_R.v
+# The Vt swap in placement gives clock gates of every flavour, and the ECO
+# rounds take a late gate one size up; they share the function of the
+# project's ICGx1 RVT model, so the others are renamed copies.
+for size in 1 2; do
+    for vt in R L SL; do
+        sed "s/ICGx1_ASAP7_75t_R/ICGx${size}_ASAP7_75t_$vt/" tests/models/ICGx1_ASAP7_75t_R.v
+    done
 done > build/scan/icg_models.v
 
 # chains: input port, output port, length, clock

@@ -35,8 +35,8 @@ still that of run T4.
 | no control output unknown after reset (four-state) | none | none, known from the first edge in reset | `tests/reset_x/run.sh`, d9fde93 |
 | partition cells (plan 24,000; setting 48,000) | 72,000 synthesized | 66,600 | `signoff run --only size`, d9fde93 |
 | top cells (setting 92,000) | the setting's allowance | 92,982 synthesized, `size` passes | `signoff run --only size`, synthesis of run T6 (0c3c952) |
-| SLVT share | at most 32% | 6.46% partition (P11), 5.62% top (T5), routed | `flow/check_final.tcl`, runs P11, T5 |
-| partition utilization, scan flops included | 54% | 54.66% placed (P6), 58.78% routed (P11) | runs P6, P11 |
+| SLVT share | at most 32% | 6.13% partition (P12), 5.62% top (T5), routed | `flow/check_final.tcl`, runs P12, T5 |
+| partition utilization, scan flops included | 54% | 54.66% placed (P6), 58.70% routed (P12) | runs P6, P12 |
 | top utilization | 52% | 51.87% placed (T4), 54.62% routed (T5) | runs T4, T5 |
 | plain channels | at most 12 um | 10.824 um | run T5, final check |
 | M7 tracks left to the chip | a third | 33.33%, no signal wire in the bands | run T5, final check |
@@ -44,16 +44,37 @@ still that of run T4.
 | scan chains | one per domain, stitched by location | partition 8 of 1,589 or 1,590; top 8 of 2,519 and 1 of 181 | runs P5, T4 |
 | placed WNS at SS, scan flops, partition | -50 ps or better | +4.3 ps worst slack, TNS 0 | run P5, e8a57a9 |
 | placed WNS at SS, scan flops, top | -50 ps or better | +24.5 ps worst slack, TNS 0 | run T4, 229bdd3 |
-| routed, router markers | 0 | partition 0 (run P11); top 0 (run T5) | runs P11, T5 |
-| setup / hold with extracted parasitics, partition | 0 ps | -121.9 ps (488 endpoints) / +10.2 ps (sign-off, SS / FF); before the ECO rounds -46.2 / -9.8 ps | run P11 at c00c8b0, `signoff run` (P10: -12.4 ps on 16 endpoints; P7E: -4.9 ps) |
+| routed, router markers | 0 | partition 0 (run P12); top 0 (run T5); T12's detailed route stopped at 7,614 in its third pass | runs P12, T5, T12 |
+| setup / hold with extracted parasitics, partition | 0 ps | -6.4 ps (1 of 27,126 endpoints) / +9.2 ps (sign-off, SS / FF); before the ECO rounds -46.2 / -9.8 ps | run P12 at cd348b5, `signoff run` (P11: -121.9 ps on 488 endpoints; P10: -12.4 ps on 16) |
 | setup / hold with extracted parasitics, top | 0 ps | -245 ps / -118 ps (sign-off, SS; partition views of P6) | run T5, `signoff run` |
 | flat timing, both netlists, func SS / FF | 0 ps | setup -443.9 / -326.8 ps, hold -134.6 / -99.5 ps (P6 inside T5) | `tools/flat_timing.sh`, runs P6, T5 |
 | scan shift on the final netlist | every chain | partition 8 of 8 (P11); top 41 of 41 (9 own, 32 through the partitions; T5 with P6) | `tests/scan/run.sh`, runs P11, T5 |
-| full `signoff run` | SIGNOFF PASS | partition SIGNOFF FAIL, 24 checks pass: slack and clocks open, electrical failing (2 slew pins), ir passing (P11); top SIGNOFF FAIL, 16 pass (T5) | runs P11 (`runs/partition_p11.rst`), T5 (`runs/routing.rst`) |
+| full `signoff run` | SIGNOFF PASS | partition SIGNOFF FAIL, 27 checks pass, slack fails on one endpoint (P12); top SIGNOFF FAIL, 16 pass (T5) | runs P12 (`runs/partition_p12.rst`), T5 (`runs/routing.rst`) |
 
 ## State
 
-The block is not signed off. The partition was rebuilt from synthesis as
+The block is not signed off. The partition's latest run, P12
+(`runs/partition_p12.rst`), repeats the post-route ECO stage on P11's
+routed database with three rounds. Each round takes the clock gate of a
+late branch of port registers one size up (the xin_q branch stood 30 to
+53 ps late behind an ICGx1), delays gated branches whose registers fail
+setup on the way in and keep ample slack on the way out by buffers ahead
+of their gate (the run and pnew gates), pads early port leaves only beyond
+45 ps, and repairs setup by sizing alone. Its sign-off run ends SIGNOFF
+FAIL with 27 checks passing: only slack fails, by 6.4 ps on one endpoint
+(`pnew_q[328]` from `u_inflight.get_sel`, whose early leaf the first round
+padded for the port check). Clocks (port registers within 32.6 ps of the
+mean), electrical (no pin over) and the static drop (0.731% on VDD) pass.
+P12's first two rounds ran in one stage and the third was resumed from
+round 2's database; a clean build runs the three in one stage, which has
+not been run. The top was taken through global route as run T12 on P11's
+views (`runs/top_t12.rst`): its port registers now hang on leaves of their
+own at the mean, its setup repairs are bounded, and its global route has
+no overflow (setup -15.0 ps, hold +6.4 ps). Its detailed route was stopped
+in the third pass (7,614 markers) to free the memory for P12's sign-off,
+so the top still has no routed database on current scripts.
+
+The older runs follow. The partition was rebuilt from synthesis as
 run P7 and the top was last built as run T5, with the partition of run P6
 inside it (`runs/routing.rst`). Both have been routed with no router
 markers, filled, streamed to GDS and given hand-off views (`make handoff`:
@@ -99,11 +120,9 @@ extracted arrivals. Its sign-off run ends SIGNOFF FAIL with 24 checks
 passing. The static drop now passes (0.747% on VDD at the clock entry
 buffer and 0.655% on VSS, limit 0.75%), and the port registers stand up to
 53.3 ps from the mean at SS (P10: 68.7 ps; TT and FF pass). Setup fell to
--121.9 ps: the ECO rounds padded the early leaves of the input registers,
-which launch long paths into `u_layer_state.run_q` and had met setup on
-that skew (-46.2 ps before the rounds). Two pins over the slew limit
-(381 ps) make electrical fail. P11 is the run of main's scripts; the ECO
-stage's padding window is the first thing to take back.
+-121.9 ps (-46.2 ps before the rounds), where the rounds' setup repair
+buffered on placement estimates (see the correction at the end of its
+record). Two pins over the slew limit (381 ps) made electrical fail.
 
 The partition was rebuilt as run P10 from global placement on P9's
 synthesis, floorplan and grid, and is the first partition since P7 that
@@ -148,34 +167,28 @@ reads them (run P11).
 
 Open, with figures in `signoff/pending` and `runs/`:
 
-- Timing with extracted parasitics. The partition misses setup by
-  121.9 ps on 488 endpoints after two ECO rounds (P11, sign-off), where the
-  rounds' padding of the input registers' early leaves took the skew away
-  from paths into `u_layer_state.run_q`; before the rounds it missed by
-  46.2 ps. P10 missed by 12.4 ps on 16 endpoints and P7E, P7 after four
-  rounds, by 4.9 ps. Run T11 takes `pay_ready` onto a skid register, and
-  its clock tree stage no longer lists it among the ten worst paths
-  (`runs/top_t11.rst`). The top (T5) misses setup by 245 ps (scan inputs over
-  unbuffered port wires) and hold by 118 ps (the `rx_` inputs). Run T9
-  removed `pay_ready` from the payload gate's enable; at its clock tree
-  stage `pay_ready` still misses by 41.3 ps into the payload's status
-  registers, and hold by 59.3 ps at FF at the payload SRAM.
-- Static IR drop in the partition passes in P11 (0.747% on VDD, 0.655%
+- Timing with extracted parasitics. The partition misses setup by 6.4 ps
+  on one endpoint after three ECO rounds (P12, sign-off); before the rounds
+  it missed by 46.2 ps. P11 missed by 121.9 ps on 488 endpoints and P10 by
+  12.4 ps on 16. The top's run T12 ends its global route at setup -15.0 ps
+  (`pay_ready` to `pay_data`) and hold +6.4 ps at FF, and has not been
+  routed in detail. The top (T5) misses setup by 245 ps (scan inputs over
+  unbuffered port wires) and hold by 118 ps (the `rx_` inputs).
+- Static IR drop in the partition passes in P12 (0.731% on VDD, 0.641%
   on VSS, limit 0.75%) with little margin on VDD, whose worst point is the
-  clock entry buffer at the `core_clk` pin. P10 had 1.62% on VSS in the
-  channel between the minima and sign SRAMs.
-- Clocks: port registers up to 53.3 ps from the mean arrival at SS in the
-  partition (P11, 27 of 1,199, late ones that the ECO rounds do not move;
-  P10 69 ps) and
-  60 ps at the top (limit 50 ps); clock-pin slew 121 ps at the top at TT
-  (T5, the kit's limit is 60 ps). The partition passes the clock-pin slew.
-- Slew and capacitance: 2 pins over the slew limit in the partition
-  (P11, 381 ps at SS, cause not read yet; P10 had none,
-  worst slew 319.2 ps at SS against 320 ps); 644 pins over the slew limit
-  at the top (T5).
+  clock entry buffer at the `core_clk` pin.
+- Clocks: the partition passes (P12: port registers within 32.6 ps of the
+  mean at every corner, clock-pin slew 47.0 ps at TT). At the top (T5) a
+  port register stood 60 ps from the mean (limit 50 ps) and the clock-pin
+  slew reached 121 ps at TT (limit 60 ps); T12 puts the top's port
+  registers on leaves of their own, not yet measured at sign-off.
+- Slew and capacitance: the partition passes (P12, worst slew 319.9 ps at
+  SS); 644 pins over the slew limit at the top (T5), one at T12's global
+  route (323.4 ps).
 - The partition's clock insertion at SS grew from 499 ps (P7's views) to
-  625 ps (P10's views, latest register), partly from the entry buffer's
-  wire to the tree's root, which works against the top's aim.
+  616 ps (P12's views, latest register; P10 625 ps), partly from the entry
+  buffer's wire to the tree's root and, in P12, from the buffer ahead of the
+  run gate, which works against the top's aim.
 - The top (T5) predates the fixes of run P7: its netlists have their ports
   split into bits (so gatesim, power and ir cannot run there), 73 ports
   reach logic with no buffer, its fill stage dropped the router's patches
