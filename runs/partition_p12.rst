@@ -153,3 +153,82 @@ In the functional mode alone one endpoint failed after round 2
 round 2's database with ``ECO_INPUT=eco_round2_routed ECO_FIRST_ROUND=3``
 (cd348b5), which makes three rounds the partition's default. A clean build
 runs the same three rounds in one stage; that has not been run.
+
+Third round
+===========
+
+::
+
+   extracted before round 3   setup -1.5 ps (TNS -1.5 ps), hold +10.0 ps;
+                              port registers -36.3 to +13.8 ps
+   round 3                    2 inner leaves padded with 2 buffers; 3
+                              resized (2 up, 1 threshold voltage) to +5.2
+                              ps by the resizer's count; 8 nets routed
+                              again in 1,328 s, 0 markers
+   extracted, final           setup -6.4 ps (TNS -6.4 ps), hold +10.0 ps
+
+The third round mended ``b2_level_q[99]`` (+5.3 ps) but left
+``pnew_q[328]`` at -6.4 ps (+3.7 ps before the round), from
+``u_inflight.get_sel``, a port register on a leaf of its own that stood
+45.6 ps early on P11's extraction with 17.0 ps to spare on its outgoing
+paths. The first round padded that leaf for the port check, and the path
+then lived on the few picoseconds that the third round's sizing took
+away. The early-leaf padding checks no outgoing slack, and a sizing round
+on extracted parasitics still moves paths by several picoseconds that it
+does not see. Neither has been changed yet.
+
+Sign-off
+========
+
+``signoff run signoff/ldpc_partition.toml -j 8 --record`` on P12's final
+database, with no pending row for the partition, ends SIGNOFF FAIL with 27
+checks passing and slack failing on one endpoint:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - P11
+     - P12
+   * - setup at SS, functional mode
+     - -121.9 ps, 488 endpoints (TNS -20.48 ns)
+     - -6.4 ps, 1 of 27,126 endpoints (u_inflight.get_sel to pnew_q[328])
+   * - hold (worst over corners)
+     - +10.2 ps
+     - +9.2 ps at FF (scan_in[7] to an SI pin)
+   * - slew and capacitance
+     - 2 pins over (381 ps at SS)
+     - none over (worst 319.9 ps at SS)
+   * - port registers from the mean arrival
+     - 53.3 ps at SS (27 of 1,199 over)
+     - 32.6 ps at SS, 32.5 ps at TT, 32.2 ps at FF (none over)
+   * - clock-pin slew at TT
+     - pass
+     - 47.0 ps
+   * - static drop VDD / VSS
+     - 0.747% / 0.655%
+     - 0.731% / 0.641% (limit 0.75%), both at clkbuf_entry_core_clk
+   * - power on the workload at TT
+     - 85.8 mW
+     - 85.76 mW
+   * - routing, drc, lvs, gatesim, bench, coverage, mutants, macros, grid
+     - pass
+     - pass
+
+The clocks and electrical checks pass, and setup in the shift mode is
++3.61 ns at SS. The views' clock insertion at SS is 433.1 ps earliest and
+616.3 ps latest (P11: 433.9 and 591.4 ps), 330.6 and 494.7 ps at TT and
+267.2 and 422.7 ps at FF. The latest grew by 24.9 ps with the stage ahead
+of the run gate.
+
+The project's own checks on P12's final database and netlist:
+``flow/check_final.tcl`` passes (SLVT 6.13% of 91,992 cells, utilization
+58.70%, signal wires on M1 to M6), ``tests/scan/func_false_path.tcl`` finds
+no failure on its 16 scan ports, and ``tests/scan/run.sh`` shifts all 8
+chains (1,790 shift cycles). The scan test first stopped because its
+clock gate models covered ICGx1 only; it now makes ICGx2 copies as well.
+
+Left open: the one setup endpoint (-6.4 ps). The early-leaf padding for
+the port check should take the outgoing slack of the leaf's registers into
+account, and a fourth round of sizing was not run in the time left. The
+static drop on VDD keeps 0.019% of margin at the clock entry buffer.
