@@ -65,6 +65,14 @@ units["m104"] = mutate(harness(source, "sign_m104"),
     "            if (dirty[scan_index] && complete[scan_index]) begin\n",
     "            if ((o == 3 ? dirty[{1'b1, scan_index[0]}] : dirty[scan_index]) && complete[scan_index]) begin\n")
 
+# planted fault for the data proof: phase 2 never copies from a register that
+# still holds its word, and reads the memory instead
+units["fault"] = mutate(mutate(harness(source, "sign_fault"),
+    "    wire         p2_read = p2_need && !hit_any;\n",
+    "    wire         p2_read = p2_need;\n"),
+    "    wire         p2_copy = p2_need && hit_any;\n",
+    "    wire         p2_copy = 1'b0;\n")
+
 # control view: new_word, p2_need and the phase-2 hits come from outside
 def view(text, name):
     text = text.replace("module sign_%s (" % name, "module sign_%s_view (\n"
@@ -110,7 +118,37 @@ def assumed(text, name):
     end = text.rindex("endmodule")
     return text[:end] + lemmas + text[end:]
 
+# the same with the lemmas of the data proof, which follow the tracked sign
+# through the registers, the memory and the phase-2 register
+def data(text, name):
+    text = text.replace("module sign_%s (" % name, "module sign_%s_data (\n"
+                        "    input  wire         view_edge_seen,\n"
+                        "    input  wire [1:0]   view_slot_prev,\n"
+                        "    input  wire [7:0]   data_track,\n"
+                        "    input  wire         data_reference,\n"
+                        "    input  wire         data_memory,\n"
+                        "    input  wire         data_read_hit,\n"
+                        "    input  wire         data_read_bit,\n"
+                        "    input  wire [5:1]   data_put_pipe,\n"
+                        "    input  wire [4:1]   data_fetch_pipe,\n"
+                        "    input  wire         data_put_seen,\n"
+                        "    input  wire         data_edge_seen,\n"
+                        "    input  wire [7:0]   data_edge_prev,\n"
+                        "    input  wire         data_fetch_prev,\n"
+                        "    input  wire         data_iter_known,\n"
+                        "    input  wire [7:0]   data_iter_last,\n"
+                        "    input  wire         data_p2_due,\n"
+                        "    input  wire [2:0]   data_since_track,\n"
+                        "    input  wire         data_run_fresh,\n"
+                        "    input  wire         data_p2_check,\n"
+                        "    input  wire         data_p2_expect," % name, 1)
+    lemmas = lemmas_for(name).replace("assert (", "assume (")
+    lemmas += open("tests/mutants/sign_data_lemmas.v").read()
+    end = text.rindex("endmodule")
+    return text[:end] + lemmas + text[end:]
+
 for name, text in units.items():
     open("%s/sign_%s.v" % (sys.argv[1], name), "w").write(text)
     open("%s/sign_%s_view.v" % (sys.argv[1], name), "w").write(view(text, name))
     open("%s/sign_%s_assumed.v" % (sys.argv[1], name), "w").write(assumed(text, name))
+    open("%s/sign_%s_data.v" % (sys.argv[1], name), "w").write(data(text, name))

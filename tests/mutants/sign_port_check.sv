@@ -30,18 +30,6 @@ module sign_port_check (
     wire         lemma_edge_seen;
     wire [1:0]   lemma_slot_prev;
 
-    `UNIT u_unit (
-`ifdef ASSUMED
-        .view_edge_seen(lemma_edge_seen), .view_slot_prev(lemma_slot_prev),
-`endif
-        .ram_ce(ram_ce), .ram_we(ram_we), .ram_addr(ram_addr), .ram_wdata(ram_wdata),
-        .ram_rdata(ram_rdata), .probe_forced(forced), .probe_held(held),
-        .probe_new_word(new_word), .probe_p2_need(p2_need), .probe_cur_valid(cur_valid),
-        .probe_p2_word_valid(p2_word_valid),
-        .clk(clk), .rst_n(rst_n), .scan_enable(1'b0), .edge_valid(edge_valid), .edge_index(edge_index),
-        .edge_fetch(edge_fetch), .new_sign(new_sign), .old_sign(old_sign), .p2_valid(p2_valid),
-        .p2_edge(p2_edge), .p2_first(p2_first), .p2_sign(p2_sign), .miss(miss));
-
     // start and reset
     // The reset lasts two edges or more. The partition's command registers
     // are reset with the unit, so no command reaches it in the cycle after.
@@ -180,6 +168,31 @@ module sign_port_check (
         end
     end
 
+    // data checks only: the iterations of a codeword have one entry count of
+    // 256 or less, so a fetching iteration ends where the one before it ended
+    // and entry 255 is always the last; the tracked
+    // entry has one phase-2 command after each phase-1 command; and phase 1
+    // does not come back to the tracked entry's word, up to the entry, before
+    // that phase-2 command
+    reg [7:0] iter_last = 8'd0;
+    reg       iter_known = 1'b0;
+    reg       p2_due = 1'b0;
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            iter_known <= 1'b0;
+            p2_due <= 1'b0;
+        end else begin
+            if (run && edge_valid && edge_wrap && edge_seen) begin
+                iter_last <= edge_prev;
+                iter_known <= 1'b1;
+            end
+            if (track_edge)
+                p2_due <= 1'b1;
+            else if (p2_valid && p2_edge == track)
+                p2_due <= 1'b0;
+        end
+    end
+
     always @(*) begin
         if (!started) assume (!rst_n);
         if (reset_q == 2'b01) assume (!rst_n);
@@ -200,6 +213,15 @@ module sign_port_check (
         if (run && p2_valid && !p2_first) assume (p2_seen && p2_edge == p2_prev + 8'd1);
 `endif
 `ifndef FORCED
+`ifndef VIEW
+        if (run && edge_valid && iter_known && (edge_wrap ? fetch_prev : edge_fetch)) begin
+            if (edge_wrap) assume (edge_prev == iter_last);
+            else assume (edge_index <= iter_last);
+        end
+        if (run && edge_valid && !edge_wrap) assume (edge_prev != 8'd255);
+        if (run && edge_valid && p2_due) assume (!(edge_index[7:2] == track[7:2] && edge_index <= track));
+        if (run && p2_valid && p2_edge == track) assume (p2_due);
+`endif
         if (run && edge_valid && edge_index == track && edge_fetch) assume (put_seen);
         if (run && p2_valid && p2_edge == track)
             assume (put_seen && (p2_first ? since_track >= 3'd6 : run_fresh));
@@ -232,6 +254,27 @@ module sign_port_check (
         p2_expect <= reference;
     end
 
+    `UNIT u_unit (
+`ifdef ASSUMED
+        .view_edge_seen(lemma_edge_seen), .view_slot_prev(lemma_slot_prev),
+`endif
+`ifdef DATA
+        .view_edge_seen(lemma_edge_seen), .view_slot_prev(lemma_slot_prev),
+        .data_track(track), .data_reference(reference), .data_memory(memory_bit), .data_read_hit(read_hit),
+        .data_read_bit(read_bit), .data_put_pipe(put_pipe), .data_fetch_pipe(fetch_pipe), .data_put_seen(put_seen),
+        .data_edge_seen(edge_seen), .data_edge_prev(edge_prev), .data_fetch_prev(fetch_prev),
+        .data_iter_known(iter_known), .data_iter_last(iter_last), .data_p2_due(p2_due),
+        .data_since_track(since_track), .data_run_fresh(run_fresh), .data_p2_check(p2_check),
+        .data_p2_expect(p2_expect),
+`endif
+        .ram_ce(ram_ce), .ram_we(ram_we), .ram_addr(ram_addr), .ram_wdata(ram_wdata),
+        .ram_rdata(ram_rdata), .probe_forced(forced), .probe_held(held),
+        .probe_new_word(new_word), .probe_p2_need(p2_need), .probe_cur_valid(cur_valid),
+        .probe_p2_word_valid(p2_word_valid),
+        .clk(clk), .rst_n(rst_n), .scan_enable(1'b0), .edge_valid(edge_valid), .edge_index(edge_index),
+        .edge_fetch(edge_fetch), .new_sign(new_sign), .old_sign(old_sign), .p2_valid(p2_valid),
+        .p2_edge(p2_edge), .p2_first(p2_first), .p2_sign(p2_sign), .miss(miss));
+
     // checks: the lanes take old_sign at stage 5 of an edge of iterations 2
     // to 4 and p2_sign in the cycle after a phase-2 command
     always @(*) begin
@@ -241,6 +284,10 @@ module sign_port_check (
 `elsif VIEW
             assert (new_word == (edge_valid && edge_index[1:0] == 2'd0));
             assert (p2_need == (p2_valid && (p2_first || p2_edge[1:0] == 2'd0)));
+`elsif REACH_OLD
+            assert (!fetch_pipe[4]);
+`elsif REACH_P2
+            assert (!p2_check);
 `else
             if (fetch_pipe[4]) assert (old_sign[0] == reference);
             if (p2_check) assert (p2_sign[0] == p2_expect);

@@ -13,14 +13,20 @@
 #   that is still dirty, and (but for mutant 101, whose flag differs by
 #   design) no register is allocated while dirty, so the forced write-back
 #   is never taken and mutant 93 never acts
-# - forced (PDR, original): no register allocated while dirty, on the unit
-#   itself; signs (PDR, any copy): every old sign that the lanes take and
-#   every phase-2 sign equals the last new sign of its entry, for one free
-#   entry and lane 0, each copy with its own sign-memory bit; assumed: the
-#   same with the control lemmas assumed, which the view and control checks
-#   justify. These three are run only when named.
+# - data (k-induction, original, 104 and 101): on the unit itself, with the
+#   control lemmas assumed, which view and control justify, every old sign
+#   that the lanes take and every phase-2 sign equals the last new sign of
+#   its entry, for one free entry and lane 0, with the memory's bit of that
+#   sign tracked; the lemmas of sign_data_lemmas.v make it inductive
+# Run only when named: forced (PDR, original): no register allocated while
+# dirty, on the unit itself; signs and assumed (PDR): the data check without
+# the data lemmas, without and with the control lemmas assumed; reach_old
+# and reach_p2 (bounded): a trace to a checked old sign and to a checked
+# phase-2 sign under the data rules; bad (bounded, unit fault): a planted
+# fault, where phase 2 reads the memory instead of copying a word that a
+# register still holds, must give a wrong sign.
 # The copies come from sign_copies.py, with the gated registers written as
-# enables. A PDR check stops after PROOF_SECONDS (default 3600) and is then
+# enables. A check stops after PROOF_SECONDS (default 3600) and is then
 # undecided, which fails. With free_p2 the phase-2 entries may come in any
 # order, and the forced and control checks of the original must fail.
 set -e
@@ -75,6 +81,58 @@ SBY
     esac
 }
 
+# the data proof: k-induction (smtbmc with yices) on the unit with the
+# control lemmas assumed and the lemmas of sign_data_lemmas.v asserted, which
+# make the checks inductive in 8 steps; reach_old, reach_p2 and bad are
+# bounded runs (ABC bmc3) that must end in a trace: a checked old sign, a
+# checked phase-2 sign, and a wrong sign of the planted fault
+prove_data() {
+    unit=$1
+    check=$2
+    name=${unit}_$check
+    case $check in
+        data) engine="smtbmc yices"; sbymode=prove; depth=8; flags="" ;;
+        reach_old) engine="abc bmc3"; sbymode=bmc; depth=90; flags="-DREACH_OLD" ;;
+        reach_p2) engine="abc bmc3"; sbymode=bmc; depth=30; flags="-DREACH_P2" ;;
+        bad) engine="abc bmc3"; sbymode=bmc; depth=40; flags="" ;;
+    esac
+    cat > $out/$name.sby <<SBY
+[options]
+mode $sbymode
+depth $depth
+
+[engines]
+$engine
+
+[script]
+read_verilog -sv ldpc_clock_gate.v ICGx1_ASAP7_75t_R.v
+read_verilog -formal sign_${unit}_data.v
+read_verilog -formal -DUNIT=sign_${unit}_data -DDATA $flags sign_port_check.sv
+prep -top sign_port_check
+flatten
+memory_map
+opt -fast
+setundef -zero -init
+setundef -anyseq
+opt -fast
+
+[files]
+$PWD/rtl/common/ldpc_clock_gate.v
+$PWD/tests/models/ICGx1_ASAP7_75t_R.v
+$PWD/$out/sign_${unit}_data.v
+$PWD/tests/mutants/sign_port_check.sv
+SBY
+    (cd $out && timeout ${PROOF_SECONDS:-3600} sby -f $name.sby > $name.log 2>&1) || true
+    verdict=$(sed -n 's/.*DONE (\([A-Z]*\).*/\1/p' $out/$name.log | tail -1)
+    case $check:$verdict in
+        data:PASS) echo "sign_port_proof $mode $unit data: proved ($out/$name.log)" ;;
+        data:FAIL) echo "sign_port_proof $mode $unit data: fails, counterexample in $out/$name/engine_0"; status=1 ;;
+        reach_*:FAIL) echo "sign_port_proof $mode $unit $check: reached, trace in $out/$name/engine_0" ;;
+        bad:FAIL) echo "sign_port_proof $mode $unit bad: fails, counterexample in $out/$name/engine_0" ;;
+        *) echo "sign_port_proof $mode $unit $check: not decided ($out/$name.log)"; status=1 ;;
+    esac
+}
+
 prove() {
     unit=$1
     check=$2
@@ -82,6 +140,11 @@ prove() {
         prove_control $unit
         return
     fi
+    case $check in
+        data|reach_old|reach_p2|bad)
+            prove_data $unit $check
+            return ;;
+    esac
     name=${unit}_$check
     copy=sign_$unit
     harness=sign_port_check
@@ -145,4 +208,15 @@ prove orig view
 for unit in orig m93 m104 m101; do
     prove $unit control
 done
+
+# the data proofs run side by side, one core each
+pids=""
+for unit in orig m104 m101; do
+    (status=0; prove $unit data; exit $status) > $out/${unit}_data.out &
+    pids="$pids $!"
+done
+for pid in $pids; do
+    wait $pid || status=1
+done
+cat $out/orig_data.out $out/m104_data.out $out/m101_data.out
 exit $status
