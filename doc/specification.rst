@@ -1029,10 +1029,10 @@ measures the SLVT share, the utilization, the channel widths, the M7
 reservation and the routing layers on a final database, and
 ``tools/flat_timing.sh`` times the top flat, with each partition copy's
 netlist and parasitics, in both modes at SS and FF. The scripts in
-``tests/mutants/`` prove that six of the sign-off's surviving mutants change
-no output, three of them under the command rules of the sequencer, and take
-three more as far as a control proof (run record Mutant runs: survivors, with
-what each proves and leaves open). Each has a mode with looser rules or a
-wrong claim in which it must fail. ``tools/check_selftest.sh``
+``tests/mutants/`` prove that nine of the sign-off's surviving mutants change
+no output, six of them under the command rules of the sequencer, each with
+the steps it leaves to an argument (run record Mutant runs: survivors). Each
+has a mode with looser rules, a wrong claim or a planted fault in which it
+must fail. ``tools/check_selftest.sh``
 plants a fault for each of these checks and passes only if each one fails.
 

@@ -174,10 +174,9 @@ Survivors and how each is settled
        sign-off run
    * - partition 95
      - the layer state is also fetched in iteration 1
-     - control proof, ``tests/mutants/fetch_iter_proof.sh``, and the
-       argument below
-     - settled under the command rules (outputs argued, not proved); still
-       a survivor in the sign-off run
+     - control and data proofs, ``tests/mutants/fetch_iter_proof.sh``
+     - proved equivalent where the lanes use the layer state, under the
+       sequencer's edge-stream rules; still a survivor in the sign-off run
    * - partition 93
      - the sign unit's forced write-back also reads at word register 0's
        address
@@ -187,14 +186,16 @@ Survivors and how each is settled
    * - partition 104
      - the write-back search takes register 2's or 3's dirty flag for the
        current register 0 or 1
-     - control proof and the argument below
-     - settled under the command rules (deadlines proved, data path
-       argued, not proved); still a survivor in the sign-off run
+     - control and data proofs, ``tests/mutants/sign_port_proof.sh``
+     - every sign the lanes take proved right, under the command rules and
+       three data rules (one argued from the sequencer, and open for
+       two-layer matrices); still a survivor in the sign-off run
    * - partition 101
      - the allocation flag is set in the cycles without a new word
-     - control proof and the argument below
-     - settled under the command rules (deadlines proved, data path
-       argued, not proved); still a survivor in the sign-off run
+     - control and data proofs, ``tests/mutants/sign_port_proof.sh``
+     - every sign the lanes take proved right, under the command rules and
+       three data rules (one argued from the sequencer, and open for
+       two-layer matrices); still a survivor in the sign-off run
 
 Top 22, free-entry search
 -------------------------
@@ -368,8 +369,8 @@ With ``early_fetch``, where a fetch may come before that store, the miter
 fails in frame 5. The script runs in about 11 s and is not part of
 ``make test``.
 
-Partition 95, the layer state fetched in iteration 1: control proof
--------------------------------------------------------------------
+Partition 95, the layer state fetched in iteration 1: control and data proofs
+-----------------------------------------------------------------------------
 
 With the mutant the layer state is fetched at the first edge of every
 layer, also in iteration 1, where the lanes ignore it (``old_zero``). Each
@@ -383,27 +384,51 @@ output register, loaded with one free memory word at each of its reads.
 The edge stream follows the sequencer's rules: layers one after another,
 12 or more entries each and at most one edge a cycle, first edges 12 or
 more cycles apart, layer index and iteration fixed within a layer, and a
-layer index other than the one before. From a start of zeros it proves,
-for both copies, that no store command comes while a store is still
-running, that the original reads only at the address and in the cycle
-where the other copy reads too, and that it never reads a word of a layer
-whose store is still running in either copy::
+layer index other than the one before.
 
-   Property proved.  Time =     0.53 sec
+The control step proves by PDR, from a start of zeros and for both copies,
+that no store command comes while a store is still running, that the
+original reads only at the address and in the cycle where the other copy
+reads too, and that it never reads a word of a layer whose store is still
+running in either copy. It also proves the facts that the data step needs:
+both copies run each of the original's fetches in step (same
+``land_count``, both reading in the fetch's four cycles), the original's
+``land_count`` is 1 at the first stage-5 edge of a fetching layer, and the
+stage-5 edges of a layer carry the fetch flag of its first edge::
+
+   Verification of invariant with 646 clauses was successful.
+   Property proved.  Time =     0.86 sec
 
 Every store therefore writes the same word with the same ``final_state`` in
 both copies, and the two memories differ only in a layer that is still
-being stored, which the original does not read. In a layer that fetches,
-both copies start the same fetch in the same cycle, read the same words
-and load the same stage and active registers. The copy's extra fetches in
-iteration 1 load registers that the next fetch of a layer in iteration 2
-loads again before ``old_first``. ``run_state`` and ``final_state`` do not
-depend on the fetches. This last step is argued from the RTL; the miter
-with the outputs compared as well (``outputs``, 3,930 latches after
-merging) was still undecided after 15 minutes and was stopped, so that step
-is not proved. With ``short_layers`` (layers of 4 entries
-may follow each other) the control proof fails in frame 11. The script runs
-in about 1 s and is not part of ``make test``.
+being stored, which the original does not read. The memory word that both
+copies take at a read of the original is thus the same, which is what the
+shared word of the miter stands for.
+
+The data step assumes the control checks and proves by k-induction
+(SymbiYosys, smtbmc with yices, 3 steps) that ``run_state`` and
+``final_state`` agree in every cycle and ``old_state`` agrees at every
+stage-5 edge of a fetching layer, which is where the lanes use it. Its
+lemmas: the running minima agree, the macro output registers agree while
+the original's fetch runs, each staging register agrees from the cycle
+after the original loads it until the stage-5 edge, and the active state
+agrees while the layer at stage 5 is one that fetched. With them the
+property is inductive, and the step passes in 8 to 12 s. The whole script
+runs in 10 to 13 s with a peak of 67 MB. The earlier form of the data step,
+PDR on the miter with the outputs compared and no lemmas (``outputs``,
+3,930 latches after merging), was undecided after 15 minutes and has been
+replaced.
+
+Each step has its failing mode. With ``short_layers`` (layers of 4 entries
+may follow each other) the control step fails in frame 11. With
+``every_edge``, which compares ``old_state`` at every stage-5 edge,
+iteration 1 included, the data step fails in the base case at step 5: the
+mutant's extra fetch in iteration 1 reaches ``old_state`` while the
+original's staging registers still hold their old words. ``reach`` finds a
+trace in which a fetching layer follows a layer that only the mutant
+fetched, with no reset between, and the data check then applies (step 18),
+so the assumptions do not rule that case out. The script is not part of
+``make test``.
 
 Top 7, posterior reads in every cycle: cone check and proof
 -----------------------------------------------------------
@@ -559,26 +584,119 @@ the allocation flag stays set on the current register, and on an older one
 whose word ended before the next word started, so ``block_any`` writes such
 a word back ahead of a pending old-sign read. Their control proofs show
 that each still writes every word back before its register is taken
-again, and never lets an urgent read meet a taken port. Every old-sign
-read then finds the word's last write-back in the memory, and every
-phase-2 read finds either that or the dirty register that still holds the
-word, as in the original, so every sign the lanes take is the same. That
-last step is argued from the RTL and not proved: the data proof
-(``signs``, one tracked entry and lane, 247 latches) of the original and
-of mutant 104 was stopped undecided after 35 minutes each, at frame 18,
-and with the control lemmas assumed (``assumed``, 249 latches) it reached
-the 50-minute limit undecided for the original, mutant 101 and mutant 104,
-at frames 20, 20 and 21.
+again, and never lets an urgent read meet a taken port. The data proof
+below shows that every sign the lanes take is then right.
+
 The control proof of mutant 101 needed a lemma that ties the last entry's
 slot to the completion flag of the register that took it; without it the
 induction failed from an unreached state with stale allocation flags on
 three registers.
 
 With ``free_p2`` (phase-2 entries in any order) the forced-write-back check
-fails in frame 21 and the control check fails with an urgent read meeting a
-taken port in step 6. The view and control checks take about 15 s
-together, the ``free_p2`` run about a minute, and neither is part of
-``make test``.
+fails in frame 22 and the control check fails with an urgent read meeting a
+taken port in step 6 (36 s together).
+
+Data proof
+~~~~~~~~~~
+
+The data check of ``sign_port_check.sv`` tracks one free entry and lane 0
+of its sign. A harness bit holds that sign's place in the sign memory, and
+the check compares every old sign that the lanes take (stage 5 of a
+fetching edge) and every phase-2 sign (the cycle after the command) with
+the last new sign of the entry. It needs three rules beyond those above:
+
+- the iterations of a codeword have one entry count, 256 or less (all
+  ``MATRIX`` writes come while idle), so a fetching iteration ends where the
+  one before it ended and entry 255 is always the last
+- the tracked entry has one phase-2 command after each phase-1 command
+- phase 1 does not come back to the tracked entry's word, up to the entry,
+  before that phase-2 command
+
+The first two follow from the decoder specification and ``ldpc_sequencer``,
+and the third is argued at the end of this section.
+By reasoning from the RTL, the check fails for the original without the
+first rule. An iteration 1 that ends inside the tracked entry's word writes
+that word back with a stale sign in the entry's slot, and a following
+iteration that fetches and does reach the entry then takes it. No run was
+made to show it. The 8-bit entry count also let entry 255 be followed by entry 0
+without a wrap. The earlier undecided runs (``signs`` and ``assumed``)
+used the rules without these three. With the first and third of them,
+``signs`` of the original was still undecided by PDR at the 10-minute limit
+(frame 15).
+
+The data proof (``data``) runs k-induction in 8 steps (SymbiYosys, smtbmc
+with yices) on the unit with the control lemmas assumed. The view and
+control checks in the same script justify those lemmas. The lemmas of
+``sign_data_lemmas.v`` make the check inductive. Ghost flags mark each
+place that holds the tracked sign (each word register's slot, the memory
+bit, the last read and the phase-2 register). A lemma says that a flagged
+place holds the reference, and the flags follow every load, put, write and
+copy of the unit. Further ghost state tracks the tracked word: its latest
+register, whether that occupancy fetches, and how many words have started
+since. The remaining lemmas tie these to the unit's flags and tags. Only
+that occupancy's register can be dirty with the word, and a register that
+can be written at the word holds the reference whenever the memory or the
+word's register is meant to hold it. An old-sign read of the word then
+finds the reference in the memory, and a phase-2 command of the entry
+finds it in the register it copies or the memory it reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Copy
+     - Result
+   * - data (k-induction, 8 steps)
+     - original
+     - proved, 75 s
+   * - data (k-induction, 8 steps)
+     - mutant 104
+     - proved, 64 s
+   * - data (k-induction, 8 steps)
+     - mutant 101
+     - proved, 87 s
+   * - reach_old (ABC ``bmc3``, 90 steps)
+     - original
+     - trace to a checked old sign at step 76
+   * - reach_p2 (ABC ``bmc3``, 30 steps)
+     - original
+     - trace to a checked phase-2 sign at step 21
+   * - bad (ABC ``bmc3``, 40 steps)
+     - planted fault
+     - wrong phase-2 sign at step 34
+
+The default run of ``sign_port_proof.sh`` takes the view check, the four
+control checks and the three data checks, the data checks side by side on
+three cores. Two runs took 1 min 51 s and 2 min 4 s, with a peak of 48 MB.
+The reach runs show that the rules admit both checked cases, so the proof
+is not vacuous. In
+the planted fault, phase 2 reads the memory instead of copying a word that
+a register still holds, and the bounded run finds a wrong sign. Each lemma
+that was missing while the set was built gave an induction
+counterexample, which is how the set was found. The reach and fault runs
+take 3 min 4 s, 12 s and 1 min 14 s and are run only when named. None of
+these runs is part of ``make test``.
+
+What remains argued rather than proved:
+
+- Only lane 0 is tracked. The sign data path handles the 64 lanes of a
+  slot alike, bit by bit, which was read from the RTL.
+- The control lemmas are assumed on the unit and proved on the control
+  view, as before.
+- The third rule holds for matrices of three or more layers. While the
+  phase-2 run of a layer is going, phase 1 reaches at most the first five
+  entries of the layer after next. With two layers, phase 1 can reach the
+  low entries of a word that straddles the layer boundary while the run of
+  the later layer still has to read the word's upper entries. This takes
+  a run held back by seven or more cycles before its third entry. In
+  iteration 1 of a new codeword the unit would then copy a stale sign from
+  the register that the word's new occupancy has made dirty. Whether
+  ``ldpc_sequencer`` can skip that many phase-2 cycles was not checked.
+- With the proof, mutants 104 and 101 take the same signs as the original
+  at every check. The unit's outputs are ``old_sign``, ``p2_sign`` and
+  ``miss``, and ``miss`` is not wired to any output of the partition. The
+  step from equal signs to equal partition outputs was argued, not
+  proved.
 
 ``tests/mutants/sign_port_probe.sh`` drives the unit alone with random
 streams by the same rules (matrices of 69 to 128 entries in layers of 12 to
@@ -599,9 +717,10 @@ The probe takes about a minute.
 Survivors left open
 -------------------
 
-None. Partitions 95, 101 and 104 rest on a control proof and an argument
-for the data path, and every survivor proved or settled here still counts
-as a survivor in the sign-off runs.
+None. Every survivor proved or settled here still counts as a survivor in
+the sign-off runs. Partitions 101 and 104 rest on the data rules of the
+sign unit's proof, one of which is argued from the sequencer for matrices
+of three or more layers and open for two.
 
 Known weaknesses
 ================
@@ -612,12 +731,20 @@ Known weaknesses
   21 (run record Model runs: the check-message cap). The new case
   ``codes`` uses failing words at scale 16 and does not change that
   figure.
-- Top 7, 26 and 102 and partition 93, 98 and 100 are proved here, and
-  partitions 95, 101 and 104 are settled by a control proof and an
-  argument, but all still count as survivors in the sign-off runs. The
+- Top 7, 26 and 102 and partition 93, 95, 98, 100, 101 and 104 are proved
+  here, but all still count as survivors in the sign-off runs. The
   partition's control bar is met exactly (14 of 20).
-- The equivalence of partition mutants 95, 101 and 104 rests on arguments
-  for the data path after their control proofs; no data path is proved.
+- The sign unit's data proof (partition 101 and 104) tracks lane 0 only and
+  assumes that phase 1 does not return to an entry's word before the
+  entry's phase-2 command. That rule is argued for matrices of three or
+  more layers. With two layers it needs the phase-2 run of the later layer
+  never to be held back by seven or more cycles before its third entry,
+  which was not checked. If the sequencer can do that, the original unit
+  can take a stale phase-2 sign in iteration 4 for an entry whose word
+  straddles the layer boundary, once the next codeword's iteration 1 has
+  reached that word.
+- The step from equal signs (101, 104) or equal layer state where the
+  lanes use it (95) to equal partition outputs is argued from the RTL.
 - The sign unit's proofs hold under the command rules written in
   ``sign_port_check.sv``. A sequencer that started a phase-2 run other than
   six cycles after its layer's last read, or elsewhere than where the run

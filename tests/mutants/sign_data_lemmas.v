@@ -1,6 +1,5 @@
-    // lemmas of the data proof, with ghost flags for every place that holds
-    // the tracked sign: a flag is set where that place is known to hold the
-    // last new sign of the tracked entry (data_reference)
+    // lemmas of the data proof. A ghost flag is set where its place is known
+    // to hold the last new sign of the tracked entry (data_reference).
     wire [5:0] data_word = data_track[7:2];
     wire [1:0] data_slot = data_track[1:0];
     wire       data_put = st_valid[6] && st_word[6] == data_word && st_slot[6] == data_slot;
@@ -44,9 +43,9 @@
             fresh_p2 <= 1'b0;
     end
 
-    // the tracked word's latest register: live is set when the memory or that
-    // register holds the reference, and cleared by an occupancy that does not
-    // fetch, until the tracked entry's new sign comes
+    // the tracked word's latest register. Live means that the memory or that
+    // register holds the reference. An occupancy that does not fetch clears
+    // it until the tracked entry's new sign comes.
     reg       data_live = 1'b0;
     reg       word_open = 1'b0;
     reg [1:0] word_reg = 2'd0;
