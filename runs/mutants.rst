@@ -188,14 +188,14 @@ Survivors and how each is settled
        current register 0 or 1
      - control and data proofs, ``tests/mutants/sign_port_proof.sh``
      - every sign the lanes take proved right, under the command rules and
-       three data rules (one argued from the sequencer, and open for
-       two-layer matrices); still a survivor in the sign-off run
+       three data rules (one of them argued, see below); still a survivor
+       in the sign-off run
    * - partition 101
      - the allocation flag is set in the cycles without a new word
      - control and data proofs, ``tests/mutants/sign_port_proof.sh``
      - every sign the lanes take proved right, under the command rules and
-       three data rules (one argued from the sequencer, and open for
-       two-layer matrices); still a survivor in the sign-off run
+       three data rules (one of them argued, see below); still a survivor
+       in the sign-off run
 
 Top 22, free-entry search
 -------------------------
@@ -609,8 +609,9 @@ the last new sign of the entry. It needs three rules beyond those above:
   ``MATRIX`` writes come while idle), so a fetching iteration ends where the
   one before it ended and entry 255 is always the last
 - the tracked entry has one phase-2 command after each phase-1 command
-- phase 1 does not come back to the tracked entry's word, up to the entry,
-  before that phase-2 command
+- an iteration that does not fetch (iteration 1 of the next codeword)
+  does not come back to the tracked entry's word, up to the entry, before
+  that phase-2 command
 
 The first two follow from the decoder specification and ``ldpc_sequencer``,
 and the third is argued at the end of this section.
@@ -618,11 +619,11 @@ By reasoning from the RTL, the check fails for the original without the
 first rule. An iteration 1 that ends inside the tracked entry's word writes
 that word back with a stale sign in the entry's slot, and a following
 iteration that fetches and does reach the entry then takes it. No run was
-made to show it. The 8-bit entry count also let entry 255 be followed by entry 0
-without a wrap. The earlier undecided runs (``signs`` and ``assumed``)
-used the rules without these three. With the first and third of them,
-``signs`` of the original was still undecided by PDR at the 10-minute limit
-(frame 15).
+made to show it. The 8-bit entry count also let entry 255 be followed by
+entry 0 without a wrap. The earlier undecided runs (``signs`` and
+``assumed``) used the rules without these three. With the first rule and a
+stronger third one (no return to the word in any iteration), ``signs`` of
+the original was still undecided by PDR at the 10-minute limit (frame 15).
 
 The data proof (``data``) runs k-induction in 8 steps (SymbiYosys, smtbmc
 with yices) on the unit with the control lemmas assumed. The view and
@@ -648,13 +649,13 @@ finds it in the register it copies or the memory it reads.
      - Result
    * - data (k-induction, 8 steps)
      - original
-     - proved, 75 s
+     - proved, 76 s
    * - data (k-induction, 8 steps)
      - mutant 104
-     - proved, 64 s
+     - proved, 44 s
    * - data (k-induction, 8 steps)
      - mutant 101
-     - proved, 87 s
+     - proved, 79 s
    * - reach_old (ABC ``bmc3``, 90 steps)
      - original
      - trace to a checked old sign at step 76
@@ -667,15 +668,14 @@ finds it in the register it copies or the memory it reads.
 
 The default run of ``sign_port_proof.sh`` takes the view check, the four
 control checks and the three data checks, the data checks side by side on
-three cores. Two runs took 1 min 51 s and 2 min 4 s, with a peak of 48 MB.
+three cores. Two runs took 1 min 37 s and 1 min 49 s, with a peak of 49 MB.
 The reach runs show that the rules admit both checked cases, so the proof
-is not vacuous. In
-the planted fault, phase 2 reads the memory instead of copying a word that
-a register still holds, and the bounded run finds a wrong sign. Each lemma
-that was missing while the set was built gave an induction
-counterexample, which is how the set was found. The reach and fault runs
-take 3 min 4 s, 12 s and 1 min 14 s and are run only when named. None of
-these runs is part of ``make test``.
+is not vacuous. In the planted fault, phase 2 reads the memory instead of
+copying a word that a register still holds, and the bounded run finds a
+wrong sign. Each lemma that was missing while the set was built gave an
+induction counterexample, which is how the set was found. The reach and
+fault runs take 2 min 46 s, 13 s and 1 min 1 s and are run only when named.
+None of these runs is part of ``make test``.
 
 What remains argued rather than proved:
 
@@ -685,13 +685,20 @@ What remains argued rather than proved:
   view, as before.
 - The third rule holds for matrices of three or more layers. While the
   phase-2 run of a layer is going, phase 1 reaches at most the first five
-  entries of the layer after next. With two layers, phase 1 can reach the
-  low entries of a word that straddles the layer boundary while the run of
-  the later layer still has to read the word's upper entries. This takes
-  a run held back by seven or more cycles before its third entry. In
-  iteration 1 of a new codeword the unit would then copy a stale sign from
-  the register that the word's new occupancy has made dirty. Whether
-  ``ldpc_sequencer`` can skip that many phase-2 cycles was not checked.
+  entries of the layer after next, and the tracked word of a later
+  iteration lies further on. With two layers the sequencer can break the
+  rule. Phase 1 of the next codeword's iteration 1 can reach the low
+  entries of a word that straddles the layer boundary while the run of the
+  later layer, held back by seven or more skipped cycles, still has to
+  command the word's upper entries. The unit still gives the right sign
+  there. The run loaded the word at its first command, six cycles after
+  the layer's last read, before phase 1 could put anything into the word's
+  new register, and the upper entries' commands reuse that load without a
+  new read or copy. This case is argued from the RTL and is not covered by
+  the proof. In a fetching iteration the rule is not needed, since the new
+  register loads the word from the memory first. One-layer iterations,
+  which the rules of the check allow and the specification does not, can
+  make the unit copy a stale sign if the rule is dropped (reasoning only).
 - With the proof, mutants 104 and 101 take the same signs as the original
   at every check. The unit's outputs are ``old_sign``, ``p2_sign`` and
   ``miss``, and ``miss`` is not wired to any output of the partition. The
@@ -719,8 +726,9 @@ Survivors left open
 
 None. Every survivor proved or settled here still counts as a survivor in
 the sign-off runs. Partitions 101 and 104 rest on the data rules of the
-sign unit's proof, one of which is argued from the sequencer for matrices
-of three or more layers and open for two.
+sign unit's proof. One of them is argued from the sequencer for matrices of
+three or more layers. With two layers the sequencer may break it, and the
+sign is then argued right from the RTL.
 
 Known weaknesses
 ================
@@ -735,14 +743,12 @@ Known weaknesses
   here, but all still count as survivors in the sign-off runs. The
   partition's control bar is met exactly (14 of 20).
 - The sign unit's data proof (partition 101 and 104) tracks lane 0 only and
-  assumes that phase 1 does not return to an entry's word before the
-  entry's phase-2 command. That rule is argued for matrices of three or
-  more layers. With two layers it needs the phase-2 run of the later layer
-  never to be held back by seven or more cycles before its third entry,
-  which was not checked. If the sequencer can do that, the original unit
-  can take a stale phase-2 sign in iteration 4 for an entry whose word
-  straddles the layer boundary, once the next codeword's iteration 1 has
-  reached that word.
+  assumes that iteration 1 of a codeword does not come back to an entry's
+  word before the entry's phase-2 command of the codeword before. That rule
+  is argued for matrices of three or more layers. With two layers the
+  sequencer may break it for a word that straddles the layer boundary. The
+  unit's sign is then still right by an argument from the RTL, which the
+  proof does not cover.
 - The step from equal signs (101, 104) or equal layer state where the
   lanes use it (95) to equal partition outputs is argued from the RTL.
 - The sign unit's proofs hold under the command rules written in

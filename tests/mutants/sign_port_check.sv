@@ -168,12 +168,12 @@ module sign_port_check (
         end
     end
 
-    // data checks only: the iterations of a codeword have one entry count of
-    // 256 or less, so a fetching iteration ends where the one before it ended
-    // and entry 255 is always the last; the tracked
-    // entry has one phase-2 command after each phase-1 command; and phase 1
-    // does not come back to the tracked entry's word, up to the entry, before
-    // that phase-2 command
+    // data checks only
+    // The iterations of a codeword have one entry count of 256 or less, so a
+    // fetching iteration ends where the one before it ended and entry 255 is
+    // always the last. The tracked entry has one phase-2 command after each
+    // phase-1 command. An iteration that does not fetch does not reach the
+    // tracked entry's word, up to the entry, before that phase-2 command.
     reg [7:0] iter_last = 8'd0;
     reg       iter_known = 1'b0;
     reg       p2_due = 1'b0;
@@ -219,7 +219,7 @@ module sign_port_check (
             else assume (edge_index <= iter_last);
         end
         if (run && edge_valid && !edge_wrap) assume (edge_prev != 8'd255);
-        if (run && edge_valid && p2_due) assume (!(edge_index[7:2] == track[7:2] && edge_index <= track));
+        if (run && edge_valid && p2_due && !edge_fetch) assume (!(edge_index[7:2] == track[7:2] && edge_index <= track));
         if (run && p2_valid && p2_edge == track) assume (p2_due);
 `endif
         if (run && edge_valid && edge_index == track && edge_fetch) assume (put_seen);

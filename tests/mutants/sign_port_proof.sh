@@ -90,11 +90,12 @@ prove_data() {
     unit=$1
     check=$2
     name=${unit}_$check
+    copy=sign_${unit}_data
     case $check in
-        data) engine="smtbmc yices"; sbymode=prove; depth=8; flags="" ;;
-        reach_old) engine="abc bmc3"; sbymode=bmc; depth=90; flags="-DREACH_OLD" ;;
-        reach_p2) engine="abc bmc3"; sbymode=bmc; depth=30; flags="-DREACH_P2" ;;
-        bad) engine="abc bmc3"; sbymode=bmc; depth=40; flags="" ;;
+        data) engine="smtbmc yices"; sbymode=prove; depth=8; flags="-DDATA" ;;
+        reach_old) engine="abc bmc3"; sbymode=bmc; depth=90; flags="-DDATA -DREACH_OLD" ;;
+        reach_p2) engine="abc bmc3"; sbymode=bmc; depth=30; flags="-DDATA -DREACH_P2" ;;
+        bad) engine="abc bmc3"; sbymode=bmc; depth=40; flags="-DDATA" ;;
     esac
     cat > $out/$name.sby <<SBY
 [options]
@@ -106,8 +107,8 @@ $engine
 
 [script]
 read_verilog -sv ldpc_clock_gate.v ICGx1_ASAP7_75t_R.v
-read_verilog -formal sign_${unit}_data.v
-read_verilog -formal -DUNIT=sign_${unit}_data -DDATA $flags sign_port_check.sv
+read_verilog -formal $flags $copy.v
+read_verilog -formal -DUNIT=$copy $flags sign_port_check.sv
 prep -top sign_port_check
 flatten
 memory_map
@@ -119,7 +120,7 @@ opt -fast
 [files]
 $PWD/rtl/common/ldpc_clock_gate.v
 $PWD/tests/models/ICGx1_ASAP7_75t_R.v
-$PWD/$out/sign_${unit}_data.v
+$PWD/$out/$copy.v
 $PWD/tests/mutants/sign_port_check.sv
 SBY
     (cd $out && timeout ${PROOF_SECONDS:-3600} sby -f $name.sby > $name.log 2>&1) || true
@@ -128,7 +129,7 @@ SBY
         data:PASS) echo "sign_port_proof $mode $unit data: proved ($out/$name.log)" ;;
         data:FAIL) echo "sign_port_proof $mode $unit data: fails, counterexample in $out/$name/engine_0"; status=1 ;;
         reach_*:FAIL) echo "sign_port_proof $mode $unit $check: reached, trace in $out/$name/engine_0" ;;
-        bad:FAIL) echo "sign_port_proof $mode $unit bad: fails, counterexample in $out/$name/engine_0" ;;
+        bad:FAIL) echo "sign_port_proof $mode $unit $check: fails, counterexample in $out/$name/engine_0" ;;
         *) echo "sign_port_proof $mode $unit $check: not decided ($out/$name.log)"; status=1 ;;
     esac
 }
