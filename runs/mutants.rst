@@ -599,9 +599,9 @@ taken port in step 6 (36 s together).
 Data proof
 ~~~~~~~~~~
 
-The data check of ``sign_port_check.sv`` tracks one free entry and lane 0
-of its sign. A harness bit holds that sign's place in the sign memory, and
-the check compares every old sign that the lanes take (stage 5 of a
+The data check of ``sign_port_check.sv`` tracks the sign of one free entry
+in one free lane. A harness bit holds that sign's place in the sign memory,
+and the check compares every old sign that the lanes take (stage 5 of a
 fetching edge) and every phase-2 sign (the cycle after the command) with
 the last new sign of the entry. It needs three rules beyond those above:
 
@@ -649,13 +649,13 @@ finds it in the register it copies or the memory it reads.
      - Result
    * - data (k-induction, 8 steps)
      - original
-     - proved, 76 s
+     - proved, 69 s
    * - data (k-induction, 8 steps)
      - mutant 104
-     - proved, 44 s
+     - proved, 64 s
    * - data (k-induction, 8 steps)
      - mutant 101
-     - proved, 79 s
+     - proved, 86 s
    * - reach_old (ABC ``bmc3``, 90 steps)
      - original
      - trace to a checked old sign at step 76
@@ -668,19 +668,19 @@ finds it in the register it copies or the memory it reads.
 
 The default run of ``sign_port_proof.sh`` takes the view check, the four
 control checks and the three data checks, the data checks side by side on
-three cores. Two runs took 1 min 37 s and 1 min 49 s, with a peak of 49 MB.
+three cores. It took 1 min 50 s, with a peak of 86 MB. With the lane held
+at 0 it took 1 min 37 s and 1 min 49 s in two runs.
 The reach runs show that the rules admit both checked cases, so the proof
 is not vacuous. In the planted fault, phase 2 reads the memory instead of
 copying a word that a register still holds, and the bounded run finds a
 wrong sign. Each lemma that was missing while the set was built gave an
 induction counterexample, which is how the set was found. The reach and
-fault runs take 2 min 46 s, 13 s and 1 min 1 s and are run only when named.
+fault runs take 10 min 20 s, 31 s and 2 min 54 s (2 min 46 s, 13 s and
+1 min 1 s with the lane held at 0) and are run only when named.
 None of these runs is part of ``make test``.
 
 What remains argued rather than proved:
 
-- Only lane 0 is tracked. The sign data path handles the 64 lanes of a
-  slot alike, bit by bit, which was read from the RTL.
 - The control lemmas are assumed on the unit and proved on the control
   view, as before.
 - The third rule holds for matrices of three or more layers. While the
@@ -742,13 +742,13 @@ Known weaknesses
 - Top 7, 26 and 102 and partition 93, 95, 98, 100, 101 and 104 are proved
   here, but all still count as survivors in the sign-off runs. The
   partition's control bar is met exactly (14 of 20).
-- The sign unit's data proof (partition 101 and 104) tracks lane 0 only and
-  assumes that iteration 1 of a codeword does not come back to an entry's
-  word before the entry's phase-2 command of the codeword before. That rule
-  is argued for matrices of three or more layers. With two layers the
-  sequencer may break it for a word that straddles the layer boundary. The
-  unit's sign is then still right by an argument from the RTL, which the
-  proof does not cover.
+- The sign unit's data proof (partition 101 and 104) assumes that
+  iteration 1 of a codeword does not come back to an entry's word before
+  the entry's phase-2 command of the codeword before. That rule is argued
+  for matrices of three or more layers. With two layers the sequencer may
+  break it for a word that straddles the layer boundary. The unit's sign
+  is then still right by an argument from the RTL, which the proof does
+  not cover.
 - The step from equal signs (101, 104) or equal layer state where the
   lanes use it (95) to equal partition outputs is argued from the RTL.
 - The sign unit's proofs hold under the command rules written in

@@ -141,7 +141,8 @@ def data(text, name):
                         "    input  wire [2:0]   data_since_track,\n"
                         "    input  wire         data_run_fresh,\n"
                         "    input  wire         data_p2_check,\n"
-                        "    input  wire         data_p2_expect," % name, 1)
+                        "    input  wire         data_p2_expect,\n"
+                        "    input  wire [5:0]   data_lane," % name, 1)
     lemmas = lemmas_for(name).replace("assert (", "assume (")
     lemmas += open("tests/mutants/sign_data_lemmas.v").read()
     end = text.rindex("endmodule")

@@ -9,7 +9,7 @@
     genvar data_g;
     generate
         for (data_g = 0; data_g < 4; data_g = data_g + 1) begin : g_data_bit
-            assign data_bit[data_g] = word_all[256*data_g + 64*data_slot];
+            assign data_bit[data_g] = word_all[256*data_g + 64*data_slot + data_lane];
         end
     endgenerate
 
@@ -93,7 +93,7 @@
             if (fresh_reg[data_r]) assert (data_bit[data_r] == data_reference);
         if (fresh_memory) assert (data_memory == data_reference);
         if (fresh_read) assert (data_read_hit && data_read_bit == data_reference);
-        if (fresh_p2) assert (p2_data[64*data_slot] == data_reference);
+        if (fresh_p2) assert (p2_data[64*data_slot + data_lane] == data_reference);
 
         // the harness's pipeline of the tracked entry
         for (data_k = 2; data_k <= 6; data_k = data_k + 1)

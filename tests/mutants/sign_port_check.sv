@@ -11,6 +11,7 @@ module sign_port_check (
     input  wire         p2_first,
     input  wire [255:0] free_rdata,
     input  wire [7:0]   track_in,
+    input  wire [5:0]   lane_in,
     input  wire         memory_in
 );
     wire         ram_ce;
@@ -41,14 +42,17 @@ module sign_port_check (
     end
     wire run = rst_n && !reset_q[0];
 
-    // tracked sign: lane 0 of one edge, and its bit in the sign memory
+    // tracked sign: one lane of one edge, and its bit in the sign memory
     reg [7:0] track = 8'd0;
+    reg [5:0] lane = 6'd0;
     always @(posedge clk) begin
-        if (!started)
+        if (!started) begin
             track <= track_in;
+            lane <= lane_in;
+        end
     end
     wire [5:0] track_word = track[7:2];
-    wire [7:0] track_bit = {track[1:0], 6'd0};
+    wire [7:0] track_bit = {track[1:0], lane};
 
     reg memory_bit = 1'b0;
     reg read_hit = 1'b0;
@@ -67,11 +71,7 @@ module sign_port_check (
     genvar b;
     generate
         for (b = 0; b < 256; b = b + 1) begin : g_rdata
-            if (b % 64 == 0) begin : g_slot
-                assign ram_rdata[b] = (read_hit && track_bit == b) ? read_bit : free_rdata[b];
-            end else begin : g_free
-                assign ram_rdata[b] = free_rdata[b];
-            end
+            assign ram_rdata[b] = (read_hit && track_bit == b) ? read_bit : free_rdata[b];
         end
     endgenerate
 
@@ -246,7 +246,7 @@ module sign_port_check (
             p2_check <= p2_valid && p2_edge == track;
         end
         if (rst_n && put_pipe[5])
-            reference <= new_sign[0];
+            reference <= new_sign[lane];
         if (!rst_n)
             put_seen <= 1'b0;
         else if (put_pipe[5])
@@ -265,7 +265,7 @@ module sign_port_check (
         .data_edge_seen(edge_seen), .data_edge_prev(edge_prev), .data_fetch_prev(fetch_prev),
         .data_iter_known(iter_known), .data_iter_last(iter_last), .data_p2_due(p2_due),
         .data_since_track(since_track), .data_run_fresh(run_fresh), .data_p2_check(p2_check),
-        .data_p2_expect(p2_expect),
+        .data_p2_expect(p2_expect), .data_lane(lane),
 `endif
         .ram_ce(ram_ce), .ram_we(ram_we), .ram_addr(ram_addr), .ram_wdata(ram_wdata),
         .ram_rdata(ram_rdata), .probe_forced(forced), .probe_held(held),
@@ -289,8 +289,8 @@ module sign_port_check (
 `elsif REACH_P2
             assert (!p2_check);
 `else
-            if (fetch_pipe[4]) assert (old_sign[0] == reference);
-            if (p2_check) assert (p2_sign[0] == p2_expect);
+            if (fetch_pipe[4]) assert (old_sign[lane] == reference);
+            if (p2_check) assert (p2_sign[lane] == p2_expect);
 `endif
         end
     end

@@ -16,8 +16,8 @@
 # - data (k-induction, original, 104 and 101): on the unit itself, with the
 #   control lemmas assumed, which view and control justify, every old sign
 #   that the lanes take and every phase-2 sign equals the last new sign of
-#   its entry, for one free entry and lane 0, with the memory's bit of that
-#   sign tracked; the lemmas of sign_data_lemmas.v make it inductive
+#   its entry, for one free entry and one free lane, with the memory's bit of
+#   that sign tracked; the lemmas of sign_data_lemmas.v make it inductive
 # Run only when named: forced (PDR, original): no register allocated while
 # dirty, on the unit itself; signs and assumed (PDR): the data check without
 # the data lemmas, without and with the control lemmas assumed; reach_old
