@@ -11,6 +11,7 @@ module sign_port_check (
     input  wire         p2_first,
     input  wire [255:0] free_rdata,
     input  wire [7:0]   track_in,
+    input  wire [5:0]   lane_in,
     input  wire         memory_in
 );
     wire         ram_ce;
@@ -30,18 +31,6 @@ module sign_port_check (
     wire         lemma_edge_seen;
     wire [1:0]   lemma_slot_prev;
 
-    `UNIT u_unit (
-`ifdef ASSUMED
-        .view_edge_seen(lemma_edge_seen), .view_slot_prev(lemma_slot_prev),
-`endif
-        .ram_ce(ram_ce), .ram_we(ram_we), .ram_addr(ram_addr), .ram_wdata(ram_wdata),
-        .ram_rdata(ram_rdata), .probe_forced(forced), .probe_held(held),
-        .probe_new_word(new_word), .probe_p2_need(p2_need), .probe_cur_valid(cur_valid),
-        .probe_p2_word_valid(p2_word_valid),
-        .clk(clk), .rst_n(rst_n), .scan_enable(1'b0), .edge_valid(edge_valid), .edge_index(edge_index),
-        .edge_fetch(edge_fetch), .new_sign(new_sign), .old_sign(old_sign), .p2_valid(p2_valid),
-        .p2_edge(p2_edge), .p2_first(p2_first), .p2_sign(p2_sign), .miss(miss));
-
     // start and reset
     // The reset lasts two edges or more. The partition's command registers
     // are reset with the unit, so no command reaches it in the cycle after.
@@ -53,14 +42,17 @@ module sign_port_check (
     end
     wire run = rst_n && !reset_q[0];
 
-    // tracked sign: lane 0 of one edge, and its bit in the sign memory
+    // tracked sign: one lane of one edge, and its bit in the sign memory
     reg [7:0] track = 8'd0;
+    reg [5:0] lane = 6'd0;
     always @(posedge clk) begin
-        if (!started)
+        if (!started) begin
             track <= track_in;
+            lane <= lane_in;
+        end
     end
     wire [5:0] track_word = track[7:2];
-    wire [7:0] track_bit = {track[1:0], 6'd0};
+    wire [7:0] track_bit = {track[1:0], lane};
 
     reg memory_bit = 1'b0;
     reg read_hit = 1'b0;
@@ -79,11 +71,7 @@ module sign_port_check (
     genvar b;
     generate
         for (b = 0; b < 256; b = b + 1) begin : g_rdata
-            if (b % 64 == 0) begin : g_slot
-                assign ram_rdata[b] = (read_hit && track_bit == b) ? read_bit : free_rdata[b];
-            end else begin : g_free
-                assign ram_rdata[b] = free_rdata[b];
-            end
+            assign ram_rdata[b] = (read_hit && track_bit == b) ? read_bit : free_rdata[b];
         end
     endgenerate
 
@@ -180,6 +168,31 @@ module sign_port_check (
         end
     end
 
+    // data checks only
+    // The iterations of a codeword have one entry count of 256 or less, so a
+    // fetching iteration ends where the one before it ended and entry 255 is
+    // always the last. The tracked entry has one phase-2 command after each
+    // phase-1 command. An iteration that does not fetch does not reach the
+    // tracked entry's word, up to the entry, before that phase-2 command.
+    reg [7:0] iter_last = 8'd0;
+    reg       iter_known = 1'b0;
+    reg       p2_due = 1'b0;
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            iter_known <= 1'b0;
+            p2_due <= 1'b0;
+        end else begin
+            if (run && edge_valid && edge_wrap && edge_seen) begin
+                iter_last <= edge_prev;
+                iter_known <= 1'b1;
+            end
+            if (track_edge)
+                p2_due <= 1'b1;
+            else if (p2_valid && p2_edge == track)
+                p2_due <= 1'b0;
+        end
+    end
+
     always @(*) begin
         if (!started) assume (!rst_n);
         if (reset_q == 2'b01) assume (!rst_n);
@@ -200,6 +213,15 @@ module sign_port_check (
         if (run && p2_valid && !p2_first) assume (p2_seen && p2_edge == p2_prev + 8'd1);
 `endif
 `ifndef FORCED
+`ifndef VIEW
+        if (run && edge_valid && iter_known && (edge_wrap ? fetch_prev : edge_fetch)) begin
+            if (edge_wrap) assume (edge_prev == iter_last);
+            else assume (edge_index <= iter_last);
+        end
+        if (run && edge_valid && !edge_wrap) assume (edge_prev != 8'd255);
+        if (run && edge_valid && p2_due && !edge_fetch) assume (!(edge_index[7:2] == track[7:2] && edge_index <= track));
+        if (run && p2_valid && p2_edge == track) assume (p2_due);
+`endif
         if (run && edge_valid && edge_index == track && edge_fetch) assume (put_seen);
         if (run && p2_valid && p2_edge == track)
             assume (put_seen && (p2_first ? since_track >= 3'd6 : run_fresh));
@@ -224,13 +246,34 @@ module sign_port_check (
             p2_check <= p2_valid && p2_edge == track;
         end
         if (rst_n && put_pipe[5])
-            reference <= new_sign[0];
+            reference <= new_sign[lane];
         if (!rst_n)
             put_seen <= 1'b0;
         else if (put_pipe[5])
             put_seen <= 1'b1;
         p2_expect <= reference;
     end
+
+    `UNIT u_unit (
+`ifdef ASSUMED
+        .view_edge_seen(lemma_edge_seen), .view_slot_prev(lemma_slot_prev),
+`endif
+`ifdef DATA
+        .view_edge_seen(lemma_edge_seen), .view_slot_prev(lemma_slot_prev),
+        .data_track(track), .data_reference(reference), .data_memory(memory_bit), .data_read_hit(read_hit),
+        .data_read_bit(read_bit), .data_put_pipe(put_pipe), .data_fetch_pipe(fetch_pipe), .data_put_seen(put_seen),
+        .data_edge_seen(edge_seen), .data_edge_prev(edge_prev), .data_fetch_prev(fetch_prev),
+        .data_iter_known(iter_known), .data_iter_last(iter_last), .data_p2_due(p2_due),
+        .data_since_track(since_track), .data_run_fresh(run_fresh), .data_p2_check(p2_check),
+        .data_p2_expect(p2_expect), .data_lane(lane),
+`endif
+        .ram_ce(ram_ce), .ram_we(ram_we), .ram_addr(ram_addr), .ram_wdata(ram_wdata),
+        .ram_rdata(ram_rdata), .probe_forced(forced), .probe_held(held),
+        .probe_new_word(new_word), .probe_p2_need(p2_need), .probe_cur_valid(cur_valid),
+        .probe_p2_word_valid(p2_word_valid),
+        .clk(clk), .rst_n(rst_n), .scan_enable(1'b0), .edge_valid(edge_valid), .edge_index(edge_index),
+        .edge_fetch(edge_fetch), .new_sign(new_sign), .old_sign(old_sign), .p2_valid(p2_valid),
+        .p2_edge(p2_edge), .p2_first(p2_first), .p2_sign(p2_sign), .miss(miss));
 
     // checks: the lanes take old_sign at stage 5 of an edge of iterations 2
     // to 4 and p2_sign in the cycle after a phase-2 command
@@ -241,9 +284,13 @@ module sign_port_check (
 `elsif VIEW
             assert (new_word == (edge_valid && edge_index[1:0] == 2'd0));
             assert (p2_need == (p2_valid && (p2_first || p2_edge[1:0] == 2'd0)));
+`elsif REACH_OLD
+            assert (!fetch_pipe[4]);
+`elsif REACH_P2
+            assert (!p2_check);
 `else
-            if (fetch_pipe[4]) assert (old_sign[0] == reference);
-            if (p2_check) assert (p2_sign[0] == p2_expect);
+            if (fetch_pipe[4]) assert (old_sign[lane] == reference);
+            if (p2_check) assert (p2_sign[lane] == p2_expect);
 `endif
         end
     end
