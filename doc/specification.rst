@@ -1029,9 +1029,11 @@ measures the SLVT share, the utilization, the channel widths, the M7
 reservation and the routing layers on a final database, and
 ``tools/flat_timing.sh`` times the top flat, with each partition copy's
 netlist and parasitics, in both modes at SS and FF. The scripts in
-``tests/mutants/`` prove that nine of the sign-off's surviving mutants change
-no output, six of them under the command rules of the sequencer, each with
-the steps it leaves to an argument (run record Mutant runs: survivors). Each
+``tests/mutants/`` cover nine of the sign-off's surviving mutants, six of
+them under the command rules of the sequencer. Six are proved unable to
+change an output. For partition mutants 95, 101 and 104 the proofs end at
+the layer state and the signs that the lanes take, and the step from there
+to the outputs is argued (run record Mutant runs: survivors). Each script
 has a mode with looser rules, a wrong claim or a planted fault in which it
 must fail. ``tools/check_selftest.sh``
 plants a fault for each of these checks and passes only if each one fails.
