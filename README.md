@@ -212,13 +212,17 @@ Open, with figures in `signoff/pending` and `runs/`:
   783.0 ps), so it is not fit for the chip's clock balance yet.
 - Mutant survivors (`runs/mutants.rst`): top 7, 26 and 102 and partition
   93, 98 and 100 are proved unable to change an output by the project's
-  own proofs in `tests/mutants/` (93, 98 and 100 under the sequencer's
-  command rules). Partition 95, 101 and 104 have control proofs, with the
-  data path argued, since their data proofs stopped undecided. No bench
-  case catches any of them, because the partition is reached only through
-  the sequencer, which never issues the sequences that would. The sign-off
-  runs still count all nine as survivors. Both levels pass the catch bars,
-  the partition's control bar exactly.
+  own proofs in `tests/mutants/`. For partition 95, 101 and 104 the proofs
+  (k-induction) end at the layer state and at the signs that the lanes
+  take, and the step from there to the partition's outputs is argued from
+  the RTL. The partition's six proofs hold under the sequencer's command
+  rules; the sign unit's adds three rules of the command stream, one of
+  which the sequencer may break with two-layer matrices, where the sign is
+  argued right rather than proved. No bench case catches any of the nine,
+  because the partition is reached only through the sequencer, which never
+  issues the sequences that would. The sign-off runs still count all nine
+  as survivors. Both levels pass the catch bars, the partition's control
+  bar exactly.
 
 ## Test command
 
