@@ -34,7 +34,7 @@ FAST_LIBS := $(addprefix $(BUILD)/lib_fast/,$(call corner_libs,FF) $(addsuffix .
 # rounds of the post-route ECO stage at most (flow/eco.tcl); a round that
 # finds nothing failing ends them. ECO_FIRST_ROUND, with ECO_INPUT naming the
 # round before it, resumes the rounds from that round's database.
-ECO_ROUNDS ?= $(if $(filter ldpc_partition,$(LEVEL)),3,2)
+ECO_ROUNDS ?= $(if $(filter ldpc_partition,$(LEVEL)),4,2)
 ECO_FIRST_ROUND ?= 1
 export ECO_ROUNDS ECO_FIRST_ROUND
 

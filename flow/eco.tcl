@@ -25,8 +25,14 @@ if {[info exists ::env(ECO_FIRST_ROUND)]} {
 # the result of the round before. The detailed router keeps its memory to the
 # end of its session (31.5 GB of P7 through the next round's extraction), and
 # a second repair after a global route in the same session stopped on
-# RSZ-0074.
+# RSZ-0074. Each round records how its input reads when extracted
+# (eco_round<N>_before.slack), for the choice of the final database below.
 if {![info exists ::env(ECO_ROUND)]} {
+  if {$rounds >= $first_round} {
+    foreach record [glob -nocomplain build/$level/eco_round*_before.slack] {
+      file delete $record
+    }
+  }
   for {set round $first_round} {$round <= $rounds} {incr round} {
     set result build/$level/eco_round${round}_routed.odb
     set start [clock seconds]
@@ -365,6 +371,11 @@ proc nets_cut_over_pins {} {
 # loaded the branch above them, and P11's second round read setup -160.9 ps
 # and port registers 114 ps from the mean. Leaves on the skipped nets are
 # left alone too. The nets so changed are routed again with the repair's.
+# A pad delays every path that the leaf's registers launch, so a leaf gets
+# no more stages than keep out_margin_ps of their worst outgoing setup
+# slack, and none where that leaves no stage. In P12's first round the
+# u_inflight.get_sel leaf, 45.6 ps early with 17.0 ps of outgoing slack,
+# took two stages, and its path to pnew_q[328] ended the rounds at -6.4 ps.
 proc mean_register_arrival {} {
   global block
   set total 0.0
@@ -378,10 +389,11 @@ proc mean_register_arrival {} {
   return [expr {$total / $number}]
 }
 
-proc pad_early_leaves {registers skip mean window_ps tag label} {
+proc pad_early_leaves {registers skip mean window_ps out_margin_ps tag label} {
   global block
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   set sums [dict create]
+  set outgoing [dict create]
   set early 0.0
   set late 0.0
   set outside 0
@@ -397,6 +409,18 @@ proc pad_early_leaves {registers skip mean window_ps tag label} {
       incr outside
     }
     dict lappend sums $net $arrival
+    set worst_out 1e9
+    foreach pin {Q QN} {
+      if {[$inst findITerm $pin] ne "NULL"} {
+        set slack [get_property [sta::find_pin "[$inst getName]/$pin"] slack_max]
+        if {$slack ne "" && $slack ne "INF" && abs($slack) < 1e6} {
+          set worst_out [expr {min($worst_out, $slack)}]
+        }
+      }
+    }
+    if {![dict exists $outgoing $net] || $worst_out < [dict get $outgoing $net]} {
+      dict set outgoing $net $worst_out
+    }
   }
   puts [format "eco: %s, mean arrival %.1f ps, %s from %+.1f to %+.1f ps of it, %d beyond %.0f ps" \
     $tag $mean $label $early $late $outside $window_ps]
@@ -410,7 +434,13 @@ proc pad_early_leaves {registers skip mean window_ps tag label} {
     }
     set leaf [$driver getInst]
     set input [$leaf findITerm A]
-    set stages [expr {max(1, round(-$offset / 30.0))}]
+    set worst_out [dict get $outgoing $net]
+    set stages [expr {min(max(1, round(-$offset / 30.0)), int(floor(($worst_out - $out_margin_ps) / 30.0)))}]
+    if {$stages < 1} {
+      puts [format "eco: %s, %s left %.1f ps early, its registers keep %.1f ps outgoing" \
+        $tag [$net getName] $offset $worst_out]
+      continue
+    }
     set feed [$input getNet]
     lassign [$leaf getLocation] x y
     for {set stage 0} {$stage < $stages} {incr stage} {
@@ -565,12 +595,16 @@ if {[info exists ::env(ECO_ROUND)]} {
   set round $::env(ECO_ROUND)
   lassign [extracted_timing "round${round}_before"] setup hold
   set slow [slow_loads]
+  set record [open build/$level/eco_round${round}_before.slack w]
+  puts $record [list $input $setup $hold [dict size $slow]]
+  close $record
   set before [snapshot]
   set nets_before [dict create]
   foreach net [$block getNets] {
     dict set nets_before [$net getName] [llength [$net getITerms]]
   }
-  # early port leaves beyond 45 ps, the others beyond 40 ps
+  # early port leaves beyond 45 ps, the others beyond 40 ps, each keeping
+  # 30 ps of its registers' outgoing slack
   # The input registers launch paths of about 850 ps into u_layer_state.run_q,
   # and P11's rounds with a 25 ps window padded exactly those leaves and took
   # away the skew that the paths lived on (setup -46.2 to -149.2 ps). 45 ps
@@ -603,8 +637,8 @@ if {[info exists ::env(ECO_ROUND)]} {
         lappend others $inst
       }
     }
-    incr leaves_moved [pad_early_leaves $ports {} $mean 45 eco${round}_port "[llength $ports] port registers"]
-    incr leaves_moved [pad_early_leaves $others $port_nets $mean 40 eco${round}_inner "the other registers"]
+    incr leaves_moved [pad_early_leaves $ports {} $mean 45 30 eco${round}_port "[llength $ports] port registers"]
+    incr leaves_moved [pad_early_leaves $others $port_nets $mean 40 30 eco${round}_inner "the other registers"]
 
     # The timer's parasitics came from the extraction, which knows none of
     # the new clock nets, and the estimator then stopped on EST-0104, also
@@ -766,7 +800,55 @@ if {[info exists ::env(ECO_ROUND)]} {
   write_db build/$level/eco_round${round}_routed.odb
   exit
 }
-extracted_timing final
+lassign [extracted_timing final] setup hold
+
+# The final database
+# A round repairs on estimates for the nets that it changes, and the
+# extraction after the route can read worse than the round before it: P12's
+# third round took setup from -1.5 to -6.4 ps. So the round whose result reads
+# best when extracted is kept: no far loads over the slew limit first, then
+# the larger of the worst setup and hold slack, the later database on a tie.
+# The rounds' records give each earlier database; when one of them reads
+# better than the last, this script starts again on it with no rounds
+# (ECO_CHOSEN), and that session fills and writes the final database.
+if {![info exists ::env(ECO_CHOSEN)] && $rounds >= $first_round} {
+  proc database_rank {setup hold slow} {
+    return [list [expr {$slow == 0}] [expr {min($setup, $hold)}]]
+  }
+  proc ranks_above {a b} {
+    lassign $a a_clean a_slack
+    lassign $b b_clean b_slack
+    return [expr {$a_clean > $b_clean || ($a_clean == $b_clean && $a_slack > $b_slack)}]
+  }
+  set best $input
+  set last_slow [dict size [slow_loads]]
+  set best_rank [database_rank $setup $hold $last_slow]
+  puts [format "eco: final, %s: setup %.1f ps, hold %.1f ps, %d nets with far loads over the slew limit" \
+    $input $setup $hold $last_slow]
+  set records [lsort -dictionary [glob -nocomplain build/$level/eco_round*_before.slack]]
+  foreach path [lreverse $records] {
+    set file [open $path]
+    lassign [read $file] candidate candidate_setup candidate_hold candidate_slow
+    close $file
+    if {$candidate eq $input} {
+      continue
+    }
+    puts [format "eco: final, %s: setup %.1f ps, hold %.1f ps, %d nets with far loads over the slew limit" \
+      $candidate $candidate_setup $candidate_hold $candidate_slow]
+    set rank [database_rank $candidate_setup $candidate_hold $candidate_slow]
+    if {[ranks_above $rank $best_rank]} {
+      set best $candidate
+      set best_rank $rank
+    }
+  }
+  if {$best ne $input} {
+    puts "eco: final, $best reads best and is taken instead of $input"
+    exec env ECO_CHOSEN=1 ECO_ROUNDS=0 ECO_INPUT=$best openroad -no_init -no_splash -exit -threads [thread_count] \
+      -log build/$level/eco_chosen.log flow/eco.tcl >@stdout 2>@stderr
+    exit
+  }
+  puts "eco: final, $input is kept"
+}
 check_antennas -report_file build/$level/antennas.rpt
 
 # fill
