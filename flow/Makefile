@@ -150,8 +150,10 @@ $(BUILD)/gpl.sig: FORCE
 $(BUILD)/gpl.odb: $(BUILD)/gpl.sig $(BUILD)/pdn.odb $(LIBS)
 	cd $(ROOT) && $(OPENROAD) -log $(BUILD)/gpl.log flow/gpl.tcl
 
+# The output stage script runs at the top only (flow/place.tcl).
+PLACE_TOP_SCRIPTS := $(if $(filter ldpc_top,$(LEVEL)),$(ROOT)/flow/output_stage.tcl)
 $(BUILD)/place.sig: FORCE
-	$(call signature,$(ROOT)/flow/place.tcl $(ROOT)/flow/port_group.tcl $(ROOT)/flow/fanout_tree.tcl $(ROOT)/flow/vt_swap.tcl $(ROOT)/flow/kit.tcl $(ROOT)/$(SDC),)
+	$(call signature,$(ROOT)/flow/place.tcl $(ROOT)/flow/port_group.tcl $(ROOT)/flow/fanout_tree.tcl $(ROOT)/flow/vt_swap.tcl $(ROOT)/flow/kit.tcl $(PLACE_TOP_SCRIPTS) $(ROOT)/$(SDC),)
 
 $(BUILD)/placed.odb: $(BUILD)/place.sig $(BUILD)/gpl.odb $(LIBS)
 	cd $(ROOT) && $(OPENROAD) -log $(BUILD)/place.log flow/place.tcl

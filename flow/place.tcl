@@ -70,6 +70,62 @@ repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
 set utilization_cap {}
 if {$level eq "ldpc_partition"} {
   set utilization_cap {-max_utilization 55.4}
+} else {
+  # link output stage at the east channel's spine end
+  # Global placement leaves the pay_data registers beside the payload SRAM,
+  # 100 um south of the channel, so pay_ready crossed the channel and then
+  # fanned out over 86 um of wire (run T12). The stage is moved into a box
+  # west of the channel at the pins' height, as the partition moves its
+  # output registers. The buffers that global placement put on the stage
+  # would pull its nets back, so they are taken out, the load enable gets a
+  # tree by location, and the repair below buffers the rest.
+  source flow/output_stage.tcl
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pin_ys {}
+  foreach bterm [$block getBTerms] {
+    if {[string match pay_* [$bterm getName]]} {
+      set box [$bterm getBBox]
+      lappend pin_ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  set pin_y [expr {[tcl::mathop::+ {*}$pin_ys] / [llength $pin_ys]}]
+  set core_box [$block getCoreArea]
+  set center_x [expr {([$core_box xMin] + [$core_box xMax]) / 2}]
+  set channel {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] > $center_x && [$box yMin] <= $pin_y && [$box yMax] >= $pin_y} {
+      set channel [list [$box xMin] [$box yMin] [$core_box xMax] [$box yMax]]
+    }
+  }
+  if {$channel eq ""} {
+    utl::error FLW 5 "no channel at the height of the pay_ pins"
+  }
+
+  set buffers [output_stage_buffers [link_output_stage pay_*] $channel]
+  if {[llength $buffers]} {
+    remove_buffers {*}$buffers
+  }
+  set stage [link_output_stage pay_*]
+  lassign [place_output_stage $stage $channel $pin_y 0.2] moved registers farthest width height
+  puts [format "place: %d buffers taken off the link's output stage, %d cells of %d registers moved by up to %.1f um into %.1f by %.1f um" \
+    [llength $buffers] $moved $registers [expr {double($farthest) / $dbu}] $width $height]
+
+  # load enable tree
+  # The enable's gate is the stage's gate with the most loads.
+  set enable_net ""
+  set most 0
+  dict for {inst register} $stage {
+    if {[is_logic_cell $inst] && ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      set net [[$inst getFirstOutput] getNet]
+      if {[llength [$net getITerms]] > $most} {
+        set most [llength [$net getITerms]]
+        set enable_net $net
+      }
+    }
+  }
+  buffer_fanout_tree [$enable_net getName] 16 BUFx6f_ASAP7_75t_L
 }
 estimate_parasitics -placement
 repair_design {*}$utilization_cap
