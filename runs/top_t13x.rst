@@ -1,16 +1,19 @@
-=============
+============
 Top run T13x
-=============
+============
 
 Run T13x built the top on the hand-off views, GDS and netlist of partition
-run P12, from synthesis through global route, with ``make -f flow/Makefile
-LEVEL=ldpc_top THREADS=4`` one stage at a time under ``/usr/bin/time -v``.
+run P12 from synthesis on, with ``make -f flow/Makefile LEVEL=ldpc_top
+THREADS=4`` one stage at a time under ``/usr/bin/time -v``. Its clock tree
+stage was still running when this record was written.
 It changed one thing, in the placement stage: the payload link's output
 stage is moved to the spine end of the east channel at the height of its
 pins. Figures are at SS and hold is at FF. Timing sessions outside the flow
 read each database with the stage's own constraints and parasitics, and
 they choose their own reference register for the port budgets, so their
-figures can differ from the stage reports by a few picoseconds.
+figures can differ from the stage reports. On T12's ``cts.odb`` such a
+session reads -19.7 ps into ``pay_data[67]``, where the stage reported
++7.8 ps.
 
 pay_ready into pay_data
 =======================
@@ -143,15 +146,21 @@ before the stage's repairs, the path reads:
      - -96.3
      - +11.5
 
-The clock tree stage's repairs and the global route stage had not ended
-when this record was written (see Run time).
+The clock tree stage was still running when this record was written, 101
+minutes after its start at 04:33 (T12: 52.6 minutes at 6 threads). Its log
+was last written at 04:44, after the tree, the port leaves, the padding and
+the electrical repair (536 slew and 60 capacitance violations, 1,490
+buffers; T12: 458, 59 and 1,261), and its last line is the first of the
+SRAM taps, so how far its setup and hold repairs have got is not known. The global route stage waits
+for it.
 
 Not done or not checked
 =======================
 
-- The clock tree stage's setup and hold repairs and the global route
-  stage had not ended when this record was written, so no figure after
-  the repairs exists yet for T13x.
+- The clock tree stage had not ended when this record was written, and
+  the global route stage had not started, so T13x has no figure after the
+  clock tree's repairs and none at global route. Why the clock tree stage
+  runs twice as long as T12's is not known yet.
 - ``pay_ready`` into ``cw_done``, ``cw_fail`` and ``cw_unconf`` now has
   the least slack of the port's paths at placement (33.6 ps). Those
   registers were not moved with the stage.
@@ -193,7 +202,7 @@ Stage times at 4 threads, measured with ``/usr/bin/time -v``:
      - 0.6 GB
    * - clock tree
      - 52.6 min
-     - running after 76 min
+     - still running at 101 min
      - 3.2 GB so far
    * - global route
      - 39.1 min
