@@ -241,6 +241,16 @@ report. Records of the runs that decided something follow the table.
      - 2 (P11's first global route)
      - 0 router markers, drc passed
      - 12,589 (cell area, sign-off)
+   * - P13
+     - partition
+     - commit 79be265, P11's routed database; early leaves padded only as far as their outgoing slack allows, the best round kept, four rounds
+     - sign-off run (SIGNOFF PASS, 28 checks)
+     - +1.2
+     - 0
+     - +9.2 (sign-off, TT)
+     - 2 (P11's first global route)
+     - 0 router markers, drc passed
+     - 12,589 (cell area, sign-off)
    * - T10
      - top
      - commit 2fe43b4, partition views of P10
@@ -279,7 +289,7 @@ which is at global route with propagated clocks and global-route parasitics
 and P7, whose timing is from parasitics extracted from the routed layout,
 and except rows P8, T7, T8 and P9, whose timing and overflow are from the global
 route with propagated clocks, rows T9, T10 and T11, whose timing is from their clock
-tree stages, and row T12, whose timing and overflow are from its global route. Rows P7E, P10, P11 and P12 are the sign-off runs' own figures.
+tree stages, and row T12, whose timing and overflow are from its global route. Rows P7E, P10, P11, P12 and P13 are the sign-off runs' own figures.
 
 Records
 =======
@@ -323,6 +333,11 @@ Records
 - Run P12: the ECO rounds on P11's routed database, with the xin_q gate one
   size up, useful skew ahead of the run and pnew gates and sizing-only
   setup repair, and the sign-off run (``partition_p12.rst``).
+- Run P13: the early-leaf padding bounded by outgoing slack, the round
+  that reads best kept, and the partition's first SIGNOFF PASS
+  (``partition_p13.rst``).
+- Run T13x: the payload link's output stage placed at the east channel's
+  spine end, on P12's views (``top_t13x.rst``).
 - Run P11: the SRAM grid beside the channels, the clock tree balanced on
   M3 estimates, the ECO rounds' leaf balancing on extracted wires and what
   it did to setup, and the sign-off run (``partition_p11.rst``).

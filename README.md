@@ -35,8 +35,8 @@ still that of run T4.
 | no control output unknown after reset (four-state) | none | none, known from the first edge in reset | `tests/reset_x/run.sh`, d9fde93 |
 | partition cells (plan 24,000; setting 48,000) | 72,000 synthesized | 66,600 | `signoff run --only size`, d9fde93 |
 | top cells (setting 92,000) | the setting's allowance | 92,982 synthesized, `size` passes | `signoff run --only size`, synthesis of run T6 (0c3c952) |
-| SLVT share | at most 32% | 6.13% partition (P12), 5.62% top (T5), routed | `flow/check_final.tcl`, runs P12, T5 |
-| partition utilization, scan flops included | 54% | 54.66% placed (P6), 58.70% routed (P12) | runs P6, P12 |
+| SLVT share | at most 32% | 6.13% partition (P13), 5.62% top (T5), routed | `flow/check_final.tcl`, runs P13, T5 |
+| partition utilization, scan flops included | 54% | 54.66% placed (P6), 58.70% routed (P13) | runs P6, P13 |
 | top utilization | 52% | 51.87% placed (T4), 54.62% routed (T5) | runs T4, T5 |
 | plain channels | at most 12 um | 10.824 um | run T5, final check |
 | M7 tracks left to the chip | a third | 33.33%, no signal wire in the bands | run T5, final check |
@@ -44,35 +44,50 @@ still that of run T4.
 | scan chains | one per domain, stitched by location | partition 8 of 1,589 or 1,590; top 8 of 2,519 and 1 of 181 | runs P5, T4 |
 | placed WNS at SS, scan flops, partition | -50 ps or better | +4.3 ps worst slack, TNS 0 | run P5, e8a57a9 |
 | placed WNS at SS, scan flops, top | -50 ps or better | +24.5 ps worst slack, TNS 0 | run T4, 229bdd3 |
-| routed, router markers | 0 | partition 0 (run P12); top 0 (run T5); T12's detailed route stopped at 7,614 in its third pass | runs P12, T5, T12 |
-| setup / hold with extracted parasitics, partition | 0 ps | -6.4 ps (1 of 27,126 endpoints) / +9.2 ps (sign-off, SS / FF); before the ECO rounds -46.2 / -9.8 ps | run P12 at cd348b5, `signoff run` (P11: -121.9 ps on 488 endpoints; P10: -12.4 ps on 16) |
+| routed, router markers | 0 | partition 0 (run P13); top 0 (run T5); T12's detailed route stopped at 7,614 in its third pass | runs P13, T5, T12 |
+| setup / hold with extracted parasitics, partition | 0 ps | +1.2 ps / +9.2 ps (sign-off, SS / TT); before the ECO rounds -46.2 / -9.8 ps | run P13 at 79be265, `signoff run` (P12: -6.4 ps on 1 endpoint; P11: -121.9 ps on 488) |
 | setup / hold with extracted parasitics, top | 0 ps | -245 ps / -118 ps (sign-off, SS; partition views of P6) | run T5, `signoff run` |
 | flat timing, both netlists, func SS / FF | 0 ps | setup -443.9 / -326.8 ps, hold -134.6 / -99.5 ps (P6 inside T5) | `tools/flat_timing.sh`, runs P6, T5 |
-| scan shift on the final netlist | every chain | partition 8 of 8 (P11); top 41 of 41 (9 own, 32 through the partitions; T5 with P6) | `tests/scan/run.sh`, runs P11, T5 |
-| full `signoff run` | SIGNOFF PASS | partition SIGNOFF FAIL, 27 checks pass, slack fails on one endpoint (P12); top SIGNOFF FAIL, 16 pass (T5) | runs P12 (`runs/partition_p12.rst`), T5 (`runs/routing.rst`) |
+| scan shift on the final netlist | every chain | partition 8 of 8 (P13); top 41 of 41 (9 own, 32 through the partitions; T5 with P6) | `tests/scan/run.sh`, runs P13, T5 |
+| full `signoff run` | SIGNOFF PASS | partition SIGNOFF PASS, 28 checks (P13); top SIGNOFF FAIL, 16 pass (T5) | runs P13 (`runs/partition_p13.rst`), T5 (`runs/routing.rst`) |
 
 ## State
 
-The block is not signed off. The partition's latest run, P12
-(`runs/partition_p12.rst`), repeats the post-route ECO stage on P11's
-routed database with three rounds. Each round takes the clock gate of a
-late branch of port registers one size up (the xin_q branch stood 30 to
-53 ps late behind an ICGx1), delays gated branches whose registers fail
-setup on the way in and keep ample slack on the way out by buffers ahead
-of their gate (the run and pnew gates), pads early port leaves only beyond
-45 ps, and repairs setup by sizing alone. Its sign-off run ends SIGNOFF
-FAIL with 27 checks passing: only slack fails, by 6.4 ps on one endpoint
-(`pnew_q[328]` from `u_inflight.get_sel`, whose early leaf the first round
-padded for the port check). Clocks (port registers within 32.6 ps of the
-mean), electrical (no pin over) and the static drop (0.731% on VDD) pass.
-P12's first two rounds ran in one stage and the third was resumed from
-round 2's database; a clean build runs the three in one stage, which has
-not been run. The top was taken through global route as run T12 on P11's
-views (`runs/top_t12.rst`): its port registers now hang on leaves of their
-own at the mean, its setup repairs are bounded, and its global route has
-no overflow (setup -15.0 ps, hold +6.4 ps). Its detailed route was stopped
-in the third pass (7,614 markers) to free the memory for P12's sign-off,
-so the top still has no routed database on current scripts.
+The partition signs off; the top does not yet. The partition's latest run,
+P13 (`runs/partition_p13.rst`), runs the post-route ECO stage as committed,
+four rounds in one stage, on P11's routed database. Each round takes the
+clock gate of a late branch of port registers one size up, delays gated
+branches whose registers fail setup on the way in and keep ample slack on
+the way out by buffers ahead of their gate, pads early port leaves beyond
+45 ps only as far as their registers' outgoing slack allows, and repairs
+setup by sizing and threshold-voltage swaps alone. The stage then keeps the
+round whose database reads best when extracted. P13's sign-off run ends
+SIGNOFF PASS with 28 checks passing: setup +1.2 ps, hold +9.2 ps, port
+registers within 42.2 ps of the mean, no pin over the slew limit and a
+static drop of 0.731% on VDD. Several of these pass with little margin
+(worst slew 319.9 ps against 320 ps, VDD drop 0.019% under its limit).
+P13's stages up to the detailed route are P11's. Main's clock tree and
+global route scripts differ from P11's only in code that runs at the top,
+and a rebuild of the partition from an empty folder on main's scripts has
+been started but has not finished.
+
+P12 (`runs/partition_p12.rst`) ran the same rounds without the outgoing
+slack bound and missed setup by 6.4 ps on one endpoint, launched by the
+port register `u_inflight.get_sel`, whose leaf its first round had padded
+by two stages on 17 ps of outgoing slack.
+
+The top was taken through global route as run T12 on P11's views
+(`runs/top_t12.rst`): its port registers hang on leaves of their own at
+the mean, its setup repairs are bounded, and its global route has no
+overflow (setup -15.0 ps on `pay_ready` into `pay_data`, hold +6.4 ps). Its
+detailed route was stopped in the third pass (7,614 markers) to free the
+memory for a partition sign-off. Run T13x (`runs/top_t13x.rst`, on P12's
+views) places the payload link's output stage at the east channel's spine
+end, which raises `pay_ready` into `pay_data` from +43.2 to +122.4 ps at
+placement. Run T13 builds the top on P13's views with that placement; it
+had not passed its clock tree stage when this edition was written, so the
+top still has no routed database on current scripts and no sign-off run
+since T5.
 
 The older runs follow. The partition was rebuilt from synthesis as
 run P7 and the top was last built as run T5, with the partition of run P6
@@ -167,26 +182,30 @@ reads them (run P11).
 
 Open, with figures in `signoff/pending` and `runs/`:
 
-- Timing with extracted parasitics. The partition misses setup by 6.4 ps
-  on one endpoint after three ECO rounds (P12, sign-off); before the rounds
-  it missed by 46.2 ps. P11 missed by 121.9 ps on 488 endpoints and P10 by
-  12.4 ps on 16. The top's run T12 ends its global route at setup -15.0 ps
-  (`pay_ready` to `pay_data`) and hold +6.4 ps at FF, and has not been
-  routed in detail. The top (T5) misses setup by 245 ps (scan inputs over
-  unbuffered port wires) and hold by 118 ps (the `rx_` inputs).
-- Static IR drop in the partition passes in P12 (0.731% on VDD, 0.641%
-  on VSS, limit 0.75%) with little margin on VDD, whose worst point is the
-  clock entry buffer at the `core_clk` pin.
-- Clocks: the partition passes (P12: port registers within 32.6 ps of the
+- Timing with extracted parasitics at the top. The partition meets it
+  (P13: setup +1.2 ps, hold +9.2 ps), with little margin. The top's run
+  T12 ends its global route at setup -15.0 ps (`pay_ready` to `pay_data`)
+  and hold +6.4 ps at FF, and has not been routed in detail. The top (T5)
+  misses setup by 245 ps (scan inputs over unbuffered port wires) and hold
+  by 118 ps (the `rx_` inputs).
+- Margins in the partition's sign-off (P13): the static drop on VDD is
+  0.731% against 0.75%, worst at the clock entry buffer at the `core_clk`
+  pin; the worst slew is 319.9 ps against 320 ps; `u_inflight.get_sel`
+  stands 42.2 ps from the mean against 50 ps, since its leaf is left early
+  for its own outgoing paths.
+- The ECO stage's rounds 3 and 4 of P13 padded inner leaves only and
+  changed no figure, at about 30 minutes a round; a round still routes when
+  only an inner leaf moved.
+- Clocks: the partition passes (P13: port registers within 42.2 ps of the
   mean at every corner, clock-pin slew 47.0 ps at TT). At the top (T5) a
   port register stood 60 ps from the mean (limit 50 ps) and the clock-pin
   slew reached 121 ps at TT (limit 60 ps); T12 puts the top's port
   registers on leaves of their own, not yet measured at sign-off.
-- Slew and capacitance: the partition passes (P12, worst slew 319.9 ps at
+- Slew and capacitance: the partition passes (P13, worst slew 319.9 ps at
   SS); 644 pins over the slew limit at the top (T5), one at T12's global
   route (323.4 ps).
 - The partition's clock insertion at SS grew from 499 ps (P7's views) to
-  616 ps (P12's views, latest register; P10 625 ps), partly from the entry
+  616 ps (P12's and P13's views, latest register; P10 625 ps), partly from the entry
   buffer's wire to the tree's root and, in P12, from the buffer ahead of the
   run gate, which works against the top's aim.
 - The top (T5) predates the fixes of run P7: its netlists have their ports
@@ -240,7 +259,7 @@ ends with a line `N passed, M failed`. `.ci/run` installs what is missing and ca
 ## Release
 
 ```
-make signoff PARTITION_RUN=P12 TOP_RUN=T12 BIG_JOB="flock <lockfile>"
+make signoff PARTITION_RUN=P13 TOP_RUN=T13 BIG_JOB="flock <lockfile>"
 ```
 
 From a clean checkout it builds the partition, then the top on the
