@@ -10,12 +10,15 @@ read it inside the top, and the top's GDS already contains the partition's
 layout. The function and the ports are given in the Gomeisa-LDPC decoder
 specification and the Gomeisa-LDPC interface specification.
 
-The block is not signed off yet. The sign-off runs of both levels end
-SIGNOFF FAIL, and every open item stands on the pending list of the
-sign-off configuration with its figure. The figures below are taken from
-the runs of the runs table (Runs): run P7 for the partition and run T5 for
-the top. T5 contains the partition of run P6, whose outline and pins are
-those of P7 except the input ``seq_p2_last``, which P7 no longer has. A
+The partition is signed off (run P13, SIGNOFF PASS). The top is not: its
+last sign-off run (T5) ends SIGNOFF FAIL, and every open item stands on the
+pending list of the sign-off configuration with its figure. The figures
+below are taken from the runs of the runs table (Runs): run P13 for the
+partition's clocks, static drop, power and scan, run P7 for the rest of the
+partition, and run T5 for the top. P13 keeps P7's outline, pins and supply
+pins exactly (``flow/integration_outline.tcl`` on P13's final database). T5
+contains the partition of run P6, whose outline and pins are those of P7
+except the input ``seq_p2_last``, which P7 no longer has. A
 figure marked *estimate* rests on the partition's abstract or timing view, or
 on the SRAMs' typical-only models and assumed power. The tables are laid out
 so that a later run replaces a column of figures and its run name.
@@ -516,10 +519,10 @@ SRAMs, with extracted parasitics and without derates
      - SS
      - TT
      - FF
-   * - ``ldpc_partition`` ``core_clk``, 12,724 sinks (P7)
-     - 426.8 / 503.7 / 561.3
-     - 306.7 / 381.5 / 430.6
-     - 241.5 / 314.0 / 358.3
+   * - ``ldpc_partition`` ``core_clk``, 12,724 sinks (P13)
+     - 446.9 / 491.9 / 624.3
+     - 335.7 / 379.5 / 499.8
+     - 273.0 / 314.5 / 426.2
    * - ``ldpc_top`` ``core_clk``, top's own 20,160 sinks (T5)
      - 673.5 / 736.0 / 783.0
      - 509.3 / 557.6 / 605.0
@@ -535,21 +538,25 @@ SRAMs, with extracted parasitics and without derates
      - 206.6 / 176.8
 
 The sign-off runs measure the mean arrival at the registers (SRAMs apart) as
-497.6, 377.1 and 310.6 ps for the partition (P7) and 727.9, 551.9 and 452.4
+485.6, 375.0 and 311.1 ps for the partition (P13) and 727.9, 551.9 and 452.4
 ps at the top (T5, ``core_clk``), with 99.7, 73.3 and 58.8 ps for
 ``ring_clk``, at SS, TT and FF.
 
 The partition's timing views of P7 give ``min_clock_tree_path`` and
 ``max_clock_tree_path`` of 357.0 and 499.2 ps at SS, 271.5 and 396.2 ps at
 TT, and 220.6 and 336.1 ps at FF (rising edge). A timing model written at SS
-from the parasitics of the table above gives 418.1 and 561.3 ps, the same
-latest sink as the table. The views were written from an extraction of
+from P7's ECO extraction gives 418.1 and 561.3 ps, the same latest sink as
+that extraction's own insertion delays (426.8 / 503.7 / 561.3 ps at SS). The views were written from an extraction of
 their own, and the cause of the 62 ps between the two has not been found.
 
-The views of run P12 give 433.1 and 616.3 ps at SS, 330.6 and 494.7 ps at
-TT, and 267.2 and 422.7 ps at FF (P11: 433.9 and 591.4, 330.9 and 476.2,
+On P13 the latest register is 132 ps after the mean at SS; the views'
+latest path (616.3 ps) and the extraction's (624.3 ps) differ by 8 ps.
+The views of run P13 give 432.3 and 616.3 ps at SS, 325.6 and 494.7 ps at
+TT, and 265.5 and 422.6 ps at FF (P12: 433.1 and 616.3, 330.6 and 494.7,
+267.2 and 422.7 ps; P11: 433.9 and 591.4, 330.9 and 476.2,
 267.4 and 408.2 ps; P10: 441.1 and 625.5 ps at SS). The latest sinks of
-P12 lie behind the buffer that its ECO rounds put ahead of the run gate.
+P12 and P13 lie behind the buffer that their ECO rounds put ahead of the
+run gate.
 Since P10 the tree's root is driven from a buffer at
 the ``core_clk`` pin, and the wire from that buffer to the root adds to
 every path, so a top built on these views is balanced against about 90 ps
@@ -671,7 +678,7 @@ levels because their drops add:
    * - ``ldpc_partition``
      - 0.75%, from its M6 pins
      - 0.731% on VDD (5.12 mV) at the clock entry buffer beside the
-       ``core_clk`` pin and 0.641% on VSS (4.49 mV) (P12), within the
+       ``core_clk`` pin and 0.642% on VSS (4.49 mV) (P13), within the
        limit with little margin on VDD
 
 The SRAMs have no power model of their own. Power and IR analysis take each
@@ -705,7 +712,7 @@ SRAM at full activity at the figures below, which are estimates:
      - 1
      - 1.0
 
-The partition's power on the bench's sustained run is 85.8 mW at TT (P12,
+The partition's power on the bench's sustained run is 85.8 mW at TT (P13,
 sign-off power check, *estimate* because of the SRAM figures). The top's
 has not been measured yet, for the same reason as its IR drop.
 
@@ -746,9 +753,9 @@ only, so a bit leaves a chain of odd length inverted.
 
 A load or unload of every chain therefore takes 2,519 shift cycles, 25.19
 us. The shift test (``tests/scan/run.sh``) passes on the final netlists: 8 of
-8 chains of the partition (P7) and 41 of 41 at the top (T5 with the
+8 chains of the partition (P13) and 41 of 41 at the top (T5 with the
 partition of P6). The shift mode's worst setup slack at SS with extracted
-parasitics is +3.55 ns in the partition (P7) and +131 ps at the top (T5);
+parasitics is +3.61 ns in the partition (P13) and +131 ps at the top (T5);
 its hold slack is that of the functional mode.
 
 The scan outputs carry data only in the ``shift`` mode, and the chip must
@@ -786,4 +793,5 @@ of the tables above.
      - ``signoff run`` of each level (report of the run)
 
 The runs of this edition are recorded in the run record Integration
-figures of P7 and T5.
+figures of P7 and T5, and the partition's figures of P13 in the record of
+partition run P13.

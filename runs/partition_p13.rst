@@ -157,6 +157,22 @@ build/signoff/p13`` (30.9 min):
 The routed picture is ``runs/ldpc_partition_routed.png``. The views at SS give a clock tree path of 432.3 and 616.3 ps (rising edge),
 325.6 and 494.7 ps at TT and 265.5 and 422.6 ps at FF.
 
+Integration figures
+===================
+
+Run with the commands of the integration notes (Measuring the figures) on
+P13's final database, netlist and ECO extraction (``eco_final.spef``):
+
+::
+
+   clock SS core_clk registers min 446.9 mean 491.9 max 624.3 ps over 12724
+   clock TT core_clk registers min 335.7 mean 379.5 max 499.8 ps over 12724
+   clock FF core_clk registers min 273.0 mean 314.5 max 426.2 ps over 12724
+   die (0.000, 0.000) to (197.964, 198.180), 197.964 by 198.180 um
+
+The outline, the 1,104 signal pins and the 36 + 36 M6 supply pins read as
+in P7.
+
 Own checks on the final database and netlist
 ============================================
 
