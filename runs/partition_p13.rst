@@ -15,8 +15,13 @@ P11's commit. Since then ``flow/cts.tcl``, ``flow/cts_partitions.tcl`` and
 level test, or an iteration bound that is empty for the partition), so
 their content hashes differ while the partition's commands do not. A
 rebuild of the partition from an empty build folder on the current scripts
-(run P13R) was started in the same session and had not reached the ECO
-stage when this record was written.
+(run P13R, a clean clone of commit c7f24ce at 8 threads) gives stage
+reports identical to P11's byte for byte through global route
+(``gpl_timing.rpt``, ``place_timing.rpt``, ``cts_timing.rpt``,
+``grt_timing.rpt`` and ``grt_congestion.rpt``; the synthesized netlist has
+the same checksum). Its detailed route started at 08:18 and had not ended
+when this record was written, so its routed database and ECO stage are not
+compared yet.
 
 Cause
 =====
@@ -200,5 +205,6 @@ Margins and what was not done
   when an inner leaf is padded, at about 30 minutes a round.
 - The flat timing of a top built on P13's views has not been run, and no
   top has been built on them to the end yet.
-- P13's routed database is P11's; the rebuild from an empty folder (P13R)
-  had not finished when this record was written.
+- P13's routed database is P11's. The rebuild from an empty folder (P13R)
+  matches P11 through global route; its detailed route and ECO stage had
+  not finished when this record was written.

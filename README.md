@@ -68,8 +68,9 @@ static drop of 0.731% on VDD. Several of these pass with little margin
 (worst slew 319.9 ps against 320 ps, VDD drop 0.019% under its limit).
 P13's stages up to the detailed route are P11's. Main's clock tree and
 global route scripts differ from P11's only in code that runs at the top,
-and a rebuild of the partition from an empty folder on main's scripts has
-been started but has not finished.
+and a rebuild of the partition from an empty folder on main's scripts
+(P13R) gives P11's stage reports byte for byte through global route; its
+detailed route and ECO stage have not finished.
 
 P12 (`runs/partition_p12.rst`) ran the same rounds without the outgoing
 slack bound and missed setup by 6.4 ps on one endpoint, launched by the
