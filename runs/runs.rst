@@ -338,6 +338,8 @@ Records
   (``partition_p13.rst``).
 - Run T13x: the payload link's output stage placed at the east channel's
   spine end, on P12's views (``top_t13x.rst``).
+- Run T13: the top on P13's views with the output stage at the east
+  channel's spine end, and its bare tree against T12's (``top_t13.rst``).
 - Run P11: the SRAM grid beside the channels, the clock tree balanced on
   M3 estimates, the ECO rounds' leaf balancing on extracted wires and what
   it did to setup, and the sign-off run (``partition_p11.rst``).
