@@ -36,8 +36,9 @@ Stages
      - 0.6 GB
      -
    * - clock tree
-     - started 07:05
-     -
+     - started 07:05, still running at 09:18 (2 h 13 min; T12 52.6 min),
+       then ended by the session's stop
+     - 3.2 GB at 08:44
      -
 
 The machine was shared with the partition's rebuild (P13R, 8 threads) and,
@@ -86,7 +87,9 @@ west of the box, as T13x found at placement.
 Not done
 ========
 
-The clock tree stage had not ended when this record was written, so no
+The clock tree stage had not ended after 2 h 13 min, and its log is
+buffered (last line at the SRAM taps, 07:18), so where it spends its time
+is not known; at 08:44 it ran at 600% CPU. No
 figure after the stage's repairs exists, and the global route, the
 detailed route, the ECO stage, the views and the sign-off run were not
 run.
