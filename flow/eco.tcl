@@ -20,6 +20,62 @@ if {[info exists ::env(ECO_FIRST_ROUND)]} {
   set first_round $::env(ECO_FIRST_ROUND)
 }
 
+# the detailed route of one round, in a session of its own
+# A pin that the router still finds no access point for (DRT-1231) loses
+# its net's wires, and the route starts again, up to three times. The
+# router's own output names the pin; the error carries only its number.
+if {[info exists ::env(ECO_ROUTE)]} {
+  set round $::env(ECO_ROUTE)
+  read_db build/$level/eco_round${round}_unrouted.odb
+  if {![grt::have_routes]} {
+    utl::error FLW 43 "build/$level/eco_round${round}_unrouted.odb has no global routes"
+  }
+  set block [ord::get_db_block]
+  set top_layer [dict get {ldpc_partition M6 ldpc_top M7} $level]
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+  set passes 20
+  if {[info exists ::env(DRT_PASSES)]} {
+    set passes $::env(DRT_PASSES)
+  }
+  file delete -force build/$level/eco_violations.rpt
+  for {set attempt 1} {1} {incr attempt} {
+    set route_output ""
+    set route_start [clock seconds]
+    if {![catch {
+      tee -variable route_output [list detailed_route \
+        -output_drc build/$level/eco_violations.rpt \
+        -droute_end_iter $passes \
+        -verbose 1]
+    } message]} {
+      puts "eco: round $round, detailed route [expr {[clock seconds] - $route_start}] s"
+      break
+    }
+    if {$attempt >= 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $route_output -> inst_name pin_name]} {
+      error $message
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    puts "eco: DRT-1231 on $inst_name/$pin_name, net [$net getName] routed again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set markers 0
+  set report [open build/$level/eco_violations.rpt]
+  while {[gets $report line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr markers
+    }
+  }
+  close $report
+  puts "eco: round $round, $markers router markers left"
+  write_db build/$level/eco_round${round}_routed.odb
+  exit
+}
+
 # rounds
 # Each round is this script again in a new session (ECO_ROUND), which reads
 # the result of the round before. The detailed router keeps its memory to the
@@ -34,14 +90,21 @@ if {![info exists ::env(ECO_ROUND)]} {
     }
   }
   for {set round $first_round} {$round <= $rounds} {incr round} {
+    set unrouted build/$level/eco_round${round}_unrouted.odb
     set result build/$level/eco_round${round}_routed.odb
-    set start [clock seconds]
+    file delete -force $unrouted $result
     exec env ECO_ROUND=$round ECO_INPUT=$input openroad -no_init -no_splash -exit -threads [thread_count] \
       -log build/$level/eco_round$round.log flow/eco.tcl >@stdout 2>@stderr
-    if {![file exists $result] || [file mtime $result] < $start} {
+    if {![file exists $unrouted]} {
       puts "eco: round $round, nothing to repair"
       break
     }
+    exec env ECO_ROUTE=$round openroad -no_init -no_splash -exit -threads [thread_count] \
+      -log build/$level/eco_round${round}_route.log flow/eco.tcl >@stdout 2>@stderr
+    if {![file exists $result]} {
+      utl::error FLW 44 "round $round wrote no $result"
+    }
+    file delete $unrouted
     set input eco_round${round}_routed
   }
 }
@@ -759,45 +822,13 @@ if {[info exists ::env(ECO_ROUND)]} {
   }
   puts "eco: round $round, [llength $cut_nets] kept wires cut over a pin, routed again"
 
-  # A pin that the router still finds no access point for (DRT-1231) loses
-  # its net's wires, and the route starts again, up to three times. The
-  # router's own output names the pin; the error carries only its number.
-  file delete -force build/$level/eco_violations.rpt
-  for {set attempt 1} {1} {incr attempt} {
-    set route_output ""
-    set route_start [clock seconds]
-    if {![catch {
-      tee -variable route_output [list detailed_route \
-        -output_drc build/$level/eco_violations.rpt \
-        -droute_end_iter $passes \
-        -verbose 1]
-    } message]} {
-      puts "eco: round $round, detailed route [expr {[clock seconds] - $route_start}] s"
-      break
-    }
-    if {$attempt >= 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $route_output -> inst_name pin_name]} {
-      error $message
-    }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    set net [[$inst findITerm $pin_name] getNet]
-    puts "eco: DRT-1231 on $inst_name/$pin_name, net [$net getName] routed again"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  set markers 0
-  set report [open build/$level/eco_violations.rpt]
-  while {[gets $report line] >= 0} {
-    if {[string match "violation type:*" $line]} {
-      incr markers
-    }
-  }
-  close $report
-  puts "eco: round $round, $markers router markers left"
-  write_db build/$level/eco_round${round}_routed.odb
+  # The detailed route runs in a session of its own (ECO_ROUTE, started by
+  # the rounds' loop above once this session has ended), which reads the
+  # round's database with its global routes. In this session the timer keeps
+  # the extracted parasitics of both corners, and T13's first round, routed
+  # here, reached 45.1 GB (of 47 GB) in its second pass, where the route
+  # stage alone peaked at 41.9 GB.
+  write_db build/$level/eco_round${round}_unrouted.odb
   exit
 }
 lassign [extracted_timing final] setup hold
