@@ -72,10 +72,16 @@ early-ldpc_top:
 # timing needs up to about 40 GB, so they run one after another, and BIG_JOB
 # (a command prefix, such as flock on a lock file) can hold each of them
 # back while other large jobs use the machine.
+# Each level's flow runs at a fixed thread count (the router's result
+# depends on it): PARTITION_THREADS and TOP_THREADS, THREADS unless given.
 PARTITION_RUN ?=
 TOP_RUN ?=
 BIG_JOB ?=
 SIGNOFF_FLAGS ?=
+PARTITION_THREADS ?= $(THREADS)
+TOP_THREADS ?= $(THREADS)
+PARTITION_FLOW = $(MAKE) -f flow/Makefile THREADS=$(PARTITION_THREADS) LEVEL=ldpc_partition
+TOP_FLOW = $(MAKE) -f flow/Makefile THREADS=$(TOP_THREADS) LEVEL=ldpc_top
 signoff:
 	$(MAKE) levels
 	$(BIG_JOB) signoff run signoff/ldpc_partition.toml $(SIGNOFF_FLAGS) --out build/signoff/ldpc_partition
@@ -84,16 +90,18 @@ signoff:
 
 levels:
 	@test -n "$(PARTITION_RUN)" -a -n "$(TOP_RUN)" || (echo "levels: name the runs, as in PARTITION_RUN=P8 TOP_RUN=T7"; false)
-	$(FLOW) LEVEL=ldpc_partition grt
-	$(BIG_JOB) $(FLOW) LEVEL=ldpc_partition routed
-	$(BIG_JOB) $(FLOW) LEVEL=ldpc_partition route
-	$(FLOW) LEVEL=ldpc_partition gds
-	$(FLOW) LEVEL=ldpc_partition VIEW_STAGE=final RUN=$(PARTITION_RUN) views views-ideal handoff
-	$(FLOW) LEVEL=ldpc_top grt
-	$(BIG_JOB) $(FLOW) LEVEL=ldpc_top routed
-	$(BIG_JOB) $(FLOW) LEVEL=ldpc_top route
-	$(FLOW) LEVEL=ldpc_top gds
-	$(FLOW) LEVEL=ldpc_top VIEW_STAGE=final RUN=$(TOP_RUN) views handoff
+	$(PARTITION_FLOW) grt
+	$(BIG_JOB) $(PARTITION_FLOW) routed
+	$(BIG_JOB) $(PARTITION_FLOW) route
+	$(PARTITION_FLOW) gds
+	$(PARTITION_FLOW) VIEW_STAGE=final RUN=$(PARTITION_RUN) views views-ideal handoff
+	$(TOP_FLOW) grt
+	$(BIG_JOB) $(TOP_FLOW) routed
+	$(BIG_JOB) $(TOP_FLOW) route
+	$(TOP_FLOW) gds
+	$(TOP_FLOW) VIEW_STAGE=final RUN=$(TOP_RUN) views handoff
+	$(TOP_FLOW) routed-picture
+	$(PARTITION_FLOW) routed-picture
 
 own-checks:
 	@tools/run_steps.sh \
