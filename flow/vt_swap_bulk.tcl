@@ -1,5 +1,5 @@
 # Threshold voltage on the failing cones, in one step (top level, clock tree
-# and global route stages)
+# stage; at global route, T13's hold repair after it stopped on EST-0104)
 # After the top's tree the setup misses are mostly the crossbar's AO22
 # chains, which lose about 40 ps to the derates on an 850 ps deep tree
 # (launch 849 ps late, capture 758 ps early at SS, 51 ps of reconvergence
