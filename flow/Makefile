@@ -33,8 +33,10 @@ FAST_LIBS := $(addprefix $(BUILD)/lib_fast/,$(call corner_libs,FF) $(addsuffix .
 
 # rounds of the post-route ECO stage at most (flow/eco.tcl); a round that
 # finds nothing failing ends them. ECO_FIRST_ROUND, with ECO_INPUT naming the
-# round before it, resumes the rounds from that round's database.
-ECO_ROUNDS ?= $(if $(filter ldpc_partition,$(LEVEL)),4,2)
+# round before it, resumes the rounds from that round's database. Four at
+# both levels: the top's run T13 read setup -51.3, -5.9 and -1.9 ps after
+# its first three rounds (the stage's clock balancing ran from the third).
+ECO_ROUNDS ?= 4
 ECO_FIRST_ROUND ?= 1
 export ECO_ROUNDS ECO_FIRST_ROUND
 

@@ -283,7 +283,8 @@ ends with a line `N passed, M failed`. `.ci/run` installs what is missing and ca
 ## Release
 
 ```
-make signoff PARTITION_RUN=P13 TOP_RUN=T13 BIG_JOB="flock <lockfile>"
+make signoff PARTITION_RUN=P14 TOP_RUN=T14 PARTITION_THREADS=8 TOP_THREADS=6 \
+    BIG_JOB="flock <lockfile>" SIGNOFF_FLAGS="-j 8 --record"
 ```
 
 From a clean checkout it builds the partition, then the top on the
