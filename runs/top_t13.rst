@@ -344,3 +344,39 @@ ECO stage, round 3
 Round 3 starts from round 2's database (``make route ECO_FIRST_ROUND=3
 ECO_ROUNDS=3 ECO_INPUT=eco_round2_routed``, commit ba3b3bc on this run's
 branch, which carries 4512532), at 17:37.
+
+Round 3's repair session read its input as round 2 had left it (setup
+-5.9 ps, TNS -0.0 ns, hold +10.0 ps, 2 nets over the slew limit) and:
+
+- padded the stage 4 gates of slices 0, 1 and 2 by one BUFx4 stage each
+  (setup in -5.9, -5.1 and -3.0 ps; outgoing 287.4, 364.0 and 411.2 ps);
+  slice 3's branch did not fail on the way in;
+- padded 4 early leaves; none of the 236 port registers lay beyond 45 ps
+  of the mean (749.7 ps; the port registers from -18.3 to +36.9 ps of it);
+- its electrical repair buffered the two slow nets (``net22727`` and
+  ``net24556``, a BUFx10 each driving 154 crossbar AO22 inputs, 354.7 ps
+  at SS when extracted), so the stage's own split of far loads found
+  nothing left to split ("0 of 2");
+- sized 2 cells for setup (+6.4 ps on estimates) and added 7 hold
+  buffers (+10.0 ps): 16 cells added, 2 swapped, 28 nets (10 more cut
+  over a pin) routed again.
+
+Its detailed route took 38.5 minutes (peak 41.2 GB) and ended with 0
+markers (221 after the first pass). Extracted, the round's database reads
+setup -1.9 ps (TNS -3.0 ps, 2 endpoints: ``g_slice[3].stage4_q[289]``
+from ``delta_d4[1]``, and one more at -1.1 ps), hold +4.8 ps at FF, and no
+net with far loads over the slew limit, so the stage kept it and filled
+it (18:27). The stage 4 branch of slice 3, which the repair had read at
++2.8 ps on estimates, is the one that now misses; a fourth round would
+pad it (it keeps 429 ps of outgoing slack). The default is now four rounds
+at the top (commit 54d4e4f).
+
+The GDS step after the stage (``make gds`` without the round's
+``ECO_FIRST_ROUND``, ``ECO_ROUNDS`` and ``ECO_INPUT``) found the ECO
+stage's signature changed, since those settings are part of it, and
+started the stage again from round 1 with the defaults. It was stopped
+after 8 minutes, in round 1's detailed route; round 1's database of that
+restart was lost (rounds 2 and 3 and the final database were not touched).
+The signature was written again with round 3's settings and given its
+earlier date, every signature of the level was checked unchanged, and
+every later step names the same settings.
