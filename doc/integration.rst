@@ -10,18 +10,28 @@ read it inside the top, and the top's GDS already contains the partition's
 layout. The function and the ports are given in the Gomeisa-LDPC decoder
 specification and the Gomeisa-LDPC interface specification.
 
-The partition is signed off (run P13, SIGNOFF PASS). The top is not: its
-last sign-off run (T5) ends SIGNOFF FAIL, and every open item stands on the
-pending list of the sign-off configuration with its figure. The figures
-below are taken from the runs of the runs table (Runs): run P13 for the
-partition's clocks, static drop, power and scan, run P7 for the rest of the
-partition, and run T5 for the top. P13 keeps P7's outline, pins and supply
-pins exactly (``flow/integration_outline.tcl`` on P13's final database). T5
-contains the partition of run P6, whose outline and pins are those of P7
-except the input ``seq_p2_last``, which P7 no longer has. A
-figure marked *estimate* rests on the partition's abstract or timing view, or
-on the SRAMs' typical-only models and assumed power. The tables are laid out
-so that a later run replaces a column of figures and its run name.
+The partition is signed off (run P13, SIGNOFF PASS). The top is not. Its
+last complete sign-off run (T5) ends SIGNOFF FAIL, and every open item
+stands on the pending list of the sign-off configuration with its figure.
+Run T13, the top built on P13's hand-off views, has been through its ECO
+stage and fill. With the ECO stage's last extraction it misses setup by
+1.9 ps at SS on two endpoints of the crossbar's stage 4 and meets hold at
+FF by 4.8 ps, and its sign-off run has not reported yet.
+
+The figures below are taken from the runs of the runs table (Runs): run
+P13 for the partition's clocks, static drop, power and scan, run P7 for the
+rest of the partition, run T13 for the top's outline, pins, channels, M7
+use, boundary budgets and clock insertion, and run T5 for what T13 has not
+measured yet (the top's sign-off timing, static drop, power, scan shift and
+flat timing across both levels). Each of these T5 figures is marked as
+T5's where it appears. P13 keeps P7's outline, pins and supply pins exactly
+(``flow/integration_outline.tcl`` on P13's final database), and T13
+contains P13's views and layout. T5 contains the partition of run P6, whose
+outline and pins are those of P7 except the input ``seq_p2_last``, which P7
+no longer has. A figure marked *estimate* rests on the partition's abstract
+or timing view, or on the SRAMs' typical-only models and assumed power. The
+tables are laid out so that a later run replaces a column of figures and
+its run name.
 
 Hand-off views
 ==============
@@ -80,7 +90,7 @@ Outlines
 
    * - Item
      - ``ldpc_partition`` (P7)
-     - ``ldpc_top`` (T5)
+     - ``ldpc_top`` (T13)
    * - die
      - 197.964 by 198.180 um
      - 525.960 by 411.210 um
@@ -93,17 +103,18 @@ Outlines
    * - supply layers
      - M1 and M2 rails, M5 and M6 straps
      - the same, and M8 and M9 straps
-   * - cells placed (fill and taps included)
-     - 92,325
-     - 115,525, and the four partitions
+   * - cells placed
+     - 92,325, fill and taps included
+     - 113,813 without fill, taps and decap (T5 with fill and taps:
+       115,525), and the four partitions
    * - SRAMs
      - 11
      - 6, and 44 in the partitions
 
-The copies of the partition are placed as below. Origins and boxes are in
-the top's coordinates. The MX and R180 copies have their origin plus height
-at 24 nm modulo 48 nm, so that every partition pin of every copy lies on an
-M4 track (Gomeisa-LDPC decoder specification, Floorplan and clocking).
+The copies of the partition are placed as below on T13. Origins and boxes
+are in the top's coordinates. The MX and R180 copies have their origin plus
+height at 24 nm modulo 48 nm, so that every partition pin of every copy lies
+on an M4 track (Gomeisa-LDPC decoder specification, Floorplan and clocking).
 
 .. list-table::
    :header-rows: 1
@@ -114,20 +125,20 @@ M4 track (Gomeisa-LDPC decoder specification, Floorplan and clocking).
      - Box (um)
    * - ``u_partition_0``
      - R0
-     - 2.160, 210.912
-     - 2.160, 210.912 to 199.962, 408.822
+     - 2.160, 210.672
+     - 2.160, 210.672 to 200.124, 408.852
    * - ``u_partition_1``
      - MY
-     - 523.800, 210.912
-     - 325.998, 210.912 to 523.800, 408.822
+     - 523.800, 210.672
+     - 325.836, 210.672 to 523.800, 408.852
    * - ``u_partition_2``
      - MX
-     - 2.160, 200.088
-     - 2.160, 2.178 to 199.962, 200.088
+     - 2.160, 200.376
+     - 2.160, 2.196 to 200.124, 200.376
    * - ``u_partition_3``
      - R180
-     - 523.800, 200.088
-     - 325.998, 2.178 to 523.800, 200.088
+     - 523.800, 200.376
+     - 325.836, 2.196 to 523.800, 200.376
 
 Pins
 ====
@@ -140,7 +151,7 @@ the die's lower left corner.
 .. list-table::
    :header-rows: 1
 
-   * - Ports of ``ldpc_top`` (T5)
+   * - Ports of ``ldpc_top`` (T13)
      - Edge
      - Layer
      - Pins
@@ -155,7 +166,7 @@ the die's lower left corner.
      - east
      - M4
      - 134
-     - y 202.284 to 208.668
+     - y 202.332 to 208.716
    * - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
      - north
      - M5
