@@ -256,46 +256,59 @@ clock, with a ``BUFx4`` driving each input and 10 fF on each output.
      - held at 0
      - held at 1
 
-On T5 the sign-off run misses setup at these ports by up to 245 ps
+T13's sign-off run has not reported yet, so the port figures are still
+T5's. On T5 the sign-off run misses setup at these ports by up to 245 ps
 (``scan_part_in[10]`` over an unbuffered port wire) and hold by 118 ps at the
-``rx_`` inputs, as the pending list gives.
+``rx_`` inputs, as the pending list gives. Flat timing across both levels
+(``tools/flat_timing.sh``) is also still T5's, with the partition of P6
+inside. It misses setup by 443.9 ps and hold by 134.6 ps in the functional
+mode at SS. It has not been run on T13.
 
 Channels and the chip's M7 tracks
 =================================
 
 ``flow/check_final.tcl`` measures the channels, the M7 reservation and the
-layers of every signal shape on a final database. On the top of run T5
-(``LEVEL=ldpc_top FINAL_DB=<T5>/final.odb openroad -exit flow/check_final.tcl``,
-script of commit 56d27c5) it passes:
+layers of every signal shape on a final database. On the top of run T13
+(``LEVEL=ldpc_top FINAL_DB=<T13>/final.odb openroad -exit
+flow/check_final.tcl``, script of commit 84092e4) it passes:
 
 ::
 
-   west channel between u_partition_2 and u_partition_0: 10.824 um (limit 12 um), facing over 197.802 um
-   east channel between u_partition_3 and u_partition_1: 10.824 um (limit 12 um), facing over 197.802 um
-   spine between the columns: x 199.962 to 325.998 um
-   M7 obstruction x 57.231 to 144.891, y 0.000 to 411.210 um
-   M7 obstruction x 381.069 to 468.729, y 0.000 to 411.210 um
+   SLVT 3160 of 113813 cells, 2.78% (limit 32%); cells by flavour: R 64692 L 45961 SL 3160
+   utilization 55.15% (30508.7 um2 of cells, taps and SRAMs over 55320.1 um2)
+   west channel between u_partition_2 and u_partition_0: 10.296 um (limit 12 um), facing over 197.964 um
+   east channel between u_partition_3 and u_partition_1: 10.296 um (limit 12 um), facing over 197.964 um
+   spine between the columns: x 200.124 to 325.836 um
+   M7 obstruction x 57.312 to 144.972, y 0.000 to 411.210 um
+   M7 obstruction x 380.988 to 468.648, y 0.000 to 411.210 um
    M7 reserved for the chip: 33.33% of the die width (at least 33.3%)
+   signal wire on M2: 225646.5 um
+   signal wire on M3: 448992.2 um
+   signal wire on M4: 297289.0 um
+   signal wire on M5: 367421.9 um
+   signal wire on M6: 129632.6 um
+   signal wire on M7: 102894.0 um
    signal layers allowed: M2 to M7
-   M7 signal wire: 64973.7 um in the spine, 0.0 um in the reserved bands
+   M7 signal wire: 102890.5 um in the spine, 0.0 um in the reserved bands
    final check: pass
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - T5
+     - T13
    * - west and east channels between the partition rows (plain, limit 12 um)
-     - 10.824 um each
+     - 10.296 um each
    * - spine between the partition columns
-     - 126.036 um
+     - 125.712 um
    * - M7 bands left to the chip (route blockages over the whole height)
-     - x 57.231 to 144.891 and 381.069 to 468.729 um, 2,739 of the 8,218
-       vertical M7 tracks (pitch 64 nm), 33.33%
+     - x 57.312 to 144.972 and 380.988 to 468.648 um, 87.660 um each,
+       33.33% of the die width (8,218 vertical M7 tracks, pitch 64 nm)
    * - M7 signal wire of the top
-     - 64,983.8 um, of which 64,973.7 um in the spine and none in the bands
+     - 102,894.0 um, of which 102,890.5 um in the spine and none in the
+       bands
    * - M7 track length used in the spine
-     - 8.0% (64,973.7 um of 1,969 tracks of 411.21 um)
+     - 12.7% (102,890.5 um of 1,964 tracks of 411.21 um)
 
 The chip may route on M7 in the two bands without regard to the block. Over
 the rest of the block M7 belongs to the top. M8 and M9 carry the block's
