@@ -341,40 +341,43 @@ that lies ``d`` along the edge is half the spine, half the channel and
 
 ::
 
-   distance = 126.0 / 2 + 10.8 / 2 + d = 68.4 + d      (up to 182 um at d = 114 um)
+   distance = 125.7 / 2 + 10.3 / 2 + d = 68.0 + d      (up to 181 um at d = 113 um)
 
 The budgets were set with the planned spine of 92 um (distance up to 165
-um). The spine came out at 126 um, and on T5 the hub's centre (the mean
-place of its 3,120 crossbar cells, at 265.0, 195.1 um) lies 10.4 um south of
-the channel's centre, so the north copies' pins are up to 13 um farther than
-the formula gives, and the south copies' up to 12 um nearer:
+um). The spine came out at 126 um, and on T13 the hub's centre (the mean
+place of its 3,120 crossbar cells, at 262.0, 196.2 um) lies 9.3 um south of
+the channel's centre and 1.0 um west of the spine's, so the north copies'
+pins are up to 10 um farther than the formula gives, and the south copies'
+up to 10 um nearer:
 
 .. list-table::
    :header-rows: 1
 
-   * - Distance from the hub (um), T5
+   * - Distance from the hub (um), T13
      - ``u_partition_0`` R0
      - ``u_partition_1`` MY
      - ``u_partition_2`` MX
      - ``u_partition_3`` R180
    * - crossbar pins (768)
-     - 84.1 to 157.7
-     - 80.0 to 153.7
-     - 65.2 to 137.0
-     - 61.1 to 132.9
-   * - sequencer and sample pins, ``core_clk`` (226)
-     - 158.3 to 180.9
-     - 154.2 to 176.8
-     - 137.6 to 160.1
-     - 133.5 to 156.1
+     - 79.6 to 153.2
+     - 81.6 to 155.2
+     - 62.0 to 134.6
+     - 64.0 to 136.6
+   * - sequencer and sample pins, ``core_clk`` (225)
+     - 153.8 to 176.3
+     - 155.8 to 178.3
+     - 135.2 to 157.6
+     - 137.2 to 159.6
    * - settings, neighbour, status, reset, scan (111)
-     - 181.5 to 194.4
-     - 177.4 to 190.3
-     - 160.7 to 173.7
-     - 156.6 to 169.6
+     - 176.9 to 189.8
+     - 178.8 to 191.8
+     - 158.2 to 171.2
+     - 160.2 to 173.2
 
 Outside part for the worst pin, SS with 5% derate (estimate, from the wire
-and repeater delays of the first derivation, scaled from 165 to 195 um):
+and repeater delays of the first derivation, scaled from 165 to 195 um,
+the farthest pin of T5). On T13 the farthest pin is 191.8 um from the hub
+(``u_partition_1``), so the estimate still covers it:
 
 .. list-table::
    :header-rows: 1
@@ -468,64 +471,76 @@ partition's pins and the outside part that the inputs use (the latest
 arrival at the pin less the mean clock arrival at the top's registers, to
 which the top's tree balances the partitions' registers). The slack counts
 the top's path against the view's own arc at the pin, so it covers both
-parts at once. On T5 the views of P7 stand in for those of P6, whose arcs
-differ, so these figures are an *estimate*. The SDC's 5% derates apply.
+parts at once. On T13 the views are P13's own, whose layout T13 contains,
+with the ECO stage's final extraction of the top. The figures still rest on
+the views' arcs at the pins, so they are an *estimate*. The SDC's 5%
+derates apply.
 
 .. list-table::
    :header-rows: 1
 
-   * - T5, P7 views
+   * - T13, P13 views
      - ``u_partition_0`` R0
      - ``u_partition_1`` MY
      - ``u_partition_2`` MX
      - ``u_partition_3`` R180
    * - ``xin_data``: outside part used at SS (budget 600 ps)
-     - 335.5
-     - 404.0
-     - 226.6
-     - 230.9
+     - 455.6
+     - 365.0
+     - 282.3
+     - 285.2
    * - ``seq_*``, ``smp_*``: outside part used at SS (600)
-     - 472.0
-     - 459.7
-     - 399.0
-     - 406.2
+     - 291.2
+     - 383.0
+     - 449.5
+     - 481.3
    * - ``cfg_*``, ``nbr_in_*``: outside part used at SS (600)
-     - 340.2
-     - 395.5
-     - 444.8
-     - 486.3
+     - 381.9
+     - 405.1
+     - 451.1
+     - 496.6
    * - ``core_rst_n``: outside part used at SS (400)
-     - **409.8**
-     - **456.4**
-     - 187.7
-     - 194.0
+     - 365.3
+     - 363.4
+     - 266.4
+     - 274.8
    * - worst setup slack at SS, all inputs and outputs but scan (ps)
-     - 56.8 (reset)
-     - 9.4 (reset)
-     - 251.7 (``cfg_``)
-     - 215.2 (``cfg_``)
+     - 111.8 (reset)
+     - 108.7 (reset)
+     - 209.3 (reset)
+     - 202.7 (reset)
    * - worst hold slack at SS, all inputs and outputs but scan (ps)
-     - 17.3 (``xout_data``)
-     - 46.6 (``xin_data``)
-     - 40.9 (``xin_data``)
-     - **-6.8** (``xout_data``)
+     - 17.0 (``xout_data``)
+     - 30.3 (``xout_data``)
+     - 12.3 (``xout_data``)
+     - 10.8 (``xout_data``)
    * - worst hold slack at FF, all inputs and outputs but scan (ps)
-     - **-10.5** (``xin_data``)
-     - **-8.1** (``xin_data``)
-     - **-6.8** (``xin_data``)
-     - 4.1 (``xout_data``)
+     - 28.3 (``cfg_``, ``nbr_in_``)
+     - 22.8 (``seq_``, ``smp_``)
+     - 29.2 (``xout_data``)
+     - 31.0 (``xout_data``)
 
-The data ports keep their outside budget in all four copies, with at least
-114 ps to spare. The reset does not: the north copies' ``core_rst_n``
-arrives 410 and 456 ps after the mean, against 400 ps, although the whole
-path still meets setup because the inside part needs less than its 570 ps.
-The hold misses at the ``xin_data`` pins are the partition's own: its
-sign-off run (P7) misses hold by 12 ps from ``xin_data[2]`` to its first
-flop at FF, with the outside minimum at 0 ps. The miss at ``u_partition_3``'s
-``xout_data`` at SS lies on the top's side, at the crossbar's input
-registers. The scan ports are left out of
-the table. In the functional mode they run from the top's ports straight to
-the partitions' pins and back, and they are timed in the shift mode.
+Every port group keeps its outside budget in all four copies at SS. The
+data ports have at least 103 ps to spare (496.6 ps into ``u_partition_3``'s
+``cfg_`` and ``nbr_in_`` pins), and ``core_rst_n`` at least 35 ps (365.3 ps
+into ``u_partition_0``), where T5's north copies had used 410 and 456 ps.
+No boundary path misses setup or hold at SS or FF. The smallest hold margins
+are 10.8 ps at SS, from ``u_partition_3``'s ``xout_data`` into the
+crossbar's input registers, and 22.8 ps at FF, into ``u_partition_1``'s
+``seq_`` and ``smp_`` pins. The figures at TT lie in the run record
+Integration figures.
+
+The scan ports are left out of the table. In the functional mode they run
+from the top's ports straight to the partitions' pins and back, and they are
+timed in the shift mode. For the partitions' ``scan_in`` pins the script
+prints no setup path (the functional constraints exclude it) and hold
+slacks of -494.1 to -580.2 ps at SS and -303.1 to -379.7 ps at FF. These do
+not give the ports' hold margin. The script reads the constraints before it
+propagates the clocks, so the ports' minimum input delay of 0 ps counts from
+the clock's ideal edge rather than from the top registers' mean arrival
+(713.9 ps at SS), while the partitions' registers are clocked after their
+full insertion. The hold of these ports on T13 is left to its sign-off run,
+which has not reported yet.
 
 Clocks
 ======
