@@ -546,16 +546,19 @@ Clocks
 ======
 
 ``core_clk`` (1.0 GHz, 100 MHz in shift mode) enters at the top's south
-edge. At the top it drives the top's tree and, from the root buffer's
-output, one buffered line to each partition's ``core_clk`` pin. The top's
+edge. On T13 a trunk of two ``BUFx16f`` over 105.8 um carries it from the
+root (260.9, 101.8 um) to the hub's centre (263.0, 205.5 um), and from the
+hub one line of three ``BUFx16f`` over 142.5 um feeds each partition's
+``core_clk`` pin (clock tree stage of T13). The top's
 tree is balanced so that the partitions' registers (pin arrival plus the
 partition's mean register arrival at SS, from the ``.arrival`` file beside
 its slow view) arrive with the top's registers, since the partition's port
 budgets count from that mean. Up to run T13's first clock tree the balance
 used the view's latest register (``max_clock_tree_path``), which on P13's
 views stands 138 ps after the mean, and the partition-to-top paths then
-needed 11,699 hold buffers and still missed hold by 49.9 ps at FF. ``ring_clk`` (100 MHz, asynchronous to ``core_clk``) enters
-at the north edge and clocks only the ring node and the ring side of the
+needed 11,699 hold buffers and still missed hold by 49.9 ps at FF.
+``ring_clk`` (100 MHz, asynchronous to ``core_clk``) enters at the north
+edge and clocks only the ring node and the ring side of the
 register bridge. There are no generated clocks.
 
 Insertion delays from each clock port to the clock pins of registers and
@@ -573,25 +576,31 @@ SRAMs, with extracted parasitics and without derates
      - 446.9 / 491.9 / 624.3
      - 335.7 / 379.5 / 499.8
      - 273.0 / 314.5 / 426.2
-   * - ``ldpc_top`` ``core_clk``, top's own 20,160 sinks (T5)
-     - 673.5 / 736.0 / 783.0
-     - 509.3 / 557.6 / 605.0
-     - 417.3 / 456.9 / 503.2
-   * - ``ldpc_top`` ``ring_clk``, 183 sinks (T5)
-     - 95.3 / 102.0 / 108.7
-     - 69.8 / 75.0 / 80.8
-     - 55.6 / 60.0 / 65.7
-   * - ``ldpc_top`` ``core_clk`` to the partition pins, north / south
-       copies (T5)
-     - 319.1 / 292.9
-     - 247.3 / 218.8
-     - 206.6 / 176.8
+   * - ``ldpc_top`` ``core_clk``, top's own 20,292 sinks (T13)
+     - 576.5 / 713.9 / 783.8
+     - 427.3 / 531.2 / 584.9
+     - 343.9 / 429.2 / 476.6
+   * - ``ldpc_top`` ``ring_clk``, 183 sinks (T13)
+     - 106.9 / 114.0 / 129.6
+     - 77.5 / 83.5 / 97.1
+     - 61.2 / 66.8 / 79.3
+   * - ``ldpc_top`` ``core_clk`` to the partition pins, ``u_partition_0``
+       and ``u_partition_1`` (north) / ``u_partition_2`` and
+       ``u_partition_3`` (south) (T13)
+     - 239.2, 233.8 / 226.6, 228.0
+     - 190.5, 185.2 / 178.8, 180.0
+     - 166.2, 161.1 / 155.2, 156.2
 
 The sign-off runs measure the mean arrival at the registers (SRAMs apart) as
 485.6, 375.0 and 311.1 ps for the partition (P13; its views' ``.arrival``
-files, from the views' own extraction, give 478.0, 370.2 and 307.7 ps) and 727.9, 551.9 and 452.4
-ps at the top (T5, ``core_clk``), with 99.7, 73.3 and 58.8 ps for
-``ring_clk``, at SS, TT and FF.
+files, from the views' own extraction, give 478.0, 370.2 and 307.7 ps) and
+727.9, 551.9 and 452.4 ps at the top (T5, ``core_clk``), with 99.7, 73.3
+and 58.8 ps for ``ring_clk``, at SS, TT and FF. The top's figures are still
+T5's, because T13's sign-off run has not reported yet. T13's views'
+``.arrival`` files give 666.2, 503.4 and 410.7 ps for ``core_clk`` and
+93.1, 70.9 and 58.2 ps for ``ring_clk``. That is 47.7, 27.8 and 18.5 ps
+below the table's means for ``core_clk``, where the partition's views
+differ from the table by 14 ps at SS. The cause has not been found.
 
 The partition's timing views of P7 give ``min_clock_tree_path`` and
 ``max_clock_tree_path`` of 357.0 and 499.2 ps at SS, 271.5 and 396.2 ps at
@@ -613,18 +622,26 @@ the ``core_clk`` pin, and the wire from that buffer to the root adds to
 every path, so a top built on these views is balanced against about 90 ps
 more than on P7's.
 
-The top's views of T5 give 250.0 and 293.8 ps at SS for ``core_clk``, and a
-model written from the table's parasitics gives 287.2 and 319.1 ps. The
-latter's 319.1 ps equals the arrival at ``u_partition_0``'s clock pin, so
-the top's clock tree path in its views appears to end at the partitions'
-clock pins and to leave out the top's own registers, 736 ps deep on
-average. It must not be used for the chip's clock balance. The figures of the table are the ones to
-use.
+The top's timing views of T13 give ``min_clock_tree_path`` and
+``max_clock_tree_path`` of 528.5 and 198.8 ps at SS for ``core_clk``
+(rising edge), the minimum above the maximum, and 399.1 and 168.0 ps at TT
+and 325.1 and 151.9 ps at FF in the same order. T5's views gave 250.0 and
+293.8 ps at SS, and a model written from T5's parasitics gave 287.2 and
+319.1 ps, whose 319.1 ps equalled the arrival at ``u_partition_0``'s clock
+pin, so that view's clock tree path appeared to end at the partitions'
+clock pins and to leave out the top's own registers. Neither view's clock
+tree path may be used for the chip's clock balance. The figures of the
+table are the ones to use.
 
-T5 was balanced against an insertion delay of 460.7 ps for the partition
-(the clock-tree view of run P5). With P7's 503.7 ps the partitions'
-registers would sit 87 ps (north) and 61 ps (south) after the top's mean at
-SS. The top is balanced again whenever it is rebuilt on new partition views.
+T13 was balanced against the mean register arrival of P13's slow view,
+478.0 ps. Its clock tree stage delayed the top's tree by 8 stages in two
+passes, which brought the top's registers to 716.1 ps against the
+partitions' 707.7 to 708.9 ps at SS, and padded seven early clock gates by
+one or two stages. On the final database without derates the partitions'
+registers (pin arrival plus 478.0 ps) lie 9.3 ps before to 3.3 ps after the
+top's mean of 713.9 ps at SS. T5 was balanced against an insertion delay of
+460.7 ps for the partition (the clock-tree view of run P5). The top is
+balanced again whenever it is rebuilt on new partition views.
 
 Ring clock and the crossing
 ---------------------------
