@@ -654,7 +654,7 @@ takes the other's request or acknowledge through a two-flop synchronizer.
 The constraints bound every path between the two clocks to 1 ns, the core
 period, with clock latency ignored, and check no hold there. The chip needs
 no relation between the two clocks. The crossing check of sign-off passes on
-T5 (7 of 7 items).
+T5 (7 of 7 items). It has not run on T13 yet.
 
 Resets
 ======
@@ -712,7 +712,7 @@ Power
 
    * - Supply pins
      - ``ldpc_partition`` (P7)
-     - ``ldpc_top`` (T5)
+     - ``ldpc_top`` (T13)
    * - VDD
      - 36 horizontal M6 straps, 0.288 um wide, 193.644 um long, 5.4 um
        apart
@@ -728,7 +728,7 @@ design assumes 50 um apart for each rail in both directions, with the VSS
 bumps offset by half a pitch from the VDD bumps. Each bump is modelled as a
 16 um pad centred on an M9 strap of its net and fed at five points along it
 (``tools/bumps.tcl``, the feed points of the sign-off IR check). On T5 that
-gives 88 VDD and 80 VSS bumps.
+gives 88 VDD and 80 VSS bumps. The IR check has not run on T13 yet.
 
 Static IR drop, limited to 3% of the supply in all, is shared between the
 levels because their drops add:
@@ -741,8 +741,10 @@ levels because their drops add:
      - Measured, static (estimate)
    * - ``ldpc_top``
      - 2.25%
-     - not measured on T5: its netlist has its ports split into bits, so the
-       power check, whose activity IR analysis takes, cannot run
+     - not measured. T13's sign-off run, which makes the power check and
+       the IR analysis that takes its activity, has not reported yet. On T5
+       they could not run, because its netlist has its ports split into
+       bits
    * - ``ldpc_partition``
      - 0.75%, from its M6 pins
      - 0.731% on VDD (5.12 mV) at the clock entry buffer beside the
@@ -820,11 +822,16 @@ only, so a bit leaves a chain of odd length inverted.
      - 15.90 us
 
 A load or unload of every chain therefore takes 2,519 shift cycles, 25.19
-us. The shift test (``tests/scan/run.sh``) passes on the final netlists: 8 of
-8 chains of the partition (P13) and 41 of 41 at the top (T5 with the
+us, on T5. The top's chain figures in the table are still T5's. The scan
+stage of T13 reports 20,465 scan flops (20,284 on ``core_clk``, 181 on
+``ring_clk``) in 9 chains of 181 to 2,536 flops, which makes a load 2,536
+shift cycles, 25.36 us. The shift test, which would confirm the chains on
+the final netlist, has not run on T13.
+The shift test (``tests/scan/run.sh``) passes on the final netlists: 8 of 8
+chains of the partition (P13) and 41 of 41 at the top (T5 with the
 partition of P6). The shift mode's worst setup slack at SS with extracted
-parasitics is +3.61 ns in the partition (P13) and +131 ps at the top (T5);
-its hold slack is that of the functional mode.
+parasitics is +3.61 ns in the partition (P13) and +131 ps at the top (T5,
+not measured on T13). Its hold slack is that of the functional mode.
 
 The scan outputs carry data only in the ``shift`` mode, and the chip must
 not capture them in the functional mode. The functional constraints of the
@@ -861,5 +868,5 @@ of the tables above.
      - ``signoff run`` of each level (report of the run)
 
 The runs of this edition are recorded in the run record Integration
-figures of P7 and T5, and the partition's figures of P13 in the record of
-partition run P13.
+figures (P7 and T5, and T13), and the partition's figures of P13 in the
+record of partition run P13.
