@@ -105,8 +105,8 @@ Outlines
      - the same, and M8 and M9 straps
    * - cells placed
      - 92,325, fill and taps included
-     - 113,813 without fill, taps and decap (T5 with fill and taps:
-       115,525), and the four partitions
+     - 113,813 without fill, taps and decap (115,525 on T5 with fill and
+       taps), and the four partitions
    * - SRAMs
      - 11
      - 6, and 44 in the partitions
@@ -549,17 +549,17 @@ Clocks
 edge. On T13 a trunk of two ``BUFx16f`` over 105.8 um carries it from the
 root (260.9, 101.8 um) to the hub's centre (263.0, 205.5 um), and from the
 hub one line of three ``BUFx16f`` over 142.5 um feeds each partition's
-``core_clk`` pin (clock tree stage of T13). The top's
-tree is balanced so that the partitions' registers (pin arrival plus the
-partition's mean register arrival at SS, from the ``.arrival`` file beside
-its slow view) arrive with the top's registers, since the partition's port
-budgets count from that mean. Up to run T13's first clock tree the balance
+``core_clk`` pin (clock tree stage of T13). The top's tree is balanced so
+that the partitions' registers (pin arrival plus the partition's mean
+register arrival at SS, from the ``.arrival`` file beside its slow view)
+arrive with the top's registers, since the partition's port budgets count
+from that mean. Up to run T13's first clock tree the balance
 used the view's latest register (``max_clock_tree_path``), which on P13's
 views stands 138 ps after the mean, and the partition-to-top paths then
 needed 11,699 hold buffers and still missed hold by 49.9 ps at FF.
 ``ring_clk`` (100 MHz, asynchronous to ``core_clk``) enters at the north
-edge and clocks only the ring node and the ring side of the
-register bridge. There are no generated clocks.
+edge and clocks only the ring node and the ring side of the register
+bridge. There are no generated clocks.
 
 Insertion delays from each clock port to the clock pins of registers and
 SRAMs, with extracted parasitics and without derates
@@ -584,9 +584,9 @@ SRAMs, with extracted parasitics and without derates
      - 106.9 / 114.0 / 129.6
      - 77.5 / 83.5 / 97.1
      - 61.2 / 66.8 / 79.3
-   * - ``ldpc_top`` ``core_clk`` to the partition pins, ``u_partition_0``
-       and ``u_partition_1`` (north) / ``u_partition_2`` and
-       ``u_partition_3`` (south) (T13)
+   * - ``ldpc_top`` ``core_clk`` to the partition pins, north
+       (``u_partition_0``, ``u_partition_1``) / south (``u_partition_2``,
+       ``u_partition_3``), T13
      - 239.2, 233.8 / 226.6, 228.0
      - 190.5, 185.2 / 178.8, 180.0
      - 166.2, 161.1 / 155.2, 156.2
