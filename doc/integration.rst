@@ -532,15 +532,12 @@ Integration figures.
 
 The scan ports are left out of the table. In the functional mode they run
 from the top's ports straight to the partitions' pins and back, and they are
-timed in the shift mode. For the partitions' ``scan_in`` pins the script
-prints no setup path (the functional constraints exclude it) and hold
-slacks of -494.1 to -580.2 ps at SS and -303.1 to -379.7 ps at FF. These do
-not give the ports' hold margin. The script reads the constraints before it
-propagates the clocks, so the ports' minimum input delay of 0 ps counts from
-the clock's ideal edge rather than from the top registers' mean arrival
-(713.9 ps at SS), while the partitions' registers are clocked after their
-full insertion. The hold of these ports on T13 is left to its sign-off run,
-which has not reported yet.
+timed in the shift mode. With the ports' delays counted from the top
+registers' mean arrival, the functional hold slack at the partitions'
+``scan_in`` pins is +86.9 to +173.0 ps at SS and +24.5 to +101.0 ps at FF,
+and from their ``scan_out`` pins to the top's ports +224.4 to +432.5 ps at
+SS and +162.9 to +291.9 ps at FF. The script prints no setup path there,
+since the functional constraints exclude it.
 
 Clocks
 ======

@@ -39,6 +39,11 @@ if {$level eq "ldpc_top"} {
 }
 read_verilog $::env(NETLIST)
 link_design $level
+# The ports' delays count from the mean register arrival (at_mean_arrival),
+# which the constraints find only with the tree taken as built. Without it
+# they counted from the ideal edge, and T13's scan inputs read -494 to -580
+# ps of hold at the partitions' pins.
+set ::clock_tree_built 1
 read_sdc flow/sdc/${level}_func.sdc
 read_spef $::env(SPEF)
 set_propagated_clock [all_clocks]

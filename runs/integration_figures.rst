@@ -220,19 +220,39 @@ spine but 3.5 um, and none in the chip's bands. The hub's centre is 1.0 um
 west of the spine's centre line, so the east copies' pins are about 2 um
 farther from it than the west copies', the reverse of T5.
 
-For the partitions' ``scan_in`` pins the timing script prints hold slacks
-of -494.1 to -580.2 ps at SS, -370.7 to -451.3 ps at TT and -303.1 to
--379.7 ps at FF, no setup path (the functional constraints exclude it),
-and an outside part of ``-inf``. These are not the ports' hold margins.
-``flow/integration_timing.tcl`` reads the constraints before it propagates
-the clocks, so ``at_mean_arrival`` in the top's functional constraints
-returns the clock without a reference pin, and the top ports' minimum input
-delay of 0 ps counts from the ideal clock edge instead of the top's mean
-arrival (713.9 ps at SS). The paths from the partitions' ``scan_out`` pins
-to the top's ports read +567.1 to +1,099.5 ps of hold for the same reason.
-The integration notes keep the scan ports out of the boundary table, as
-for T5. The other groups run between registers of the top and of the
-partition, so the reference does not enter their figures.
+For the partitions' ``scan_in`` pins the timing script first printed hold
+slacks of -494.1 to -580.2 ps at SS, -370.7 to -451.3 ps at TT and -303.1
+to -379.7 ps at FF. These were not the ports' margins: the script read the
+constraints without taking the clock tree as built, so ``at_mean_arrival``
+in the top's functional constraints returned the clock without a reference
+pin, and the top ports' minimum input delay of 0 ps counted from the ideal
+clock edge instead of the top's mean arrival (713.9 ps at SS). The paths
+from the partitions' ``scan_out`` pins to the top's ports read +567.1 to
++1,099.5 ps for the same reason. The script now sets ``clock_tree_built``
+before it reads the constraints, and the same three
+sessions give for the scan pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - hold at the partitions' ``scan_in`` (ps, four copies)
+     - hold from their ``scan_out`` to the ports (ps)
+   * - SS
+     - 86.9, 112.4, 143.9, 173.0
+     - 224.4, 290.9, 410.1, 432.5
+   * - TT
+     - 34.3, 50.1, 93.1, 114.9
+     - 199.3, 246.8, 341.6, 360.5
+   * - FF
+     - 24.5, 34.7, 84.1, 101.0
+     - 162.9, 197.8, 277.4, 291.9
+
+Every other boundary line and every clock line of the three sessions is
+the same as before the change. The other groups run between registers of
+the top and of the partition, so the reference does not enter them. At
+the partition level the script prints only clock arrivals, which the
+change does not touch.
 
 The top's timing views of T13 give ``min_clock_tree_path`` above
 ``max_clock_tree_path`` on ``core_clk`` at every corner (528.5 and
@@ -253,8 +273,6 @@ Not measured on T13
   flops) beside them.
 - Flat timing across both levels (``tools/flat_timing.sh``). The notes give
   T5's.
-- The hold of the partitions' scan inputs in the functional mode against
-  the top's mean arrival, and the scan paths at the partition boundary in
-  the shift mode.
+- The scan paths at the partition boundary in the shift mode.
 - Why 14 of the 116,959 signal nets have no routed wire in the final
   check's count (the check passes).
