@@ -1,0 +1,87 @@
+==================================
+Release 1.0 run (P14 and T14)
+==================================
+
+The release is built once from a clean checkout of main with an empty build
+folder, by the command of the README's release section::
+
+   make signoff PARTITION_RUN=P14 TOP_RUN=T14 PARTITION_THREADS=8 TOP_THREADS=6 \
+       BIG_JOB="<the machine's memory lock>" SIGNOFF_FLAGS="-j 8 --record"
+
+It rebuilds the partition (run P14) and then the top on P14's views (run
+T14), each to GDS and hand-off views, then runs ``signoff run`` on each
+level and the project's own checks. At about 12 hours of machine time, with
+each detailed route, ECO stage and sign-off run holding the memory lock, it
+spans more than one working session. A session's stop ends every run, so
+the same command is started again on the same checkout and build folder,
+and the stages whose signatures are unchanged are kept.
+
+Progress
+========
+
+Started at 16:51 on a clean clone of f1afb59, with the build folder empty.
+While the partition's stages ran, the checkout was moved forward three
+times to later commits of main. Each move changed only files that no stage
+built so far had read, and the stages' signatures were unchanged by it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time
+     - Commit
+     - Changed for the flow
+     - Stage running
+   * - 17:32
+     - 4512532
+     - ``flow/eco.tcl`` (the clock balancing of each ECO round at the top)
+     - partition global route
+   * - 18:34
+     - 54d4e4f
+     - ``flow/Makefile``, the top's ECO rounds (4)
+     - partition waiting for the lock before its detailed route
+   * - 18:44
+     - 32bb6ac
+     - ``flow/views.tcl`` (the ``.arrival`` file of a level with two clocks)
+     - partition detailed route
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of P14
+     - Ended
+     - Result
+   * - synthesis to scan stitching
+     - 17:07
+     - every database the same, byte for byte, as the clean rebuild P13R
+       (commit c7f24ce), which gave P11's
+   * - clock tree
+     - 17:15
+     - log the same as P13R's, database not (935 bytes differ, same size)
+   * - global route
+     - 17:37
+     - setup -67.9 ps (TNS -0.12 ns), hold -3.8 ps; P13R +4.2 ps and
+       +10.2 ps
+   * - detailed route
+     - 19:31
+     - 1 marker after 20 passes (29,951 after the first), 966,068 um of
+       wire, 1,026,763 vias, 46.5 minutes, peak 31.7 GB; P11 and P13R 0
+       markers after 8 passes
+
+The run was stopped at 19:31, when the partition's detailed route had
+ended, before its ECO stage took the memory lock: the four ECO rounds (about
+2.3 hours) could not end before the session's stop, and the lock was needed
+for the top's sign-off run of T13. ``make signoff`` with the same settings
+resumes it at the partition's ECO stage.
+
+The partition does not repeat P13R from the clock tree on. The clock tree
+stage reads the same scan database and prints the same log, line for line
+but for times, yet its database differs. The global route on it then makes
+one more pin via (603,742 against 603,741) and ends without the congestion
+warning that P13R's gives, and its setup repair starts from -277.2 ps
+where P13R's started from -146.6 ps (1,361 endpoints against 969). The
+stage ends at -67.9 ps after the hold repair's 1,347 buffers (P13R: 315).
+The clock tree stage's text for the partition changed between c7f24ce and
+f1afb59 only in comments and in lines that run at the top alone, and its
+thread count (8) is P13R's, so the cause of the difference has not been
+found. P13 (signed off) resumed from P11's routed database, so the
+partition of release 1.0 is a new result that needs its own sign-off run.
