@@ -439,17 +439,36 @@ proc nets_cut_over_pins {} {
 # slack, and none where that leaves no stage. In P12's first round the
 # u_inflight.get_sel leaf, 45.6 ps early with 17.0 ps of outgoing slack,
 # took two stages, and its path to pnew_q[328] ended the rounds at -6.4 ps.
-proc mean_register_arrival {} {
-  global block
+proc mean_register_arrival {registers} {
   set total 0.0
-  set number 0
-  foreach inst [$block getInsts] {
-    if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
-      set total [expr {$total + [get_property [sta::find_pin "[$inst getName]/CLK"] arrival_max_rise]}]
-      incr number
-    }
+  foreach inst $registers {
+    set total [expr {$total + [get_property [sta::find_pin "[$inst getName]/CLK"] arrival_max_rise]}]
   }
-  return [expr {$total / $number}]
+  return [expr {$total / [llength $registers]}]
+}
+
+# the clock port that a register's clock pin comes from, through buffers,
+# inverters and clock gates ("" where the trace ends elsewhere)
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set cell [$driver getInst]
+    set input [$cell findITerm [expr {[regexp {^ICG} [[$cell getMaster] getName]] ? "CLK" : "A"}]]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
 }
 
 proc pad_early_leaves {registers skip mean window_ps out_margin_ps tag label} {
@@ -678,10 +697,34 @@ if {[info exists ::env(ECO_ROUND)]} {
   set leaves_moved 0
   set gates_resized 0
   set balanced_nets {}
-  if {$level eq "ldpc_partition"} {
+  # At the top the same runs on core_clk's registers. T13's first two rounds
+  # sized the crossbar's stage 4 cones to +5.4 ps on estimates and read -51.3
+  # ps when extracted. The paths start at the ungated u_crossbar.delta_d4
+  # registers and end on the gated stage 4 branches, which meet the ungated
+  # tree only at its root, so the derates act on some 450 ps of clock path
+  # that the two do not share: launch at 739.8 ps, the capture's early
+  # arrival at 630.8 ps where its branch's late arrivals lie at 702.8 to
+  # 741.5 ps, and 30.9 ps given back. The stage 4 registers keep 287 to 430
+  # ps of outgoing slack, so their branches are delayed by pad_slow_gates.
+  if {$level in {ldpc_partition ldpc_top}} {
     source flow/clock_leaves.tcl
-    set ports [port_registers]
-    set gates_resized [upsize_late_gates $ports [mean_register_arrival] 25 eco${round}_gate]
+    # The registers of the balanced clock: every register of the partition,
+    # and core_clk's at the top, whose ring_clk registers hang on a tree of
+    # their own at about 120 ps at SS.
+    set clocked {}
+    foreach inst [$block getInsts] {
+      if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
+          && ($level eq "ldpc_partition" || [clock_port $inst] eq "core_clk")} {
+        lappend clocked $inst
+      }
+    }
+    set ports {}
+    foreach inst [port_registers] {
+      if {$level eq "ldpc_partition" || [clock_port $inst] eq "core_clk"} {
+        lappend ports $inst
+      }
+    }
+    set gates_resized [upsize_late_gates $ports [mean_register_arrival $clocked] 25 eco${round}_gate]
     incr gates_resized [pad_slow_gates $ports 100 eco${round}]
     if {$gates_resized > 0} {
       estimate_parasitics -placement
@@ -689,19 +732,13 @@ if {[info exists ::env(ECO_ROUND)]} {
         read_spef -corner $corner build/$level/eco_round${round}_before.spef
       }
     }
-    set mean [mean_register_arrival]
+    set mean [mean_register_arrival $clocked]
     set port_nets [dict create]
     foreach inst $ports {
       dict set port_nets [[[$inst findITerm CLK] getNet] getName] 1
     }
-    set others {}
-    foreach inst [$block getInsts] {
-      if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
-        lappend others $inst
-      }
-    }
     incr leaves_moved [pad_early_leaves $ports {} $mean 45 30 eco${round}_port "[llength $ports] port registers"]
-    incr leaves_moved [pad_early_leaves $others $port_nets $mean 40 30 eco${round}_inner "the other registers"]
+    incr leaves_moved [pad_early_leaves $clocked $port_nets $mean 40 30 eco${round}_inner "the other registers"]
 
     # The timer's parasitics came from the extraction, which knows none of
     # the new clock nets, and the estimator then stopped on EST-0104, also
