@@ -84,7 +84,8 @@ lappend views $liberty
 # clocks are ideal), is written beside the view for the top's balance.
 set file [open $view_dir/${level}_$corner.arrival w]
 puts $file "# mean clock arrival (ps) at the registers of $level, corner $corner, from the $stage database (flow/views.tcl)"
-foreach clock [lsort [get_full_name [all_clocks]]] {
+# (get_full_name takes one object: the top has two clocks)
+foreach clock [lsort [lmap clock [all_clocks] {get_full_name $clock}]] {
   puts $file [format "%s %.1f" $clock [mean_clock_arrival $clock]]
 }
 close $file

@@ -258,4 +258,125 @@ added, 44 swapped in place and 2,359 nets to route again. Its detailed
 route was at 60% of its first pass (1,340 markers, 43.5 GB) at 15:04; the
 first pass ended with 2,926 markers and the second was at 30% (2,216) at
 15:18, and the stage was ended by the session's stop before the round's
-database was written. No figure after the ECO route exists.
+database was written.
+
+The router in that session held 43.5 to 45.1 GB of the machine's 47 GB,
+where the route stage alone peaked at 41.9 GB: the round's session also
+held the timer with the extracted parasitics of both corners (7.2 GB before
+the router started, against 2.2 GB in the route stage). Each round's
+detailed route now runs in a session of its own (``ECO_ROUTE``), which the
+rounds' loop starts after the round's repair session has ended and which
+reads the round's database with its global routes (commit a7415c9). A
+first try started the route session from inside the repair session, which
+would have held both; it was stopped in its extraction and replaced before
+any route ran.
+
+ECO stage, rounds 1 and 2
+=========================
+
+Started again at 15:33 on ``routed.odb`` (``make route``, two rounds, 6
+threads, commit a7415c9 on this run's branch), it ended at 17:30:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Repair (its session)
+     - Detailed route (its session)
+     - Extracted after the round
+   * - 1
+     - 3 of 14 slow nets buffered; setup to +5.4 ps and hold to +10.0 ps
+       on estimates; 1,176 cells added, 44 swapped, 2,359 nets (67 more
+       cut over a pin) to route again; 6 minutes
+     - 44.0 minutes, 0 markers after 8 passes (2,926 after the first),
+       peak 41.3 GB
+     - setup -51.3 ps (TNS -3.5 ns), hold +5.8 ps, no slow net
+   * - 2
+     - 277 cells swapped in place, 14 added, 95 nets (18 more cut over a
+       pin) to route again
+     - 49.7 minutes, 0 markers (7,143 after the first pass)
+     - setup -5.9 ps (TNS -0.0 ns), hold +10.0 ps, 2 nets with far loads
+       over the slew limit
+
+The stage keeps the round whose database reads best, with no far load
+over the slew limit ranked first, so it took round 1's database (setup
+-51.3 ps) over round 2's (-5.9 ps, 2 slow nets). The first round's repair
+gives the same counts as in the session before (1,176 added, 2,359
+nets).
+
+Why the crossbar's stage 4 fails when extracted
+===============================================
+
+Round 1 sized the stage 4 cones to +5.4 ps on estimates, and the
+extraction read -51.3 ps. A timing session on round 1's database with the
+extraction that round 2 made (``report_checks`` with the clock paths in
+full) shows the worst path from ``u_crossbar.delta_d4[0]`` (ungated, on
+the tree of the top's own registers) to ``g_slice[1].stage4_q[311]`` (on
+the gated stage 4 branch of slice 1):
+
+- launch clock 739.8 ps, data 923.4 ps (11 AO22 levels behind the
+  ``delta_d4`` fan-out tree, whose last buffer drives 129 loads);
+- capture clock, early, 630.8 ps. The two clock paths share only the
+  root and its pad stages (to 287 ps); the capture runs through the gated
+  branch's own tree from ``clkbuf_0_core_clk``, the launch through the
+  register tree from ``delaybuf_31_core_clk``, so about 450 ps of each is
+  derated, and 30.9 ps come back as reconvergence pessimism.
+
+The mean late arrivals per branch (same session) are close: the ungated
+registers 744.1 ps, slice 1's stage 4 branch 725.6 ps (702.8 to 741.5), so
+the branches are balanced and the miss is the derates on the unshared
+clock path. The stage 4 registers keep 287 to 430 ps of outgoing slack in
+every slice, which is what the partition's ECO rounds use: a gated branch
+that fails on the way in and has ample slack on the way out is delayed as
+a whole by BUFx4 stages ahead of its gate. The stage's clock balancing
+(late port gates, slow gated branches, early leaves) ran at the partition
+only; it now runs at the top too, on core_clk's registers (commit
+4512532; the ring_clk registers stand at about 120 ps on a tree of their
+own). A dry run of that code on round 1's database, nothing written, pads
+the stage 4 gates of slices 0, 1, 2 and 3 by 2, 2, 2 and 1 stages and 15
+early leaves (none of the 236 port registers is beyond 45 ps of the mean,
+751.7 ps), and reads setup -10.9 ps (on the ungated branch) and hold
+-10.6 ps before the round's repairs.
+
+ECO stage, round 3
+==================
+
+Round 3 starts from round 2's database (``make route ECO_FIRST_ROUND=3
+ECO_ROUNDS=3 ECO_INPUT=eco_round2_routed``, commit ba3b3bc on this run's
+branch, which carries 4512532), at 17:37.
+
+Round 3's repair session read its input as round 2 had left it (setup
+-5.9 ps, TNS -0.0 ns, hold +10.0 ps, 2 nets over the slew limit) and:
+
+- padded the stage 4 gates of slices 0, 1 and 2 by one BUFx4 stage each
+  (setup in -5.9, -5.1 and -3.0 ps; outgoing 287.4, 364.0 and 411.2 ps);
+  slice 3's branch did not fail on the way in;
+- padded 4 early leaves; none of the 236 port registers lay beyond 45 ps
+  of the mean (749.7 ps; the port registers from -18.3 to +36.9 ps of it);
+- its electrical repair buffered the two slow nets (``net22727`` and
+  ``net24556``, a BUFx10 each driving 154 crossbar AO22 inputs, 354.7 ps
+  at SS when extracted), so the stage's own split of far loads found
+  nothing left to split ("0 of 2");
+- sized 2 cells for setup (+6.4 ps on estimates) and added 7 hold
+  buffers (+10.0 ps): 16 cells added, 2 swapped, 28 nets (10 more cut
+  over a pin) routed again.
+
+Its detailed route took 38.5 minutes (peak 41.2 GB) and ended with 0
+markers (221 after the first pass). Extracted, the round's database reads
+setup -1.9 ps (TNS -3.0 ps, 2 endpoints: ``g_slice[3].stage4_q[289]``
+from ``delta_d4[1]``, and one more at -1.1 ps), hold +4.8 ps at FF, and no
+net with far loads over the slew limit, so the stage kept it and filled
+it (18:27). The stage 4 branch of slice 3, which the repair had read at
++2.8 ps on estimates, is the one that now misses; a fourth round would
+pad it (it keeps 429 ps of outgoing slack). The default is now four rounds
+at the top (commit 54d4e4f).
+
+The GDS step after the stage (``make gds`` without the round's
+``ECO_FIRST_ROUND``, ``ECO_ROUNDS`` and ``ECO_INPUT``) found the ECO
+stage's signature changed, since those settings are part of it, and
+started the stage again from round 1 with the defaults. It was stopped
+after 8 minutes, in round 1's detailed route; round 1's database of that
+restart was lost (rounds 2 and 3 and the final database were not touched).
+The signature was written again with round 3's settings and given its
+earlier date, every signature of the level was checked unchanged, and
+every later step names the same settings.
