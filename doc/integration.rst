@@ -11,20 +11,19 @@ layout. The function and the ports are given in the Gomeisa-LDPC decoder
 specification and the Gomeisa-LDPC interface specification.
 
 The partition is signed off (run P13, SIGNOFF PASS). The top is not. Its
-last complete sign-off run (T5) ends SIGNOFF FAIL, and every open item
-stands on the pending list of the sign-off configuration with its figure.
-Run T13, the top built on P13's hand-off views, has been through its ECO
-stage and fill. With the ECO stage's last extraction it misses setup by
-1.9 ps at SS on two endpoints of the crossbar's stage 4 and meets hold at
-FF by 4.8 ps, and its sign-off run has not reported yet.
+latest sign-off run, on run T13 (the top built on P13's hand-off views),
+ends SIGNOFF FAIL with 17 checks passing, and every open item stands on the
+pending list of the sign-off configuration with its figure: setup misses
+by 1.9 ps at SS on two endpoints of the crossbar's stage 4, the clock-pin
+slew reaches 108.8 ps at TT, and the static drop reaches 6.65% on VDD and
+8.83% on VSS against the top's 2.25%.
 
 The figures below are taken from the runs of the runs table (Runs): run
 P13 for the partition's clocks, static drop, power and scan, run P7 for the
 rest of the partition, run T13 for the top's outline, pins, channels, M7
-use, boundary budgets and clock insertion, and run T5 for what T13 has not
-measured yet (the top's sign-off timing, static drop, power, scan shift and
-flat timing across both levels). Each of these T5 figures is marked as
-T5's where it appears. P13 keeps P7's outline, pins and supply pins exactly
+use, boundary budgets, clock insertion, sign-off timing, static drop,
+power, scan shift and flat timing, and run T5 for what T13 has not measured
+yet. Each of these T5 figures is marked as T5's where it appears. P13 keeps P7's outline, pins and supply pins exactly
 (``flow/integration_outline.tcl`` on P13's final database), and T13
 contains P13's views and layout. T5 contains the partition of run P6, whose
 outline and pins are those of P7 except the input ``seq_p2_last``, which P7
@@ -256,13 +255,19 @@ clock, with a ``BUFx4`` driving each input and 10 fF on each output.
      - held at 0
      - held at 1
 
-T13's sign-off run has not reported yet, so the port figures are still
-T5's. On T5 the sign-off run misses setup at these ports by up to 245 ps
-(``scan_part_in[10]`` over an unbuffered port wire) and hold by 118 ps at the
-``rx_`` inputs, as the pending list gives. Flat timing across both levels
-(``tools/flat_timing.sh``) is also still T5's, with the partition of P6
-inside. It misses setup by 443.9 ps and hold by 134.6 ps in the functional
-mode at SS. It has not been run on T13.
+On T13 the sign-off run meets every port at every corner: the worst
+output setup slack is +68.8 ps at SS (``pay_status[1]``) and the worst
+output hold +50.6 ps at FF (``ring_out_write``), and the two endpoints that
+miss setup at SS lie inside the crossbar. T5 had missed setup by 245 ps at
+``scan_part_in[10]`` and hold by 118 ps at the ``rx_`` inputs. Flat timing
+across both levels (``tools/flat_timing.sh``, each level's netlist and
+extracted parasitics, T13 with P13) misses setup by 1.9 ps in the
+functional mode at SS, on the two endpoints that the top's own timing
+misses, and hold by 12.2 ps at SS (``u_partition_2/xout_data[78]`` into
+``u_crossbar.g_slice[2].stage3_q[78]``, -232 ps in all), where the top
+timed on the partition's views reads +6.2 ps. At FF it meets setup by
+189.8 ps and hold by 4.8 ps. T5 with P6 had missed setup by 443.9 ps and
+hold by 134.6 ps.
 
 Channels and the chip's M7 tracks
 =================================
@@ -591,13 +596,14 @@ SRAMs, with extracted parasitics and without derates
 The sign-off runs measure the mean arrival at the registers (SRAMs apart) as
 485.6, 375.0 and 311.1 ps for the partition (P13; its views' ``.arrival``
 files, from the views' own extraction, give 478.0, 370.2 and 307.7 ps) and
-727.9, 551.9 and 452.4 ps at the top (T5, ``core_clk``), with 99.7, 73.3
-and 58.8 ps for ``ring_clk``, at SS, TT and FF. The top's figures are still
-T5's, because T13's sign-off run has not reported yet. T13's views'
-``.arrival`` files give 666.2, 503.4 and 410.7 ps for ``core_clk`` and
-93.1, 70.9 and 58.2 ps for ``ring_clk``. That is 47.7, 27.8 and 18.5 ps
-below the table's means for ``core_clk``, where the partition's views
-differ from the table by 14 ps at SS. The cause has not been found.
+706.5, 526.0 and 425.2 ps at the top (T13, ``core_clk``), with 111.5,
+81.8 and 65.5 ps for ``ring_clk``, at SS, TT and FF (T5: 727.9, 551.9 and
+452.4 ps). T13's views' ``.arrival`` files give 666.2, 503.4 and 410.7 ps
+for ``core_clk`` and 93.1, 70.9 and 58.2 ps for ``ring_clk``. The table's
+means are the timer's latest arrivals, while the sign-off measure and the
+``.arrival`` files take the middle of the earliest and the latest arrival,
+which the derates set apart. Part of the gap may also come from the views'
+own extraction; this has not been separated.
 
 The partition's timing views of P7 give ``min_clock_tree_path`` and
 ``max_clock_tree_path`` of 357.0 and 499.2 ps at SS, 271.5 and 396.2 ps at
@@ -738,10 +744,11 @@ levels because their drops add:
      - Measured, static (estimate)
    * - ``ldpc_top``
      - 2.25%
-     - not measured. T13's sign-off run, which makes the power check and
-       the IR analysis that takes its activity, has not reported yet. On T5
-       they could not run, because its netlist has its ports split into
-       bits
+     - **6.65%** on VDD (46.6 mV) and **8.83%** on VSS (61.8 mV) at
+       ``clkbuf_port_7``, at the west end of the channel between
+       ``u_partition_2`` and ``u_partition_0`` (T13). Binned by 50 um the
+       spine reads 1.4% to 3.2%, the west channel 4.2% to 6.7% and the
+       east channel 1.7%. The top's grid is to be strengthened
    * - ``ldpc_partition``
      - 0.75%, from its M6 pins
      - 0.731% on VDD (5.12 mV) at the clock entry buffer beside the
@@ -781,7 +788,8 @@ SRAM at full activity at the figures below, which are estimates:
 
 The partition's power on the bench's sustained run is 85.8 mW at TT (P13,
 sign-off power check, *estimate* because of the SRAM figures). The top's
-has not been measured yet, for the same reason as its IR drop.
+is 73.8 mW at TT on the same run (T13, *estimate*), which counts the
+partitions at what their Liberty views and the configuration state.
 
 Scan
 ====
@@ -822,13 +830,13 @@ A load or unload of every chain therefore takes 2,519 shift cycles, 25.19
 us, on T5. The top's chain figures in the table are still T5's. The scan
 stage of T13 reports 20,465 scan flops (20,284 on ``core_clk``, 181 on
 ``ring_clk``) in 9 chains of 181 to 2,536 flops, which makes a load 2,536
-shift cycles, 25.36 us. The shift test, which would confirm the chains on
-the final netlist, has not run on T13.
+shift cycles, 25.36 us.
 The shift test (``tests/scan/run.sh``) passes on the final netlists: 8 of 8
-chains of the partition (P13) and 41 of 41 at the top (T5 with the
-partition of P6). The shift mode's worst setup slack at SS with extracted
-parasitics is +3.61 ns in the partition (P13) and +131 ps at the top (T5,
-not measured on T13). Its hold slack is that of the functional mode.
+chains of the partition (P13) and 41 of 41 at the top (T13 with P13's
+netlist). The shift mode's worst setup slack at SS with extracted
+parasitics is +3.61 ns in the partition (P13) and +191.3 ps at the top
+(T13, a functional path of the register ring; the scan outputs keep
++4.29 ns). Its hold slack is that of the functional mode.
 
 The scan outputs carry data only in the ``shift`` mode, and the chip must
 not capture them in the functional mode. The functional constraints of the

@@ -261,18 +261,18 @@ The top's timing views of T13 give ``min_clock_tree_path`` above
 18.5 ps below the timer's means on the ECO stage's extraction (for the
 partition the gap is 14 ps at SS). Neither cause has been found.
 
+Measured later on T13
+---------------------
+
+T13's sign-off run, its scan shift test and flat timing across both levels
+were made after the figures above; their results are in the record of run
+T13, and the integration notes carry them (port timing, mean arrivals,
+static drop, power, scan chains, flat timing).
+
 Not measured on T13
 -------------------
 
-- The sign-off run (port timing, clocks, crossing, electrical checks, DRC,
-  LVS), which has not reported yet. The integration notes keep T5's
-  sign-off figures and say so.
-- The top's static IR drop and power, which the sign-off run makes.
-- The scan shift test on T13's final netlist. The chain lengths in the notes
-  are T5's, with the scan stage's report of T13 (9 chains, 181 to 2,536
-  flops) beside them.
-- Flat timing across both levels (``tools/flat_timing.sh``). The notes give
-  T5's.
-- The scan paths at the partition boundary in the shift mode.
+- The scan paths at the partition boundary in the shift mode, apart from
+  the sign-off run's shift-mode timing of the whole top.
 - Why 14 of the 116,959 signal nets have no routed wire in the final
   check's count (the check passes).

@@ -283,13 +283,23 @@ report. Records of the runs that decided something follow the table.
      - not measured
    * - T13
      - top
-     - commit 229f99b (merged as bd57517), partition views of P13, output stage at the east spine end, bulk flavour swap after the tree, tree balanced on the partition's mean
-     - detailed route (ECO stage started, ended by the stop in its first round's route; fill and sign-off not run)
-     - +5.4 (global route, after repair)
-     - 0
-     - +9.9 (FF, global route; +11.0 at the clock tree after 7,679 hold buffers)
+     - commit 84092e4 (merged in 040c96b), partition views of P13, output stage at the east spine end, bulk flavour swap after the tree, tree balanced on the partition's mean, three ECO rounds (the clock balancing of the rounds from the third)
+     - sign-off run (SIGNOFF FAIL, 17 checks pass; open slack, clocks, ir, levels)
+     - -1.9 (sign-off, SS; 2 endpoints)
+     - -0.003
+     - +4.8 (sign-off, FF)
      - 0 (first global route)
-     - 0 router markers after 8 passes
+     - 0 router markers, drc passed
+     - 17,198 (cell area, sign-off)
+   * - P14
+     - partition
+     - release run, clean clone of f1afb59 moved to 32bb6ac before the stages that the moves changed
+     - detailed route (stopped before the ECO stage)
+     - -67.9 (global route, after repair)
+     - -0.12
+     - -3.8 (global route)
+     - not read
+     - 1 router marker after 20 passes
      - not measured
 
 Every run is at SS with placement parasitics and ideal clocks, before the
@@ -350,8 +360,12 @@ Records
   spine end, on P12's views (``top_t13x.rst``).
 - Run T13: the top on P13's views with the output stage at the east
   channel's spine end, its bare tree against T12's, why its first clock
-  tree stage did not end (the bulk flavour swap), and the tree balanced on
-  the partition's mean register arrival (``top_t13.rst``).
+  tree stage did not end (the bulk flavour swap), the tree balanced on
+  the partition's mean register arrival, the ECO rounds with their route
+  in a session of their own, why crossbar stage 4 fails when extracted,
+  and the first sign-off run of a top since T5 (``top_t13.rst``).
+- Run P14: the release run's partition, which matches P13R through scan
+  stitching and differs from its clock tree on (``release_1_0.rst``).
 - Run P11: the SRAM grid beside the channels, the clock tree balanced on
   M3 estimates, the ECO rounds' leaf balancing on extracted wires and what
   it did to setup, and the sign-off run (``partition_p11.rst``).

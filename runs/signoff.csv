@@ -16,15 +16,16 @@ ldpc_partition,timed_endpoints,55068
 ldpc_partition,wire_length_um,964006
 ldpc_top,bench_cycles_per_codeword,1221
 ldpc_top,bench_cycles_per_iteration,299
-ldpc_top,cell_area_um2,17089.6
+ldpc_top,cell_area_um2,17197.5
 ldpc_top,core_area_um2,212250
 ldpc_top,die_area_um2,216280
-ldpc_top,excepted_endpoints,784
-ldpc_top,exceptions,14
-ldpc_top,hold_slack_ns,-0.117561
+ldpc_top,excepted_endpoints,864
+ldpc_top,exceptions,16
+ldpc_top,hold_slack_ns,0.004817
 ldpc_top,max_delays_ns,1
 ldpc_top,period_ns,1
-ldpc_top,setup_slack_ns,-0.245453
-ldpc_top,synth_cells,92716
-ldpc_top,timed_endpoints,90132
-ldpc_top,wire_length_um,1.50425e+06
+ldpc_top,power_mw,73.8096
+ldpc_top,setup_slack_ns,-0.00193
+ldpc_top,synth_cells,93335
+ldpc_top,timed_endpoints,90582
+ldpc_top,wire_length_um,1.57188e+06

@@ -380,3 +380,110 @@ restart was lost (rounds 2 and 3 and the final database were not touched).
 The signature was written again with round 3's settings and given its
 earlier date, every signature of the level was checked unchanged, and
 every later step names the same settings.
+
+GDS, views and sign-off
+=======================
+
+GDS, views (one corner a session) and the hand-off followed at 18:44
+(``make gds``, ``make views handoff VIEW_STAGE=final RUN=T13``, with round
+3's ECO settings); the first views step stopped on STA-2204 in
+``flow/views.tcl``, whose ``.arrival`` file took ``get_full_name`` of both
+of the top's clocks at once (fixed in 32bb6ac). The hand-off manifest
+names commit 84092e4. The routed picture in the README is this final
+database.
+
+``signoff run signoff/ldpc_top.toml -j 8 --record`` (18:52 to 20:27; it
+waited for the memory lock until 19:31 while the release run's partition
+was routed) ends SIGNOFF FAIL with 17 checks passing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - T13
+   * - slack
+     - open: setup -1.93 ps at SS on 2 of 45,057 endpoints
+       (``delta_d4[1]`` to ``g_slice[3].stage4_q[289]``); hold +6.2 ps at
+       SS, +10.1 ps at TT, +4.8 ps at FF; every TT and FF setup met
+   * - clocks
+     - open: clock-pin slew 108.78 ps at TT on
+       ``u_sample_mover.smp_data3[35]`` (37 of 20,469 pins over 60 ps);
+       port registers within 32.8 ps of the mean at SS (limit 50 ps)
+   * - ir
+     - open: 6.65% on VDD and 8.83% on VSS (limit 2.25%), worst at
+       ``clkbuf_port_7`` (6.6, 203.9 um)
+   * - levels
+     - open: P13's sign-off run predates a change of
+       ``rtl/top/ldpc_payload.v``
+   * - crossings
+     - fail: the 32 ``scan_part_in`` bits into the partitions' scan
+       inputs had no entry (now listed as static, with the reason; a
+       ``--only crossings`` run on T13 then passes, 8 of 8)
+   * - electrical
+     - passes (worst slew 319.9 ps against 320 ps, no capacitance pin
+       over, every port buffered); failed only on its stale pending row
+   * - power
+     - passes, 73.81 mW at TT on the workload; stale pending row
+   * - routing, drc, lvs, gatesim, macros
+     - pass; each failed only on its stale pending row (drc: the deck on
+       446 of 2,226 windows)
+   * - lock, placement, size, grid, structure, design, equiv, bench,
+       coverage, parasitics, corners, constrained, exceptions, sdc, rtl,
+       mutants, goals
+     - pass
+
+The static drop, binned by 50 um, reads 1.4% to 3.2% in the spine, 4.2%
+to 6.7% in the west channel and 1.7% in the east channel, so the top's
+grid is too weak over the spine as well as in the west channel, where the
+port clock buffers stand. The levels check was run again with P13's
+sign-off folder linked under ``build/signoff`` (the same GDS, byte for
+byte) and still stays open, since P13's run read an older
+``rtl/top/ldpc_payload.v``.
+
+The project's own checks on T13's final database and netlists:
+
+- ``flow/check_final.tcl``: pass (SLVT 2.78%, utilization 55.15%,
+  channels 10.296 um, M7 33.33% with no signal wire in the bands);
+- ``tests/scan/func_false_path.tcl``: 80 scan ports, 0 failures;
+- ``tests/scan/run.sh`` on T13's and P13's final netlists: 41 chains
+  shift (2,736 cycles), once P13's chain list was copied beside its
+  netlist (the first try stopped on the missing file);
+- ``tools/flat_timing.sh`` with P13's sign-off folder for the partition
+  (``PARTITION_OUT``): see below.
+
+Flat timing (``PARTITION_OUT=<P13's sign-off folder> TOP_OUT=<T13's>
+tools/flat_timing.sh``, both netlists and each level's extracted
+parasitics, the four partitions by path, 4 to 4.5 minutes a session; the
+first try stopped because the script looks for the partition's sign-off
+folder in the top's build folder):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup (ps)
+     - Hold (ps)
+   * - func SS
+     - **-1.9** (TNS -3.0)
+     - **-12.2** (TNS -232.2)
+   * - func FF
+     - +189.8
+     - +4.8
+   * - shift SS
+     - +191.3
+     - **-12.2** (TNS -232.2)
+   * - shift FF
+     - +577.5
+     - +4.8
+
+The setup miss is the top's own. The hold miss at SS is
+``u_partition_2/xout_data[78]`` into ``u_crossbar.g_slice[2].stage3_q[78]``,
+where the top timed on P13's views reads +6.2 ps at SS, so the views and
+the flat netlist disagree by about 18 ps on the partition's outputs into
+the crossbar. T5 with P6 read -443.9 and -134.6 ps.
+
+Left open on T13: setup at SS (a fourth ECO round), the clock-pin slew at
+TT, the top's grid (static drop), the levels check (a partition sign-off
+run on the current RTL) and the flat hold at SS. The release run (P14 and
+T14) builds the top from the current scripts, with the ECO stage's clock
+balancing from its first round and four rounds.

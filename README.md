@@ -17,14 +17,11 @@ both levels.
 
 ![the top level after detailed routing: four partitions (R0, MY, MX, R180) around the spine with the hub, burst buffers and matrix memory](runs/ldpc_top_routed.png)
 
-The picture is the top after detailed routing, before the ECO stage and
-fill (run T13 of the runs table in `runs/`, on the views of partition run
-P13), with the partitions as their abstracts. It was drawn by
-`flow/picture.py` from a DEF written from T13's `routed.odb`; `make
-routed-picture` draws the same from the final database once the ECO stage
-has run. The placed top of the same run is `runs/ldpc_top_placed.png`; the
-report excerpt beside it (`runs/ldpc_top_placed.txt`) is still that of run
-T4.
+The picture is the top after its ECO stage and fill (run T13 of the runs
+table in `runs/`, on the views of partition run P13), with the partitions
+as their abstracts, drawn by `flow/picture.py` (`make routed-picture`). The
+placed top of the same run is `runs/ldpc_top_placed.png`; the report
+excerpt beside it (`runs/ldpc_top_placed.txt`) is still that of run T4.
 
 ## Targets and results
 
@@ -39,21 +36,21 @@ T4.
 | no control output unknown after reset (four-state) | none | none, known from the first edge in reset | `tests/reset_x/run.sh`, d9fde93 |
 | partition cells (plan 24,000; setting 48,000) | 72,000 synthesized | 66,600 | `signoff run --only size`, d9fde93 |
 | top cells (setting 92,000) | the setting's allowance | 92,982 synthesized, `size` passes | `signoff run --only size`, synthesis of run T6 (0c3c952) |
-| SLVT share | at most 32% | 6.13% partition (P13), 5.62% top (T5), routed | `flow/check_final.tcl`, runs P13, T5 |
+| SLVT share | at most 32% | 6.13% partition (P13), 2.78% top (T13), routed | `flow/check_final.tcl`, runs P13, T13 |
 | partition utilization, scan flops included | 54% | 54.66% placed (P6), 58.70% routed (P13) | runs P6, P13 |
-| top utilization | 52% | 51.87% placed (T4), 54.62% routed (T5) | runs T4, T5 |
-| plain channels | at most 12 um | 10.824 um | run T5, final check |
-| M7 tracks left to the chip | a third | 33.33%, no signal wire in the bands | run T5, final check |
+| top utilization | 52% | 51.87% placed (T4), 55.15% routed (T13) | runs T4, T13 |
+| plain channels | at most 12 um | 10.296 um | run T13, final check |
+| M7 tracks left to the chip | a third | 33.33%, no signal wire in the bands | run T13, final check |
 | partition pins of four copies on M4 tracks | all | 4,420 of 4,420 | run T4 |
 | scan chains | one per domain, stitched by location | partition 8 of 1,589 or 1,590; top 8 of 2,519 and 1 of 181 | runs P5, T4 |
 | placed WNS at SS, scan flops, partition | -50 ps or better | +4.3 ps worst slack, TNS 0 | run P5, e8a57a9 |
 | placed WNS at SS, scan flops, top | -50 ps or better | +24.5 ps worst slack, TNS 0 | run T4, 229bdd3 |
-| routed, router markers | 0 | partition 0 (run P13); top 0 (run T13, before its ECO stage; T5) | runs P13, T13, T5 |
+| routed, router markers | 0 | partition 0 (run P13); top 0 (run T13, after its ECO stage) | runs P13, T13 |
 | setup / hold with extracted parasitics, partition | 0 ps | +1.2 ps / +9.2 ps (sign-off, SS / TT); before the ECO rounds -46.2 / -9.8 ps | run P13 at 79be265, `signoff run` (P12: -6.4 ps on 1 endpoint; P11: -121.9 ps on 488) |
-| setup / hold with extracted parasitics, top | 0 ps | -245 ps / -118 ps (sign-off, SS; partition views of P6) | run T5, `signoff run` |
-| flat timing, both netlists, func SS / FF | 0 ps | setup -443.9 / -326.8 ps, hold -134.6 / -99.5 ps (P6 inside T5) | `tools/flat_timing.sh`, runs P6, T5 |
-| scan shift on the final netlist | every chain | partition 8 of 8 (P13); top 41 of 41 (9 own, 32 through the partitions; T5 with P6) | `tests/scan/run.sh`, runs P13, T5 |
-| full `signoff run` | SIGNOFF PASS | partition SIGNOFF PASS, 28 checks (P13); top SIGNOFF FAIL, 16 pass (T5) | runs P13 (`runs/partition_p13.rst`), T5 (`runs/routing.rst`) |
+| setup / hold with extracted parasitics, top | 0 ps | -1.9 ps (2 endpoints) / +4.8 ps (sign-off, SS / FF; partition views of P13) | run T13 at 84092e4, `signoff run` (T5: -245 / -118 ps) |
+| flat timing, both netlists, func SS / FF | 0 ps | setup -1.9 / +189.8 ps, hold -12.2 / +4.8 ps (P13 inside T13; T5 with P6: -443.9 / -326.8 and -134.6 / -99.5 ps) | `tools/flat_timing.sh`, runs P13, T13 |
+| scan shift on the final netlist | every chain | partition 8 of 8 (P13); top 41 of 41 (9 own, 32 through the partitions; T13 with P13) | `tests/scan/run.sh`, runs P13, T13 |
+| full `signoff run` | SIGNOFF PASS | partition SIGNOFF PASS, 28 checks (P13); top SIGNOFF FAIL, 17 pass, open slack, clocks, ir and levels (T13) | runs P13 (`runs/partition_p13.rst`), T13 (`runs/top_t13.rst`) |
 
 ## State
 
@@ -76,41 +73,53 @@ and a rebuild of the partition from an empty folder on main's scripts
 (P13R) gives P11's stage reports byte for byte through global route; its
 detailed route also ends with 0 markers, with 0.01% more wire than P11's,
 so the rebuild is not byte-identical after global route, and its ECO stage
-has not been run.
+has not been run. The release run's partition (P14, from an empty folder
+at f1afb59) matches P13R byte for byte through scan stitching, but its
+clock tree database differs although its log does not, and from there it
+diverges: setup -67.9 ps after its global route stage (P13R +4.2 ps) and 1
+router marker after 20 passes (`runs/release_1_0.rst`). The cause has not
+been found.
 
 P12 (`runs/partition_p12.rst`) ran the same rounds without the outgoing
 slack bound and missed setup by 6.4 ps on one endpoint, launched by the
 port register `u_inflight.get_sel`, whose leaf its first round had padded
 by two stages on 17 ps of outgoing slack.
 
-The top was taken through global route as run T12 on P11's views
-(`runs/top_t12.rst`): its port registers hang on leaves of their own at
-the mean, its setup repairs are bounded, and its global route has no
-overflow (setup -15.0 ps on `pay_ready` into `pay_data`, hold +6.4 ps). Its
-detailed route was stopped in the third pass (7,614 markers) to free the
-memory for a partition sign-off. Run T13x (`runs/top_t13x.rst`, on P12's
-views) places the payload link's output stage at the east channel's spine
-end, which raises `pay_ready` into `pay_data` from +43.2 to +122.4 ps at
-placement. Run T13 builds the top on P13's views with that placement
-(`runs/top_t13.rst`). Its first clock tree stage had not ended after 2 h
-13 min, in a setup repair at about 2 s an iteration on the crossbar's AO22
-chains, which lose about 40 ps to the derates on the 850 ps tree; the
-stage now swaps every RVT cell under 20 ps of slack to LVT in one step
-before the repair. Its hold repair then stopped at -49.9 ps after 11,699
-buffers on the partitions' outputs into the crossbar, because the top was
-balanced on the partition's latest register (616.3 ps), 138 ps after its
-mean; the partition's port budgets count from the mean, which the views
-now carry (`.arrival`, 478.0 ps at SS on P13), and the top is balanced on
-it. T13's clock tree stage then took 20.7 minutes (setup +24.4 ps, hold
-+11.0 ps after 7,679 hold buffers) and its global route reads setup
-+5.4 ps and hold +9.9 ps with no overflow. Its detailed route ended with
-no marker after 8 passes (1 h 57 min, 41.9 GB), the first routed top on
-current scripts. Extracted, before the ECO stage, it reads setup -61.9 ps
-(322 endpoints, crossbar stage 4 behind the `delta_d4` fan-out tree), hold
--12.4 ps at FF (202 endpoints, `u_loader.ld_data`) and 143 pins over the
-slew limit (worst 373.9 ps). Its ECO stage was started and ended by the
-session's stop in its first round's detailed route; fill and the sign-off
-run have not been run, so the top has had no sign-off run since T5.
+The top's latest run, T13 (`runs/top_t13.rst`), is built on P13's views
+and has had a full sign-off run, the first on a top since T5. It ends
+SIGNOFF FAIL with 17 checks passing, among them routing, drc, lvs,
+gatesim, power (73.8 mW at TT on the workload), electrical (no pin over the
+slew limit, the worst at 319.9 ps against 320 ps) and the port skew (32.8
+ps against 50 ps). Open are:
+
+- slack: setup -1.9 ps at SS on two crossbar stage 4 endpoints, hold +4.8
+  ps at FF. The stage 4 paths lose their margin to the derates on the
+  clock path that the ungated launch and the gated capture do not share
+  (about 450 ps on each side). The ECO stage now delays such gated
+  branches as a whole, as at the partition; T13 ran three rounds, and the
+  slice whose branch still misses would take one more.
+- clocks: clock-pin slew up to 108.8 ps at TT on 37 pins (limit 60 ps).
+- ir: static drop 6.65% on VDD and 8.83% on VSS against 2.25%, worst at
+  the west end of the west channel; the spine reads up to 3.2%. The top's
+  grid over the spine and the channels is too weak.
+- levels: P13's sign-off run predates a change of the top's payload RTL,
+  which the partition's bench reads, so the partition needs a sign-off run
+  on the current RTL.
+
+Flat timing across both levels (T13 with P13) misses hold by 12.2 ps at
+SS on a partition output into the crossbar's stage 3, where the top timed
+on the partition's views reads +6.2 ps, so the partition's views and its
+flat netlist still disagree by about 18 ps on that path. It meets hold at
+FF (+4.8 ps) and setup at FF, and misses setup at SS on the same two
+endpoints as the top's own timing.
+
+The run also found the partitions' scan inputs unlisted as crossings; they
+are now listed as static in the functional mode, with the reason, and a
+`--only crossings` run on T13 passes. T13's clock tree took 20.7 minutes
+once the failing cones were swapped to faster flavours in one step and the
+tree was balanced on the partition's mean register arrival, its detailed
+route 1 h 57 min with no marker, and each ECO round about 50 minutes, its
+detailed route in a session of its own (41 GB).
 
 The older runs follow. The partition was rebuilt from synthesis as
 run P7 and the top was last built as run T5, with the partition of run P6
@@ -295,7 +304,10 @@ the commit and a checksum of every file. It then runs `signoff run` on each
 level and the project's own checks (access, four-state reset, scan shift on
 the final netlists, `flow/check_final.tcl` and flat timing). The detailed
 routes, the sign-off runs and the own checks run one at a time. The release
-run has not been made yet, so no commit is named as release 1.0.
+run has been started but not finished, so no commit is named as release
+1.0. Its record (`runs/release_1_0.rst`) gives where it stands: the
+partition (P14) is routed with 1 router marker and has not been through
+its ECO stage, and the top (T14) has not been started.
 
 ## Tools
 
