@@ -487,3 +487,12 @@ TT, the top's grid (static drop), the levels check (a partition sign-off
 run on the current RTL) and the flat hold at SS. The release run (P14 and
 T14) builds the top from the current scripts, with the ECO stage's clock
 balancing from its first round and four rounds.
+
+The worst clock pin over the slew limit, ``u_sample_mover.smp_data3[35]``
+at (319.8, 46.2) um, hangs straight on a 14-pin branch net of the tree
+below the cloned gate ``clone_1_u_sample_mover.u_smp_low_gate``, driven by
+``clkbuf_4_11_0_clonenet_1_u_sample_mover.smp_low_clk`` (BUFx12) at
+(266.4, 88.6) um, over a box of 98.6 um half-perimeter. The partition's
+clock tree stage gives such registers a leaf buffer of their own
+(``hang_lone_registers`` in ``flow/clock_leaves.tcl``); the top's does not
+call it. That is the likely fix, and it has not been tried.
