@@ -488,11 +488,15 @@ run on the current RTL) and the flat hold at SS. The release run (P14 and
 T14) builds the top from the current scripts, with the ECO stage's clock
 balancing from its first round and four rounds.
 
-The worst clock pin over the slew limit, ``u_sample_mover.smp_data3[35]``
-at (319.8, 46.2) um, hangs straight on a 14-pin branch net of the tree
-below the cloned gate ``clone_1_u_sample_mover.u_smp_low_gate``, driven by
-``clkbuf_4_11_0_clonenet_1_u_sample_mover.smp_low_clk`` (BUFx12) at
-(266.4, 88.6) um, over a box of 98.6 um half-perimeter. The partition's
-clock tree stage gives such registers a leaf buffer of their own
-(``hang_lone_registers`` in ``flow/clock_leaves.tcl``); the top's does not
-call it. That is the likely fix, and it has not been tried.
+The worst clock pin over the slew limit, ``u_sample_mover.smp_data3[35]``,
+is one of 13 registers within 2 by 15 um at (320, 45 to 60) um on the leaf
+net ``clknet_4_11_0_clonenet_1_u_sample_mover.smp_low_clk`` below the
+cloned gate ``clone_1_u_sample_mover.u_smp_low_gate``. The leaf's BUFx12
+stands at (266.4, 88.6) um, about 85 to 97 um from its registers, already
+on the clock tree database (``cts_tree.odb``). The stage's split of wide
+leaves (``split_wide_leaves``, 26, 14 and 6 leaves cut in its three
+passes on T13) measures the registers' spread only, so it leaves such a
+leaf alone, and no step moves a leaf buffer to its registers. On the same
+database ``hang_lone_registers`` of the partition finds no register on a
+branch net, so it would not help here. The other 36 pins have not been
+looked at.
