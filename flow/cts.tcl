@@ -311,6 +311,41 @@ set_propagated_clock [all_clocks]
 set pad_count 0
 set targets [dict create]
 if {$level eq "ldpc_top"} {
+  # Leaf buffers far from their registers
+  # Below the cloned clock gate clone_1_u_sample_mover.u_smp_low_gate, whose
+  # registers stand in two groups at the spine's east and west edges, the
+  # tree builder left leaf buffers up to 94 um from the centre of the
+  # registers that they drive (run T13: clkbuf_4_11_0_clonenet_1_u_sample_
+  # mover.smp_low_clk at (266.4, 88.6) um for 13 registers at (320, 45 to
+  # 60) um), and the far clock pins saw 108.8 ps of slew at TT, against a
+  # limit of 60 ps. The split of wide leaves above measures only the
+  # registers' spread, so it left them alone. A leaf buffer more than 20 um
+  # from the centre of its registers is now moved to that centre, and the
+  # long wire is driven at its input by the branch buffer above it.
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set leaf [leaf_sinks $net]
+    if {[llength $leaf] == 0} {
+      continue
+    }
+    lassign $leaf driver sinks
+    set buffer [$driver getInst]
+    lassign [centre $sinks] centre_x centre_y
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set distance [expr {double(abs($buffer_x - $centre_x) + abs($buffer_y - $centre_y)) / $dbu}]
+    if {$distance > 20.0} {
+      $buffer setLocation $centre_x $centre_y
+      $buffer setPlacementStatus PLACED
+      incr moved
+      puts [format "cts: leaf buffer %s moved %.1f um to the centre of its %d registers" [$buffer getName] $distance [llength $sinks]]
+    }
+  }
+  puts "cts: $moved leaf buffers moved to their registers"
+  detailed_placement
+
   hang_port_registers core_clk $port_clock_pins 20 40
   source flow/cts_partitions.tcl
 
