@@ -43,11 +43,12 @@ if {$level eq "ldpc_top"} {
   # straps by their spacing, at least 2.5 um inside the channel (a VDD strap
   # 0.5 um from a partition's edge was dropped along with the VDD M9 straps
   # that only it joined). The spacing of 1.2 um keeps above the kit's 1 um
-  # for wide M8 (M8.S.8). On T13's routed database this grid gave 828 stacks
-  # of each net in the spine and 65 in the channel, and a drop of 0.90% of
-  # VDD and 1.33% of VSS (a design probe with the same feed points, layer
-  # resistances and instance powers as T13's sign-off run; flow/pdn.tcl's
-  # own figure until a sign-off run reads it).
+  # for wide M8 (M8.S.8). On T13's database this grid gave 828 stacks of
+  # each net in the spine and 65 in the channel. Put in place of the grid
+  # of T13's routed database (signal wires left as they were), it read a
+  # static drop of 1.30% of VDD and 1.56% of VSS in 'signoff run --only ir'
+  # (limit 2.25%); a whole sign-off run of a top built with it has not
+  # read it yet.
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set tops {}
   set bottoms {}
