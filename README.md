@@ -99,9 +99,19 @@ ps against 50 ps). Open are:
   branches as a whole, as at the partition; T13 ran three rounds, and the
   slice whose branch still misses would take one more.
 - clocks: clock-pin slew up to 108.8 ps at TT on 37 pins (limit 60 ps).
+  Below the cloned sample mover gates the tree builder left leaf buffers
+  up to 94 um from their registers. The clock tree stage now moves such a
+  buffer to its registers' centre; on T13's tree the worst clock-pin slew
+  estimated at TT falls from 113.3 to 48.5 ps. No sign-off run has read a
+  top built with it yet.
 - ir: static drop 6.65% on VDD and 8.83% on VSS against 2.25%, worst at
-  the west end of the west channel; the spine reads up to 3.2%. The top's
-  grid over the spine and the channels is too weak.
+  the west end of the west channel. With M8 at a 25 um pitch against the
+  5.4 um of M6, the power grid generator left out every M5-to-M8 via stack
+  in the channel and most of those in the spine, since their M6 pads met
+  the other net's M6 straps. The grid now puts M8 at 10.8 um, clear of
+  them, and `signoff run --only ir` on T13's routed database with that grid
+  in place of its own reads 1.30% on VDD and 1.56% on VSS. No whole
+  sign-off run has read a top built with it yet.
 - levels: P13's sign-off run predates a change of the top's payload RTL,
   which the partition's bench reads, so the partition needs a sign-off run
   on the current RTL.
