@@ -345,7 +345,15 @@ proc feed_port_leaves_near {registers strip_x0 min_distance_um} {
   }
   for {set pass 1} {$pass <= 2} {incr pass} {
     set fed [dict create]
-    foreach load [lsort -unique $loads] {
+    # The loads are taken in the order of their names. Sorted as handles
+    # they came in the order of their addresses, which differs from one
+    # session to the next, and so did the order in which this pass created
+    # its copies: the partition's clock tree databases of runs P13R and P14,
+    # made from the same scan database, held the same instances and nets in
+    # a different order, and the later stages diverged from there (global
+    # route setup +4.2 ps against -67.9 ps).
+    foreach name [lsort -unique [lmap load $loads {$load getName}]] {
+      set load [$block findInst $name]
       if {![regexp {^BUFx} [[$load getMaster] getName]] || [lindex [$load getLocation] 0] < $strip_x0} {
         continue
       }

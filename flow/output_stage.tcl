@@ -234,9 +234,11 @@ proc output_stage_buffers {cells channel} {
     }
     set nets $next
   }
+  # in the order of their names, not of their handles (addresses, which
+  # differ from one session to the next)
   set names {}
-  foreach inst [lsort -unique $buffers] {
+  foreach inst $buffers {
     lappend names [$inst getName]
   }
-  return $names
+  return [lsort -unique $names]
 }
