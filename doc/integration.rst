@@ -81,6 +81,17 @@ and the project's own checks on both.
 The partition's timing views carry its clock insertion delay in every arc
 and as ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``core_clk``.
 
+A timing view holds one table an arc, for the earliest and the latest
+delay alike, so hold timed through a view reads a clock-to-output that is
+no earlier than the one setup reads. On T13 with P13's views, hold at SS on
+the 1,618 endpoints behind the partitions' outputs read 9.8 to 28.6 ps
+better on the views than in flat timing, while setup agreed within 16 ps.
+The top's constraints therefore give the partition's views an early
+derate of 10% in place of 5%, which put each of those endpoints at or below
+its flat hold slack (run T15's record). The top's own timing views have the
+same limit: hold through them should be given a like margin, or timed flat
+from ``final.v`` and the parasitics.
+
 Outlines
 ========
 
@@ -265,7 +276,8 @@ extracted parasitics, T13 with P13) misses setup by 1.9 ps in the
 functional mode at SS, on the two endpoints that the top's own timing
 misses, and hold by 12.2 ps at SS (``u_partition_2/xout_data[78]`` into
 ``u_crossbar.g_slice[2].stage3_q[78]``, -232 ps in all), where the top
-timed on the partition's views reads +6.2 ps. At FF it meets setup by
+timed on the partition's views reads +6.2 ps (the single table of each
+arc, above). At FF it meets setup by
 189.8 ps and hold by 4.8 ps. T5 with P6 had missed setup by 443.9 ps and
 hold by 134.6 ps.
 

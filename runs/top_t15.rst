@@ -184,4 +184,5 @@ and T13's synthesis copied with its signature (the RTL and the synthesis
 script are unchanged since, so the stage was not run again). The worktree
 moved to f0cac5e during global placement, before the detailed placement and
 clock tree stages that the move changed (the order of instances in the
-output stage and the port-branch pass, ``release_1_0.rst``).
+output stage and the port-branch pass; see the record of the release 1.0
+run).
