@@ -85,3 +85,93 @@ f1afb59 only in comments and in lines that run at the top alone, and its
 thread count (8) is P13R's, so the cause of the difference has not been
 found. P13 (signed off) resumed from P11's routed database, so the
 partition of release 1.0 is a new result that needs its own sign-off run.
+
+Resumed at the partition's ECO stage
+====================================
+
+The run was started again at 21:10 with the same command, on the clone
+moved to 447bf57 (the top's integration timing script, the top's sign-off
+configuration and records). It went on at the partition's ECO stage, every
+earlier stage being kept. During the stage the clone moved twice more,
+each time by changes that no partition stage reads (the texts of the
+partition's stages, as the stage signatures take them, stayed the same):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time
+     - Commit
+     - Changed for the flow
+   * - 21:50
+     - bc1fba2
+     - the top's power grid and its leaf buffer move, inside the top's
+       branches of ``flow/pdn.tcl`` and ``flow/cts.tcl``
+   * - 22:23
+     - 2840fe6
+     - the top's constraints (an early derate on the partition's views)
+
+The ECO rounds, each read from parasitics extracted after the round
+before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Setup at SS (ps)
+     - Hold (ps)
+     - Nets with far loads over the slew limit
+   * - routed
+     - -60.2
+     - -5.5
+     - 22
+   * - round 1
+     - -57.0
+     - +5.7
+     - 2
+   * - round 2
+     - -48.0
+     - +4.8
+     - 0
+   * - round 3
+     - -25.5
+     - +4.1
+     - 0
+   * - round 4
+     - -321.7 (TNS -7.9 ns)
+     - +1.6
+     - 3
+
+The stage kept round 3, which reads best, as the partition's final
+database (setup -25.5 ps at SS, hold +4.1 ps). Round 4 padded 27 inner
+leaves, one port leaf and the run gate's branch, routed with no marker,
+and then read -321.7 ps with three nets over the slew limit; its cause has
+not been looked into. The run was stopped at 23:16, when the stage had
+ended, before the partition's views: with the port-branch pass made
+deterministic (below), the partition is to be built again from its clock
+tree.
+
+Before the rounds, the worst path ran from ``xin_q[9]``, whose scan flop
+drove 26.1 fF at 328 ps of slew, into ``u_layer_state.run_q``. After round
+2 it ran from ``xin_q[196]`` into the in-flight SRAM's ``wd_in[128]``
+through three hold buffers, one of them a BUFx2 driving 16.2 fF with
+181.6 ps of delay. The rounds' setup repair sizes and swaps flavours only,
+and it read the failing paths as met on estimates (+5.2 ps at the end of
+round 3's setup repair), while the extraction after that round's route read
+-25.5 ps.
+
+Why P14 left P13R
+=================
+
+The clock tree databases (``cts_tree.odb``) of P13R and P14 were dumped,
+instance by instance (name, master, location, orientation) and net by net
+(its pins). Sorted, the two dumps are the same; unsorted, five buffers and
+five nets stand in another order, all of them copies made by the clock
+tree stage's port-branch pass (``*_strip``). The pass took its buffers
+from a list sorted as handles, that is, by the memory addresses of the
+objects, which differ from one session to the next, and it created its
+copies in that order. Every later step reads the database in its order, and
+the runs diverged from there (global route setup -67.9 ps against +4.2 ps).
+The pass and the top's output stage, which sorted handles the same way,
+now take instances in the order of their names (f0cac5e). The partition's
+clock tree stage, and all after it, will therefore be run again when the
+release run is next started on a later commit.
