@@ -293,13 +293,23 @@ report. Records of the runs that decided something follow the table.
      - 17,198 (cell area, sign-off)
    * - P14
      - partition
-     - release run, clean clone of f1afb59 moved to 32bb6ac before the stages that the moves changed
-     - detailed route (stopped before the ECO stage)
-     - -67.9 (global route, after repair)
-     - -0.12
-     - -3.8 (global route)
+     - release run, clean clone of f1afb59 moved to 2840fe6 before the stages that the moves changed
+     - ECO stage (round 3 of 4 kept; stopped before its views)
+     - -25.5 (ECO round 3, extracted; -67.9 at global route)
+     - -0.1
+     - +4.1 (ECO round 3, extracted)
      - not read
-     - 1 router marker after 20 passes
+     - 1 router marker after 20 passes in the detailed route; 0 after round 4's
+     - not measured
+   * - T15
+     - top
+     - commit f0cac5e, partition views of P13, M8 at 10.8 um clear of M6, far leaf buffers moved to their registers, the partition's views derated 10% early, instances taken in the order of their names
+     - global route (waiting for the detailed route)
+     - +5.3 (global route, after repair; +25.0 at the clock tree)
+     - 0
+     - +9.6 (global route; +11.1 at the clock tree after 6,750 hold buffers)
+     - 0 (first global route)
+     - not routed
      - not measured
 
 Every run is at SS with placement parasitics and ideal clocks, before the
@@ -365,7 +375,13 @@ Records
   in a session of their own, why crossbar stage 4 fails when extracted,
   and the first sign-off run of a top since T5 (``top_t13.rst``).
 - Run P14: the release run's partition, which matches P13R through scan
-  stitching and differs from its clock tree on (``release_1_0.rst``).
+  stitching and differs from its clock tree on, its ECO rounds, and why it
+  left P13R: the port-branch pass created its copies in the order of their
+  handles (``release_1_0.rst``).
+- Run T15: the top's grid (M5-to-M8 stacks that the grid generator left
+  out), leaf buffers far from their registers and the early derate on the
+  partition's views, each tried on T13's databases first
+  (``top_t15.rst``).
 - Run P11: the SRAM grid beside the channels, the clock tree balanced on
   M3 estimates, the ECO rounds' leaf balancing on extracted wires and what
   it did to setup, and the sign-off run (``partition_p11.rst``).
