@@ -216,3 +216,23 @@ Margins and what was not done
 - P13's routed database is P11's. The rebuild from an empty folder (P13R)
   matches P11 through global route; its detailed route also ends with 0
   markers but differs slightly (wire +0.01%), and its ECO stage was not run.
+
+Signed off again on the current RTL (P13S)
+==========================================
+
+The top's payload RTL, which the partition's bench also reads, changed
+after P13's sign-off run, so the top's ``levels`` check found no partition
+run on the current RTL. P13's build folder was signed off again, unchanged,
+from a worktree of commit 2840fe6 (``signoff run signoff/ldpc_partition.toml
+-j 6 --record``, 23:16 to 23:43):
+
+::
+
+   figures: bench_cycles_per_codeword=1221 bench_cycles_per_iteration=299 synth_cells=66864
+            die_area_um2=39233 core_area_um2=37540 cell_area_um2=12589 wire_length_um=9.6401e+05
+            power_mw=85.756 period_ns=1 setup_slack_ns=0.001189 hold_slack_ns=0.009221
+            timed_endpoints=55068 exceptions=6 excepted_endpoints=148 max_delays_ns=11
+   SIGNOFF PASS ldpc_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every figure that it recorded equals P13's, so the runs table's figures
+(``signoff.csv``) are unchanged.
