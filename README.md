@@ -77,16 +77,23 @@ has not been run. The release run's partition (P14, from an empty folder
 at f1afb59) matches P13R byte for byte through scan stitching, but its
 clock tree database differs although its log does not, and from there it
 diverges: setup -67.9 ps after its global route stage (P13R +4.2 ps) and 1
-router marker after 20 passes (`runs/release_1_0.rst`). The cause has not
-been found.
+router marker after 20 passes (`runs/release_1_0.rst`). Its ECO stage kept
+its third round at -25.5 ps, and the run was stopped before its views. The
+two clock tree databases hold the same instances and nets, five of each in
+another order: the stage's port-branch pass created its copies in the
+order of their handles, that is of their memory addresses. The pass now
+takes them in the order of their names, and the release run's partition
+is to be built again from its clock tree. P13's unchanged build folder has
+passed a whole sign-off run again on the current RTL (P13S, at 2840fe6,
+SIGNOFF PASS, the same figures).
 
 P12 (`runs/partition_p12.rst`) ran the same rounds without the outgoing
 slack bound and missed setup by 6.4 ps on one endpoint, launched by the
 port register `u_inflight.get_sel`, whose leaf its first round had padded
 by two stages on 17 ps of outgoing slack.
 
-The top's latest run, T13 (`runs/top_t13.rst`), is built on P13's views
-and has had a full sign-off run, the first on a top since T5. It ends
+The top's latest signed-off run, T13 (`runs/top_t13.rst`), is built on
+P13's views and has had a full sign-off run, the first on a top since T5. It ends
 SIGNOFF FAIL with 17 checks passing, among them routing, drc, lvs,
 gatesim, power (73.8 mW at TT on the workload), electrical (no pin over the
 slew limit, the worst at 319.9 ps against 320 ps) and the port skew (32.8
@@ -118,8 +125,11 @@ ps against 50 ps). Open are:
 
 Flat timing across both levels (T13 with P13) misses hold by 12.2 ps at
 SS on a partition output into the crossbar's stage 3, where the top timed
-on the partition's views reads +6.2 ps, so the partition's views and its
-flat netlist still disagree by about 18 ps on that path. It meets hold at
+on the partition's views reads +6.2 ps. A timing view holds one table an
+arc for the earliest and latest delay alike, and over the 1,618 endpoints
+behind the partitions' outputs hold read 9.8 to 28.6 ps better on the
+views than flat; the top's constraints now give the views' early delays
+10% rather than 5%, which puts each of them at or below its flat slack. It meets hold at
 FF (+4.8 ps) and setup at FF, and misses setup at SS on the same two
 endpoints as the top's own timing.
 
@@ -130,6 +140,12 @@ once the failing cones were swapped to faster flavours in one step and the
 tree was balanced on the partition's mean register arrival, its detailed
 route 1 h 57 min with no marker, and each ECO round about 50 minutes, its
 detailed route in a session of its own (41 GB).
+
+Run T15 (`runs/top_t15.rst`) builds the top on P13's views with the top's
+grid, clock tree and constraints changed as above, each change tried on
+T13's databases first. Its global route reads +5.3 ps of setup and +9.6 ps
+of hold on estimates with no overflow; its detailed route, ECO rounds and
+sign-off run have not been made yet.
 
 The older runs follow. The partition was rebuilt from synthesis as
 run P7 and the top was last built as run T5, with the partition of run P6
