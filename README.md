@@ -50,7 +50,7 @@ excerpt beside it (`runs/ldpc_top_placed.txt`) is still that of run T4.
 | setup / hold with extracted parasitics, top | 0 ps | -1.9 ps (2 endpoints) / +4.8 ps (sign-off, SS / FF; partition views of P13) | run T13 at 84092e4, `signoff run` (T5: -245 / -118 ps) |
 | flat timing, both netlists, func SS / FF | 0 ps | setup -1.9 / +189.8 ps, hold -12.2 / +4.8 ps (P13 inside T13; T5 with P6: -443.9 / -326.8 and -134.6 / -99.5 ps) | `tools/flat_timing.sh`, runs P13, T13 |
 | scan shift on the final netlist | every chain | partition 8 of 8 (P13); top 41 of 41 (9 own, 32 through the partitions; T13 with P13) | `tests/scan/run.sh`, runs P13, T13 |
-| full `signoff run` | SIGNOFF PASS | partition SIGNOFF PASS, 28 checks (P13); top SIGNOFF FAIL, 17 pass, open slack, clocks, ir and levels (T13) | runs P13 (`runs/partition_p13.rst`), T13 (`runs/top_t13.rst`) |
+| full `signoff run` | SIGNOFF PASS | partition SIGNOFF PASS, 28 checks (P13, and again as P13S on the RTL of 2840fe6); top SIGNOFF FAIL, 17 pass, open slack, clocks, ir and levels (T13) | runs P13 (`runs/partition_p13.rst`), T13 (`runs/top_t13.rst`) |
 
 ## State
 
