@@ -144,8 +144,15 @@ before:
 The stage kept round 3, which reads best, as the partition's final
 database (setup -25.5 ps at SS, hold +4.1 ps). Round 4 padded 27 inner
 leaves, one port leaf and the run gate's branch, routed with no marker,
-and then read -321.7 ps with three nets over the slew limit; its cause has
-not been looked into. The run was stopped at 23:16, when the stage had
+and then read -321.7 ps with three nets over the slew limit. Its database,
+extracted again and timed as the stage times it, shows why: the round's
+hold repair put BUFx2 buffers at the driving end of long nets from
+``xin_q`` to the in-flight SRAMs' write data, where the placement estimate
+had seen short ones. Once routed, ``hold41953`` drove 18.0 fF in 261.0 ps
+and ``hold41952`` 18.8 fF in 155.1 ps, and ``xin_q[304]`` reached
+``wd_in[200]`` 321.7 ps late. Round 2's worst path (above) had the same
+shape on a smaller scale. The rounds' hold repair has no guard against
+this yet. The run was stopped at 23:16, when the stage had
 ended, before the partition's views: with the port-branch pass made
 deterministic (below), the partition is to be built again from its clock
 tree.
