@@ -179,6 +179,9 @@ objects, which differ from one session to the next, and it created its
 copies in that order. Every later step reads the database in its order, and
 the runs diverged from there (global route setup -67.9 ps against +4.2 ps).
 The pass and the top's output stage, which sorted handles the same way,
-now take instances in the order of their names (f0cac5e). The partition's
+now take instances in the order of their names (f0cac5e). Run twice from
+P14's scan database on a later commit (11c010c), at 8 threads, the stage up
+to its tree database (``CTS_TREE_ONLY``) gave two databases equal byte for
+byte. The partition's
 clock tree stage, and all after it, will therefore be run again when the
 release run is next started on a later commit.
