@@ -186,3 +186,38 @@ moved to f0cac5e during global placement, before the detailed placement and
 clock tree stages that the move changed (the order of instances in the
 output stage and the port-branch pass; see the record of the release 1.0
 run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of T15
+     - Ended
+     - Result
+   * - floorplan to scan stitching
+     - 22:45
+     - no overflow in placement's checks; the grid stage placed the
+       channel's M8 pair at 203.965 um (free from 203.897 to 204.032 um)
+   * - clock tree
+     - 22:59
+     - 35 leaf buffers moved to their registers (up to 62.2 um); setup
+       +25.0 ps, hold +11.1 ps on estimates after 6,750 hold buffers
+       (T13: 385)
+   * - global route
+     - 23:19
+     - setup +5.3 ps, hold +9.6 ps on estimates, no overflow (T13: +5.4
+       and +9.9 ps)
+   * - detailed route
+     - 01:19
+     - 0 markers after 8 passes (49,249 after the first; T13 47,150),
+       1,563,840 um of wire (T13 1,571,092), 1,441,465 vias (T13
+       1,423,326), 1 h 36 min, peak 42.3 GB
+
+The clock tree stage's hold buffers are many more than T13's. An own
+probe timed both tree databases (before the stage's repairs) at SS and FF
+on placement estimates: within the repair's 15 ps margin at FF were 7,521
+endpoints on T15's and 7,779 on T13's, in the same groups (the loader's and
+the crossbar's own registers), so the tree itself does not explain the
+difference; T13's figure of 385 has not been traced to its stage's log.
+
+The chain was stopped after the detailed route, before the ECO stage,
+whose four rounds would not have ended before the session's stop.

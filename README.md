@@ -144,8 +144,8 @@ detailed route in a session of its own (41 GB).
 Run T15 (`runs/top_t15.rst`) builds the top on P13's views with the top's
 grid, clock tree and constraints changed as above, each change tried on
 T13's databases first. Its global route reads +5.3 ps of setup and +9.6 ps
-of hold on estimates with no overflow; its detailed route, ECO rounds and
-sign-off run have not been made yet.
+of hold on estimates with no overflow, and its detailed route ends with no
+marker; its ECO rounds and sign-off run have not been made yet.
 
 The older runs follow. The partition was rebuilt from synthesis as
 run P7 and the top was last built as run T5, with the partition of run P6
