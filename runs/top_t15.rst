@@ -195,8 +195,8 @@ run).
      - Result
    * - floorplan to scan stitching
      - 22:45
-     - no overflow in placement's checks; the grid stage placed the
-       channel's M8 pair at 203.965 um (free from 203.897 to 204.032 um)
+     - the grid stage placed the channel's M8 pair at 203.965 um (free
+       from 203.897 to 204.032 um); ``check_power_grid`` passed
    * - clock tree
      - 22:59
      - 35 leaf buffers moved to their registers (up to 62.2 um); setup
