@@ -221,3 +221,29 @@ difference; T13's figure of 385 has not been traced to its stage's log.
 
 The chain was stopped after the detailed route, before the ECO stage,
 whose four rounds would not have ended before the session's stop.
+
+Port registers late at the west strip
+=====================================
+
+The first ECO round's log reads, on the routed database extracted at SS,
+16 of the 236 ungated ``core_clk`` port registers more than 45 ps after the
+mean arrival, up to +89.8 ps (the ``clocks`` limit is 50 ps; T13's routed
+database read -21.1 to +34.0 ps). The rounds pad early port leaves only.
+The clock tree stage's log gives the cause:
+
+::
+
+   clock_ports: clkbuf_port_7 for 16 registers, 165.8 um from clkbuf_leaf_13_core_clk_regs, over 2 BUFx16f_ASAP7_75t_SL
+   clock_ports: clkbuf_port_7 at 557.4 ps against a mean of 460.3 ps, no earlier net near its line
+
+The 16 ``rx_data_q`` registers at the west strip hang on a repeater line
+from the nearest leaf of the register tree, and no earlier net of the
+ungated tree stood within 40 um of the line's start, so the line stayed on
+a late net. On T13 the same leaf's line started from ``clkbuf_leaf_0_core_clk``
+near the root. An own probe of both tree databases (placement estimates,
+SS) reads the west strip's leaf at +47.7 ps from the port registers' mean
+on T15 and the latest port register at +17.5 ps on T13. Where the line
+starts depends on where placement left the tree's leaves, and the stage
+has no way out when no early net is near; finding one further away, and
+building the line from there, is the next change to the stage. T15 is
+likely to fail the port check as built.
