@@ -304,7 +304,7 @@ report. Records of the runs that decided something follow the table.
    * - T15
      - top
      - commit f0cac5e, partition views of P13, M8 at 10.8 um clear of M6, far leaf buffers moved to their registers, the partition's views derated 10% early, instances taken in the order of their names
-     - detailed route (ECO stage not run yet)
+     - detailed route (ECO stage stopped in its first round; to be rebuilt from the clock tree)
      - +5.3 (global route, after repair; +25.0 at the clock tree)
      - 0
      - +9.6 (global route; +11.1 at the clock tree after 6,750 hold buffers)

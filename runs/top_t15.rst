@@ -220,7 +220,15 @@ the crossbar's own registers), so the tree itself does not explain the
 difference; T13's figure of 385 has not been traced to its stage's log.
 
 The chain was stopped after the detailed route, before the ECO stage,
-whose four rounds would not have ended before the session's stop.
+whose four rounds would not have ended before the session's stop. The
+stage was then started by itself at 01:46. Extracted after the route, T15
+reads setup -66.1 ps (TNS -3.6 ns) and hold -6.9 ps at SS, with 9 nets
+whose far loads are over the slew limit (T13: -61.9 and -12.4 ps). The
+first round padded the four crossbar stage 4 gates by 2 to 3 stages each
+and added 3,197 instances; its detailed route was stopped at 02:35 after
+its first pass (4,205 markers), for the session's landing, and its result
+was not kept. Since the west strip's port leaf (below) needs the clock tree
+stage changed, T15 is to be built again from its clock tree.
 
 Port registers late at the west strip
 =====================================
