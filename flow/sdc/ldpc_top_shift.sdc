@@ -15,14 +15,14 @@ set sram_cells [get_lib_cells {*/fakeram7_256x256 */fakeram7_256x32 */fakeram7_6
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 
-# The partition's timing views hold one table an arc, set by its latest
-# paths, so they overstate its earliest clock-to-output delays. On run T13
-# with P13's views, hold at SS on the 1,618 endpoints behind the
-# partitions' outputs read 9.8 to 28.6 ps (mean 16.1 ps) better on the
-# views than in flat timing, while setup agreed within 16 ps. Where the
-# views are read, their early delays carry 10% rather than 5%, which put
-# each of those endpoints 1.2 to 26.6 ps below its flat hold slack. Flat
-# timing links the partition's netlist, which has no such view.
+# The partition's timing views hold one table an arc, which serves its
+# earliest and its latest delays alike. On run T13 with P13's views, hold at
+# SS on the 1,618 endpoints behind the partitions' outputs read 9.8 to
+# 28.6 ps (mean 16.1 ps) better on the views than in flat timing, while
+# setup agreed within 16 ps. Where the views are read, their early delays
+# carry 10% rather than 5%, which put each of those endpoints 1.2 to 26.6 ps
+# below its flat hold slack. Flat timing links the partition's netlist,
+# which has no such view.
 set partition_views [get_lib_cells -quiet */ldpc_partition]
 if {[llength $partition_views]} {
   set_timing_derate -early -cell_delay 0.90 $partition_views
