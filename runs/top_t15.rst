@@ -255,3 +255,26 @@ starts depends on where placement left the tree's leaves, and the stage
 has no way out when no early net is near; finding one further away, and
 building the line from there, is the next change to the stage. T15 is
 likely to fail the port check as built.
+
+The stage now builds such a line again from a net further up the ungated
+tree (``rebuild_port_line`` in the port-register script, commit 65cbace). It
+reads, on the line as built, the delay per um from the output of the
+feeding net's driver to the leaf's input and the leaf's own delay to its
+registers, and takes the net whose arrival, with that delay over the
+distance from its driver to the leaf, brings the leaf closest to the mean
+without passing it. The clock tree stage up to its tree database, run on
+T15's scan database at 4 threads with the change (log lines, placement
+estimates at SS):
+
+::
+
+   clock_ports: clkbuf_port_7 at 557.4 ps against a mean of 460.3 ps, no earlier net near its line
+   clock_ports: clkbuf_port_7 at 557.4 ps, line 1 built from delaynet_15_core_clk at 287.9 ps over 4 buffers, 458.9 ps expected, 473.4 ps read
+   clock_leaves: clkpad_port, pass 1, mean arrival 460.6 ps, 108 registers up to 25.4 ps from it
+
+T15's own stage had read the 108 port registers up to 93.7 ps from the mean
+after its balance. The lines before the rebuild equal T15's log, which
+also shows that the stage repeats on the same scan database. The new line
+has four BUFx16f from ``delaynet_15_core_clk`` and ends 14.5 ps later than
+predicted; the rest of the stage was not run on this test database. The
+top is built again with it as run T16.
