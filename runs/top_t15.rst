@@ -201,7 +201,7 @@ run).
      - 22:59
      - 35 leaf buffers moved to their registers (up to 62.2 um); setup
        +25.0 ps, hold +11.1 ps on estimates after 6,750 hold buffers
-       (T13: 385)
+       (T13: 7,679)
    * - global route
      - 23:19
      - setup +5.3 ps, hold +9.6 ps on estimates, no overflow (T13: +5.4
@@ -212,12 +212,16 @@ run).
        1,563,840 um of wire (T13 1,571,092), 1,441,465 vias (T13
        1,423,326), 1 h 36 min, peak 42.3 GB
 
-The clock tree stage's hold buffers are many more than T13's. An own
-probe timed both tree databases (before the stage's repairs) at SS and FF
-on placement estimates: within the repair's 15 ps margin at FF were 7,521
-endpoints on T15's and 7,779 on T13's, in the same groups (the loader's and
-the crossbar's own registers), so the tree itself does not explain the
-difference; T13's figure of 385 has not been traced to its stage's log.
+The clock tree stage's hold buffers (6,750) are fewer than T13's (7,679
+in T13's record, which gives its stage's worst hold before the repair as
+-68.8 ps on 7,240 endpoints). This record first compared them with 385, a
+figure that no log or record of T13 bears out; T13's own stage log has
+since been overwritten by a later probe, so the record is the source. An
+own probe timed both tree databases (before the stage's repairs) at SS and
+FF on placement estimates: within the repair's 15 ps margin at FF were
+7,521 endpoints on T15's and 7,779 on T13's, in the same groups (the
+loader's and the crossbar's own registers), which agrees with the two
+counts.
 
 The chain was stopped after the detailed route, before the ECO stage,
 whose four rounds would not have ended before the session's stop. The
