@@ -780,6 +780,56 @@ if {[info exists ::env(ECO_ROUND)]} {
   }
   repair_timing -hold -hold_margin 10
 
+  # Hold buffers next to their loads
+  # The hold repair places a buffer between the driver and the loads that it
+  # delays, and on long nets that leaves a BUFx2 in the middle of the wire.
+  # In P14's fourth round hold41953 stood 69 um from its driver and 72 um
+  # from its one load, drove 18.0 fF in 261 ps once routed, and the path
+  # from xin_q[304] to the in-flight SRAM's write data read -321.7 ps; P14's
+  # third round had 25 hold buffers more than 40 um from a load. A new hold
+  # buffer whose farthest load stands more than 20 um away is therefore put
+  # at the centre of its loads, so that it drives a short wire and the
+  # driver before it the long one, as before the repair. A buffer that
+  # feeds another new buffer follows it in a later pass.
+  set hold_moved [dict create]
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set moved_now 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $before $name] || ![string match hold* $name]} {
+        continue
+      }
+      set loads {}
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] == 0} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set sum_x 0.0
+      set sum_y 0.0
+      set farthest 0
+      foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        set sum_x [expr {$sum_x + $load_x}]
+        set sum_y [expr {$sum_y + $load_y}]
+        set farthest [expr {max($farthest, abs($load_x - $x) + abs($load_y - $y))}]
+      }
+      if {$farthest > 20 * [$block getDbUnitsPerMicron]} {
+        $inst setLocation [expr {round($sum_x / [llength $loads])}] [expr {round($sum_y / [llength $loads])}]
+        dict set hold_moved $name 1
+        incr moved_now
+      }
+    }
+    if {$moved_now == 0} {
+      break
+    }
+  }
+  puts "eco: round $round, [dict size $hold_moved] hold buffers moved to the centre of their loads"
+
   # Only the repair's own cells are legalized, and the others are held where
   # they stand, so that no net that the repair left alone is routed again.
   # Free to move, the detailed placement had shifted 2,192 cells of P7, port
