@@ -790,7 +790,12 @@ if {[info exists ::env(ECO_ROUND)]} {
   # buffer whose farthest load stands more than 20 um away is therefore put
   # at the centre of its loads, so that it drives a short wire and the
   # driver before it the long one, as before the repair. A buffer that
-  # feeds another new buffer follows it in a later pass.
+  # feeds another new buffer follows it in a later pass. P14's fourth round,
+  # run again on its third round's database with this move, moved 8 of its
+  # 127 hold buffers and read -209.4 ps when extracted after its route
+  # (-321.7 ps without it), with the sign unit's slot registers now the
+  # latest (-133 to -149 ps on the way in), so the round fails for a
+  # further reason.
   set hold_moved [dict create]
   for {set pass 1} {$pass <= 4} {incr pass} {
     set moved_now 0
