@@ -185,3 +185,44 @@ to its tree database (``CTS_TREE_ONLY``) gave two databases equal byte for
 byte. The partition's
 clock tree stage, and all after it, will therefore be run again when the
 release run is next started on a later commit.
+
+Resumed from the partition's clock tree
+=======================================
+
+The release clone was moved from 2840fe6 to 46ea942 at 03:23 on the next
+day, with the run stopped. The changes for the flow since 2840fe6 are the
+clock tree stage's ordering by name (read by the partition, so its flow
+runs again from the clock tree), the top's port lines and a comment in
+the top's constraints. Only the partition's clock tree signature changed.
+The first step of ``make levels``, the partition's flow to its global
+route at 8 threads, was then run by itself (03:23 to 03:57), and the
+clone was left there so that the top's run T16 could take the memory lock
+for its detailed route.
+
+The partition's global route report (``grt_timing.rpt``) is now the same,
+byte for byte, as P13R's: setup +4.20 ps and hold +10.15 ps on estimates.
+The databases themselves differ in their bytes from P13R's, whose clock
+tree stage still ordered its copies by address.
+
+The hold-buffer move on P14's fourth round
+==========================================
+
+The ECO rounds now move a new hold buffer whose farthest load stands more
+than 20 um away to the centre of its loads (``flow/eco.tcl``, 1b1b3fc). It
+was tried on P14's third-round database: the fourth round's session at 8
+threads, then its detailed route, then the next round's extraction of the
+result, in a scratch build folder.
+
+- The session added the same 157 instances as P14's own fourth round, and
+  the move took 8 of its 127 hold buffers to their loads. ``hold41953``,
+  69 um from its driver and 72 um from its one load before, stands 0.3 um
+  from that load and 141 um from its driver after.
+- The route ended with 0 markers in 25 minutes. Its session's memory
+  reached 31 GB.
+- Extracted at SS: setup -209.4 ps (TNS -4.6 ns), hold +1.6 ps, against
+  -321.7 ps for P14's own round.
+- The next round's log reads every one of the sign unit's 16 slot gates
+  -133.5 to -149.3 ps on the way in, and the layer state's run gate
+  -100.0 ps (-7.9 ps before the round). So the round fails for a further
+  reason, which has not been traced. The stage keeps the round that reads
+  best when extracted, so such a round costs time, not the result.
