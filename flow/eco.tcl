@@ -84,9 +84,14 @@ if {[info exists ::env(ECO_ROUTE)]} {
 # RSZ-0074. Each round records how its input reads when extracted
 # (eco_round<N>_before.slack), for the choice of the final database below.
 if {![info exists ::env(ECO_ROUND)]} {
+  # A stage resumed at a later round (ECO_FIRST_ROUND, with ECO_INPUT the
+  # routed database of the round before) keeps the records of the rounds
+  # before it, so that the choice below still sees them.
   if {$rounds >= $first_round} {
     foreach record [glob -nocomplain build/$level/eco_round*_before.slack] {
-      file delete $record
+      if {![regexp {eco_round([0-9]+)_before\.slack$} $record -> number] || $number >= $first_round} {
+        file delete $record
+      }
     }
   }
   for {set round $first_round} {$round <= $rounds} {incr round} {
