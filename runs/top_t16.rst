@@ -8,11 +8,13 @@ again where no earlier net stands near their start (record of run T15,
 "Port registers late at the west strip"). Synthesis and the partition's
 views, GDS and netlist were copied from T15's build folder, which had
 them from T13's. The comment in the top's constraints changed between T15
-and T16, so every stage from the floorplan ran again. Before the ECO stage
-started, the checkout was moved to 7222b9d, whose changes for the flow
-are in the ECO script alone (hold buffers moved to their loads, and a
-resumed stage keeping the records of its earlier rounds), so the stages up
-to the detailed route are those of 46ea942.
+and T16, so every stage from the floorplan ran again. The checkout was
+moved forward while the stages ran, to 1b1b3fc during the clock tree stage
+and to 352678b and then 7222b9d during the detailed route. Those commits
+change, for the flow, only the ECO script (hold buffers moved to their
+loads, and a resumed stage keeping the records of its earlier rounds), which
+no stage before the ECO stage reads, so the stages up to the detailed route
+are those of 46ea942.
 
 Repeatability
 =============
