@@ -48,3 +48,23 @@ Stages
      - 04:06
      - no overflow (33.8% in all, M3 47.3%); 265 hold buffers; setup
        +5.4 ps and hold +10.0 ps on estimates
+   * - detailed route
+     - 05:47
+     - 0 markers after 8 passes (48,441 after the first; T15 49,249),
+       1,563,965 um of wire, 1,446,377 vias, 1 h 33 min, peak 43.2 GB
+
+ECO stage
+=========
+
+The stage started at 05:47 with four rounds at 6 threads. Extracted
+before its first round, the routed database reads setup -57.0 ps (TNS
+-2.2 ns) and hold -9.9 ps at SS (T15: -66.1 ps and -6.9 ps). The 236
+ungated port registers stand -8.1 to +31.6 ps from the mean arrival at SS
+(T15's routed database: up to +89.8 ps; limit 50 ps), so the port line
+fix holds after the route.
+
+Round 1 took the payload gate one size up, padded the four crossbar
+stage 4 gates by two stages each (on the way in -32.8 to -57.0 ps, on the
+way out 303.1 to 450.5 ps) and 17 inner leaves by one buffer each,
+buffered 5 of 15 nets whose far loads were over the slew limit, moved 6
+of its hold buffers to their loads, and added 2,242 instances in all.
