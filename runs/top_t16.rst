@@ -68,3 +68,12 @@ stage 4 gates by two stages each (on the way in -32.8 to -57.0 ps, on the
 way out 303.1 to 450.5 ps) and 17 inner leaves by one buffer each,
 buffered 5 of 15 nets whose far loads were over the slew limit, moved 6
 of its hold buffers to their loads, and added 2,242 instances in all.
+
+Round 1's detailed route took 43 minutes and left no marker. Extracted,
+its database reads setup -9.0 ps (TNS -0.01 ns) and hold +7.3 ps at SS,
+with 2 nets over the slew limit at far loads; the port registers stand
+-8.0 to +29.5 ps from the mean. The latest endpoints are now
+``u_sequencer.q_head_x[3]`` and its neighbours (5 endpoints), where the
+crossbar's stage 4 had led in T13 and T15. Round 2 swapped 4 cells to a
+faster flavour (+5.5 ps on estimates), padded 2 inner leaves, buffered 1
+of the 2 slow nets and added 38 hold buffers, 41 instances in all.
