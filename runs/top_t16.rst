@@ -77,3 +77,9 @@ with 2 nets over the slew limit at far loads; the port registers stand
 crossbar's stage 4 had led in T13 and T15. Round 2 swapped 4 cells to a
 faster flavour (+5.5 ps on estimates), padded 2 inner leaves, buffered 1
 of the 2 slow nets and added 38 hold buffers, 41 instances in all.
+
+Round 2's detailed route took 40 minutes and left no marker. Extracted,
+its database reads setup +5.5 ps and hold +9.9 ps at SS, with one net over
+the slew limit at a far load; the port registers stand -8.1 to +29.5 ps
+from the mean. It is the first top database to meet setup and hold at SS
+when extracted. Round 3 padded one inner leaf and buffered the slow net.
