@@ -311,6 +311,16 @@ report. Records of the runs that decided something follow the table.
      - 0 (first global route)
      - 0 router markers after 8 passes (49,249 after the first)
      - not measured
+   * - T16
+     - top
+     - commit 46ea942 (ECO stage at 7222b9d), as T15 with the port line built again from an earlier net where none stands near its start, hold buffers moved to their loads in the ECO rounds
+     - ECO stage (rounds 1 and 2 routed; stopped for the landing)
+     - +5.5 (ECO round 2, extracted; -57.0 after the detailed route)
+     - 0.0
+     - +9.9 (ECO round 2, extracted)
+     - 0 (first global route)
+     - 0 router markers after 8 passes (48,441 after the first), and after each ECO round
+     - not measured
 
 Every run is at SS with placement parasitics and ideal clocks, before the
 clock tree, so the hold figures are only indicative, except row P5R,
