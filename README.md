@@ -82,8 +82,11 @@ its third round at -25.5 ps, and the run was stopped before its views. The
 two clock tree databases hold the same instances and nets, five of each in
 another order: the stage's port-branch pass created its copies in the
 order of their handles, that is of their memory addresses. The pass now
-takes them in the order of their names, and the release run's partition
-is to be built again from its clock tree. P13's unchanged build folder has
+takes them in the order of their names. The release run's partition was
+resumed from its clock tree at 46ea942 and stopped after its global
+route, whose report now equals P13R's byte for byte (setup +4.2 ps, hold
++10.2 ps on estimates); its detailed route, ECO rounds and sign-off run
+have not been made yet. P13's unchanged build folder has
 passed a whole sign-off run again on the current RTL (P13S, at 2840fe6,
 SIGNOFF PASS, the same figures).
 
@@ -141,11 +144,22 @@ tree was balanced on the partition's mean register arrival, its detailed
 route 1 h 57 min with no marker, and each ECO round about 50 minutes, its
 detailed route in a session of its own (41 GB).
 
-Run T15 (`runs/top_t15.rst`) builds the top on P13's views with the top's
+Run T15 (`runs/top_t15.rst`) built the top on P13's views with the top's
 grid, clock tree and constraints changed as above, each change tried on
-T13's databases first. Its global route reads +5.3 ps of setup and +9.6 ps
-of hold on estimates with no overflow, and its detailed route ends with no
-marker; its ECO rounds and sign-off run have not been made yet.
+T13's databases first. Its routed database read the west strip's port
+registers up to 89.8 ps after the mean arrival at SS (limit 50 ps): the
+clock tree stage had left their repeater line on a late net, since no
+earlier one stood near its start. The stage now builds such a line again
+from a net further up the tree.
+
+Run T16 (`runs/top_t16.rst`) builds the top again with that fix, from its
+floorplan. Its port registers stand -8.1 to +29.5 ps from the mean when
+extracted after the route. Its detailed route ends with no marker, and
+extracted it reads setup -57.0 ps and hold -9.9 ps at SS. After two ECO
+rounds it reads setup +5.5 ps and hold +9.9 ps, with one net over the slew
+limit at a far load, the first top database to meet setup and hold at SS
+when extracted. Its remaining ECO rounds, views and sign-off run have not
+been made yet.
 
 The older runs follow. The partition was rebuilt from synthesis as
 run P7 and the top was last built as run T5, with the partition of run P6
