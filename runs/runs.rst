@@ -314,7 +314,7 @@ report. Records of the runs that decided something follow the table.
    * - T16
      - top
      - commit 46ea942 (ECO stage at 7222b9d), as T15 with the port line built again from an earlier net where none stands near its start, hold buffers moved to their loads in the ECO rounds
-     - ECO stage (rounds 1 and 2 routed; stopped for the landing)
+     - ECO stage (rounds 1 to 3 routed; stopped before round 4 for the landing)
      - +5.5 (ECO round 2, extracted; -57.0 after the detailed route)
      - 0.0
      - +9.9 (ECO round 2, extracted)

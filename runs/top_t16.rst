@@ -83,3 +83,12 @@ its database reads setup +5.5 ps and hold +9.9 ps at SS, with one net over
 the slew limit at a far load; the port registers stand -8.1 to +29.5 ps
 from the mean. It is the first top database to meet setup and hold at SS
 when extracted. Round 3 padded one inner leaf and buffered the slow net.
+
+Round 3's detailed route took 39 minutes and left no marker. The chain
+was stopped at 08:11, when round 4's session had started its extraction of
+round 3's database, so that the session could land. Round 3's database has
+not been read extracted. The stage is to be resumed at round 4 with
+``ECO_FIRST_ROUND=4 ECO_ROUNDS=4 ECO_INPUT=eco_round3_routed`` on every
+make call; it then keeps the records of rounds 1 to 3 for its final
+choice. Views, GDS, the sign-off run, flat timing and the scan test have
+not been run.
