@@ -4,26 +4,29 @@ module ldpc_reset_sync (
     output wire rst_out_n
 );
 
+    // Two-flop synchronizer that both asserts and releases the reset at a
+    // rising edge of clk, so that every register of the domain, which takes
+    // rst_out_n as a synchronous reset, enters and leaves reset at one timed
+    // edge: the output falls at the second rising edge after the pin is
+    // seen low and rises at the second rising edge after it is seen high.
+    // The kit's DFFASRHQNx1 is used with its set and reset pins tied off, so
+    // that the stages stay out of the scan chains; the cell has only QN, so
+    // the first stage holds the inverted pin and the second inverts it back.
     wire stage1_n;
-    wire stage1;
 
-    // both flops are set asynchronously (QN low) while rst_in_n is low; the
-    // cell has only QN, so the second stage samples the inverted first stage
     DFFASRHQNx1_ASAP7_75t_R u_stage1 (
         .CLK    (clk),
-        .D      (1'b0),
+        .D      (rst_in_n),
         .RESETN (1'b1),
-        .SETN   (rst_in_n),
+        .SETN   (1'b1),
         .QN     (stage1_n)
     );
 
-    assign stage1 = ~stage1_n;
-
     DFFASRHQNx1_ASAP7_75t_R u_stage2 (
         .CLK    (clk),
-        .D      (stage1),
+        .D      (stage1_n),
         .RESETN (1'b1),
-        .SETN   (rst_in_n),
+        .SETN   (1'b1),
         .QN     (rst_out_n)
     );
 
