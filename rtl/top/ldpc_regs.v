@@ -46,6 +46,9 @@ module ldpc_regs (
     input  wire        pl_empty
 );
 
+    // MATRIX fields: column [6:0], shift [15:8], layer_end [16], matrix_end
+    // [17]; the other bits are stored as 0 and read as 0
+    localparam [31:0] MATRIX_FIELDS = 32'h0003_FF7F;
     localparam ADDR_ID = 16'h0000;
     localparam ADDR_CTRL = 16'h0001;
     localparam ADDR_STATUS = 16'h0002;
@@ -158,13 +161,13 @@ module ldpc_regs (
                     mx_req <= 1'b0;
                     acc_done <= 1'b1;
                     acc_error <= 1'b0;
-                    acc_rdata <= mx_write ? 32'd0 : mx_rdata;
+                    acc_rdata <= mx_write ? 32'd0 : (mx_rdata & MATRIX_FIELDS);
                 end
             end else if (acc_valid && is_matrix && !matrix_refused) begin
                 mx_req <= 1'b1;
                 mx_write <= acc_write;
                 mx_addr <= acc_addr[7:0];
-                mx_wdata <= acc_wdata;
+                mx_wdata <= acc_wdata & MATRIX_FIELDS;
             end else if (acc_valid) begin
                 acc_done <= 1'b1;
                 if (is_matrix) begin

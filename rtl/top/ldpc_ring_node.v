@@ -133,8 +133,8 @@ module ldpc_ring_node (
         end
     end
 
-    // ring_rst_n is asserted asynchronously by its synchronizer, so the gate
-    // takes valid low as soon as the ring reset starts
-    assign ring_out_valid = out_valid && ring_rst_n;
+    // valid comes straight from its register, which the synchronous ring
+    // reset clears at a ring_clk edge
+    assign ring_out_valid = out_valid;
 
 endmodule

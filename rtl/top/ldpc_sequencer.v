@@ -213,7 +213,17 @@ module ldpc_sequencer (
     wire [1:0]  sw_tag = sw_seq[1:0];
     wire [2:0]  sw_distance = sw_seq - head_seq;
     wire        sw_exists = (pop_settle == 2'd0) && (sw_distance < cwq_count);
-    wire [2:0]  load_ahead = load_seq - sw_seq;
+    // Codewords between the switch and load pointers that hold a column map:
+    // +1 when a load completes, -1 at a switch (7 while the decoding codeword
+    // is still being loaded). An abandoned codeword holds no map and is not
+    // counted, so a codeword that is cancelled behind a loaded one does not
+    // hold back that one's switch or the next load.
+    reg  [2:0]  load_ahead;
+    // The switch pointer passes an abandoned codeword wherever it stands: in
+    // the cycle of the abandon if the loader abandons the codeword it points
+    // at, else as soon as it reaches one that was abandoned (fin is set on an
+    // abandon, and by the payload only for codewords already switched in).
+    wire        sw_skip = sw_exists && fin[sw_tag];
     reg         load_bank;
     reg         dec_bank;
 
@@ -1201,6 +1211,7 @@ module ldpc_sequencer (
             ld_next <= 7'd0;
             ld_out <= 2'd0;
             sw_seq <= 3'd0;
+            load_ahead <= 3'd0;
             load_bank <= 1'b0;
             dec_bank <= 1'b0;
             ld_pipe <= 5'd0;
@@ -1233,8 +1244,9 @@ module ldpc_sequencer (
                 pay_active <= 1'b0;
             end
 
-            if (switch_go || (ld_abandon && load_ahead == 3'd0))
+            if (switch_go || (ld_abandon && load_seq == sw_seq) || sw_skip)
                 sw_seq <= sw_seq + 3'd1;
+            load_ahead <= load_ahead + {2'd0, ld_wr_final} - {2'd0, switch_go};
 
             // loads, staging write exactly 5 cycles after the load slot
             ld_out <= ld_out + {1'b0, ld_req_ok} - {1'b0, ld_go || ld_discard};
