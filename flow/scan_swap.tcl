@@ -44,8 +44,8 @@ foreach inst $flops {
 }
 puts "scan_swap: $swapped flops swapped to SDFHx1"
 
-# Only the reset synchronizers' DFFASRHQN may stay, since no scan flop has an
-# asynchronous set.
+# Only the reset synchronizers' DFFASRHQNx1 stages may stay, since they are
+# kept out of the chains.
 set left {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]

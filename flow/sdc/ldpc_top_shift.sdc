@@ -70,10 +70,10 @@ set_output_delay {*}$ring -max 5000 [get_ports scan_ring_out]
 set_output_delay {*}$ring -min 0 [get_ports scan_ring_out]
 
 # resets
-# Both resets assert asynchronously at the set pins of their synchronizers.
-# Each is clocked at 0 ps by its own domain only so that every input has a
-# clock. The functional bound of 1 ns replaces the clock's requirement, and
-# there is no hold check.
+# Both resets enter a two-flop synchronizer of their own domain. Each is
+# clocked at 0 ps by that domain only so that every input has a clock. The
+# functional bound of 1 ns replaces the clock's requirement, and there is no
+# hold check.
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
