@@ -7,8 +7,8 @@ module ldpc_reset_sync (
     // Two-flop synchronizer that both asserts and releases the reset at a
     // rising edge of clk, so that every register of the domain, which takes
     // rst_out_n as a synchronous reset, enters and leaves reset at one timed
-    // edge: the output falls at the second rising edge after the pin is
-    // seen low and rises at the second rising edge after it is seen high.
+    // edge. The output changes at the second rising edge after the pin does
+    // (the first edge samples it), and the registers follow at the third.
     // The kit's DFFASRHQNx1 is used with its set and reset pins tied off, so
     // that the stages stay out of the scan chains; the cell has only QN, so
     // the first stage holds the inverted pin and the second inverts it back.
