@@ -2,7 +2,7 @@ THREADS ?= 4
 FLOW := $(MAKE) -f flow/Makefile THREADS=$(THREADS)
 LEVELS := ldpc_partition ldpc_top
 
-.PHONY: test model unit access bench mutants flow-ci early signoff levels own-checks reset-x scan-shift flat-timing final-checks clean
+.PHONY: test model unit access bench mutants flow-ci early signoff levels own-checks reset-x reset-edge scan-shift flat-timing final-checks clean
 
 # continuous integration: groups of steps run side by side, the steps of a
 # group one after another, and the summary line counts every step
@@ -23,6 +23,7 @@ test:
 	    "unit:$(MAKE) unit" \
 	    "access:$(MAKE) access" \
 	    "reset_x:$(MAKE) reset-x" \
+	    "reset_edge:$(MAKE) reset-edge" \
 	    "bench_partition:$(MAKE) bench-ldpc_partition" \
 	    "bench_top:$(MAKE) bench-ldpc_top"
 
@@ -107,12 +108,16 @@ own-checks:
 	@tools/run_steps.sh \
 	    "access:$(MAKE) access" \
 	    "reset_x:$(MAKE) reset-x" \
+	    "reset_edge:$(MAKE) reset-edge" \
 	    "scan_shift:$(MAKE) scan-shift" \
 	    "final_checks:$(MAKE) final-checks" \
 	    "flat_timing:$(MAKE) flat-timing"
 
 reset-x:
 	tests/reset_x/run.sh
+
+reset-edge:
+	tests/reset_edge/run.sh
 
 scan-shift:
 	tests/scan/run.sh ldpc_partition build/ldpc_partition/final.v

@@ -178,3 +178,7 @@ either reset alone, the kit's clock-gate test enable and asynchronous-set flop
 for the synchronizers, the posterior register file's two ports, the
 partition's 54% at about 150 by 150 um, the crossbar stage at about 0.55 ns at
 SS, edge pin capacity, and the M7 reservation over the partitions.
+Superseded: the reset synchronizers assert the reset at a clock edge, with
+the flops' set and reset pins tied off, so that every register of a domain
+enters reset at one timed edge (Gomeisa-LDPC decoder specification, Clocks
+and resets).

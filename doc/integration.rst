@@ -667,17 +667,22 @@ address and data are held in ring registers while the request is high, and
 the read data in core registers while the acknowledge is high. Each side
 takes the other's request or acknowledge through a two-flop synchronizer.
 The constraints bound every path between the two clocks to 1 ns, the core
-period, with clock latency ignored, and check no hold there. The chip needs
-no relation between the two clocks. The crossing check of sign-off passes on
-T5 (7 of 7 items). It has not run on T13 yet.
+period, with clock latency ignored, and check no hold there. In the
+functional mode ``core_clk`` must run at least four times as fast as
+``ring_clk``, and their phase is free. The crossing check of sign-off passes
+on T5 (7 of 7 items). It has not run on T13 yet.
 
 Resets
 ======
 
-Each reset is asserted asynchronously, at the set pins of a two-flop
-synchronizer in its own domain, and released through it. The partitions get
-the synchronized core reset from the top and have no synchronizer of their
-own.
+Each reset pin passes a two-flop synchronizer in its own domain, which
+asserts and releases the reset at a rising edge of that domain's clock, and
+every register behind it takes the reset synchronously. The logic of a domain
+therefore enters reset at the third rising edge of its clock after the pin
+falls and leaves it at the third after the pin rises, or one edge later when
+the pin changes close to an edge. A reset needs its clock running. The
+partitions get the synchronized core reset from the top and have no
+synchronizer of their own.
 
 .. list-table::
    :header-rows: 1
@@ -695,16 +700,16 @@ own.
      - 4 ``ring_clk`` cycles, clock running
      - 40 ns
 
-The minimum covers the synchronizer's two edges and one edge of the
-synchronous reset behind it. The chip can assert and release the two resets
-in any order, and either one alone. The handshake between the domains needs
-no longer reset, because each side waits for the other's acknowledge to fall
-before a new request. A bring-up runs as follows:
+A pin held low for the minimum length is sampled low at three edges at least,
+so the logic takes its reset at three edges at least. The chip can assert and
+release the two resets in any order, and either one alone. The handshake
+between the domains needs no longer reset, because each side waits for the
+other's acknowledge to fall before a new request. A bring-up runs as follows:
 
 1. Start both clocks and assert both resets for at least their minimum
    length.
-2. Release the resets. ``pay_valid`` stays low and the input is ignored
-   while ``core_rst_n`` is asserted.
+2. Release the resets. Each domain leaves reset at the third rising edge of
+   its clock after its pin rises.
 3. Write the base matrix (``MATRIX``), then ``CTRL.commit``, and wait for
    ``STATUS.matrix_valid``. A commit takes up to about 2,000 core cycles.
 4. Write the settings, the LLR scale among them (``LLR_SCALE``, 7 for

@@ -12,7 +12,9 @@ Top-level ports
 
 All signals are active high unless their name ends in ``_n``. Inputs on
 ``core_clk`` are sampled on its rising edge, ring signals on the rising edge of
-``ring_clk``.
+``ring_clk``. Each reset pin is sampled by a two-flop synchronizer on its own
+clock, which must be running. A reset pin that falls or rises close to a
+rising edge may be taken one edge later than the rows below give.
 
 .. list-table::
    :header-rows: 1
@@ -34,19 +36,24 @@ All signals are active high unless their name ends in ``_n``. Inputs on
      - 1
      - south
      - asynchronous
-     - core reset, asserted low
+     - core reset, asserted low. ``pay_valid`` is low and ``rx_`` is ignored
+       from the third rising edge of ``core_clk`` after the pin falls.
+       ``rx_`` is taken from the third rising edge after the pin rises.
    * - ``ring_clk``
      - in
      - 1
      - north
      -
-     - register ring clock, 100 MHz, asynchronous to ``core_clk``
+     - register ring clock, 100 MHz, asynchronous to ``core_clk``.
+       ``core_clk`` must run at least four times as fast.
    * - ``ring_rst_n``
      - in
      - 1
      - north
      - asynchronous
-     - ring reset, asserted low
+     - ring reset, asserted low. ``ring_out_valid`` is low and ``ring_in_`` is
+       ignored from the third rising edge of ``ring_clk`` after the pin falls.
+       ``ring_in_`` is taken from the third rising edge after the pin rises.
    * - ``rx_valid``
      - in
      - 1
@@ -177,8 +184,9 @@ for a while and is then subject to the overrun rule.
    * - next burst-buffer slot not free at a column start (overrun)
      - the arriving codeword is lost (``CW_LOST`` + 1, ``STATUS.overrun``
        set), input is ignored until the next ``rx_first``, and every
-       codeword that starts meanwhile is counted in ``CW_LOST``
-   * - ``core_rst_n`` low
+       codeword that starts meanwhile is counted in ``CW_LOST``. While the
+       input is ignored, a cut sets no flag.
+   * - core in reset (``core_rst_n`` under Top-level ports)
      - input ignored
 
 Payload link
@@ -196,8 +204,8 @@ is known, so ``pay_status`` is the same on all its beats.
 codeword. While it is full the next codeword's payload reads wait, decoding
 stops when a codeword reaches its payload reads, and the input then backs up
 into the overrun rule. Codewords that leave are never changed by this.
-``pay_valid`` is low while ``core_rst_n`` is asserted and after it until a
-codeword has been decoded.
+``pay_valid`` is low while the core is in reset (Top-level ports,
+``core_rst_n``) and after it until a codeword has been decoded.
 
 Register ring
 =============
@@ -233,13 +241,16 @@ not taken by forwarded traffic.
    * - a request arrives while the node holds an earlier request or its unsent
        response
      - dropped without a response, ``RING_DROPS`` + 1 (the master sends one
-       request at a time)
+       request at a time). A request that arrives in the cycle in which the
+       response is on ``ring_out_`` may be dropped too. From the next cycle
+       on a request is taken.
    * - unmapped address
-     - response with ``error`` = 1, read data 0
+     - response with ``error`` = 1 and read data 0 (a write's response carries
+       the written data)
    * - write to a read-only register
      - response with ``error`` = 1, nothing changes
-   * - ``MATRIX`` write or ``CTRL.commit`` while ``CTRL.enable`` = 1 or
-       ``STATUS.idle`` = 0
+   * - ``MATRIX`` write or ``CTRL.commit`` while ``CTRL.enable`` = 1,
+       ``STATUS.idle`` = 0 or ``STATUS.checking`` = 1
      - response with ``error`` = 1, nothing changes
    * - settings write while codewords are in flight
      - accepted; applies from the next codeword whose first sample arrives
@@ -322,10 +333,12 @@ read 0 and ignore writes.
      - ``ITER_CYCLES_MAX``
      - RO, write clears
      - the longest iteration since the last clear, in ``core_clk`` cycles
+       (16 bits, stops at 65,535)
    * - 0x015
      - ``CW_CYCLES_LAST``
      - RO
-     - cycles between the last two decode completions
+     - cycles between the last two decode completions (0 until two decodes
+       have completed since the core reset; 16 bits, stops at 65,535)
    * - 0x016
      - ``RING_DROPS``
      - RO
@@ -335,15 +348,18 @@ read 0 and ignore writes.
      - RW (see conditions)
      - base-matrix entry ``addr - 0x100``: [6:0] column, [15:8] shift, [16]
        ``layer_end`` (last entry of its layer), [17] ``matrix_end`` (last
-       entry)
+       entry, which also ends the last layer)
 
-Counters wrap at 2^32 and return to 0 on a core reset. The length of
-iterations 1 to 3 is counted from the issue of the iteration's first read to
-the issue of the next iteration's first read, and that of iteration 4 from its
-first read to its last read plus one. ``idle`` is set when no codeword is
-inside the block and the input is not inside a codeword. A ``MATRIX`` write
-clears ``matrix_valid``. A commit takes up to about 2,000 cycles, with
+Counters wrap at 2^32. ``RING_DROPS`` returns to 0 on a ring reset, the others
+on a core reset. The length of iterations 1 to 3 is counted from the issue of
+the iteration's first read to the issue of the next iteration's first read, and
+that of iteration 4 from its first read to its last read plus one. ``idle`` is
+set when no codeword is inside the block and the input is not inside an
+accepted codeword. An ignored codeword does not clear ``idle``. A ``MATRIX``
+write clears ``matrix_valid``. A commit takes up to about 2,000 cycles, with
 ``checking`` set, and then sets ``matrix_valid`` or ``matrix_error``.
+``matrix_error`` and the error code stay until the next commit or a core reset,
+and the code reads 0 while ``matrix_error`` is clear.
 
 Partition ports
 ===============

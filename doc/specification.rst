@@ -125,7 +125,8 @@ For each transmitted sample ``y_k`` (signed 6 bits), in order:
 ``v_k`` equals ``tap1 * d_{k-1} + tap2 * d_{k-2}`` with ``d = +-1`` exactly. The
 history is ``D_{-1} = D_{-2} = +16`` at the first sample of a burst. It carries
 on between the codewords of a burst, so a codeword's first sample uses the
-previous codeword's last two decisions. Because ``scale`` is at least 1,
+previous codeword's last two decisions. The equalizer runs over every sample
+inside a burst, ignored codewords included. Because ``scale`` is at least 1,
 ``sgn(L_k) = b_k``. ``L_k`` is the channel LLR that enters the decoder. Channel
 LLRs are therefore clipped to +-15, which leaves the 6-bit posterior a
 headroom of 16.
@@ -267,7 +268,9 @@ The base matrix memory holds one 32-bit entry for each circulant, in
 processing order (interface specification, register ``MATRIX``). Writing
 ``CTRL.commit`` scans the matrix and accepts it only if every limit below
 holds. Otherwise ``STATUS.matrix_error`` is set with the code of the first
-violation found.
+violation. The check reads the entries in order and stops at the first entry
+that breaks a limit. Within an entry the limits are tested in the order 4, 3,
+1, 6 (a 17th layer), 2, 6 (a single layer), 7, 5.
 
 .. list-table::
    :header-rows: 1
@@ -604,11 +607,17 @@ Clocks and resets
      - 100 MHz, asynchronous to ``core_clk``
      - ring node and the ring side of the register bridge
 
-Each reset is asserted asynchronously and released through a two-flop
-synchronizer in its own domain. The synchronizer flops are the kit's
-``DFFASRHQNx1`` with their asynchronous set. Every other register uses a
-synchronous reset from the synchronizer output, because no ASAP7 scan flop has
-an asynchronous reset. The partition receives the synchronized core reset.
+Each reset pin passes a two-flop synchronizer in its own domain, which
+asserts and releases the reset at a rising edge of that domain's clock. The
+synchronizer flops are the kit's ``DFFASRHQNx1`` with their set and reset
+pins tied off. Every other register uses a synchronous reset from the
+synchronizer output, because no ASAP7 scan flop has an asynchronous reset.
+The partition receives the synchronized core reset. The synchronizer output
+changes at the second rising edge after the pin changes (the first edge
+samples the pin), so the logic of a domain enters reset at the third rising
+edge of its clock after the pin falls and leaves it at the third after the
+pin rises. A pin that falls or rises close to an edge may be taken
+one edge later. A reset takes effect only while the domain's clock runs.
 
 .. list-table::
    :header-rows: 1
@@ -621,17 +630,22 @@ an asynchronous reset. The partition receives the synchronized core reset.
      - Every codeword in the block is lost without being counted. Counters,
        settings and ``matrix_valid`` return to their reset values (the matrix
        memory keeps its contents and a commit makes it valid again).
-       ``pay_valid`` is low and the input is ignored until the reset ends. A
-       register request in flight on the ring side is carried out once the
-       core leaves reset, and then answered.
+       ``pay_valid`` is low and the input is ignored from the third rising
+       edge of ``core_clk`` after the pin falls. Input is taken from the
+       third rising edge after the pin rises. A register request in flight on
+       the ring side is carried out once the core leaves reset, and then
+       answered.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles, clocks running
-     - ``ring_out_valid`` is low and ``ring_in_`` is ignored. A request held by
-       the node is lost without a response (a write that the core had already
+     - ``ring_out_valid`` is low and ``ring_in_`` is ignored from the third
+       rising edge of ``ring_clk`` after the pin falls. Input is taken from
+       the third rising edge after the pin rises. A request held by the node
+       is lost without a response (a write that the core had already
        performed stays performed). The core domain is not affected.
 
-The minimum length covers the synchronizer (two edges of its own clock) and one
-edge of the synchronous reset behind it. The ring-to-core handshake needs no
+A pin held low for the minimum length is sampled low at three edges at
+least, even when it falls and rises close to an edge, so the logic takes its
+reset at three edges at least. The ring-to-core handshake needs no
 longer reset, because each side waits for the other's acknowledge to fall
 before a new request, whichever side was reset.
 
@@ -663,8 +677,9 @@ this cut the leaf changes inside the chains from 8,936 to 2,904 (run T9).
 The ring chain keeps its order. Gated branches of ``core_clk``
 belong to the ``core_clk`` chains, because their clock gates pass the clock
 while ``scan_enable`` is high. A synchronizer's first stage is never the
-last flop of a chain. The reset synchronizers' ``DFFASRHQNx1`` stages have
-no scan equivalent and stay out of the chains.
+last flop of a chain. The reset synchronizers' stages are ``DFFASRHQNx1``
+cells with their set and reset pins tied off, which the scan replacement
+leaves in place, so they stay out of the chains.
 
 .. list-table::
    :header-rows: 1
@@ -1024,7 +1039,12 @@ measure. ``tests/reset_x/run.sh`` runs the top in Icarus with every register
 and SRAM word unknown, holds both resets for their minimum length and fails
 if any control output (``pay_valid``, ``pay_first``, ``pay_last``,
 ``pay_status``, the ring's valid, hop, response, write and error outputs)
-is unknown in the 2,000 core cycles that follow. ``flow/check_final.tcl``
+is unknown in the 2,000 core cycles that follow. ``tests/reset_edge/run.sh``
+asserts and releases each reset pin between clock edges and fails if the
+synchronized reset, the partitions' ``core_rst_n`` or ``ring_out_valid``
+changes other than at a rising edge of its own clock, or at another edge
+than the second (the reset) or the third (``ring_out_valid``) after the pin.
+``flow/check_final.tcl``
 measures the SLVT share, the utilization, the channel widths, the M7
 reservation and the routing layers on a final database, and
 ``tools/flat_timing.sh`` times the top flat, with each partition copy's

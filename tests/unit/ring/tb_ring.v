@@ -345,6 +345,27 @@ module tb_ring;
         core_release_time = $time;
     end
 
+    // both resets at the logic move only at a rising edge of their clock
+    time        core_rise_time;
+    time        ring_rise_time;
+
+    initial begin
+        core_rise_time = 0;
+        ring_rise_time = 0;
+    end
+
+    always @(posedge core_clk)
+        core_rise_time = $time;
+
+    always @(posedge ring_clk)
+        ring_rise_time = $time;
+
+    always @(core_rst_n)
+        check(C_SYNC, $time == core_rise_time, 1, "core reset moved between core edges");
+
+    always @(ring_rst_n)
+        check(C_SYNC, $time == ring_rise_time, 1, "ring reset moved between ring edges");
+
     // ring monitor: forwarded flits one cycle later, responses collected
     reg         last_valid;
     reg  [3:0]  last_hop;
@@ -368,7 +389,7 @@ module tb_ring;
     end
 
     always @(posedge ring_clk) begin
-        if (last_reset_n && ring_rst_n && last_valid && (last_resp || last_hop != 4'd0)) begin
+        if (last_reset_n && last_valid && (last_resp || last_hop != 4'd0)) begin
             check(C_FORWARD, out_valid, 1, "forwarded valid");
             check(C_FORWARD, out_hop, last_resp ? last_hop : last_hop - 4'd1, "forwarded hop");
             check(C_FORWARD, {out_resp, out_write, out_error}, {last_resp, last_write, last_error}, "forwarded flags");
@@ -393,11 +414,19 @@ module tb_ring;
         last_reset_n = ring_rst_n;
     end
 
-    // no flit leaves while the ring side is in reset
-    always @(ring_clk or ring_rst_raw_n or out_valid) begin
-        if (!ring_rst_raw_n)
-            #1 check(C_QUIET, out_valid, 0, "ring_out_valid in ring reset");
+    // no flit leaves after an edge at which the node is in reset, and valid
+    // moves only at a ring edge
+    reg         reset_at_edge;
+
+    always @(posedge ring_clk) begin
+        reset_at_edge = !ring_rst_n;
+        #1;
+        if (reset_at_edge)
+            check(C_QUIET, out_valid, 0, "ring_out_valid in ring reset");
     end
+
+    always @(out_valid)
+        check(C_QUIET, $time == ring_rise_time, 1, "ring_out_valid moved between ring edges");
 
     // ring driving, changes at the falling edge
     task flit;
@@ -546,22 +575,47 @@ module tb_ring;
     endtask
 
     // reset helpers, each held for the specification's minimum of four cycles
+    // The first edge after the pin falls samples it, and the reset reaches the
+    // logic at the second. A pin that falls exactly at an edge may be taken at
+    // that edge, so the first edge is not checked then.
     task core_reset;
+        time fall;
+        reg  at_edge;
         begin
+            fall = $time;
             core_rst_raw_n = 1'b0;
             #1;
-            check(C_SYNC, core_rst_n, 0, "core reset asserted at once");
-            #(8*CORE_HALF - 1);
+            check(C_SYNC, core_rst_n, 1, "core reset held until an edge");
+            at_edge = (core_rise_time == fall);
+            @(posedge core_clk);
+            #1;
+            if (!at_edge)
+                check(C_SYNC, core_rst_n, 1, "core reset held at the first edge");
+            @(posedge core_clk);
+            #1;
+            check(C_SYNC, core_rst_n, 0, "core reset asserted at the second edge");
+            #(fall + 8*CORE_HALF - $time);
             core_rst_raw_n = 1'b1;
         end
     endtask
 
     task ring_reset;
+        time fall;
+        reg  at_edge;
         begin
+            fall = $time;
             ring_rst_raw_n = 1'b0;
             #1;
-            check(C_SYNC, ring_rst_n, 0, "ring reset asserted at once");
-            #(8*RING_HALF - 1);
+            check(C_SYNC, ring_rst_n, 1, "ring reset held until an edge");
+            at_edge = (ring_rise_time == fall);
+            @(posedge ring_clk);
+            #1;
+            if (!at_edge)
+                check(C_SYNC, ring_rst_n, 1, "ring reset held at the first edge");
+            @(posedge ring_clk);
+            #1;
+            check(C_SYNC, ring_rst_n, 0, "ring reset asserted at the second edge");
+            #(fall + 8*RING_HALF - $time);
             ring_rst_raw_n = 1'b1;
         end
     endtask
