@@ -949,7 +949,8 @@ case, and the counters are read over the ring.
        it fails if ``ITER_CYCLES_MAX`` exceeds 300 or a steady-state
        codeword takes more than 1,380 cycles
    * - ``review_a``
-     - ring forwarding, drops and register rules, then the cases ``strong``
+     - ring forwarding, drops and register rules (a ``MATRIX`` entry written
+       with all ones reads its fields only), then the cases ``strong``
        (LLRs at the clip), ``boundary`` (interference at column boundaries),
        ``failing`` (correct, unconfirmed and failing words) and ``codes``
        (the in-flight code's boundary at 24 in every lane)
@@ -966,11 +967,19 @@ case, and the counters are read over the ring.
        a restart by ``rx_first``, and a settings write in mid-codeword
    * - ``overrun``, ``backpressure``
      - valid held high through long bursts, and ``pay_ready`` held low; lost
-       codewords, status bits and every payload that leaves
+       codewords, status bits and every payload that leaves. ``overrun`` then
+       loads the case ``slow`` (a 14-layer matrix of 230 entries whose layers
+       read early the columns that the layer before writes late, about 2,400
+       cycles a codeword) and cancels one, then two codewords behind one that
+       is loaded and waiting, and checks that every codeword that arrived
+       completely is delivered and the block ends idle
    * - ``core_reset``, ``ring_reset``
-     - each reset alone in traffic, and an access in the first cycle after it
+     - each reset alone in traffic, and an access in the first cycle after it;
+       ``ring_reset`` also asserts the pin inside a ring cycle while flits are
+       forwarded and checks that ``ring_out_`` hold until the next edge
    * - ``reset_start``
-     - a random start state, both resets at minimum length together and then
+     - a random start state, ``MATRIX`` entries never written (bits outside
+       the fields read 0), both resets at minimum length together and then
        alone
    * - ``sweep_core``, ``sweep_ring``, ``sweep_both``
      - a reset at every core-cycle offset of a ring-to-core transfer

@@ -202,6 +202,13 @@ CASES = {
         bursts=[
             burst(WORKLOAD_TAPS, [9.0], [WORKLOAD_SETTINGS]),
         ]),
+    "slow": dict(
+        matrix=matrices.slow_matrix,
+        seed=122,
+        purpose="14 layers and 230 entries, each layer reading first the columns that the layer before it "
+                "writes last, so that a codeword decodes in about 2,400 cycles and one-codeword bursts at "
+                "full rate overrun the burst buffer behind a codeword loaded ahead of the decoder",
+        bursts=[burst(WORKLOAD_TAPS, [sigma], [WORKLOAD_SETTINGS]) for sigma in (5.0, 5.5, 6.0, 5.0, 5.5)]),
     "degree65": dict(
         matrix=matrices.degree65_matrix,
         seed=107,

@@ -3,8 +3,8 @@
 A matrix is a `Matrix`: layers in processing order, each a list of
 (column, shift) entries in processing order.  Row r of an entry connects to
 codeword position 256 * column + ((r + shift) mod 256).  The matrices for
-verification are test_matrix(), degree64_matrix(), degree65_matrix() and
-odd_matrix(); matrix_words() gives the MATRIX register words.
+verification are test_matrix(), degree64_matrix(), degree65_matrix(),
+odd_matrix() and slow_matrix(); matrix_words() gives the MATRIX register words.
 """
 
 import math
@@ -321,3 +321,33 @@ def odd_matrix():
     """11 layers, 244 entries; column 57 is outside the parity part and carries free data."""
     degrees = [23, 22, 22, 22, 22, 23, 22, 22, 22, 22, 22]
     return build("odd", degrees, list(range(INFO_COLUMNS)) + [57], seed=11)
+
+
+def late_first_order(m):
+    """Entry order in which each layer reads first what the layer before it writes last.
+
+    Each layer is sorted, three times over all layers: the columns of the
+    previous layer first, latest position there first, then the columns
+    that no neighbour uses, then those of the next layer.  Returns a new
+    Matrix with the layer order and the shifts of m.
+    """
+    layers = [list(layer) for layer in m.layers]
+    count = len(layers)
+    for _ in range(3):
+        for l in range(count):
+            previous = [c for c, _ in layers[l - 1]]
+            following = set(c for c, _ in layers[(l + 1) % count])
+
+            def rank(entry):
+                if entry[0] in previous:
+                    return (0, -previous.index(entry[0]))
+                return (2 if entry[0] in following else 1, 0)
+
+            layers[l].sort(key=rank)
+    return Matrix(m.name, layers, list(m.parity))
+
+
+def slow_matrix():
+    """14 layers, 230 entries, ordered for stalls (370 an iteration by stalls()); valid and encodable."""
+    degrees = [17] * 6 + [16] * 8
+    return late_first_order(build("slow", degrees, list(range(55)), seed=14))

@@ -194,6 +194,8 @@ module ldpc_tb;
   integer burst_density;
   longint last_request_cycle;
   integer ring_out_in_reset;
+  realtime ring_edge_time;
+  bit forwarding;
 
   // input driver state
   reg settings_busy;
@@ -432,9 +434,10 @@ module ldpc_tb;
 
   // ring monitor
   always @(posedge ring_clk) begin
+    // judged from the fourth edge of a reset, as pay_valid is
     if (!ring_rst_n) begin
       ring_out_in_reset <= ring_out_in_reset + 1;
-      if (ring_out_in_reset >= 1 && ring_out_valid) fail("ring_out_valid high during ring reset");
+      if (ring_out_in_reset >= 3 && ring_out_valid) fail("ring_out_valid high during ring reset");
     end else begin
       ring_out_in_reset <= 0;
     end
@@ -449,6 +452,20 @@ module ldpc_tb;
       flits_seen <= flits_seen + 1;
     end
   end
+
+  // ring outputs change only at a ring_clk rising edge
+  always @(posedge ring_clk) ring_edge_time = $realtime;
+
+  always @(ring_out_valid, ring_out_hop, ring_out_resp, ring_out_write, ring_out_error, ring_out_addr, ring_out_data) begin
+    if ($realtime > 0 && $realtime != ring_edge_time) begin
+      fail($sformatf("ring_out_ changed %0.3f ns after a ring_clk edge (ring_out_valid %0d, ring_rst_n %0d)",
+                     $realtime - ring_edge_time, ring_out_valid, ring_rst_n));
+    end
+  end
+
+  function automatic [55:0] ring_outputs();
+    return {ring_out_valid, ring_out_hop, ring_out_resp, ring_out_write, ring_out_error, ring_out_addr, ring_out_data};
+  endfunction
 
   task automatic ring_acquire();
     while (ring_lock) @(posedge ring_clk);
@@ -1044,6 +1061,11 @@ module ldpc_tb;
     ring_write_refused(ADDR_CTRL, 32'h3);
     ring_expect(ADDR_STATUS, 32'h3, 32'h1, "STATUS after a refused commit");
     ring_expect(ADDR_CTRL, 32'h3, 32'h1, "CTRL after a refused commit");
+    // MATRIX keeps its fields only; the next case writes the entry again and commits
+    set_enable(1'b0);
+    ring_write(ADDR_MATRIX + 5, 32'hffff_ffff);
+    known_matrix_valid[5] = 1'b0;
+    ring_expect(ADDR_MATRIX + 5, 32'hffffffff, 32'h0003ff7f, "MATRIX[5] all ones");
     // settings read back through their field masks
     ring_write(ADDR_DFE_TAPS, 32'hffff_ffff);
     ring_expect(ADDR_DFE_TAPS, 32'hffffffff, 32'h3f3f, "DFE_TAPS all ones");
@@ -1296,6 +1318,66 @@ module ldpc_tb;
     if (!status[16]) fail($sformatf("R9: STATUS.overrun not set (0x%08h)", status));
     ring_write(ADDR_STATUS, 32'h10000);
     ring_expect(ADDR_STATUS, 32'h30000, 32'h0, "STATUS.overrun after its clear");
+
+    prepare_case("slow");
+    overrun_behind_loaded(1, "one cancelled codeword behind a loaded one");
+    overrun_behind_loaded(2, "two cancelled codewords behind a loaded one");
+  endtask
+
+  // One-codeword bursts at full rate with the slow matrix: B is loaded while A decodes, and C runs
+  // out of burst-buffer slots. For two cancelled codewords C's burst stops early and D's is cut.
+  // The last codeword then waits for A to leave, because A to D fill the input's codeword queue.
+  task automatic overrun_behind_loaded(input integer cancelled, input string what);
+    integer started;
+    integer done;
+    integer waited;
+    reg [31:0] status;
+    reg [31:0] cycles;
+    lossy = 1'b0;
+    ready_mode = 0;
+    started = payload_started;
+    done = delivered;
+    send_burst(0, 1, 1'b1, 100);
+    send_burst(1, 1, 1'b1, 100);
+    cut_line = (cancelled == 2) ? 400 : -1;
+    cut_with_last = 1'b0;
+    send_burst(2, 1, 1'b0, 100);
+    lost_expected = lost_expected + 1;
+    if (cancelled == 2) begin
+      cut_line = 200;
+      cut_with_last = 1'b1;
+      send_burst(3, 1, 1'b0, 100);
+      lost_expected = lost_expected + 1;
+    end
+    cut_line = -1;
+    cut_with_last = 1'b1;
+    if (payload_started != started) fail($sformatf("%s: codeword A left before the cancelled codewords arrived", what));
+
+    waited = 0;
+    while (cancelled == 2 && delivered == done && waited < 4000) begin
+      @(posedge core_clk);
+      waited = waited + 1;
+    end
+    start_burst(cancelled == 2 ? 4 : 3, 1, 1'b1, 100);
+    ring_expect(ADDR_CW_LOST, 32'hffffffff, lost_expected, {what, ": CW_LOST after the cancelled codewords"});
+    ring_expect(ADDR_STATUS, 32'h30000, (cancelled == 2) ? 32'h30000 : 32'h10000, {what, ": STATUS after the cancelled codewords"});
+    while (burst_running) @(posedge core_clk);
+    wait_delivered(8000, what);
+    wait_idle(20, what);
+    check_counters(what);
+    ring_read(ADDR_CW_CYCLES_LAST, cycles);
+    $display("%s: %0d codewords delivered, %0d lost, CW_CYCLES_LAST %0d", what, delivered - done, cancelled, cycles);
+    ring_write(ADDR_STATUS, 32'h30000);
+
+    // a block left busy is reset, so that the next case still runs
+    ring_read(ADDR_STATUS, status);
+    if (!status[8]) begin
+      core_reset_pulse(4);
+      repeat (3) @(posedge ring_clk);
+      commit_expect_valid();
+      write_settings(0);
+      set_enable(1'b1);
+    end
   endtask
 
   // R9: pay_ready held low while a burst arrives at the admissible rate
@@ -1406,6 +1488,59 @@ module ldpc_tb;
     core_reset_in_traffic(4, "minimum core reset in traffic");
   endtask
 
+  // a flit for a node further on in every ring cycle while forwarding is set
+  task automatic forward_stream();
+    while (forwarding) begin
+      ring_in_valid = 1'b1;
+      ring_in_hop = 4'd5;
+      ring_in_resp = 1'b0;
+      ring_in_write = next_random();
+      ring_in_error = 1'b0;
+      ring_in_addr = next_random();
+      ring_in_data = next_random();
+      @(posedge ring_clk);
+      #(ring_period_ns * 0.1);
+    end
+    ring_idle_fields();
+  endtask
+
+  // ring reset asserted inside a ring cycle while the node forwards flits; flits are still taken at
+  // the first two ring_clk edges after the pin falls, and ring_out_valid is low from the third
+  task automatic ring_reset_while_forwarding(input real fraction);
+    reg [55:0] held;
+    integer edge_count;
+    ring_acquire();
+    @(posedge ring_clk);
+    #(ring_period_ns * 0.1);
+    forwarding = 1'b1;
+    fork
+      forward_stream();
+    join_none
+    repeat (3) @(posedge ring_clk);
+    #(ring_period_ns * fraction);
+    if (!ring_out_valid) fail("no flit forwarded before the ring reset");
+    held = ring_outputs();
+    ring_rst_n = 1'b0;
+    #(ring_period_ns * (1.0 - fraction) - 0.01);
+    if (ring_outputs() !== held) begin
+      fail($sformatf("ring reset %0.2f ns into a ring cycle: ring_out_ changed before the next ring_clk edge (valid %0d, was %0d)",
+                     ring_period_ns * fraction, ring_out_valid, held[55]));
+    end
+    for (edge_count = 1; edge_count <= 4; edge_count = edge_count + 1) begin
+      @(posedge ring_clk);
+      #(ring_period_ns * 0.05);
+      if (ring_out_valid !== (edge_count < 3)) begin
+        fail($sformatf("ring reset %0.2f ns into a ring cycle: ring_out_valid %0d after ring_clk edge %0d of the reset",
+                       ring_period_ns * fraction, ring_out_valid, edge_count));
+      end
+    end
+    #(ring_period_ns * 0.25);
+    ring_rst_n = 1'b1;
+    forwarding = 1'b0;
+    repeat (4) @(posedge ring_clk);
+    ring_release();
+  endtask
+
   // ring reset alone during ring transfers while the core decodes
   task automatic run_ring_reset();
     integer i;
@@ -1415,6 +1550,8 @@ module ldpc_tb;
     bit is_write;
     reg [31:0] data;
     start_up(1'b0);
+    ring_reset_while_forwarding(0.5);
+    ring_reset_while_forwarding(0.86);
     prepare_case("workload");
     ready_mode = 1;
     ready_density = 80;
@@ -1535,7 +1672,9 @@ module ldpc_tb;
       if (kind == "core") begin
         if (is_write) begin
           if (data != value && data != 32'd0) fail($sformatf("sweep core offset %0d: DFE_TAPS 0x%04h, neither written 0x%04h nor reset", offset, data, value));
-          if (answered && flit_cycle_q[index] > reset_cycle + 5.0 * ring_period_ns / core_period_ns && data != value)
+          // the logic enters reset at the third core edge after the pin falls, so a write can still be
+          // carried out in the two cycles before it and then be cleared
+          if (answered && flit_cycle_q[index] > reset_cycle + 2 + 5.0 * ring_period_ns / core_period_ns && data != value)
             fail($sformatf("sweep core offset %0d: answered well after the reset, but the write was not carried out", offset));
           if (answered && flit_cycle_q[index] + 3.0 * ring_period_ns / core_period_ns < reset_cycle && data != 32'd0)
             fail($sformatf("sweep core offset %0d: the write finished before the reset, which did not clear it", offset));
@@ -1573,10 +1712,18 @@ module ldpc_tb;
   endtask
 
   task automatic run_reset_start();
+    integer i;
+    reg [31:0] entry;
     // the first reset of the run is the minimum pair from a random state
     start_up(1'b1);
     check_reset_settings("settings after the first reset");
     check_reset_counters("counters after the first reset");
+
+    // MATRIX entries not yet written read 0 outside their fields, whatever the memory holds
+    for (i = 0; i < 256; i = i + 51) begin
+      ring_read(ADDR_MATRIX + i, entry);
+      if (entry & ~32'h0003ff7f) fail($sformatf("MATRIX[%0d] never written reads 0x%08h", i, entry));
+    end
 
     // each reset alone at minimum length, then the design decodes
     ring_reset_pulse(4);
@@ -1630,6 +1777,8 @@ module ldpc_tb;
     ring_lock = 1'b0;
     flits_seen = 0;
     ring_out_in_reset = 0;
+    ring_edge_time = 0.0;
+    forwarding = 1'b0;
     core_reset_edges = 0;
     core_quiet = 0;
     pay_hold_valid = 1'b0;

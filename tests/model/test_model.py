@@ -44,7 +44,7 @@ def test_dfe_full_codeword_with_isi():
 
 def test_encoder_satisfies_every_check():
     rng = np.random.default_rng(3)
-    for make in (matrices.test_matrix, matrices.odd_matrix, matrices.degree64_matrix):
+    for make in (matrices.test_matrix, matrices.odd_matrix, matrices.degree64_matrix, matrices.slow_matrix):
         m = make()
         free = m.free_columns()
         bits = rng.integers(0, 2, size=len(free) * model.Z, dtype=np.uint8)
@@ -55,8 +55,10 @@ def test_encoder_satisfies_every_check():
 
 
 def test_matrix_limits():
-    expected = {"test": (12, 256, 0), "odd": (11, 244, 0), "degree64": (12, 256, 0), "degree65": (12, 256, 1)}
-    for make in (matrices.test_matrix, matrices.odd_matrix, matrices.degree64_matrix, matrices.degree65_matrix):
+    expected = {"test": (12, 256, 0), "odd": (11, 244, 0), "degree64": (12, 256, 0), "degree65": (12, 256, 1),
+                "slow": (14, 230, 0)}
+    for make in (matrices.test_matrix, matrices.odd_matrix, matrices.degree64_matrix, matrices.degree65_matrix,
+                 matrices.slow_matrix):
         m = make()
         layers, entries, code = expected[m.name]
         assert len(m.layers) == layers
@@ -118,6 +120,14 @@ def test_stored_order_and_stalls():
     base = matrices._base_test()
     assert matrices.stalls(base.layers) > 100
     assert sorted(sorted(layer) for layer in base.layers) == sorted(sorted(layer) for layer in m.layers)
+
+
+def test_slow_order_stalls():
+    m = matrices.slow_matrix()
+    base = matrices.build("slow", [len(layer) for layer in m.layers], list(range(55)), seed=14)
+    assert matrices.stalls(m.layers) == 370
+    assert matrices.stalls(base.layers) < 300
+    assert [sorted(layer) for layer in base.layers] == [sorted(layer) for layer in m.layers]
 
 
 def test_stall_rule():
