@@ -79,6 +79,28 @@ added at the end of ``review_b``) and 24f3ae1 (``lastword`` moved ahead of
      - 30 of 30 (100%)
      - 14 of 20 (70.0%)
      - 93, 95, 98, 100, 101, 104
+   * - top
+     - f39b4a6
+     - 28 of 30 (93.3%)
+     - 19 of 20 (95.0%)
+     - 7, 26; 104
+   * - partition
+     - f39b4a6
+     - 30 of 30 (100%)
+     - 14 of 20 (70.0%)
+     - 93, 95, 98, 100, 101, 104
+
+At f39b4a6 the RTL of the sequencer, the ring node, the register block and
+the reset synchronizer had changed (commits 56d5ac2, 3859604 and b5e6f5c),
+and the bench had gained the slow overrun case and the reset and
+``MATRIX`` checks. The top's control draw moved by two: its survivor 104 is
+the mutant that earlier draws numbered 102 (``group_ready`` without reset,
+``rtl/top/ldpc_input.v``), and ``tests/mutants/input_reset_proof.sh`` still
+proves it equivalent on the new synchronizer, whose reset at the logic
+lasts as long as the pin is held, three edges at least. The partition's
+draw is unchanged. ``tests/mutants/read_valid_proof.sh`` (top 7), whose
+cone the changes do not touch, was not run to its end at f39b4a6: it was
+stopped after 15 minutes.
 
 Both levels passed ``--only bench,coverage`` at 1ada697 (top 16 of 16
 items, partition 15 of 15; lines 99.26% and branches 98.71% at the top,

@@ -226,3 +226,36 @@ result, in a scratch build folder.
   -100.0 ps (-7.9 ps before the round). So the round fails for a further
   reason, which has not been traced. The stage keeps the round that reads
   best when extracted, so such a round costs time, not the result.
+
+Restarted on the corrected RTL (P15 and T17)
+============================================
+
+The RTL changed for four defects (commits 56d5ac2, 3859604 and b5e6f5c):
+the sequencer's switch pointer past abandoned codewords, reset
+synchronizers that assert at a clock edge, ``ring_out_valid`` from its
+register and the ``MATRIX`` fields. P14 and T14 are therefore not the
+release. The build machine was replaced at the same time and every build
+folder was lost, P14's with it, so the release run starts again from an
+empty build folder as runs P15 and T17::
+
+   make signoff PARTITION_RUN=P15 TOP_RUN=T17 PARTITION_THREADS=8 TOP_THREADS=6 \
+       BIG_JOB="<the machine's memory lock>" SIGNOFF_FLAGS="-j 8 --record"
+
+The partition's steps of ``make levels`` and its sign-off run were run by
+themselves first, on a clean clone with an empty build folder, so that the
+partition could be signed off while the top waits for its views. The
+partition's synthesis reads ``rtl/common``, so it was started twice more
+within 15 minutes as the synchronizer's file and a comment of the scan
+swap script changed (at 56d5ac2, 33b69f6 and b5e6f5c). It then ran
+through at b5e6f5c:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of P15
+     - Ended
+     - Result
+   * - synthesis to global route
+     - 20:58
+     - global route report (``grt_timing.rpt``) the same, byte for byte,
+       as P13R's: setup +4.20 ps and hold +10.15 ps on estimates

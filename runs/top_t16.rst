@@ -92,3 +92,10 @@ not been read extracted. The stage is to be resumed at round 4 with
 make call; it then keeps the records of rounds 1 to 3 for its final
 choice. Views, GDS, the sign-off run, flat timing and the scan test have
 not been run.
+
+The build machine was then replaced and T16's build folder was lost, so
+the stage was never resumed. T16 is built on the RTL before the fixes of
+commits 56d5ac2 and 3859604 (reset synchronizers, sequencer, ring node and
+``MATRIX`` register), and the top is to be built again on the current RTL
+rather than resumed. Its figures stand as a measurement of the flow at
+7222b9d.
