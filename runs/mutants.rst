@@ -98,9 +98,10 @@ the mutant that earlier draws numbered 102 (``group_ready`` without reset,
 ``rtl/top/ldpc_input.v``), and ``tests/mutants/input_reset_proof.sh`` still
 proves it equivalent on the new synchronizer, whose reset at the logic
 lasts as long as the pin is held, three edges at least. The partition's
-draw is unchanged. ``tests/mutants/read_valid_proof.sh`` (top 7), whose
-cone the changes do not touch, was not run to its end at f39b4a6: it was
-stopped after 15 minutes.
+draw is unchanged. ``tests/mutants/read_valid_proof.sh`` (top 7) proves
+its miter equivalent again on the RTL of f39b4a6, in 15 min 55 s on a
+loaded machine (10 min 33 s before), and
+``tests/mutants/boundary_delay_proof.sh`` (top 26) proves its lemmas again.
 
 Both levels passed ``--only bench,coverage`` at 1ada697 (top 16 of 16
 items, partition 15 of 15; lines 99.26% and branches 98.71% at the top,

@@ -259,3 +259,12 @@ through at b5e6f5c:
      - 20:58
      - global route report (``grt_timing.rpt``) the same, byte for byte,
        as P13R's: setup +4.20 ps and hold +10.15 ps on estimates
+   * - detailed route
+     - 22:10
+     - 0 markers after 5 passes (28,601 after the first), 967,052 um of
+       wire, 1,032,994 vias, 72 minutes on a machine also running
+       continuous integration
+   * - routed database, extracted at SS (ECO stage)
+     - 22:16
+     - setup -48.8 ps, hold -9.1 ps, 27 nets over the slew limit (P13
+       before its rounds: -46.2 ps and -9.8 ps)
