@@ -268,3 +268,25 @@ through at b5e6f5c:
      - 22:16
      - setup -48.8 ps, hold -9.1 ps, 27 nets over the slew limit (P13
        before its rounds: -46.2 ps and -9.8 ps)
+   * - ECO rounds 1 to 4, extracted at SS
+     - 00:06
+     - round 1 -12.1 ps and +8.5 ps, round 2 -28.0 ps and +10.0 ps,
+       round 3 -58.3 ps and +4.9 ps; the stage kept round 1
+   * - GDS, views, hand-off (``RUN=P15``), picture
+     - 00:20
+     - ended without an error
+   * - sign-off run (``-j 8 --record``)
+     - 00:49
+     - SIGNOFF FAIL, 27 passed, slack failed: setup -12.1 ps at SS on 2
+       of 27,126 endpoints (``u_inflight.u_inflight0.u_macro/wd_in[88]``),
+       hold +6.8 ps; drc, lvs, gatesim (24 of 24), ir, clocks and
+       electrical pass
+
+Round 1 read -12.1 ps. Round 2 padded two port leaves with four buffers
+and rerouted 31 nets (9 kept wires cut over a pin), and the next
+extraction read the other registers from -42.8 to +166.1 ps of the mean
+clock arrival, against -39.9 to +139.7 ps before, with 1,140 registers more
+than 40 ps late against 118. The sign unit's phase-2 gate branch then led
+at -28.0 ps on the way in. So a clock wire that the round touched became
+longer, as in P14's fourth round. Which one has not been traced; the
+databases of every round are kept in the release build folder for it.

@@ -321,6 +321,16 @@ report. Records of the runs that decided something follow the table.
      - 0 (first global route)
      - 0 router markers after 8 passes (48,441 after the first), and after each ECO round
      - not measured
+   * - P15
+     - partition
+     - release run on the current RTL, clean clone of b5e6f5c moved to 7aa3438 during the detailed route (no flow file changed)
+     - sign-off run (SIGNOFF FAIL, slack)
+     - -12.1 (sign-off, SS; ECO round 1 kept)
+     - -0.015 (sign-off)
+     - +6.8 (sign-off)
+     - not read
+     - 0 router markers after 5 passes, drc passed
+     - 12,585 (cell area, sign-off)
 
 Every run is at SS with placement parasitics and ideal clocks, before the
 clock tree, so the hold figures are only indicative, except row P5R,

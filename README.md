@@ -84,10 +84,14 @@ partition's RTL did not change, but its bench reads the top's RTL.
 
 Every layout run before P15 in the runs table was built on the earlier
 RTL. The release run rebuilds both levels on the current RTL from an empty
-build folder (`runs/release_1_0.rst`). Its partition, run P15, has reached
-its detailed route, with a global route report equal byte for byte to that
-of the earlier clean rebuild P13R (setup +4.20 ps and hold +10.15 ps on
-estimates). The top on P15's views, run T17, has not been started.
+build folder (`runs/release_1_0.rst`). Its partition, run P15, repeats the
+earlier clean rebuild P13R byte for byte through its global route report,
+is routed with no marker, and its sign-off run ends SIGNOFF FAIL with 27
+checks passing: setup misses by 12.1 ps at SS on 2 endpoints (hold +6.8
+ps). The ECO stage kept its first round, since its second and third read
+-28.0 and -58.3 ps when extracted, after the clock arrival of most inner
+registers grew by about 26 ps in the second round for a reason not yet
+traced. The top on P15's views, run T17, has not been started.
 
 On the earlier RTL the partition signed off (P13, SIGNOFF PASS, setup
 +1.2 ps and hold +9.2 ps, `runs/partition_p13.rst`), and the top did not.
@@ -159,8 +163,8 @@ scan shift on the final netlists, `flow/check_final.tcl` and flat timing).
 The detailed routes, the sign-off runs and the own checks run one at a
 time. The release run has been started again on the current RTL but not
 finished, so no commit is named as release 1.0. Its record
-(`runs/release_1_0.rst`) gives where it stands: the partition (P15) is in its detailed route, and
-the top (T17) has not been started.
+(`runs/release_1_0.rst`) gives where it stands: the partition (P15) is built and fails sign-off on
+setup by 12.1 ps, and the top (T17) has not been started.
 
 ## Tools
 
