@@ -677,6 +677,58 @@ proc pad_slow_gates {ports margin_ps tag} {
   return $padded
 }
 
+# Drivers of large nets keep their footprint
+# A net whose driver takes another size loses its wires and is routed
+# again, and on a net of some 60 pins the new route's topology decides the
+# delay to each load. In P15's second round the repair took place19376
+# (59 pins) from BUFx5 to BUFx6f on estimates, and once routed again the
+# wire to place19375 alone was 31 ps slower: the sign unit's path from
+# p2_edge_q[7] to p2_data[119] went from +0.1 to -28.0 ps extracted, and
+# the round ended worse than it began (-12.1 ps). So during the repairs a
+# signal net of more than large_pins pins and its driver are not touched,
+# and a driver on a path below the setup margin may only take the
+# super-low threshold voltage of its own size, which keeps its outline and
+# pins and so its wires. Returns the instances and nets held.
+proc hold_large_nets {large_pins margin_ps tag} {
+  global block
+  set held {}
+  set nets 0
+  set swapped 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] + [llength [$net getBTerms]] <= $large_pins} {
+      continue
+    }
+    set sta_net [sta::find_net [$net getName]]
+    if {$sta_net eq "NULL" || $sta_net eq ""} {
+      utl::error FLW 45 "no timing net for [$net getName]"
+    }
+    lappend held $sta_net
+    incr nets
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    set slack [get_property [sta::find_pin "$name/[[$driver getMTerm] getName]"] slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $margin_ps
+        && [regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} faster]} {
+      set target [[ord::get_db] findMaster $faster]
+      if {$target ne "NULL" && [footprint $master] eq [footprint $faster]} {
+        $inst swapMaster $target
+        incr swapped
+        puts [format "eco: %s, %s (%d pins) %s to %s, %.1f ps" $tag $name \
+          [llength [$net getITerms]] $master $faster $slack]
+      }
+    }
+    lappend held [sta::find_instance $name]
+  }
+  puts "eco: $tag, $nets large nets held, $swapped drivers swapped to SL"
+  set_dont_touch $held
+  return $held
+}
+
 # one round, in a session of its own
 if {[info exists ::env(ECO_ROUND)]} {
   set round $::env(ECO_ROUND)
@@ -780,10 +832,12 @@ if {[info exists ::env(ECO_ROUND)]} {
   # first attempt the rounds also buffered, on placement estimates, and the
   # extraction then read run_q paths through the new rebuffer chains at
   # -88.8 and -145.7 ps where the resizer had counted +5 ps.
+  set held_large [hold_large_nets 16 [expr {$setup < 0 ? 5 : -1e9}] eco${round}_large]
   if {$setup < 0} {
     repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal -skip_buffering -skip_gate_cloning
   }
   repair_timing -hold -hold_margin 10
+  unset_dont_touch $held_large
 
   # Hold buffers next to their loads
   # The hold repair places a buffer between the driver and the loads that it
