@@ -684,7 +684,7 @@ proc pad_slow_gates {ports margin_ps tag} {
 # (59 pins) from BUFx5 to BUFx6f on estimates, and once routed again the
 # wire to place19375 alone was 31 ps slower: the sign unit's path from
 # p2_edge_q[7] to p2_data[119] went from +0.1 to -28.0 ps extracted, and
-# the round ended worse than it began (-12.1 ps). So during the repairs a
+# the round ended worse than it began (-12.1 ps). So during the setup repair a
 # signal net of more than large_pins pins and its driver are not touched,
 # and a driver on a path below the setup margin may only take the
 # super-low threshold voltage of its own size, which keeps its outline and
@@ -836,8 +836,11 @@ if {[info exists ::env(ECO_ROUND)]} {
   if {$setup < 0} {
     repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal -skip_buffering -skip_gate_cloning
   }
-  repair_timing -hold -hold_margin 10
+  # The hold repair buffers in front of some loads of a net, and on a held
+  # net it stopped on RSZ-3009 (no loads to buffer, P16's first round on
+  # offset_s[7][0]), so the nets are free again for it.
   unset_dont_touch $held_large
+  repair_timing -hold -hold_margin 10
 
   # Hold buffers next to their loads
   # The hold repair places a buffer between the driver and the loads that it

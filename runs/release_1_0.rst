@@ -282,11 +282,38 @@ through at b5e6f5c:
        hold +6.8 ps; drc, lvs, gatesim (24 of 24), ir, clocks and
        electrical pass
 
-Round 1 read -12.1 ps. Round 2 padded two port leaves with four buffers
-and rerouted 31 nets (9 kept wires cut over a pin), and the next
-extraction read the other registers from -42.8 to +166.1 ps of the mean
-clock arrival, against -39.9 to +139.7 ps before, with 1,140 registers more
-than 40 ps late against 118. The sign unit's phase-2 gate branch then led
-at -28.0 ps on the way in. So a clock wire that the round touched became
-longer, as in P14's fourth round. Which one has not been traced; the
-databases of every round are kept in the release build folder for it.
+Round 1 read -12.1 ps. Round 2 padded two port leaves with four buffers,
+resized 12 cells and rerouted 31 nets (9 kept wires cut over a pin), and
+the next extraction read -28.0 ps, on the sign unit's path from
+``p2_edge_q[7]`` to ``u_sign_unit.p2_data[119]`` (+0.1 ps after round 1).
+
+The cause was traced on the kept databases with ``flow/probe_eco_clock.tcl``
+(clock arrival at SS at every clock pin of round 1's and round 2's routed
+databases, each with the extraction that the next round made of it) and a
+report of the path on both:
+
+- Clock: of the 12,713 registers, 12,703 moved by less than 1 ps and the
+  10 on the two padded port leaves by +51.6 to +52.0 ps, as the padding
+  meant. No clock wire became longer. The figures of round 3's log that
+  read as growth ("the other registers from -42.8 to +166.1 ps of it, 1,140
+  beyond 40 ps") are printed after that round's own padding of the layer
+  state's run gate (960 registers) and the sign unit's phase-2 gate (256
+  registers) by one stage each, so they describe the round's plan, not
+  its input. The earlier note that a clock wire grew in round 2 was wrong.
+- Data: round 2 resized ``place19376``, the driver of a 59-pin net of the
+  sign unit's select tree, from BUFx5 (SLVT) to BUFx6f (LVT) on estimates.
+  A new outline loses the net's wires, and its new route reached
+  ``place19375`` 31 ps later (100.3 ps to 131.5 ps for that stage, with
+  the same 29.9 fF), so the path went from +0.1 to -28.0 ps. Round 1 had
+  likewise resized ``place19374`` (39 pins) and round 3 ``place19375`` (37
+  pins) and ``place22660`` (46 pins).
+
+The ECO rounds now hold every signal net of more than 16 pins and its
+driver during the repairs (85d10f6). A driver on a path below the setup
+margin may take the SLVT cell of its own size, whose outline and pins are
+the same, so that its wires stay. On round 1's database, round 2's
+session with this change held 1,458 nets, swapped three drivers to SLVT
+(``place19378``, ``place25219``, ``place22667``) and resized 10 other cells
+(5 up, 5 to another threshold voltage), with 27 nets to reroute. That
+session was not routed; the ECO stage was run again from P15's routed
+database instead (run P16, below).
