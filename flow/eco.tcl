@@ -677,56 +677,76 @@ proc pad_slow_gates {ports margin_ps tag} {
   return $padded
 }
 
-# Drivers of large nets keep their footprint
-# A net whose driver takes another size loses its wires and is routed
-# again, and on a net of some 60 pins the new route's topology decides the
-# delay to each load. In P15's second round the repair took place19376
-# (59 pins) from BUFx5 to BUFx6f on estimates, and once routed again the
-# wire to place19375 alone was 31 ps slower: the sign unit's path from
-# p2_edge_q[7] to p2_data[119] went from +0.1 to -28.0 ps extracted, and
-# the round ended worse than it began (-12.1 ps). So during the setup repair a
-# signal net of more than large_pins pins and its driver are not touched,
-# and a driver on a path below the setup margin may only take the
-# super-low threshold voltage of its own size, which keeps its outline and
-# pins and so its wires. Returns the instances and nets held.
-proc hold_large_nets {large_pins margin_ps tag} {
+# Cells on large and long nets keep their footprint
+# A cell that takes another size, and with it another outline and pins,
+# makes every net on it lose its wires and be routed again, and the new
+# route's topology then decides the delay to each load. In P15's second
+# round the repair took place19376, driver of a 59-pin net, from BUFx5 to
+# BUFx6f on estimates, and once routed again the wire to place19375 alone
+# was 31 ps slower: the sign unit's path from p2_edge_q[7] to p2_data[119]
+# went from +0.1 to -28.0 ps extracted, and the round ended worse than it
+# began (-12.1 ps). With such drivers held, P16's second round resized
+# _068325_, a load of place24959's 4-pin net of 25 fF, and the rerouted
+# net (28.9 fF) slowed its other load _068334_ so that run_q[260] went
+# from +1.9 to -11.8 ps. So the sizing pass of the setup repair may not
+# touch the driver of a signal net of more than large_pins pins, nor any
+# cell of a net whose pins span more than long_um (half perimeter).
+# Threshold-voltage swaps keep outline and pins, and so the wires; they
+# run before, on every cell. Returns the instances held.
+proc hold_large_nets {large_pins long_um tag} {
   global block
-  set held {}
-  set nets 0
-  set swapped 0
+  set units [$block getDbUnitsPerMicron]
+  set held [dict create]
+  set large 0
+  set long 0
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] + [llength [$net getBTerms]] <= $large_pins} {
+    if {[$net getSigType] ne "SIGNAL"} {
       continue
     }
-    set sta_net [sta::find_net [$net getName]]
-    if {$sta_net eq "NULL" || $sta_net eq ""} {
-      utl::error FLW 45 "no timing net for [$net getName]"
-    }
-    lappend held $sta_net
-    incr nets
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set inst [$driver getInst]
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    set slack [get_property [sta::find_pin "$name/[[$driver getMTerm] getName]"] slack_max]
-    if {$slack ne "" && $slack ne "INF" && $slack < $margin_ps
-        && [regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} faster]} {
-      set target [[ord::get_db] findMaster $faster]
-      if {$target ne "NULL" && [footprint $master] eq [footprint $faster]} {
-        $inst swapMaster $target
-        incr swapped
-        puts [format "eco: %s, %s (%d pins) %s to %s, %.1f ps" $tag $name \
-          [llength [$net getITerms]] $master $faster $slack]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > $large_pins} {
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} {
+        dict set held [[$driver getInst] getName] 1
       }
+      incr large
+      continue
     }
-    lappend held [sta::find_instance $name]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      lappend xs $x
+      lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($units)}]
+    if {$span > $long_um} {
+      foreach iterm [$net getITerms] {
+        dict set held [[$iterm getInst] getName] 1
+      }
+      incr long
+    }
   }
-  puts "eco: $tag, $nets large nets held, $swapped drivers swapped to SL"
-  set_dont_touch $held
-  return $held
+  set instances {}
+  foreach name [dict keys $held] {
+    lappend instances [sta::find_instance $name]
+  }
+  puts "eco: $tag, $large nets of more than $large_pins pins and $long nets longer than $long_um um, [llength $instances] cells held"
+  set_dont_touch $instances
+  return $instances
 }
 
 # one round, in a session of its own
@@ -832,14 +852,14 @@ if {[info exists ::env(ECO_ROUND)]} {
   # first attempt the rounds also buffered, on placement estimates, and the
   # extraction then read run_q paths through the new rebuffer chains at
   # -88.8 and -145.7 ps where the resizer had counted +5 ps.
-  set held_large [hold_large_nets 16 [expr {$setup < 0 ? 5 : -1e9}] eco${round}_large]
+  # Threshold-voltage swaps first, to a wider margin, since they keep every
+  # wire; then sizing, with the cells of large and long nets held.
   if {$setup < 0} {
+    repair_timing -setup -setup_margin 15 -sequence vt_swap
+    set held_large [hold_large_nets 16 40 eco${round}_large]
     repair_timing -setup -setup_margin 5 -skip_pin_swap -skip_buffer_removal -skip_buffering -skip_gate_cloning
+    unset_dont_touch $held_large
   }
-  # The hold repair buffers in front of some loads of a net, and on a held
-  # net it stopped on RSZ-3009 (no loads to buffer, P16's first round on
-  # offset_s[7][0]), so the nets are free again for it.
-  unset_dont_touch $held_large
   repair_timing -hold -hold_margin 10
 
   # Hold buffers next to their loads
