@@ -317,3 +317,106 @@ session with this change held 1,458 nets, swapped three drivers to SLVT
 (5 up, 5 to another threshold voltage), with 27 nets to reroute. That
 session was not routed; the ECO stage was run again from P15's routed
 database instead (run P16, below).
+
+Run P16: P15's route with the ECO stage again
+=============================================
+
+The release clone was moved to each ECO change in turn. Only the ECO
+stage's signature changed (``flow/eco.tcl``), so ``make`` kept P15's
+databases through the detailed route, which a clean build at the same
+commit makes again byte for byte (their signatures do not read the ECO
+script). The partition's flow was taken from the ECO stage on as run P16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Start
+     - Commit
+     - Result
+   * - 04:06
+     - 85d10f6 (large nets and their drivers held in the setup and hold
+       repairs)
+     - stopped at 04:13 in round 1: the hold repair ended on RSZ-3009
+       (``insert_buffer failed``, no loads) on ``offset_s[7][0]``'s held
+       net; the nets are now held in the setup repair only (a7a0099)
+   * - 04:17
+     - a7a0099
+     - round 1 extracted -11.5 ps and +8.5 ps, round 2 -11.8 ps and +10.0
+       ps; stopped at 05:51 in round 3 (below)
+   * - 05:51
+     - 6ab8a8d (threshold-voltage swaps first, then sizing with the cells
+       of large and long nets held)
+     - round 1 extracted +0.9 ps and +8.5 ps, no net over the slew limit
+
+In the second start, round 2 fixed the in-flight path (-11.5 to -3.0 ps)
+and lost ``u_layer_state.run_q[260]`` (+1.9 to -11.8 ps). The repair had
+resized ``_068325_`` (INVx3 to INVx5), one of four loads of
+``place24959``'s net. The new outline made that net (25.2 fF) be routed
+again, at 28.9 fF, and the net's other load ``_068334_`` was then reached
+105.6 ps after ``place24959``, which put the path through it at -11.8 ps.
+So a resize harms the other loads of any net that is routed again, not
+only of large ones. The round's setup repair now runs in two passes:
+
+- threshold-voltage swaps alone (``repair_timing -sequence vt_swap``), on
+  every cell, to a setup margin of 15 ps. A swap keeps outline and pins,
+  so no wire is routed again. The SLVT share stays far below its 32%
+  limit (6.13% at P13);
+- then sizing to 5 ps, with the driver of every net of more than 16 pins
+  and every cell of a net whose pins span more than 40 um held
+  (``set_dont_touch``).
+
+On the second start's round 1 database, a round 2 session with this
+change (in a scratch build folder, not routed) swapped 94 cells, left no
+setup violation for the sizing pass (18,011 cells held: 1,458 nets of
+more than 16 pins, 6,055 nets longer than 40 um) and had 19 nets to route
+again, against 27. The run was then stopped and started again on it.
+
+The third start's rounds, each extracted at SS after its detailed route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Repair
+     - Extracted after its route
+   * - 1
+     - 100 threshold-voltage swaps (127 endpoints within 15 ps), no
+       sizing left; 19 of 27 far-load nets buffered; 6 port and 7 inner
+       leaves padded, the run gate padded one stage; 173 instances added,
+       302 nets routed again, route 28 minutes, 0 markers
+     - setup +0.9 ps, hold +8.5 ps, no net over the slew limit
+   * - 2
+     - 2 port leaves padded with 4 buffers, 7 hold buffers; 12 instances
+       added, 21 nets routed again, 0 markers
+     - setup +0.9 ps, hold +10.0 ps
+   * - 3
+     - nothing to repair (no port leaf beyond 45 ps, no inner leaf beyond
+       40 ps that could take a stage); the rounds ended
+     -
+
+The stage kept round 1, whose setup slack is a little larger than round
+2's; the stage ranks the databases by the smaller of their setup and hold
+slack. GDS, views and hand-off (``RUN=P16``) and the picture followed,
+ending at 07:11.
+
+The sign-off run (``-j 8 --record``, 07:11 to 07:34) passed every check
+but one: ``slack`` failed only on its rule that a pending row with nothing
+failing under it be removed. Its figures: setup +0.948 ps and hold +6.452
+ps (``setup_slack_ns=0.000948``, ``hold_slack_ns=0.006452``), 55,068
+endpoints timed, 85.74 mW, cell area 12,585 um2, 964,050 um of wire. The
+row was removed (c1229a9) and the sign-off run started again at 09:01 on
+the same databases. It ended at 09:25 with SIGNOFF PASS, 28 checks
+passing, the same figures (``runs/signoff.csv``, ``runs/ldpc_partition_routed.png``).
+
+Top T17
+=======
+
+The top's flow started at 07:11 on P16's views, at 6 threads, beside the
+partition's sign-off run: synthesis 93,168 cells (SLVT 6.4%), the clock
+tree stage ended at 08:37, and the global route stage was running when the
+session's runs were stopped. The clock tree stage's report
+(``cts_timing.rpt``, estimates) reads a worst setup slack of -308.9 ps
+(TNS -27.7 ns) and hold +10.1 ps, against +25.0 ps and +10.5 ps for T16
+at the same stage on the earlier RTL and P13's views. The failing paths
+have not been read yet. The stages so far are kept by their content
+signatures, so the flow resumes at the global route.

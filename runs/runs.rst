@@ -331,6 +331,16 @@ report. Records of the runs that decided something follow the table.
      - not read
      - 0 router markers after 5 passes, drc passed
      - 12,585 (cell area, sign-off)
+   * - P16
+     - partition
+     - release run: P15's route, ECO stage again at 6ab8a8d (threshold-voltage swaps first, sizing only on short nets of at most 16 pins)
+     - sign-off run (SIGNOFF PASS, 28 checks, at c1229a9)
+     - +0.9 (sign-off, SS; ECO round 1 kept)
+     - 0
+     - +6.5 (sign-off)
+     - not read
+     - 0 router markers (P15's route), 0 after each ECO round, drc passed
+     - 12,585 (cell area, sign-off)
 
 Every run is at SS with placement parasitics and ideal clocks, before the
 clock tree, so the hold figures are only indicative, except row P5R,

@@ -50,11 +50,11 @@ Rows whose run precedes P15 were measured on the RTL before commit 56d5ac2
 | placed WNS at SS, scan flops, partition | -50 ps or better | +4.3 ps worst slack, TNS 0 | run P5, e8a57a9 |
 | placed WNS at SS, scan flops, top | -50 ps or better | +24.5 ps worst slack, TNS 0 | run T4, 229bdd3 |
 | routed, router markers | 0 | partition 0 (run P13); top 0 (run T13, after its ECO stage) | runs P13, T13 |
-| setup / hold with extracted parasitics, partition | 0 ps | +1.2 ps / +9.2 ps (sign-off, SS / TT); before the ECO rounds -46.2 / -9.8 ps | run P13 at 79be265, `signoff run` (P12: -6.4 ps on 1 endpoint; P11: -121.9 ps on 488) |
+| setup / hold with extracted parasitics, partition | 0 ps | +0.9 ps / +6.5 ps (sign-off, current RTL); before the ECO rounds -48.8 / -9.1 ps | run P16 at c1229a9, `signoff run` (P15: -12.1 ps on 2 endpoints; P13 on the earlier RTL: +1.2 / +9.2 ps) |
 | setup / hold with extracted parasitics, top | 0 ps | -1.9 ps (2 endpoints) / +4.8 ps (sign-off, SS / FF; partition views of P13) | run T13 at 84092e4, `signoff run` (T5: -245 / -118 ps) |
 | flat timing, both netlists, func SS / FF | 0 ps | setup -1.9 / +189.8 ps, hold -12.2 / +4.8 ps (P13 inside T13; T5 with P6: -443.9 / -326.8 and -134.6 / -99.5 ps) | `tools/flat_timing.sh`, runs P13, T13 |
 | scan shift on the final netlist | every chain | partition 8 of 8 (P13); top 41 of 41 (9 own, 32 through the partitions; T13 with P13) | `tests/scan/run.sh`, runs P13, T13 |
-| full `signoff run` | SIGNOFF PASS | partition SIGNOFF PASS, 28 checks (P13, and again as P13S on the RTL of 2840fe6); top SIGNOFF FAIL, 17 pass, open slack, clocks, ir and levels (T13) | runs P13 (`runs/partition_p13.rst`), T13 (`runs/top_t13.rst`) |
+| full `signoff run` | SIGNOFF PASS | partition SIGNOFF PASS, 28 checks (P16, current RTL; earlier P13); top SIGNOFF FAIL, 17 pass, open slack, clocks, ir and levels (T13, earlier RTL) | runs P16 (`runs/release_1_0.rst`), P13, T13 (`runs/top_t13.rst`) |
 
 ## State
 
@@ -84,14 +84,20 @@ partition's RTL did not change, but its bench reads the top's RTL.
 
 Every layout run before P15 in the runs table was built on the earlier
 RTL. The release run rebuilds both levels on the current RTL from an empty
-build folder (`runs/release_1_0.rst`). Its partition, run P15, repeats the
-earlier clean rebuild P13R byte for byte through its global route report,
-is routed with no marker, and its sign-off run ends SIGNOFF FAIL with 27
-checks passing: setup misses by 12.1 ps at SS on 2 endpoints (hold +6.8
-ps). The ECO stage kept its first round, since its second and third read
--28.0 and -58.3 ps when extracted, after the clock arrival of most inner
-registers grew by about 26 ps in the second round for a reason not yet
-traced. The top on P15's views, run T17, has not been started.
+build folder (`runs/release_1_0.rst`). Its partition was routed as run
+P15 (global route report the same, byte for byte, as P13R's; no router
+marker), and its ECO stage, which missed setup by 12.1 ps, was run again
+on that route as run P16. The cause of P15's miss was traced: a resize in
+an ECO round gives a cell another outline, every net on it is routed
+again, and the new routes slowed other loads of those nets (by 31 ps on a
+59-pin net). The rounds now make threshold-voltage swaps first, which keep
+every wire, and size only cells on short nets of at most 16 pins. P16's
+first round then read setup +0.9 ps and hold +8.5 ps extracted, and its
+third found nothing to repair. Its sign-off run gives SIGNOFF PASS with 28 checks (setup +0.9 ps, hold
++6.5 ps), the first on the current RTL.
+The top on P16's views, run T17, was started and has reached the global
+route stage; at its clock tree stage it reads setup -308.9 ps on
+estimates (T16: +25.0 ps), not yet read.
 
 On the earlier RTL the partition signed off (P13, SIGNOFF PASS, setup
 +1.2 ps and hold +9.2 ps, `runs/partition_p13.rst`), and the top did not.
@@ -111,11 +117,11 @@ Open, with figures in `signoff/pending` and the run records:
 - The partition's sign-off margins at P13: VDD drop 0.731% against 0.75%,
   worst slew 319.9 ps against 320 ps, `u_inflight.get_sel` 42.2 ps from
   the mean clock arrival against 50 ps.
-- The ECO stage's estimate of long nets differs from their extraction. At
-  the partition a hold round (P14's fourth) read -209.4 ps of setup when
-  extracted, partly from hold buffers placed far from their loads, which
-  the stage now moves; the rest of the cause has not been traced
-  (`runs/release_1_0.rst`).
+- The ECO stage repairs on estimates for the nets that it routes again.
+  Resizes that made nets be routed again explain P15's second round (and
+  the rounds now avoid them on large and long nets); P14's fourth round
+  (-209.4 ps, a hold round) was not traced, and its databases are lost.
+  The top's ECO rounds have not yet run with the new repair order.
 - Flat timing across both levels (T13 with P13) missed hold by 12.2 ps at
   SS where the top on the partition's views read +6.2 ps; the top's
   constraints now give the views' early delays 10% derate.
@@ -149,7 +155,7 @@ ends with a line `N passed, M failed`. `.ci/run` installs what is missing and ca
 ## Release
 
 ```
-make signoff PARTITION_RUN=P15 TOP_RUN=T17 PARTITION_THREADS=8 TOP_THREADS=6 \
+make signoff PARTITION_RUN=P16 TOP_RUN=T17 PARTITION_THREADS=8 TOP_THREADS=6 \
     BIG_JOB="flock <lockfile>" SIGNOFF_FLAGS="-j 8 --record"
 ```
 
@@ -163,8 +169,8 @@ scan shift on the final netlists, `flow/check_final.tcl` and flat timing).
 The detailed routes, the sign-off runs and the own checks run one at a
 time. The release run has been started again on the current RTL but not
 finished, so no commit is named as release 1.0. Its record
-(`runs/release_1_0.rst`) gives where it stands: the partition (P15) is built and fails sign-off on
-setup by 12.1 ps, and the top (T17) has not been started.
+(`runs/release_1_0.rst`) gives where it stands: the partition (P16) is signed off (SIGNOFF PASS),
+and the top (T17) is between its clock tree and its global route.
 
 ## Tools
 
