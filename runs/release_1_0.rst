@@ -420,3 +420,45 @@ session's runs were stopped. The clock tree stage's report
 at the same stage on the earlier RTL and P13's views. The failing paths
 have not been read yet. The stages so far are kept by their content
 signatures, so the flow resumes at the global route.
+
+Rebuilt on a replaced machine (P17 and T18)
+===========================================
+
+The build machine was replaced after T17's clock tree stage, and every
+build folder was lost with it. The release run was started again from an
+empty build folder on a clean clone of b106f2c, with the partition's flow
+at 8 threads as before, and the top waiting for the partition's views. The
+partition's stages make P15's route and P16's ECO rounds again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of P17
+     - Ended
+     - Result
+   * - synthesis to global route
+     - 18:12
+     - global route report the same figures as P15's: setup +4.20 ps,
+       hold +10.15 ps on estimates
+   * - detailed route
+     - 19:13
+     - after the first pass 28,601 markers, 967,052 um of wire and
+       1,032,994 vias, as P15; 0 markers after the ninth pass, 964,152 um,
+       61 minutes, peak 31.9 GB
+   * - ECO rounds, extracted at SS
+     - 20:31
+     - before the rounds -48.83 ps and -9.08 ps (27 nets over the slew
+       limit); round 1 +0.948 ps and +8.46 ps, round 2 +0.945 ps and
+       +10.04 ps, round 3 nothing to repair; the stage kept round 1, as in
+       P16
+   * - GDS, views, hand-off (``RUN=P17``), picture
+     - 20:40
+     - mean register arrival at SS 476.8 ps (FF 307.0 ps, TT 369.3 ps)
+   * - sign-off run (``-j 8 --record``)
+     - 21:10
+     - SIGNOFF PASS, 28 checks; every recorded figure equal to P16's
+       (``runs/signoff.csv`` unchanged: setup +0.948 ps, hold +6.452 ps,
+       85.74 mW, 964,048 um of wire)
+
+So the partition of release 1.0 rebuilds from the committed files, at 8
+threads, to the same signed-off result.

@@ -341,6 +341,16 @@ report. Records of the runs that decided something follow the table.
      - not read
      - 0 router markers (P15's route), 0 after each ECO round, drc passed
      - 12,585 (cell area, sign-off)
+   * - P17
+     - partition
+     - release run rebuilt from an empty build folder on a replaced machine, clean clone of b106f2c, 8 threads
+     - sign-off run (SIGNOFF PASS, 28 checks, at b106f2c)
+     - +0.9 (sign-off, SS; ECO round 1 kept, as P16)
+     - 0
+     - +6.5 (sign-off)
+     - not read
+     - 0 router markers, 0 after each ECO round, drc passed; every sign-off figure equal to P16's
+     - 12,585 (cell area, sign-off)
 
 Every run is at SS with placement parasitics and ideal clocks, before the
 clock tree, so the hold figures are only indicative, except row P5R,
