@@ -462,3 +462,20 @@ partition's stages make P15's route and P16's ECO rounds again:
 
 So the partition of release 1.0 rebuilds from the committed files, at 8
 threads, to the same signed-off result.
+
+The top's flow (T18, 6 threads) started at 20:40 on P17's views, beside
+the partition's sign-off run. Its clock tree stage ended at 22:51 and reads
+what T17's read: setup -308.85 ps (TNS -27.7 ns) and hold +10.09 ps on
+estimates. The stage balanced the top's tree 7 and then 1 BUFx8 stages
+later against the partitions' registers (700.9 ps against 706.5 ps at
+SS), then swapped 3,242 cells RVT to LVT and 7,185 LVT to SLVT (-670.5 to
+-350.3 ps) before the setup repair. The latest paths run from
+``u_crossbar.delta_d4[0]`` to the stage 4 registers of every slice
+(``g_slice[2].stage4_q[27]`` -308.85 ps): launch at 616.8 ps, capture at
+576.8 ps, and 1,238 ps of data through 12 AO22 stages, two of which take
+124 and 144 ps behind wire buffers. A trial of the same stage in a
+scratch build folder, on views of P17's clock tree stage (mean register
+arrival 416.6 ps in place of 476.8 ps), read -65.8 ps on the same paths
+with 1,024 ps of data. The cause lies in the placement of the crossbar's
+cells; it has not been traced further. The global route stage was stopped
+at the session's end.

@@ -54,7 +54,7 @@ Rows whose run precedes P15 were measured on the RTL before commit 56d5ac2
 | setup / hold with extracted parasitics, top | 0 ps | -1.9 ps (2 endpoints) / +4.8 ps (sign-off, SS / FF; partition views of P13) | run T13 at 84092e4, `signoff run` (T5: -245 / -118 ps) |
 | flat timing, both netlists, func SS / FF | 0 ps | setup -1.9 / +189.8 ps, hold -12.2 / +4.8 ps (P13 inside T13; T5 with P6: -443.9 / -326.8 and -134.6 / -99.5 ps) | `tools/flat_timing.sh`, runs P13, T13 |
 | scan shift on the final netlist | every chain | partition 8 of 8 (P13); top 41 of 41 (9 own, 32 through the partitions; T13 with P13) | `tests/scan/run.sh`, runs P13, T13 |
-| full `signoff run` | SIGNOFF PASS | partition SIGNOFF PASS, 28 checks (P16, current RTL; earlier P13); top SIGNOFF FAIL, 17 pass, open slack, clocks, ir and levels (T13, earlier RTL) | runs P16 (`runs/release_1_0.rst`), P13, T13 (`runs/top_t13.rst`) |
+| full `signoff run` | SIGNOFF PASS | partition SIGNOFF PASS, 28 checks (P16 and its rebuild P17, current RTL; earlier P13); top SIGNOFF FAIL, 17 pass, open slack, clocks, ir and levels (T13, earlier RTL) | runs P16 (`runs/release_1_0.rst`), P13, T13 (`runs/top_t13.rst`) |
 
 ## State
 
@@ -95,9 +95,20 @@ every wire, and size only cells on short nets of at most 16 pins. P16's
 first round then read setup +0.9 ps and hold +8.5 ps extracted, and its
 third found nothing to repair. Its sign-off run gives SIGNOFF PASS with 28 checks (setup +0.9 ps, hold
 +6.5 ps), the first on the current RTL.
-The top on P16's views, run T17, was started and has reached the global
-route stage; at its clock tree stage it reads setup -308.9 ps on
-estimates (T16: +25.0 ps), not yet read.
+The build machine was then replaced, and the release run was started again
+from an empty build folder as P17 and T18. P17 made P15's route and P16's
+ECO rounds again and its sign-off run gives SIGNOFF PASS with every figure
+equal to P16's, so the partition rebuilds from the committed files. The
+top on P17's views (T18, as T17 before it on P16's) reads setup -308.9 ps
+(TNS -27.7 ns) and hold +10.1 ps on estimates at its clock tree stage,
+where T16 read +25.0 ps. The failing paths run from the crossbar's
+`delta_d4` to its stage 4 registers: 1,238 ps of data through 12 AO22
+stages, two of which take 124 and 144 ps behind wire buffers, with the
+capture clock 40 ps earlier than the launch. A trial of the same stage on
+the partition's clock tree views read -65.8 ps on the same paths with
+1,024 ps of data, so the loss lies in where the crossbar's cells were
+placed, which has not been traced further. The top has not yet been
+routed on the current RTL.
 
 On the earlier RTL the partition signed off (P13, SIGNOFF PASS, setup
 +1.2 ps and hold +9.2 ps, `runs/partition_p13.rst`), and the top did not.
@@ -155,7 +166,7 @@ ends with a line `N passed, M failed`. `.ci/run` installs what is missing and ca
 ## Release
 
 ```
-make signoff PARTITION_RUN=P16 TOP_RUN=T17 PARTITION_THREADS=8 TOP_THREADS=6 \
+make signoff PARTITION_RUN=P17 TOP_RUN=T18 PARTITION_THREADS=8 TOP_THREADS=6 \
     BIG_JOB="flock <lockfile>" SIGNOFF_FLAGS="-j 8 --record"
 ```
 
@@ -169,8 +180,9 @@ scan shift on the final netlists, `flow/check_final.tcl` and flat timing).
 The detailed routes, the sign-off runs and the own checks run one at a
 time. The release run has been started again on the current RTL but not
 finished, so no commit is named as release 1.0. Its record
-(`runs/release_1_0.rst`) gives where it stands: the partition (P16) is signed off (SIGNOFF PASS),
-and the top (T17) is between its clock tree and its global route.
+(`runs/release_1_0.rst`) gives where it stands: the partition (P17, as
+P16) is signed off (SIGNOFF PASS), and the top (T18) has reached its clock
+tree stage, with setup -308.9 ps on estimates on the crossbar's stage 4.
 
 ## Tools
 
