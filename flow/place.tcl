@@ -37,6 +37,13 @@ if {$level eq "ldpc_top"} {
     $blockage setSoft
   }
   puts "place: $moved cells moved out of the channels"
+
+  # crossbar cells back to their neighbours (flow/hub_pull.tcl)
+  source flow/hub_pull.tcl
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [pull_crossbar_cells [expr {30.0 * $dbu}] 16 6] cells moves farthest cone
+  puts [format "place: %d of the crossbar's %d cone cells moved to their neighbours (%d moves), by up to %.1f um" \
+    $cells $cone $moves [expr {$farthest / $dbu}]]
 }
 source flow/kit.tcl
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
