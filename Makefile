@@ -75,6 +75,8 @@ early-ldpc_top:
 # back while other large jobs use the machine.
 # Each level's flow runs at a fixed thread count (the router's result
 # depends on it): PARTITION_THREADS and TOP_THREADS, THREADS unless given.
+# TOP_ECO_ROUNDS, when given, caps the top's ECO rounds (flow/Makefile's
+# ECO_ROUNDS, four unless given); the partition keeps the flow's figure.
 PARTITION_RUN ?=
 TOP_RUN ?=
 BIG_JOB ?=
@@ -82,7 +84,8 @@ SIGNOFF_FLAGS ?=
 PARTITION_THREADS ?= $(THREADS)
 TOP_THREADS ?= $(THREADS)
 PARTITION_FLOW = $(MAKE) -f flow/Makefile THREADS=$(PARTITION_THREADS) LEVEL=ldpc_partition
-TOP_FLOW = $(MAKE) -f flow/Makefile THREADS=$(TOP_THREADS) LEVEL=ldpc_top
+TOP_ECO_ROUNDS ?=
+TOP_FLOW = $(MAKE) -f flow/Makefile THREADS=$(TOP_THREADS) LEVEL=ldpc_top $(if $(TOP_ECO_ROUNDS),ECO_ROUNDS=$(TOP_ECO_ROUNDS))
 signoff:
 	$(MAKE) levels
 	$(BIG_JOB) signoff run signoff/ldpc_partition.toml $(SIGNOFF_FLAGS) --out build/signoff/ldpc_partition
