@@ -8,7 +8,8 @@
 # latest path ran from u_crossbar.delta_d4[0] through a level 5 select at
 # y = 343.7 um and a level 6 select at y = 4.3 um, 1,238 ps of data, and
 # setup read -308.9 ps. 330 of the 18,927 cells of the rotator's cone lay
-# more than 80 um north or south of the hub's centre.
+# outside the band from y = 110 to 290 um around the hub (its centre at
+# y = 205.5 um).
 #
 # The cone is every cell reached from the stage 3 registers through logic,
 # up to the next registers. A cone cell whose position lies more than
