@@ -152,8 +152,8 @@ $(BUILD)/gpl.sig: FORCE
 $(BUILD)/gpl.odb: $(BUILD)/gpl.sig $(BUILD)/pdn.odb $(LIBS)
 	cd $(ROOT) && $(OPENROAD) -log $(BUILD)/gpl.log flow/gpl.tcl
 
-# The output stage and crossbar pull scripts run at the top only (flow/place.tcl).
-PLACE_TOP_SCRIPTS := $(if $(filter ldpc_top,$(LEVEL)),$(ROOT)/flow/output_stage.tcl $(ROOT)/flow/hub_pull.tcl)
+# The output stage, crossbar pull and select tree scripts run at the top only (flow/place.tcl).
+PLACE_TOP_SCRIPTS := $(if $(filter ldpc_top,$(LEVEL)),$(ROOT)/flow/output_stage.tcl $(ROOT)/flow/hub_pull.tcl $(ROOT)/flow/select_trees.tcl)
 $(BUILD)/place.sig: FORCE
 	$(call signature,$(ROOT)/flow/place.tcl $(ROOT)/flow/port_group.tcl $(ROOT)/flow/fanout_tree.tcl $(ROOT)/flow/vt_swap.tcl $(ROOT)/flow/kit.tcl $(PLACE_TOP_SCRIPTS) $(ROOT)/$(SDC),)
 

@@ -44,6 +44,11 @@ if {$level eq "ldpc_top"} {
   lassign [pull_crossbar_cells [expr {30.0 * $dbu}] 16 6] cells moves farthest cone
   puts [format "place: %d of the crossbar's %d cone cells moved to their neighbours (%d moves), by up to %.1f um" \
     $cells $cone $moves [expr {$farthest / $dbu}]]
+
+  # select trees of the crossbar's rotation levels (flow/select_trees.tcl)
+  source flow/select_trees.tcl
+  lassign [build_select_trees 16 BUFx6f_ASAP7_75t_L] nets removed added levels
+  puts "place: select trees on $nets nets of the crossbar, $removed buffers taken out, $added added in up to $levels levels"
 }
 source flow/kit.tcl
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
