@@ -5,7 +5,7 @@
 # inverter (flow/select_map.v). Synthesis buffers these nets without
 # positions, into nets of up to 106 loads spread over the hub. On run T19's
 # clock tree database, global-route parasitics put 452 ps between
-# delta_d4[3]'s clock pin and the first AO22 of the latest path (the last
+# delta_d4[3]'s output and the first AO22 of the latest path (the last
 # buffer a BUFx6f driving 89 loads and 73.8 fF), where placement estimates
 # had put 287 ps on the latest path, from delta_d4[1]; T19's global route
 # stage read setup -180.8 ps after its repairs.

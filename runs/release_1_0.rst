@@ -479,3 +479,77 @@ arrival 416.6 ps in place of 476.8 ps), read -65.8 ps on the same paths
 with 1,024 ps of data. The cause lies in the placement of the crossbar's
 cells; it has not been traced further. The global route stage was stopped
 at the session's end.
+
+Top T19: the crossbar's cells pulled to the hub
+===============================================
+
+T18's clock tree stage was read first. Its latest paths ran through
+rotator cells that stood far outside the hub: on the path to
+``g_slice[2].stage4_q[27]`` the level 5 select ``_140424_`` stood at
+y = 343.7 um, over the north burst-buffer SRAMs' gap, and the level 6
+select ``_141576_`` at y = 4.3 um, at the south edge of the spine, with
+wire buffers between them; the hub's centre is at y = 205.5 um. Global
+placement leaves part of the rotator's cone spread along the spine north
+and south of the hub, over the burst-buffer SRAMs, and the legalizer puts
+those cells in the gaps between the SRAMs. The scratch trial's latest path
+(-65.8 ps) ran through the same kind of cells, at y = 37.3, 89.1 and
+307.5 um.
+
+``flow/hub_pull.tcl`` (commit b4f0e2d) now moves, after global placement
+and before the repairs, every cone cell that stands more than 30 um from
+the mean of the other pins on its nets of at most 16 pins to that mean, in
+up to six passes. ``flow/probe_crossbar_spread.tcl`` counts the cone cells
+outside the band from y = 110 to 290 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Cone cells
+     - Outside the band
+     - Worst setup
+   * - global placement (T18 and T19 alike)
+     - 19,985
+     - 213 (up to 112.7 um beyond it)
+     - not read
+   * - T18's placement, made again at 5c373a0 in a build folder of its
+       own from T18's global placement
+     - 20,391
+     - 315
+     - -325.3 ps placed (ideal clocks)
+   * - T19's placement (1,340 cells moved, by up to 237.7 um)
+     - 20,004
+     - 53 (up to 59.6 um)
+     - -11.5 ps placed (ideal clocks)
+   * - T19's clock tree stage
+     - 20,704
+     - 70
+     - +6.54 ps, hold +12.70 ps (T18: -308.85 ps)
+
+T19 ran at 6 threads from T18's global placement (the stages before it
+did not change), with the flow of b4f0e2d. Its placement took 17 minutes
+and its clock tree stage 24 minutes. The global route stage then read
+setup -180.78 ps and hold +2.49 ps after its repairs, with no overflow,
+and the chain stopped there (its gate asks for -25 ps or better before
+the detailed route). Within the stage, the first global route put the
+crossbar's stage 4 at -252.2 ps on 1,531 endpoints; the setup repair
+brought it to -20.7 ps on 81 endpoints (1,178 resizes, 105 buffers, 26
+clones) and the hold repair added 13 buffers; the incremental route and
+legalization that follow took it to -180.78 ps. A separate session on
+T19's clock tree database, with the stage's first global route and no
+repair, read -188.4 ps; its latest path spent 452 ps from
+``delta_d4[3]``'s output to its first AO22, the last buffer a BUFx6f
+driving 89 loads and 73.8 fF, where placement estimates had put 287 ps
+on the latest path (from ``delta_d4[1]``). After the stage's repairs the
+latest path (``delta_d4[3]`` to ``g_slice[1].stage4_q[76]``) still spends
+471 ps from the register's output to its first AO22, two BUFx2 on long
+wires take 171 and 155 ps, and the capture clock is 52.7 ps earlier than
+the launch.
+
+The select nets were buffered by synthesis, without positions, into nets
+of up to 106 loads spread over the hub, and the later repairs kept those
+trees. ``flow/select_trees.tcl`` (commit 43328b2) now takes those
+buffers out after the pull and groups each polarity's 1,536 AO22 inputs by
+location, 16 to a BUFx6f, level by level, the complement's inverter
+staying on the register's net: 16 nets, 534 buffers taken out, 1,728
+added in two levels. T20 is T19 with it.
