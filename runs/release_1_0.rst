@@ -553,3 +553,39 @@ buffers out after the pull and groups each polarity's 1,536 AO22 inputs by
 location, 16 to a BUFx6f, level by level, the complement's inverter
 staying on the register's net: 16 nets, 534 buffers taken out, 1,728
 added in two levels. T20 is T19 with it.
+
+Top T20: select trees by location
+=================================
+
+T20 is T19 with ``flow/select_trees.tcl``, at commit 43328b2 and 6
+threads, from T18's global placement. Its placement has 54 of 20,011 cone
+cells outside the band (as T19). The select trees took out 534 buffers and
+added 1,728 BUFx6f in two levels on the 16 select nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of T20
+     - Ended
+     - Result
+   * - placement
+     - 02:54
+     - setup -1.64 ps placed (T19 -11.47 ps), hold +21.44 ps
+   * - clock tree
+     - 03:15
+     - top tree delayed 7 and then 1 BUFx8 stages against the partitions'
+       registers (top 699.5 ps, partitions 705.1 to 706.5 ps at SS);
+       2,413 cells RVT to LVT and 6,811 LVT to SLVT; 5,301 hold buffers;
+       setup +5.71 ps and hold +12.81 ps on estimates
+   * - global route
+     - 03:55
+     - first route setup -50.6 ps on 66 endpoints (T19 -252.2 ps on
+       1,531), +2.5 ps after the setup repair (50 resizes, 3 buffers);
+       1,166 hold buffers; after the incremental route and legalization
+       setup +2.47 ps and hold +4.78 ps, no overflow; 41 pins over the
+       slew limit of 320 ps (worst 398.0 ps)
+
+After the global route the latest ``core_clk`` paths still run from
+``u_crossbar.delta_d4[0]`` to the crossbar's stage 4
+(``g_slice[2].stage4_q[174]``, +2.47 ps). The gate before the detailed route passed, and the
+detailed route started at 03:55 with ``ECO_ROUNDS=2``.

@@ -351,6 +351,36 @@ report. Records of the runs that decided something follow the table.
      - not read
      - 0 router markers, 0 after each ECO round, drc passed; every sign-off figure equal to P16's
      - 12,585 (cell area, sign-off)
+   * - T18
+     - top
+     - release run on P17's views, clean clone of b106f2c, 6 threads
+     - clock tree stage (global route stopped at the session's end)
+     - -308.85 (clock tree stage; crossbar stage 4 through rotator cells placed north and south of the hub)
+     - -27.7
+     - +10.09 (clock tree stage)
+     - not read
+     - not routed
+     - not measured
+   * - T19
+     - top
+     - T18's global placement, flow of b4f0e2d (crossbar cells pulled to their neighbours), 6 threads
+     - global route (stopped by its gate)
+     - -180.78 (global route, after repair; +6.54 at the clock tree)
+     - -24.0
+     - +2.49 (global route)
+     - 0 (global route)
+     - not routed
+     - not measured
+   * - T20
+     - top
+     - T18's global placement, flow of 43328b2 (as T19, with the select trees built by location), 6 threads
+     - @T20STAGE@
+     - +2.47 (global route, after repair; +5.71 at the clock tree, -1.64 placed)
+     - 0
+     - +4.78 (global route)
+     - 0 (global route)
+     - @T20DRC@
+     - not measured
 
 Every run is at SS with placement parasitics and ideal clocks, before the
 clock tree, so the hold figures are only indicative, except row P5R,
@@ -359,7 +389,7 @@ which is at global route with propagated clocks and global-route parasitics
 and P7, whose timing is from parasitics extracted from the routed layout,
 and except rows P8, T7, T8 and P9, whose timing and overflow are from the global
 route with propagated clocks, rows T9, T10 and T11, whose timing is from their clock
-tree stages, and row T12, whose timing and overflow are from its global route. Rows P7E, P10, P11, P12 and P13 are the sign-off runs' own figures.
+tree stages, and row T12, whose timing and overflow are from its global route. Rows P7E, P10, P11, P12 and P13 are the sign-off runs' own figures. Rows T18, T19 and T20 name the stage of each figure in the cell.
 
 Records
 =======
@@ -418,6 +448,9 @@ Records
   stitching and differs from its clock tree on, its ECO rounds, and why it
   left P13R: the port-branch pass created its copies in the order of their
   handles (``release_1_0.rst``).
+- Runs P15 to P17 and T17 to T20: the release run on the current RTL, the
+  partition's sign-off, and the crossbar's cell spread and select trees at
+  the top (``release_1_0.rst``).
 - Run T15: the top's grid (M5-to-M8 stacks that the grid generator left
   out), leaf buffers far from their registers and the early derate on the
   partition's views, each tried on T13's databases first

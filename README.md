@@ -25,8 +25,9 @@ excerpt beside it (`runs/ldpc_top_placed.txt`) is still that of run T4.
 
 ## Targets and results
 
-Rows whose run precedes P15 were measured on the RTL before commit 56d5ac2
-(see State).
+Rows whose run precedes P15 were measured on the RTL before commits
+56d5ac2 and 3859604, which changed the reset synchronizers, the sequencer,
+the ring node's output and the `MATRIX` register.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -58,97 +59,69 @@ Rows whose run precedes P15 were measured on the RTL before commit 56d5ac2
 
 ## State
 
-The RTL changed at commits 56d5ac2, b5e6f5c and 3859604 to mend four
-defects that simulation of the top showed:
+No commit is named as release 1.0: the partition is signed off on the
+current RTL and the top is not. The release run builds both levels from
+the committed files; its record is `runs/release_1_0.rst`.
 
-- The sequencer deadlocked when a codeword was cancelled behind one that
-  was already loaded and waiting for the decoder, as happens in an overrun
-  behind a slow decode. The switch pointer now passes every abandoned
-  codeword, and only codewords that hold a column map count between it and
-  the load pointer.
-- The reset synchronizers asserted their outputs asynchronously into
-  registers with synchronous resets, so that a reset between two edges
-  could leave a domain's registers split between their reset and their
-  next value. Both stages now sample the pin, and every register of a
-  domain enters and leaves reset at the third rising edge of its clock
-  after the pin changes.
-- `ring_out_valid` fell in mid-cycle when `ring_rst_n` was asserted. It now
-  comes straight from its register.
-- `MATRIX` stored and returned the bits outside its fields. They now read 0
-  and ignore writes.
-
-Each defect has a test that fails on the earlier RTL: the top's bench runs
-`overrun` (the new case `slow`), `ring_reset`, `review_a` and
-`reset_start`, and the reset edge test `tests/reset_edge/run.sh`. The
-partition's RTL did not change, but its bench reads the top's RTL.
-
-Every layout run before P15 in the runs table was built on the earlier
-RTL. The release run rebuilds both levels on the current RTL from an empty
-build folder (`runs/release_1_0.rst`). Its partition was routed as run
-P15 (global route report the same, byte for byte, as P13R's; no router
-marker), and its ECO stage, which missed setup by 12.1 ps, was run again
-on that route as run P16. The cause of P15's miss was traced: a resize in
-an ECO round gives a cell another outline, every net on it is routed
-again, and the new routes slowed other loads of those nets (by 31 ps on a
-59-pin net). The rounds now make threshold-voltage swaps first, which keep
-every wire, and size only cells on short nets of at most 16 pins. P16's
-first round then read setup +0.9 ps and hold +8.5 ps extracted, and its
-third found nothing to repair. Its sign-off run gives SIGNOFF PASS with 28 checks (setup +0.9 ps, hold
-+6.5 ps), the first on the current RTL.
-The build machine was then replaced, and the release run was started again
-from an empty build folder as P17 and T18. P17 made P15's route and P16's
-ECO rounds again and its sign-off run gives SIGNOFF PASS with every figure
-equal to P16's, so the partition rebuilds from the committed files. The
-top on P17's views (T18, as T17 before it on P16's) reads setup -308.9 ps
-(TNS -27.7 ns) and hold +10.1 ps on estimates at its clock tree stage,
-where T16 read +25.0 ps. The failing paths run from the crossbar's
-`delta_d4` to its stage 4 registers: 1,238 ps of data through 12 AO22
-stages, two of which take 124 and 144 ps behind wire buffers, with the
-capture clock 40 ps earlier than the launch. A trial of the same stage on
-the partition's clock tree views read -65.8 ps on the same paths with
-1,024 ps of data, so the loss lies in where the crossbar's cells were
-placed, which has not been traced further. The top has not yet been
-routed on the current RTL.
-
-On the earlier RTL the partition signed off (P13, SIGNOFF PASS, setup
-+1.2 ps and hold +9.2 ps, `runs/partition_p13.rst`), and the top did not.
-The top's last full sign-off run, T13 (`runs/top_t13.rst`), ended SIGNOFF
-FAIL with 17 checks passing and slack, clocks, ir and levels open
-(`signoff/pending`). The flow has since been changed for each of them, and
-run T16 (`runs/top_t16.rst`), built with those changes, read setup +5.5 ps
-and hold +9.9 ps at SS with extracted parasitics after two ECO rounds, with
-one net over the slew limit. Its build folder was lost with the build
-machine before its views and sign-off run, so none of these changes has
-been through a whole sign-off run at the top.
+- Partition: run P17, from an empty build folder at 8 threads, gives
+  SIGNOFF PASS with 28 checks. With extracted parasitics setup is +0.9 ps
+  and hold +6.5 ps; static drop 0.73% (limit 0.75%); the port registers
+  stand within 43.7 ps of the mean clock arrival (limit 50 ps). Its
+  figures are in `runs/signoff.csv`.
+- Top: run T20, on P17's views, @T20STATE@
+- The crossbar's rotator sets the top's timing. Global placement leaves a
+  few hundred of its cells north and south of the hub, over the
+  burst-buffer SRAMs, and the top's clock tree stage then read -308.9 ps
+  (T18). The placement stage now pulls those cells to their neighbours
+  (`flow/hub_pull.tcl`; +6.5 ps at the clock tree stage of T19) and
+  builds the rotation levels' select trees by location
+  (`flow/select_trees.tcl`), since synthesis's trees cost T19's global
+  route stage -180.8 ps.
+- The top's last full sign-off run, T13, was on the RTL before commit
+  56d5ac2 and ended SIGNOFF FAIL with slack, clocks, ir and levels open
+  (`signoff/pending`). The flow has changes for clocks (leaf buffers moved
+  to their registers) and ir (the M8 grid clear of the M6 straps) that no
+  sign-off run of the top has read yet.
 
 Open, with figures in `signoff/pending` and the run records:
 
-- Timing with extracted parasitics at the top, its clock-pin slew and its
-  static drop, last signed off on T13 (see above).
-- The partition's sign-off margins at P13: VDD drop 0.731% against 0.75%,
-  worst slew 319.9 ps against 320 ps, `u_inflight.get_sel` 42.2 ps from
-  the mean clock arrival against 50 ps.
+- The top's detailed route, ECO rounds and sign-off on the current RTL.
+  The pending rows slack, clocks, ir and levels still give T13's figures.
+- The partition's margins at P17: setup +0.9 ps, static drop 0.73%
+  against 0.75%, port registers 43.7 ps from the mean against 50 ps.
 - The ECO stage repairs on estimates for the nets that it routes again.
-  Resizes that made nets be routed again explain P15's second round (and
-  the rounds now avoid them on large and long nets); P14's fourth round
-  (-209.4 ps, a hold round) was not traced, and its databases are lost.
-  The top's ECO rounds have not yet run with the new repair order.
+  Resizes explain P15's miss (the rounds now avoid them on large and long
+  nets); P14's fourth round (-209.4 ps, a hold round) was not traced, and
+  its databases are lost.
 - Flat timing across both levels (T13 with P13) missed hold by 12.2 ps at
-  SS where the top on the partition's views read +6.2 ps; the top's
-  constraints now give the views' early delays 10% derate.
-- A codeword that starts while four codewords are already inside the block
-  (in the input's codeword queue) is refused and counted as lost although
-  the burst buffer has free slots. The specification's overrun rule names
-  only the slot. This was seen in the bench's overrun case and has not been
-  changed or documented further.
+  SS where the top on the partition's views read +6.2 ps. The top's
+  constraints now derate the views' early delays by 10%; no flat run has
+  read a top built with it.
+- T19's global route stage lost 160 ps between the end of its setup
+  repair (-20.7 ps) and its end (-180.8 ps), in the incremental route and
+  legalization after the repairs. The cause has not been traced.
+- A codeword that starts while four codewords are already inside the
+  block (in the input's codeword queue) is refused and counted as lost
+  although the burst buffer has free slots. The specification's overrun
+  rule names only the slot. This was seen in the bench's overrun case and
+  has not been changed or documented further.
 - `rtl/top/ldpc_ring_bridge.v` lines 131 and 134 (`req` falling while the
   core is busy) are reached by no bench run.
 - Mutant survivors: see `runs/mutants.rst`. Nine are settled by the
   project's own proofs in `tests/mutants/` and still count as survivors in
   the sign-off runs.
-- The partition's clock insertion at SS (616 ps at P13) works against the
-  top's aim of about 450 ps.
-- Leakage after the bulk threshold-voltage swap has not been measured.
+- The partition's mean register arrival at SS (476.8 ps at P17) is above
+  the top's aim of about 450 ps.
+- Leakage of the top after its bulk threshold-voltage swap has not been
+  measured (the partition's sign-off run reads 1.58 mW at P17).
+
+Scripts outside the build and continuous integration: the probes
+`flow/probe_clock_rc.tcl` (1ba7e4e), `flow/probe_grid_halo.tcl`
+(c17eeed), `flow/probe_output_move.tcl` (d316ab5),
+`flow/probe_eco_clock.tcl` (85d10f6) and `flow/probe_crossbar_spread.tcl`
+(3511436), each run at the commit given, whose message holds its result;
+each says in its header what it measures. No ECO or metal
+change patch is kept: each RTL change was built as a new layout.
 
 ## Test command
 
@@ -166,8 +139,8 @@ ends with a line `N passed, M failed`. `.ci/run` installs what is missing and ca
 ## Release
 
 ```
-make signoff PARTITION_RUN=P17 TOP_RUN=T18 PARTITION_THREADS=8 TOP_THREADS=6 \
-    BIG_JOB="flock <lockfile>" SIGNOFF_FLAGS="-j 8 --record"
+make signoff PARTITION_RUN=P17 TOP_RUN=T20 PARTITION_THREADS=8 TOP_THREADS=6 \
+    TOP_ECO_ROUNDS=2 BIG_JOB="flock <lockfile>" SIGNOFF_FLAGS="-j 8 --record"
 ```
 
 From a clean checkout it builds the partition, then the top on the
@@ -178,11 +151,7 @@ the commit and a checksum of every file. It then runs `signoff run` on each
 level and the project's own checks (access, four-state reset, reset edges,
 scan shift on the final netlists, `flow/check_final.tcl` and flat timing).
 The detailed routes, the sign-off runs and the own checks run one at a
-time. The release run has been started again on the current RTL but not
-finished, so no commit is named as release 1.0. Its record
-(`runs/release_1_0.rst`) gives where it stands: the partition (P17, as
-P16) is signed off (SIGNOFF PASS), and the top (T18) has reached its clock
-tree stage, with setup -308.9 ps on estimates on the crossbar's stage 4.
+time. The run has not finished on the current RTL (see State).
 
 ## Tools
 
