@@ -374,12 +374,12 @@ report. Records of the runs that decided something follow the table.
    * - T20
      - top
      - T18's global placement, flow of 43328b2 (as T19, with the select trees built by location), 6 threads
-     - @T20STAGE@
+     - global route (detailed route started)
      - +2.47 (global route, after repair; +5.71 at the clock tree, -1.64 placed)
      - 0
      - +4.78 (global route)
      - 0 (global route)
-     - @T20DRC@
+     - not yet routed
      - not measured
 
 Every run is at SS with placement parasitics and ideal clocks, before the

@@ -68,7 +68,9 @@ the committed files; its record is `runs/release_1_0.rst`.
   and hold +6.5 ps; static drop 0.73% (limit 0.75%); the port registers
   stand within 43.7 ps of the mean clock arrival (limit 50 ps). Its
   figures are in `runs/signoff.csv`.
-- Top: run T20, on P17's views, @T20STATE@
+- Top: run T20, on P17's views, has been through its global route with
+  setup +2.47 ps and hold +4.78 ps on estimates and no overflow; its
+  detailed route, ECO rounds and sign-off run have not finished.
 - The crossbar's rotator sets the top's timing. Global placement leaves a
   few hundred of its cells north and south of the hub, over the
   burst-buffer SRAMs, and the top's clock tree stage then read -308.9 ps
