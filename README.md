@@ -49,7 +49,7 @@ the ring node's output and the `MATRIX` register.
 | partition pins of four copies on M4 tracks | all | 4,420 of 4,420 | run T4 |
 | scan chains | one per domain, stitched by location | partition 8 of 1,589 or 1,590; top 8 of 2,519 and 1 of 181 | runs P5, T4 |
 | placed WNS at SS, scan flops, partition | -50 ps or better | +4.3 ps worst slack, TNS 0 | run P5, e8a57a9 |
-| placed WNS at SS, scan flops, top | -50 ps or better | +24.5 ps worst slack, TNS 0 | run T4, 229bdd3 |
+| placed WNS at SS, scan flops, top | -50 ps or better | -1.6 ps worst slack, TNS -1.6 ps (current RTL); T4 +24.5 ps | run T20 at 43328b2; T4 at 229bdd3 |
 | routed, router markers | 0 | partition 0 (run P13); top 0 (run T13, after its ECO stage) | runs P13, T13 |
 | setup / hold with extracted parasitics, partition | 0 ps | +0.9 ps / +6.5 ps (sign-off, current RTL); before the ECO rounds -48.8 / -9.1 ps | run P16 at c1229a9, `signoff run` (P15: -12.1 ps on 2 endpoints; P13 on the earlier RTL: +1.2 / +9.2 ps) |
 | setup / hold with extracted parasitics, top | 0 ps | -1.9 ps (2 endpoints) / +4.8 ps (sign-off, SS / FF; partition views of P13) | run T13 at 84092e4, `signoff run` (T5: -245 / -118 ps) |
