@@ -75,15 +75,18 @@ early-ldpc_top:
 # back while other large jobs use the machine.
 # Each level's flow runs at a fixed thread count (the router's result
 # depends on it): PARTITION_THREADS and TOP_THREADS, THREADS unless given.
-# TOP_ECO_ROUNDS, when given, caps the top's ECO rounds (flow/Makefile's
-# ECO_ROUNDS, four unless given); the partition keeps the flow's figure.
+# TOP_ECO_ROUNDS and PARTITION_ECO_ROUNDS, when given, cap each level's ECO
+# rounds (flow/Makefile's ECO_ROUNDS, four unless given). The partition's
+# runs P16 and P17 kept their first round: the second read +0.945 ps against
+# the first's +0.948 ps, and the third found nothing to repair.
 PARTITION_RUN ?=
 TOP_RUN ?=
 BIG_JOB ?=
 SIGNOFF_FLAGS ?=
 PARTITION_THREADS ?= $(THREADS)
 TOP_THREADS ?= $(THREADS)
-PARTITION_FLOW = $(MAKE) -f flow/Makefile THREADS=$(PARTITION_THREADS) LEVEL=ldpc_partition
+PARTITION_ECO_ROUNDS ?=
+PARTITION_FLOW = $(MAKE) -f flow/Makefile THREADS=$(PARTITION_THREADS) LEVEL=ldpc_partition $(if $(PARTITION_ECO_ROUNDS),ECO_ROUNDS=$(PARTITION_ECO_ROUNDS))
 TOP_ECO_ROUNDS ?=
 TOP_FLOW = $(MAKE) -f flow/Makefile THREADS=$(TOP_THREADS) LEVEL=ldpc_top $(if $(TOP_ECO_ROUNDS),ECO_ROUNDS=$(TOP_ECO_ROUNDS))
 signoff:
