@@ -589,3 +589,44 @@ After the global route the latest ``core_clk`` paths still run from
 ``u_crossbar.delta_d4[0]`` to the crossbar's stage 4
 (``g_slice[2].stage4_q[174]``, +2.47 ps). The gate before the detailed route passed, and the
 detailed route started at 03:55 with ``ECO_ROUNDS=2``.
+
+The build machine was replaced during T20's detailed route, and T20's
+build folder was lost with it. T20 did not finish.
+
+P18 and T21: the release run on a replaced machine
+=================================================
+
+The release run was started again at 19:50 from an empty build folder on
+a clean clone of 311665e, by the README's release command with
+``PARTITION_RUN=P18 TOP_RUN=T21 PARTITION_ECO_ROUNDS=1``. The partition's
+ECO stage now stops after one round: P16 and P17 both kept their first
+round (the second read +0.945 ps against the first's +0.948 ps, and the
+third found nothing to repair). The top's synthesis ran beside the
+partition's stages (93,168 kit cells, SLVT 6.4%); the top's floorplan
+waits for the partition's final views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of P18
+     - Ended
+     - Result
+   * - synthesis to global route
+     - 21:43
+     - global route report with P17's figures: setup +4.20 ps, hold
+       +10.15 ps on estimates
+   * - detailed route
+     - 23:45
+     - 28,601 markers after the first pass, as P17; 0 at the end,
+       964,152 um of wire, as P17; the router took 1 hour 51 minutes
+       (P17: 61 minutes on the earlier machine), peak 32.2 GB
+   * - ECO round 1
+     - running at 00:35
+     - before the round -48.83 ps and -9.08 ps with 27 nets over the slew
+       limit, as P17; the round added 173 instances, swapped 100 in place
+       and routes 302 nets again
+
+The figures above are those of P17 at every stage read so far, so the
+partition's flow again rebuilds the same layout from the committed files
+at 8 threads. This machine runs the detailed route at about half the
+speed of the one that made P17.

@@ -374,12 +374,32 @@ report. Records of the runs that decided something follow the table.
    * - T20
      - top
      - T18's global placement, flow of 43328b2 (as T19, with the select trees built by location), 6 threads
-     - global route (detailed route started)
+     - global route (lost with its build machine during the detailed route)
      - +2.47 (global route, after repair; +5.71 at the clock tree, -1.64 placed)
      - 0
      - +4.78 (global route)
      - 0 (global route)
-     - not yet routed
+     - not routed
+     - not measured
+   * - P18
+     - partition
+     - release run rebuilt from an empty build folder on a replaced machine, clean clone of 311665e, 8 threads, one ECO round
+     - ECO round 1 (running when this row was written)
+     - -48.83 (extracted, before the ECO stage; +4.20 at global route, as P17)
+     - not read
+     - -9.08 (extracted, before the ECO stage; +10.15 at global route, as P17)
+     - not read
+     - 0 router markers (28,601 after the first pass, as P17), 964,152 um
+     - not measured
+   * - T21
+     - top
+     - release run on P18's views, clean clone of 311665e, 6 threads, synthesized (93,168 kit cells, SLVT 6.4%)
+     - synthesis (waits for P18's views)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
      - not measured
 
 Every run is at SS with placement parasitics and ideal clocks, before the
@@ -389,7 +409,7 @@ which is at global route with propagated clocks and global-route parasitics
 and P7, whose timing is from parasitics extracted from the routed layout,
 and except rows P8, T7, T8 and P9, whose timing and overflow are from the global
 route with propagated clocks, rows T9, T10 and T11, whose timing is from their clock
-tree stages, and row T12, whose timing and overflow are from its global route. Rows P7E, P10, P11, P12 and P13 are the sign-off runs' own figures. Rows T18, T19 and T20 name the stage of each figure in the cell.
+tree stages, and row T12, whose timing and overflow are from its global route. Rows P7E, P10, P11, P12 and P13 are the sign-off runs' own figures. Rows T18 to T21 and P18 name the stage of each figure in the cell.
 
 Records
 =======
@@ -448,7 +468,7 @@ Records
   stitching and differs from its clock tree on, its ECO rounds, and why it
   left P13R: the port-branch pass created its copies in the order of their
   handles (``release_1_0.rst``).
-- Runs P15 to P17 and T17 to T20: the release run on the current RTL, the
+- Runs P15 to P18 and T17 to T21: the release run on the current RTL, the
   partition's sign-off, and the crossbar's cell spread and select trees at
   the top (``release_1_0.rst``).
 - Run T15: the top's grid (M5-to-M8 stacks that the grid generator left

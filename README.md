@@ -68,9 +68,19 @@ the committed files; its record is `runs/release_1_0.rst`.
   and hold +6.5 ps; static drop 0.73% (limit 0.75%); the port registers
   stand within 43.7 ps of the mean clock arrival (limit 50 ps). Its
   figures are in `runs/signoff.csv`.
-- Top: run T20, on P17's views, has been through its global route with
-  setup +2.47 ps and hold +4.78 ps on estimates and no overflow; its
-  detailed route, ECO rounds and sign-off run have not finished.
+- Top: no layout of the top carries the current RTL. Run T20, on P17's
+  views, reached its global route (setup +2.47 ps and hold +4.78 ps on
+  estimates, no overflow) and was lost with its build machine during its
+  detailed route. The last finished layout of the top is T13, of commit
+  84092e4, on the RTL before commits 56d5ac2 and 3859604; it does not
+  carry the reset, sequencer, ring node and `MATRIX` mends.
+- The release run was started again from an empty build folder at
+  311665e as P18 and T21. P18 repeats P17 stage by stage so far: the
+  same global route (+4.20 / +10.15 ps on estimates), the same detailed
+  route (28,601 markers after the first pass, 0 at the end, 964,152 um)
+  and the same extracted slack before the ECO stage (-48.83 / -9.08 ps).
+  Its ECO round, views and sign-off run, and all of T21, have not
+  finished (release record).
 - The crossbar's rotator sets the top's timing. Global placement leaves a
   few hundred of its cells north and south of the hub, over the
   burst-buffer SRAMs, and the top's clock tree stage then read -308.9 ps
@@ -141,8 +151,9 @@ ends with a line `N passed, M failed`. `.ci/run` installs what is missing and ca
 ## Release
 
 ```
-make signoff PARTITION_RUN=P17 TOP_RUN=T20 PARTITION_THREADS=8 TOP_THREADS=6 \
-    TOP_ECO_ROUNDS=2 BIG_JOB="flock <lockfile>" SIGNOFF_FLAGS="-j 8 --record"
+make signoff PARTITION_RUN=P18 TOP_RUN=T21 PARTITION_THREADS=8 TOP_THREADS=6 \
+    PARTITION_ECO_ROUNDS=1 TOP_ECO_ROUNDS=2 BIG_JOB="flock <lockfile>" \
+    SIGNOFF_FLAGS="-j 8 --record"
 ```
 
 From a clean checkout it builds the partition, then the top on the
