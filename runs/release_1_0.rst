@@ -620,13 +620,21 @@ waits for the partition's final views.
      - 28,601 markers after the first pass, as P17; 0 at the end,
        964,152 um of wire, as P17; the router took 1 hour 51 minutes
        (P17: 61 minutes on the earlier machine), peak 32.2 GB
-   * - ECO round 1
-     - running at 00:35
+   * - ECO round 1, extracted at SS
+     - 01:03
      - before the round -48.83 ps and -9.08 ps with 27 nets over the slew
        limit, as P17; the round added 173 instances, swapped 100 in place
-       and routes 302 nets again
+       and routed 302 nets again; after it setup +0.9 ps and hold +8.5 ps
+       with no net over the slew limit (P17's round 1: +0.948 and
+       +8.46 ps), and it was kept
+   * - GDS, views, hand-off (``RUN=P18``)
+     - 01:17
+     - mean register arrival at SS 476.8 ps, as P17
 
 The figures above are those of P17 at every stage read so far, so the
 partition's flow again rebuilds the same layout from the committed files
 at 8 threads. This machine runs the detailed route at about half the
-speed of the one that made P17.
+speed of the one that made P17. P18's sign-off run has not been made.
+T21's floorplan and power grid ended at 01:21 on P18's views, and its
+global placement was running at 01:35, when the session's runs were
+stopped.

@@ -384,17 +384,17 @@ report. Records of the runs that decided something follow the table.
    * - P18
      - partition
      - release run rebuilt from an empty build folder on a replaced machine, clean clone of 311665e, 8 threads, one ECO round
-     - ECO round 1 (running when this row was written)
-     - -48.83 (extracted, before the ECO stage; +4.20 at global route, as P17)
-     - not read
-     - -9.08 (extracted, before the ECO stage; +10.15 at global route, as P17)
+     - hand-off views (sign-off run not made)
+     - +0.9 (extracted, after ECO round 1, as P17; -48.83 before it, +4.20 at global route)
+     - 0
+     - +8.5 (extracted, after ECO round 1, as P17; -9.08 before it)
      - not read
      - 0 router markers (28,601 after the first pass, as P17), 964,152 um
      - not measured
    * - T21
      - top
      - release run on P18's views, clean clone of 311665e, 6 threads, synthesized (93,168 kit cells, SLVT 6.4%)
-     - synthesis (waits for P18's views)
+     - global placement (stopped with the session's runs)
      - not read
      - not read
      - not read

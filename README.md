@@ -78,9 +78,10 @@ the committed files; its record is `runs/release_1_0.rst`.
   311665e as P18 and T21. P18 repeats P17 stage by stage so far: the
   same global route (+4.20 / +10.15 ps on estimates), the same detailed
   route (28,601 markers after the first pass, 0 at the end, 964,152 um)
-  and the same extracted slack before the ECO stage (-48.83 / -9.08 ps).
-  Its ECO round, views and sign-off run, and all of T21, have not
-  finished (release record).
+  the same extracted slack before the ECO stage (-48.83 / -9.08 ps), and
+  after its one ECO round +0.9 / +8.5 ps, as P17; its views and hand-off
+  are written. P18's sign-off run has not been made, and T21 stopped in
+  its global placement (release record).
 - The crossbar's rotator sets the top's timing. Global placement leaves a
   few hundred of its cells north and south of the hub, over the
   burst-buffer SRAMs, and the top's clock tree stage then read -308.9 ps
