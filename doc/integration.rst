@@ -10,7 +10,11 @@ read it inside the top, and the top's GDS already contains the partition's
 layout. The function and the ports are given in the Gomeisa-LDPC decoder
 specification and the Gomeisa-LDPC interface specification.
 
-The partition is signed off (run P13, SIGNOFF PASS). The top is not. Its
+The partition is signed off on the current RTL (runs P17 and P19, which
+give the same figures, SIGNOFF PASS). The top is not, and no layout of
+the top on the current RTL has been routed. The figures below are of runs
+P13 and T13, on the RTL before commits 56d5ac2 and 3859604 (reset
+synchronizers, sequencer, ring node output, ``MATRIX`` fields). The top's
 latest sign-off run, on run T13 (the top built on P13's hand-off views),
 ends SIGNOFF FAIL with 17 checks passing, and every open item stands on the
 pending list of the sign-off configuration with its figure: setup misses

@@ -638,3 +638,54 @@ speed of the one that made P17. P18's sign-off run has not been made.
 T21's floorplan and power grid ended at 01:21 on P18's views, and its
 global placement was running at 01:35, when the session's runs were
 stopped.
+
+P19 and T22: the release run on a second replaced machine
+=========================================================
+
+The build machine was replaced again after P18 and T21, and its build
+folder was lost with it: P18's databases and views, and T21's synthesis,
+floorplan and power grid. The release run was started again at 06:31 from
+an empty build folder on a clean clone of f96d3b4 (whose flow is that of
+311665e), as P19 and T22, by the README's release command with
+``PARTITION_RUN=P19 TOP_RUN=T22``. The top's synthesis ran beside the
+partition's first stages (93,168 kit cells, SLVT 6.4%, as T21). This
+machine runs the partition's stages about twice as fast as the one that
+made P18, and the continuous-integration run on a clean clone of f96d3b4
+with an empty HOME took 18 minutes (13 passed, 0 failed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of P19
+     - Ended
+     - Result
+   * - synthesis to global route
+     - 07:46
+     - setup +4.20 ps and hold +10.15 ps on estimates, as P17 and P18
+   * - detailed route
+     - 08:45
+     - 28,601 markers after the first pass, 0 at the end, 964,152 um of
+       wire, as P17 and P18; the router took 58 minutes, peak 31.7 GB
+   * - ECO round 1, extracted at SS
+     - 09:24
+     - before the round -48.8 ps and -9.1 ps with 27 nets over the slew
+       limit; after it +0.9 ps and +8.5 ps with none, kept (as P17 and
+       P18)
+   * - GDS, views, hand-off (``RUN=P19``)
+     - 09:34
+     - mean register arrival 476.8 ps at SS, 369.3 ps at TT, 307.0 ps at
+       FF, as P17
+   * - sign-off run (``-j 8 --record``), beside the top's placement
+     - 10:03
+     - SIGNOFF PASS, 28 checks; every recorded figure equal to P16's and
+       P17's (``runs/signoff.csv`` unchanged: setup +0.948 ps, hold
+       +6.452 ps, 85.74 mW, 9.6405e+05 um of wire)
+   * - the project's checks on the partition's final netlist and database
+     - 09:38
+     - scan shift 8 of 8 chains (1,790 shift cycles); the scan inputs
+       reach only SI pins (16 scan ports, 0 failures); final check passes
+       (SLVT 6.22%, utilization 58.69%, signal layers M1 to M6)
+
+So the partition of release 1.0 rebuilds from the committed files, at 8
+threads, to the same signed-off layout on a third machine. The top's
+floorplan started at 09:33 on P19's views.

@@ -384,7 +384,7 @@ report. Records of the runs that decided something follow the table.
    * - P18
      - partition
      - release run rebuilt from an empty build folder on a replaced machine, clean clone of 311665e, 8 threads, one ECO round
-     - hand-off views (sign-off run not made)
+     - hand-off views (sign-off run not made; build folder lost with its machine)
      - +0.9 (extracted, after ECO round 1, as P17; -48.83 before it, +4.20 at global route)
      - 0
      - +8.5 (extracted, after ECO round 1, as P17; -9.08 before it)
@@ -394,7 +394,27 @@ report. Records of the runs that decided something follow the table.
    * - T21
      - top
      - release run on P18's views, clean clone of 311665e, 6 threads, synthesized (93,168 kit cells, SLVT 6.4%)
-     - global placement (stopped with the session's runs)
+     - global placement (stopped with the session's runs; build folder lost with its machine)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not measured
+   * - P19
+     - partition
+     - release run rebuilt from an empty build folder on a replaced machine, clean clone of f96d3b4 (flow of 311665e), 8 threads, one ECO round
+     - sign-off run (SIGNOFF PASS, 28 checks)
+     - +0.948 (sign-off, as P16 and P17; -48.83 extracted before the ECO round, +4.20 at global route)
+     - 0
+     - +6.452 (sign-off, as P16 and P17; +8.5 extracted after the ECO round, -9.08 before it)
+     - not read
+     - 0 router markers (28,601 after the first pass, as P17), 964,152 um
+     - 12,585 (cell area, sign-off)
+   * - T22
+     - top
+     - release run on P19's views, clean clone of f96d3b4 (flow of 311665e), 6 threads, synthesized (93,168 kit cells, SLVT 6.4%)
+     - placement (running)
      - not read
      - not read
      - not read
@@ -409,7 +429,7 @@ which is at global route with propagated clocks and global-route parasitics
 and P7, whose timing is from parasitics extracted from the routed layout,
 and except rows P8, T7, T8 and P9, whose timing and overflow are from the global
 route with propagated clocks, rows T9, T10 and T11, whose timing is from their clock
-tree stages, and row T12, whose timing and overflow are from its global route. Rows P7E, P10, P11, P12 and P13 are the sign-off runs' own figures. Rows T18 to T21 and P18 name the stage of each figure in the cell.
+tree stages, and row T12, whose timing and overflow are from its global route. Rows P7E, P10, P11, P12 and P13 are the sign-off runs' own figures. Rows T18 to T22, P18 and P19 name the stage of each figure in the cell.
 
 Records
 =======
@@ -468,7 +488,7 @@ Records
   stitching and differs from its clock tree on, its ECO rounds, and why it
   left P13R: the port-branch pass created its copies in the order of their
   handles (``release_1_0.rst``).
-- Runs P15 to P18 and T17 to T21: the release run on the current RTL, the
+- Runs P15 to P19 and T17 to T22: the release run on the current RTL, the
   partition's sign-off, and the crossbar's cell spread and select trees at
   the top (``release_1_0.rst``).
 - Run T15: the top's grid (M5-to-M8 stacks that the grid generator left

@@ -41,8 +41,8 @@ the ring node's output and the `MATRIX` register.
 | reset at the logic and `ring_out_valid` change only at their clock's rising edge | always | 10 reset pulses between edges, 173 checks | `tests/reset_edge/run.sh`, 5c619c5 |
 | partition cells (plan 24,000; setting 48,000) | 72,000 synthesized | 66,600 | `signoff run --only size`, d9fde93 |
 | top cells (setting 92,000) | the setting's allowance | 92,982 synthesized, `size` passes | `signoff run --only size`, synthesis of run T6 (0c3c952) |
-| SLVT share | at most 32% | 6.13% partition (P13), 2.78% top (T13), routed | `flow/check_final.tcl`, runs P13, T13 |
-| partition utilization, scan flops included | 54% | 54.66% placed (P6), 58.70% routed (P13) | runs P6, P13 |
+| SLVT share | at most 32% | 6.22% partition (P19), 2.78% top (T13), routed | `flow/check_final.tcl`, runs P19, T13 |
+| partition utilization, scan flops included | 54% | 54.66% placed (P6), 58.69% routed (P19) | runs P6, P19 |
 | top utilization | 52% | 51.87% placed (T4), 55.15% routed (T13) | runs T4, T13 |
 | plain channels | at most 12 um | 10.296 um | run T13, final check |
 | M7 tracks left to the chip | a third | 33.33%, no signal wire in the bands | run T13, final check |
@@ -50,12 +50,12 @@ the ring node's output and the `MATRIX` register.
 | scan chains | one per domain, stitched by location | partition 8 of 1,589 or 1,590; top 8 of 2,519 and 1 of 181 | runs P5, T4 |
 | placed WNS at SS, scan flops, partition | -50 ps or better | +4.3 ps worst slack, TNS 0 | run P5, e8a57a9 |
 | placed WNS at SS, scan flops, top | -50 ps or better | -1.6 ps worst slack, TNS -1.6 ps (current RTL); T4 +24.5 ps | run T20 at 43328b2; T4 at 229bdd3 |
-| routed, router markers | 0 | partition 0 (run P13); top 0 (run T13, after its ECO stage) | runs P13, T13 |
-| setup / hold with extracted parasitics, partition | 0 ps | +0.9 ps / +6.5 ps (sign-off, current RTL); before the ECO rounds -48.8 / -9.1 ps | run P16 at c1229a9, `signoff run` (P15: -12.1 ps on 2 endpoints; P13 on the earlier RTL: +1.2 / +9.2 ps) |
+| routed, router markers | 0 | partition 0 (run P19); top 0 (run T13, after its ECO stage) | runs P19, T13 |
+| setup / hold with extracted parasitics, partition | 0 ps | +0.9 ps / +6.5 ps (sign-off, current RTL); before the ECO rounds -48.8 / -9.1 ps | runs P16 at c1229a9 and P19 at f96d3b4, `signoff run` (P15: -12.1 ps on 2 endpoints; P13 on the earlier RTL: +1.2 / +9.2 ps) |
 | setup / hold with extracted parasitics, top | 0 ps | -1.9 ps (2 endpoints) / +4.8 ps (sign-off, SS / FF; partition views of P13) | run T13 at 84092e4, `signoff run` (T5: -245 / -118 ps) |
 | flat timing, both netlists, func SS / FF | 0 ps | setup -1.9 / +189.8 ps, hold -12.2 / +4.8 ps (P13 inside T13; T5 with P6: -443.9 / -326.8 and -134.6 / -99.5 ps) | `tools/flat_timing.sh`, runs P13, T13 |
-| scan shift on the final netlist | every chain | partition 8 of 8 (P13); top 41 of 41 (9 own, 32 through the partitions; T13 with P13) | `tests/scan/run.sh`, runs P13, T13 |
-| full `signoff run` | SIGNOFF PASS | partition SIGNOFF PASS, 28 checks (P16 and its rebuild P17, current RTL; earlier P13); top SIGNOFF FAIL, 17 pass, open slack, clocks, ir and levels (T13, earlier RTL) | runs P16 (`runs/release_1_0.rst`), P13, T13 (`runs/top_t13.rst`) |
+| scan shift on the final netlist | every chain | partition 8 of 8 (P19; earlier P13); top 41 of 41 (9 own, 32 through the partitions; T13 with P13) | `tests/scan/run.sh`, runs P19, P13, T13 |
+| full `signoff run` | SIGNOFF PASS | partition SIGNOFF PASS, 28 checks (P16 and its rebuilds P17 and P19, current RTL; earlier P13); top SIGNOFF FAIL, 17 pass, open slack, clocks, ir and levels (T13, earlier RTL) | runs P16, P19 (`runs/release_1_0.rst`), P13, T13 (`runs/top_t13.rst`) |
 
 ## State
 
@@ -63,25 +63,18 @@ No commit is named as release 1.0: the partition is signed off on the
 current RTL and the top is not. The release run builds both levels from
 the committed files; its record is `runs/release_1_0.rst`.
 
-- Partition: run P17, from an empty build folder at 8 threads, gives
-  SIGNOFF PASS with 28 checks. With extracted parasitics setup is +0.9 ps
-  and hold +6.5 ps; static drop 0.73% (limit 0.75%); the port registers
-  stand within 43.7 ps of the mean clock arrival (limit 50 ps). Its
-  figures are in `runs/signoff.csv`.
-- Top: no layout of the top carries the current RTL. Run T20, on P17's
-  views, reached its global route (setup +2.47 ps and hold +4.78 ps on
-  estimates, no overflow) and was lost with its build machine during its
-  detailed route. The last finished layout of the top is T13, of commit
-  84092e4, on the RTL before commits 56d5ac2 and 3859604; it does not
-  carry the reset, sequencer, ring node and `MATRIX` mends.
-- The release run was started again from an empty build folder at
-  311665e as P18 and T21. P18 repeats P17 stage by stage so far: the
-  same global route (+4.20 / +10.15 ps on estimates), the same detailed
-  route (28,601 markers after the first pass, 0 at the end, 964,152 um)
-  the same extracted slack before the ECO stage (-48.83 / -9.08 ps), and
-  after its one ECO round +0.9 / +8.5 ps, as P17; its views and hand-off
-  are written. P18's sign-off run has not been made, and T21 stopped in
-  its global placement (release record).
+- Partition: run P19, the release run's partition (from an empty build
+  folder at 8 threads on a clean clone of f96d3b4), gives SIGNOFF PASS
+  with 28 checks and the same figures as P16 and P17. With
+  extracted parasitics setup is +0.9 ps and hold +6.5 ps; static drop
+  0.73% (limit 0.75%); the port registers stand within 43.7 ps of the
+  mean clock arrival (limit 50 ps). Its figures are in `runs/signoff.csv`.
+  The top's run T22 is built on P19's views.
+- Top: no layout of the top carries the current RTL. The last finished
+  layout of the top is T13, of commit 84092e4, on the RTL before commits
+  56d5ac2 and 3859604; it does not carry the reset, sequencer, ring node
+  and `MATRIX` mends. The release run's top, T22, had
+  reached its placement stage at 10:05. Its detailed route, ECO rounds and sign-off run have not been made (release record).
 - The crossbar's rotator sets the top's timing. Global placement leaves a
   few hundred of its cells north and south of the hub, over the
   burst-buffer SRAMs, and the top's clock tree stage then read -308.9 ps
@@ -100,7 +93,7 @@ Open, with figures in `signoff/pending` and the run records:
 
 - The top's detailed route, ECO rounds and sign-off on the current RTL.
   The pending rows slack, clocks, ir and levels still give T13's figures.
-- The partition's margins at P17: setup +0.9 ps, static drop 0.73%
+- The partition's margins at P19 (as P16 and P17): setup +0.9 ps, static drop 0.73%
   against 0.75%, port registers 43.7 ps from the mean against 50 ps.
 - The ECO stage repairs on estimates for the nets that it routes again.
   Resizes explain P15's miss (the rounds now avoid them on large and long
@@ -123,10 +116,10 @@ Open, with figures in `signoff/pending` and the run records:
 - Mutant survivors: see `runs/mutants.rst`. Nine are settled by the
   project's own proofs in `tests/mutants/` and still count as survivors in
   the sign-off runs.
-- The partition's mean register arrival at SS (476.8 ps at P17) is above
+- The partition's mean register arrival at SS (476.8 ps at P19) is above
   the top's aim of about 450 ps.
 - Leakage of the top after its bulk threshold-voltage swap has not been
-  measured (the partition's sign-off run reads 1.58 mW at P17).
+  measured (the partition's sign-off run reads 1.58 mW at P19).
 
 Scripts outside the build and continuous integration: the probes
 `flow/probe_clock_rc.tcl` (1ba7e4e), `flow/probe_grid_halo.tcl`
@@ -152,7 +145,7 @@ ends with a line `N passed, M failed`. `.ci/run` installs what is missing and ca
 ## Release
 
 ```
-make signoff PARTITION_RUN=P18 TOP_RUN=T21 PARTITION_THREADS=8 TOP_THREADS=6 \
+make signoff PARTITION_RUN=P19 TOP_RUN=T22 PARTITION_THREADS=8 TOP_THREADS=6 \
     PARTITION_ECO_ROUNDS=1 TOP_ECO_ROUNDS=2 BIG_JOB="flock <lockfile>" \
     SIGNOFF_FLAGS="-j 8 --record"
 ```
