@@ -689,3 +689,37 @@ with an empty HOME took 18 minutes (13 passed, 0 failed).
 So the partition of release 1.0 rebuilds from the committed files, at 8
 threads, to the same signed-off layout on a third machine. The top's
 floorplan started at 09:33 on P19's views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage of T22 (6 threads)
+     - Ended
+     - Result
+   * - global placement
+     - 09:57
+     -
+   * - placement
+     - 10:10
+     - setup -1.64 ps and hold +21.44 ps placed, as T20; 1,340 of the
+       crossbar's 19,985 cone cells moved to their neighbours; select
+       trees on 16 nets, 534 buffers taken out and 1,728 added
+   * - clock tree
+     - 10:30
+     - branches of the partitions' clock pins 705.1 to 706.5 ps at SS;
+       5,301 hold buffers; setup +5.71 ps and hold +12.81 ps on
+       estimates, as T20
+   * - global route
+     - 11:24
+     - no overflow; setup +5.21 ps and hold +8.37 ps on estimates after
+       the stage's repairs (T20: +2.47 and +4.78 ps); the difference from
+       T20, whose stages up to the clock tree give the same figures, has
+       not been traced
+
+The detailed route started at 11:25 under the memory lock (34,062
+markers at 80% of its first pass, 36.4 GB) and was still running when the
+session's runs were stopped at 12:10, so T22 has no routed database, ECO
+round, sign-off run or flat timing. Every stage of T22 up to the global
+route is in the build folder of this machine; a session that gets the
+folder back resumes the release command at the top's detailed route, and
+one that does not builds both levels again.

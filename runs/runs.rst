@@ -414,11 +414,11 @@ report. Records of the runs that decided something follow the table.
    * - T22
      - top
      - release run on P19's views, clean clone of f96d3b4 (flow of 311665e), 6 threads, synthesized (93,168 kit cells, SLVT 6.4%)
-     - placement (running)
-     - not read
-     - not read
-     - not read
-     - not read
+     - global route (detailed route started, stopped with the session's runs)
+     - +5.21 (global route, after repair; +5.71 at the clock tree, -1.64 placed, as T20)
+     - 0
+     - +8.37 (global route)
+     - 0 (global route)
      - not routed
      - not measured
 

@@ -73,8 +73,10 @@ the committed files; its record is `runs/release_1_0.rst`.
 - Top: no layout of the top carries the current RTL. The last finished
   layout of the top is T13, of commit 84092e4, on the RTL before commits
   56d5ac2 and 3859604; it does not carry the reset, sequencer, ring node
-  and `MATRIX` mends. The release run's top, T22, had
-  reached its placement stage at 10:05. Its detailed route, ECO rounds and sign-off run have not been made (release record).
+  and `MATRIX` mends. The release run's top, T22, on
+  P19's views, got through its global route (setup +5.21 ps and hold
+  +8.37 ps on estimates, no overflow) and was in its detailed route when
+  the session's runs were stopped. Its detailed route, ECO rounds and sign-off run have not been made (release record).
 - The crossbar's rotator sets the top's timing. Global placement leaves a
   few hundred of its cells north and south of the hub, over the
   burst-buffer SRAMs, and the top's clock tree stage then read -308.9 ps
